@@ -6,6 +6,8 @@ import sys
 
 import odb
 
+import check_cells
+
 # targets
 UTILIZATION = 54.0
 UTILIZATION_TOLERANCE = 0.5
@@ -17,7 +19,6 @@ CHANNEL = 12.0
 KEEP_OUT = 2.0
 CORNER_REACH = 25.0
 ROUTING_LAYERS = ("M2", "M7")
-MAX_SLVT_PCT = 35.0
 SIDES = {"host_": "west", "net_": "east", "ahb_": "south"}
 CORNER_PORTS = ["clk_core", "clk_net", "hclk", "scan_clk", "rst_core_n", "rst_net_n", "hresetn",
                 "test_mode", "scan_en", "scan_capture_sel", "scan_in*", "scan_out*"]
@@ -220,11 +221,8 @@ check("scan flops", scan_count > 0 and not plain and not wrong_enable and not ex
       f"{scan_count} SDFH with SE on scan_en; {len(plain)} DFFHQN left, {len(wrong_enable)} with SE or SI wrong, "
       f"{len(excluded_scan)} in controllers or reset synchronizers")
 
-# threshold-voltage mix
-cells = [inst for inst in block.getInsts() if inst.getMaster().getType() == "CORE"]
-slvt = sum(1 for inst in cells if inst.getMaster().getName().endswith("_SL"))
-share = 100.0 * slvt / max(1, len(cells))
-check("SLVT share", share <= MAX_SLVT_PCT, f"{share:.1f}% of {len(cells)} cells, at most {MAX_SLVT_PCT}%")
+# threshold-voltage mix, counted as on the final database
+check("SLVT share", *check_cells.slvt_share(block))
 
 print(f"{results.count(True)} passed, {results.count(False)} failed")
 sys.exit(0 if all(results) else 1)
