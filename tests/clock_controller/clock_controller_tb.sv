@@ -1,284 +1,562 @@
-`timescale 1ps/10fs
-// Netlist pulse check of the two clock controllers. Each mode change is
-// placed at a swept offset from a scan_clk edge, which walks it across the
-// full period of both PLL clocks. A 16-bit register on each controlled
-// clock stands in for a scan chain: it shifts in shift mode and counts in
-// capture, so random contents shifted in before each capture must come out
+`timescale 1ps/1fs
+// Netlist pulse check of the two clock controllers and the hclk multiplexer
+package clock_test_pkg;
+
+  localparam logic [2:0] PHASE_FREE = 3'd0;
+  localparam logic [2:0] PHASE_FUNC = 3'd1;
+  localparam logic [2:0] PHASE_SHIFT = 3'd2;
+  localparam logic [2:0] PHASE_CAPTURE = 3'd3;
+  localparam logic [2:0] PHASE_HELD = 3'd4;
+
+endpackage
+
+// Every pulse of one controlled clock against the phase that the tester is in.
+// A rise at the instant of a scan_clk rise is a scan pulse, any other rise a
+// pulse of the domain's own clock. The clock start phases are chosen so that
+// no own edge ever falls on a scan_clk edge.
+module pulse_check #(
+  parameter string NAME = "clk",
+  parameter real PERIOD = 1000.0,
+  parameter real SCAN_PERIOD = 10000.0,
+  parameter bit SCAN_IN_CAPTURE = 1'b0
+) (
+  input logic       clk,
+  input logic       scan_clk,
+  input logic [2:0] phase,
+  input logic       target
+);
+
+  import clock_test_pkg::*;
+
+  realtime rise_at = -1.0;
+  realtime fall_at = -1.0;
+  realtime scan_at = -1.0;
+  realtime trigger_at = -1.0;
+  realtime capture_first = 0.0;
+  realtime min_high = 1.0e9;
+  realtime min_low = 1.0e9;
+  realtime spacing_min = 1.0e9;
+  realtime spacing_max = 0.0;
+  realtime latency_max = 0.0;
+  integer errors = 0;
+  integer scan_pulses = 0;
+  integer own_pulses = 0;
+  integer scan_checked = 0;
+  integer captures = 0;
+  integer window_pulses = 0;
+  logic own_rise = 1'b0;
+  logic [2:0] last_phase = PHASE_FUNC;
+
+  task automatic report(input string what, input realtime value);
+    errors = errors + 1;
+    if (errors <= 20) $display("ERROR %0s: %0s (%0.1f ps) at %0.3f ns", NAME, what, value, $realtime / 1000.0);
+  endtask
+
+  // Rising edges
+  always @(posedge clk) begin
+    own_rise = !(scan_clk === 1'b1 && $realtime == scan_at);
+    if (!own_rise) begin
+      scan_pulses = scan_pulses + 1;
+      if (phase == PHASE_FUNC || (!SCAN_IN_CAPTURE && (phase == PHASE_CAPTURE || phase == PHASE_HELD)))
+        report("scan_clk pulse outside shift", 0.0);
+    end else begin
+      own_pulses = own_pulses + 1;
+      if (phase == PHASE_SHIFT || phase == PHASE_HELD || (phase == PHASE_CAPTURE && !target))
+        report("own clock pulse in test mode", 0.0);
+      if (phase == PHASE_CAPTURE && target) begin
+        if (trigger_at < 0.0 || $realtime > trigger_at + SCAN_PERIOD)
+          report("capture pulse outside the trigger period", $realtime - trigger_at);
+        if (window_pulses == 0) begin
+          capture_first = $realtime;
+          if ($realtime - trigger_at > latency_max) latency_max = $realtime - trigger_at;
+        end else begin
+          if ($realtime - capture_first < PERIOD - 1.0 || $realtime - capture_first > PERIOD + 1.0)
+            report("capture pulses not one period apart", $realtime - capture_first);
+          if ($realtime - capture_first < spacing_min) spacing_min = $realtime - capture_first;
+          if ($realtime - capture_first > spacing_max) spacing_max = $realtime - capture_first;
+        end
+        window_pulses = window_pulses + 1;
+      end
+    end
+    if (rise_at >= 0.0 && fall_at >= 0.0) begin
+      if ($realtime - fall_at < min_low) min_low = $realtime - fall_at;
+      if ($realtime - fall_at < PERIOD / 2.0 - 1.0) report("short low pulse", $realtime - fall_at);
+      if (phase == PHASE_FUNC && $realtime - fall_at > PERIOD / 2.0 + 1.0) report("missing pulse in func", $realtime - fall_at);
+    end
+    rise_at = $realtime;
+  end
+
+  // Falling edges
+  always @(negedge clk) begin
+    if (rise_at >= 0.0) begin
+      if ($realtime - rise_at < min_high) min_high = $realtime - rise_at;
+      if ($realtime - rise_at < PERIOD / 2.0 - 1.0) report("short high pulse", $realtime - rise_at);
+      if ((phase == PHASE_FUNC || phase == PHASE_CAPTURE) && own_rise && $realtime - rise_at > PERIOD / 2.0 + 1.0)
+        report("stretched pulse", $realtime - rise_at);
+    end
+    fall_at = $realtime;
+  end
+
+  // Every scan_clk rise must reach the domain while it runs on scan_clk
+  always @(posedge scan_clk) begin
+    scan_at = $realtime;
+    if (phase == PHASE_CAPTURE && trigger_at < 0.0) trigger_at = $realtime;
+    #(1.0);
+    if (phase == PHASE_SHIFT || (SCAN_IN_CAPTURE && (phase == PHASE_CAPTURE || phase == PHASE_HELD))) begin
+      scan_checked = scan_checked + 1;
+      if (rise_at != scan_at) report("scan_clk rise lost", 0.0);
+    end
+  end
+
+  // Capture burst, judged when the capture ends
+  always @(phase) begin
+    if (last_phase == PHASE_CAPTURE && target) begin
+      captures = captures + 1;
+      if (window_pulses != 2) report($sformatf("%0d pulses in a capture", window_pulses), 0.0);
+    end
+    if (phase == PHASE_CAPTURE) begin
+      trigger_at = -1.0;
+      window_pulses = 0;
+    end
+    last_phase = phase;
+  end
+
+  task automatic summary;
+    if (SCAN_IN_CAPTURE)
+      $display("%0s: shortest high %0.1f low %0.1f ps, %0d scan_clk rises checked", NAME, min_high, min_low, scan_checked);
+    else
+      $display("%0s: shortest high %0.1f low %0.1f ps, %0d scan_clk rises checked, %0d captures with pulses %0.1f to %0.1f ps apart, the first at most %0.1f ps after the trigger",
+               NAME, min_high, min_low, scan_checked, captures, captures ? spacing_min : 0.0, spacing_max, latency_max);
+  endtask
+
+endmodule
+
+// Each mode change, and each reset in func, is placed at a chosen phase of
+// one clock in turn, so that every switch kind walks a full period of every
+// clock it meets (20 bins each, 40 for scan_clk). A 16-bit register on each
+// controlled clock stands in for a scan chain: it shifts in shift mode and
+// counts otherwise, so contents shifted in before a capture must come out
 // advanced by exactly the number of capture pulses.
 module clock_controller_tb;
 
+  import clock_test_pkg::*;
+
   localparam real CORE_PERIOD = 888.9;
   localparam real NET_PERIOD = 1000.0;
+  localparam real AHB_PERIOD = 2500.0;
   localparam real SCAN_PERIOD = 10000.0;
   localparam int  ITERATIONS = 400;
+  localparam int  CAPTURE_RISES = 3;
+
+  localparam int KIND_ENTER_SHIFT = 0;
+  localparam int KIND_ENTER_HELD = 1;
+  localparam int KIND_CAPTURE = 2;
+  localparam int KIND_SHIFT_AGAIN = 3;
+  localparam int KIND_LEAVE_SHIFT = 4;
+  localparam int KIND_LEAVE_CAPTURE = 5;
+  localparam int KIND_RESET = 6;
+  localparam int KIND_RELEASE = 7;
+  localparam int KINDS = 8;
 
   reg pll_core = 0;
   reg pll_net = 0;
+  reg hclk = 0;
   reg scan_clk = 0;
-  reg rst_n = 0;
+  reg rst_core_n = 0;
+  reg rst_net_n = 0;
+  reg hresetn = 0;
   reg test_mode = 0;
   reg scan_en = 0;
   reg capture_sel = 0;
+  reg [2:0] phase = PHASE_FUNC;
   wire clk_core;
   wire clk_net;
+  wire clk_ahb;
 
   integer seed = 1;
   integer errors = 0;
-  integer captures = 0;
   integer switches = 0;
+  integer resets = 0;
 
   clock_controller_a u_core (
-    .pll_clk (pll_core), .scan_clk (scan_clk), .rst_n (rst_n), .test_mode (test_mode),
+    .pll_clk (pll_core), .scan_clk (scan_clk), .rst_n (rst_core_n), .test_mode (test_mode),
     .scan_en (scan_en), .scan_capture_sel (capture_sel), .clk_out (clk_core)
   );
 
   clock_controller_b u_net (
-    .pll_clk (pll_net), .scan_clk (scan_clk), .rst_n (rst_n), .test_mode (test_mode),
+    .pll_clk (pll_net), .scan_clk (scan_clk), .rst_n (rst_net_n), .test_mode (test_mode),
     .scan_en (scan_en), .scan_capture_sel (capture_sel), .clk_out (clk_net)
   );
 
-  // Clocks, started at unrelated phases
+  clock_mux u_ahb (
+    .clk0 (hclk), .clk1 (scan_clk), .select (test_mode), .rst_n (hresetn), .clk_out (clk_ahb)
+  );
+
+  // Clocks
+  // The start offsets keep every PLL and hclk edge off the scan_clk edges,
+  // which the pulse classification needs. All half periods and scan_clk
+  // restart waits are multiples of 50 fs, and no start offset difference is.
   initial begin
-    #(311.7);
+    #(311.713);
     forever #(CORE_PERIOD / 2.0) pll_core = ~pll_core;
   end
 
   initial begin
-    #(577.3);
+    #(577.301);
     forever #(NET_PERIOD / 2.0) pll_net = ~pll_net;
   end
 
   initial begin
+    #(123.457);
+    forever #(AHB_PERIOD / 2.0) hclk = ~hclk;
+  end
+
+  realtime core_rise = 0.0;
+  realtime net_rise = 0.0;
+  realtime ahb_rise = 0.0;
+  realtime scan_rise_at = 0.0;
+
+  always @(posedge pll_core) core_rise = $realtime;
+  always @(posedge pll_net) net_rise = $realtime;
+  always @(posedge hclk) ahb_rise = $realtime;
+
+  // clk_net and hclk are locked to scan_clk in rate, so every 8 iterations
+  // the tester restarts scan_clk in func at the next bin of one of them.
+  reg scan_restart = 0;
+  integer restarts = 0;
+  realtime restart_wait;
+
+  initial begin
     #(2000.0);
-    forever #(SCAN_PERIOD / 2.0) scan_clk = ~scan_clk;
+    forever begin
+      scan_clk = 1;
+      #(SCAN_PERIOD / 2.0);
+      scan_clk = 0;
+      #(SCAN_PERIOD / 2.0);
+      if (scan_restart) begin
+        if ((restarts / 20) % 2 == 0)
+          restart_wait = ((restarts % 20) + 0.5) * NET_PERIOD / 20.0 - ($realtime - net_rise);
+        else
+          restart_wait = ((restarts % 20) + 0.5) * AHB_PERIOD / 20.0 - ($realtime - ahb_rise);
+        while (restart_wait < 0.0) restart_wait = restart_wait + ((restarts / 20) % 2 == 0 ? NET_PERIOD : AHB_PERIOD);
+        #(0.05 * $rtoi(restart_wait / 0.05));
+        restarts = restarts + 1;
+        scan_restart = 0;
+      end
+    end
   end
 
   // Pulse monitors
-  realtime core_rise = 0, core_fall = 0, net_rise = 0, net_fall = 0;
-  realtime core_min_high = 1e9, core_min_low = 1e9, net_min_high = 1e9, net_min_low = 1e9;
-  integer core_short = 0, core_long = 0, net_short = 0, net_long = 0;
-  reg strict_func = 0;
+  pulse_check #(.NAME ("clk_core"), .PERIOD (CORE_PERIOD), .SCAN_PERIOD (SCAN_PERIOD)) u_check_core (
+    .clk (clk_core), .scan_clk (scan_clk), .phase (phase), .target (capture_sel == 1'b0)
+  );
 
-  task automatic width_error(input [8*8-1:0] what, input realtime width);
-    begin
-      $display("ERROR %0s pulse of %0.1f ps at %0.1f ns", what, width, $realtime / 1000.0);
-      errors = errors + 1;
-    end
-  endtask
+  pulse_check #(.NAME ("clk_net"), .PERIOD (NET_PERIOD), .SCAN_PERIOD (SCAN_PERIOD)) u_check_net (
+    .clk (clk_net), .scan_clk (scan_clk), .phase (phase), .target (capture_sel == 1'b1)
+  );
 
-  always @(posedge clk_core) begin
-    if (rst_n && core_fall > 0) begin
-      if ($realtime - core_fall < core_min_low) core_min_low = $realtime - core_fall;
-      if ($realtime - core_fall < CORE_PERIOD / 2.0 - 1.0) width_error("core low", $realtime - core_fall);
-      if (strict_func && $realtime - core_fall > CORE_PERIOD / 2.0 + 1.0) width_error("core gap", $realtime - core_fall);
-    end
-    core_rise = $realtime;
-  end
-
-  always @(negedge clk_core) if (rst_n) begin
-    if ($realtime - core_rise < core_min_high) core_min_high = $realtime - core_rise;
-    if ($realtime - core_rise < CORE_PERIOD / 2.0 - 1.0) width_error("core hi", $realtime - core_rise);
-    if ($realtime - core_rise < 2000.0) core_short = core_short + 1;
-    else core_long = core_long + 1;
-    if (strict_func && $realtime - core_rise > CORE_PERIOD / 2.0 + 1.0) width_error("core hi", $realtime - core_rise);
-    core_fall = $realtime;
-  end
-
-  always @(posedge clk_net) begin
-    if (rst_n && net_fall > 0) begin
-      if ($realtime - net_fall < net_min_low) net_min_low = $realtime - net_fall;
-      if ($realtime - net_fall < NET_PERIOD / 2.0 - 1.0) width_error("net low", $realtime - net_fall);
-      if (strict_func && $realtime - net_fall > NET_PERIOD / 2.0 + 1.0) width_error("net gap", $realtime - net_fall);
-    end
-    net_rise = $realtime;
-  end
-
-  always @(negedge clk_net) if (rst_n) begin
-    if ($realtime - net_rise < net_min_high) net_min_high = $realtime - net_rise;
-    if ($realtime - net_rise < NET_PERIOD / 2.0 - 1.0) width_error("net hi", $realtime - net_rise);
-    if ($realtime - net_rise < 2000.0) net_short = net_short + 1;
-    else net_long = net_long + 1;
-    if (strict_func && $realtime - net_rise > NET_PERIOD / 2.0 + 1.0) width_error("net hi", $realtime - net_rise);
-    net_fall = $realtime;
-  end
+  pulse_check #(.NAME ("hclk"), .PERIOD (AHB_PERIOD), .SCAN_PERIOD (SCAN_PERIOD), .SCAN_IN_CAPTURE (1'b1)) u_check_ahb (
+    .clk (clk_ahb), .scan_clk (scan_clk), .phase (phase), .target (1'b0)
+  );
 
   // Stand-in scan chains
   reg scan_in_core = 0;
   reg scan_in_net = 0;
+  reg scan_in_ahb = 0;
   reg [15:0] chain_core = 0;
   reg [15:0] chain_net = 0;
+  reg [15:0] chain_ahb = 0;
 
   always @(posedge clk_core) chain_core <= scan_en ? {chain_core[14:0], scan_in_core} : chain_core + 16'd1;
   always @(posedge clk_net) chain_net <= scan_en ? {chain_net[14:0], scan_in_net} : chain_net + 16'd1;
+  always @(posedge clk_ahb) chain_ahb <= scan_en ? {chain_ahb[14:0], scan_in_ahb} : chain_ahb + 16'd1;
 
-  // Phase coverage of the mode switches against each PLL clock
-  realtime core_pll_rise = 0, net_pll_rise = 0;
-  reg [19:0] core_bins = 0, net_bins = 0;
-  always @(posedge pll_core) core_pll_rise = $realtime;
-  always @(posedge pll_net) net_pll_rise = $realtime;
+  // Switch phase coverage
+  // Clocks are numbered core, net, hclk, scan_clk. A bin word covers one
+  // switch kind, one scan_capture_sel value and one clock.
+  reg [39:0] phase_bins [0:KINDS*8-1];
+  reg [19:0] drift_bins [0:KINDS*3-1];
+  integer visits [0:KINDS*2-1];
 
-  task automatic note_switch;
+  realtime core_at_scan = 0.0;
+  realtime net_at_scan = 0.0;
+  realtime ahb_at_scan = 0.0;
+
+  always @(posedge scan_clk) begin
+    scan_rise_at = $realtime;
+    core_at_scan = $realtime - core_rise;
+    net_at_scan = $realtime - net_rise;
+    ahb_at_scan = $realtime - ahb_rise;
+  end
+
+  function automatic bit moves_scan_en(input int kind);
+    return kind == KIND_CAPTURE || kind == KIND_SHIFT_AGAIN;
+  endfunction
+
+  function automatic integer bin_of(input realtime since, input real period, input integer count);
     integer bin;
-    begin
-      bin = ($realtime - core_pll_rise) * 20.0 / CORE_PERIOD;
-      if (bin > 19) bin = 19;
-      core_bins[bin] = 1'b1;
-      bin = ($realtime - net_pll_rise) * 20.0 / NET_PERIOD;
-      if (bin > 19) bin = 19;
-      net_bins[bin] = 1'b1;
-      switches = switches + 1;
+    bin = $rtoi(since * count / period);
+    if (bin > count - 1) bin = count - 1;
+    return bin;
+  endfunction
+
+  task automatic note_switch(input int kind);
+    integer base;
+    base = (kind * 2 + capture_sel) * 4;
+    phase_bins[base][bin_of($realtime - core_rise, CORE_PERIOD, 20)] = 1'b1;
+    phase_bins[base + 1][bin_of($realtime - net_rise, NET_PERIOD, 20)] = 1'b1;
+    phase_bins[base + 2][bin_of($realtime - ahb_rise, AHB_PERIOD, 20)] = 1'b1;
+    phase_bins[base + 3][bin_of($realtime - scan_rise_at, SCAN_PERIOD, 40)] = 1'b1;
+    drift_bins[kind * 3][bin_of(core_at_scan, CORE_PERIOD, 20)] = 1'b1;
+    drift_bins[kind * 3 + 1][bin_of(net_at_scan, NET_PERIOD, 20)] = 1'b1;
+    drift_bins[kind * 3 + 2][bin_of(ahb_at_scan, AHB_PERIOD, 20)] = 1'b1;
+    switches = switches + 1;
+  endtask
+
+  // Wait for the next scan_clk rise, then for the instant that this visit
+  // aims at: bins 0-19 of clk_core, then of clk_net, then (for test_mode and
+  // resets) of hclk, then bins of scan_clk. scan_en may only change in the
+  // first half of a scan_clk period, so its switches aim at bins 0-19 of 40.
+  task automatic aim(input int kind);
+    integer slot, index, clock, bin;
+    real fraction;
+    slot = kind * 2 + capture_sel;
+    index = visits[slot] % (moves_scan_en(kind) ? 60 : 100);
+    visits[slot] = visits[slot] + 1;
+    fraction = 0.1 + 0.8 * ({$random(seed)} % 1000) / 1000.0;
+    if (index < 40) begin
+      clock = index / 20;
+      bin = index % 20;
+    end else if (moves_scan_en(kind)) begin
+      clock = 3;
+      bin = index - 40;
+    end else if (index < 60) begin
+      clock = 2;
+      bin = index - 40;
+    end else begin
+      clock = 3;
+      bin = index - 60;
+    end
+    @(posedge scan_clk);
+    if (clock == 3) begin
+      #((bin + fraction) * SCAN_PERIOD / 40.0);
+    end else begin
+      if (moves_scan_en(kind)) #(100.0);
+      else #(1.0 * ({$random(seed)} % 10000));
+      case (clock)
+        0: begin @(posedge pll_core); #((bin + fraction) * CORE_PERIOD / 20.0); end
+        1: begin @(posedge pll_net); #((bin + fraction) * NET_PERIOD / 20.0); end
+        default: begin @(posedge hclk); #((bin + fraction) * AHB_PERIOD / 20.0); end
+      endcase
     end
   endtask
 
   // Tester actions, timed from scan_clk like an ATE
   task automatic scan_rise;
-    begin
-      @(posedge scan_clk);
-      #(1000.0);
-    end
+    @(posedge scan_clk);
+    #(1000.0);
   endtask
 
-  task automatic scan_rises(input integer count);
+  // Shift 16 new bits into each chain and check the 16 that come out. The
+  // last shift rise is left to the next task, which aims its switch after it.
+  task automatic shift_chains(input [15:0] expect_core, input [15:0] expect_net, input [15:0] expect_ahb,
+                              input check, output [15:0] loaded_core, output [15:0] loaded_net,
+                              output [15:0] loaded_ahb);
     integer i;
-    begin
-      for (i = 0; i < count; i = i + 1) scan_rise;
-    end
-  endtask
-
-  // Shift 16 new bits in and check the 16 bits that come out
-  task automatic shift_chains(input [15:0] expect_core, input [15:0] expect_net, input check,
-                              output [15:0] loaded_core, output [15:0] loaded_net);
-    integer i;
-    reg [15:0] out_core, out_net;
-    integer short_core, short_net;
+    reg [15:0] out_core, out_net, out_ahb;
     begin
       loaded_core = $random(seed);
       loaded_net = $random(seed);
-      short_core = core_short;
-      short_net = net_short;
+      loaded_ahb = $random(seed);
       for (i = 15; i >= 0; i = i - 1) begin
         scan_in_core = loaded_core[i];
         scan_in_net = loaded_net[i];
+        scan_in_ahb = loaded_ahb[i];
         out_core[i] = chain_core[15];
         out_net[i] = chain_net[15];
-        scan_rise;
+        out_ahb[i] = chain_ahb[15];
+        if (i > 0) scan_rise;
       end
-      if (core_short != short_core || net_short != short_net) begin
-        $display("ERROR PLL pulses during shift: core %0d, net %0d at %0.1f ns",
-                 core_short - short_core, net_short - short_net, $realtime / 1000.0);
-        errors = errors + 1;
-      end
-      if (check && (out_core !== expect_core || out_net !== expect_net)) begin
-        $display("ERROR chain out core %h (expected %h), net %h (expected %h) at %0.1f ns",
-                 out_core, expect_core, out_net, expect_net, $realtime / 1000.0);
+      if (check && (out_core !== expect_core || out_net !== expect_net || out_ahb !== expect_ahb)) begin
+        $display("ERROR chain out core %h (expected %h), net %h (expected %h), hclk %h (expected %h) at %0.3f ns",
+                 out_core, expect_core, out_net, expect_net, out_ahb, expect_ahb, $realtime / 1000.0);
         errors = errors + 1;
       end
     end
   endtask
 
-  // One capture: exactly two pulses in the selected domain, none in the other
-  task automatic capture(input [15:0] loaded_core, input [15:0] loaded_net,
-                         output [15:0] expect_core, output [15:0] expect_net);
-    integer short_core, short_net, long_core, long_net;
+  // One capture with scan_en low for a given number of scan_clk rises
+  task automatic capture(input integer rises, input [15:0] loaded_core, input [15:0] loaded_net,
+                         input [15:0] loaded_ahb, output [15:0] expect_core, output [15:0] expect_net,
+                         output [15:0] expect_ahb);
     begin
-      capture_sel = $random(seed);
+      aim(KIND_CAPTURE);
       scan_en = 0;
-      short_core = core_short;
-      short_net = net_short;
-      long_core = core_long;
-      long_net = net_long;
-      scan_rises(3 + {$random(seed)} % 3);
+      phase = PHASE_CAPTURE;
+      note_switch(KIND_CAPTURE);
+      repeat (rises - 1) @(posedge scan_clk);
+      aim(KIND_SHIFT_AGAIN);
       scan_en = 1;
-      if (core_short - short_core != (capture_sel ? 0 : 2) || net_short - short_net != (capture_sel ? 2 : 0)
-          || core_long - long_core > 1 || net_long - long_net > 1) begin
-        $display("ERROR capture sel %0d: core %0d short %0d long, net %0d short %0d long at %0.1f ns",
-                 capture_sel, core_short - short_core, core_long - long_core,
-                 net_short - short_net, net_long - long_net, $realtime / 1000.0);
-        errors = errors + 1;
-      end
+      phase = PHASE_SHIFT;
+      note_switch(KIND_SHIFT_AGAIN);
       expect_core = capture_sel ? loaded_core : loaded_core + 16'd2;
       expect_net = capture_sel ? loaded_net + 16'd2 : loaded_net;
-      captures = captures + 1;
+      expect_ahb = loaded_ahb + rises;
+    end
+  endtask
+
+  // A reset in func: the clocks must keep running through it
+  task automatic reset_pulse(input integer which);
+    begin
+      aim(KIND_RESET);
+      if (which == 0 || which == 3) rst_core_n = 0;
+      if (which == 1 || which == 3) rst_net_n = 0;
+      if (which == 2 || which == 3) hresetn = 0;
+      note_switch(KIND_RESET);
+      #(10000.0 + {$random(seed)} % 20000);
+      aim(KIND_RELEASE);
+      rst_core_n = 1;
+      rst_net_n = 1;
+      hresetn = 1;
+      note_switch(KIND_RELEASE);
+      resets = resets + 1;
     end
   endtask
 
   integer iteration;
   integer kind;
-  integer held_core, held_net;
-  realtime offset_in, offset_out;
-  reg [15:0] loaded_core, loaded_net, expect_core, expect_net;
+  integer slot;
+  integer clock;
+  integer hit;
+  integer needed;
+  reg [39:0] mask;
+  reg [39:0] masked;
+  reg [19:0] drift;
+  integer drift_hit;
+  integer drift_needed;
+  reg enter_held;
+  reg leave_capture;
+  reg [15:0] loaded_core, loaded_net, loaded_ahb, expect_core, expect_net, expect_ahb;
 
   initial begin
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    #(20000.0);
-    rst_n = 1;
+    for (slot = 0; slot < KINDS * 8; slot = slot + 1) phase_bins[slot] = 0;
+    for (slot = 0; slot < KINDS * 3; slot = slot + 1) drift_bins[slot] = 0;
+    for (slot = 0; slot < KINDS * 2; slot = slot + 1) visits[slot] = 0;
+
+    // power-up reset, clocks running
     #(30000.0);
+    rst_core_n = 1;
+    rst_net_n = 1;
+    hresetn = 1;
+    #(20000.0);
 
     for (iteration = 0; iteration < ITERATIONS; iteration = iteration + 1) begin
-      kind = iteration % 4;
-      offset_in = (iteration * 37) % 10000;
-      offset_out = (iteration * 53 + 5000) % 10000;
+      enter_held = iteration[0];
+      leave_capture = iteration[1];
 
-      // func, then the switch into test mode at a swept instant
-      strict_func = 1;
-      #(20000.0 + {$random(seed)} % 10000);
+      // func, with one reset in it
+      phase = PHASE_FUNC;
+      scan_restart = iteration % 8 == 0;
+      #(5000.0 + {$random(seed)} % 10000);
+      capture_sel = iteration[2];
+      reset_pulse((iteration / 8) % 4);
+      #(5000.0 + {$random(seed)} % 10000);
       @(posedge scan_clk);
-      strict_func = 0;
-      #(1000.0);
-      scan_en = (kind == 0 || kind == 2);
-      #(offset_in);
-      test_mode = 1;
-      note_switch;
+      #(300.0);
+      scan_en = !enter_held;
 
-      // settle; entered in capture the domains must then be held
-      scan_rises(3);
-      held_core = core_short + core_long;
-      held_net = net_short + net_long;
-      scan_rises(2);
-      if (!scan_en && (core_short + core_long != held_core || net_short + net_long != held_net)) begin
-        $display("ERROR pulses while held after entering capture at %0.1f ns", $realtime / 1000.0);
-        errors = errors + 1;
+      // into test mode
+      aim(enter_held ? KIND_ENTER_HELD : KIND_ENTER_SHIFT);
+      test_mode = 1;
+      phase = PHASE_FREE;
+      note_switch(enter_held ? KIND_ENTER_HELD : KIND_ENTER_SHIFT);
+      #(4.0 * SCAN_PERIOD);
+      if (enter_held) begin
+        phase = PHASE_HELD;
+        scan_rise;
+        scan_rise;
+        scan_rise;
+        @(posedge scan_clk);
+        #(300.0);
+        scan_en = 1;
       end
-      scan_en = 1;
+      phase = PHASE_SHIFT;
       scan_rise;
 
       // load, capture and unload, twice
-      shift_chains(16'd0, 16'd0, 1'b0, loaded_core, loaded_net);
-      capture(loaded_core, loaded_net, expect_core, expect_net);
-      shift_chains(expect_core, expect_net, 1'b1, loaded_core, loaded_net);
-      capture(loaded_core, loaded_net, expect_core, expect_net);
-      shift_chains(expect_core, expect_net, 1'b1, loaded_core, loaded_net);
+      shift_chains(16'd0, 16'd0, 16'd0, 1'b0, loaded_core, loaded_net, loaded_ahb);
+      capture(CAPTURE_RISES, loaded_core, loaded_net, loaded_ahb, expect_core, expect_net, expect_ahb);
+      shift_chains(expect_core, expect_net, expect_ahb, 1'b1, loaded_core, loaded_net, loaded_ahb);
+      capture(CAPTURE_RISES + iteration % 3, loaded_core, loaded_net, loaded_ahb, expect_core, expect_net, expect_ahb);
+      shift_chains(expect_core, expect_net, expect_ahb, 1'b1, loaded_core, loaded_net, loaded_ahb);
 
-      // leave test mode at a swept instant, from shift or from capture
-      if (kind >= 2) begin
+      // out of test mode, from shift or from capture
+      if (leave_capture) begin
+        aim(KIND_CAPTURE);
         scan_en = 0;
-        scan_rises(3);
-      end else begin
-        @(posedge scan_clk);
+        phase = PHASE_CAPTURE;
+        note_switch(KIND_CAPTURE);
+        repeat (CAPTURE_RISES - 1) @(posedge scan_clk);
       end
-      #(offset_out);
+      aim(leave_capture ? KIND_LEAVE_CAPTURE : KIND_LEAVE_SHIFT);
       test_mode = 0;
-      note_switch;
-      scan_rises(5);
+      phase = PHASE_FREE;
+      note_switch(leave_capture ? KIND_LEAVE_CAPTURE : KIND_LEAVE_SHIFT);
+      #(4.0 * SCAN_PERIOD);
     end
 
-    strict_func = 1;
+    phase = PHASE_FUNC;
     #(20000.0);
-    $display("mode switches %0d, captures %0d", switches, captures);
-    $display("switch phase bins hit (of 20): core PLL %0d, net PLL %0d", $countones(core_bins), $countones(net_bins));
-    $display("shortest pulses: core high %0.1f low %0.1f ps, net high %0.1f low %0.1f ps",
-             core_min_high, core_min_low, net_min_high, net_min_low);
-    if (core_bins != 20'hFFFFF || net_bins != 20'hFFFFF) begin
-      $display("ERROR the sweep missed part of a PLL period");
-      errors = errors + 1;
+
+    // Coverage of the switch instants
+    hit = 0;
+    needed = 0;
+    for (kind = 0; kind < KINDS; kind = kind + 1) begin
+      for (slot = kind * 2; slot < kind * 2 + 2; slot = slot + 1) begin
+        for (clock = 0; clock < 4; clock = clock + 1) begin
+          if (clock == 2 && moves_scan_en(kind)) continue;
+          mask = clock < 3 ? 40'h00000FFFFF : moves_scan_en(kind) ? 40'h00000FFFFF : 40'hFFFFFFFFFF;
+          masked = phase_bins[slot * 4 + clock] & mask;
+          hit = hit + $countones(masked);
+          needed = needed + $countones(mask);
+          if (masked != mask) begin
+            $display("ERROR switch kind %0d, scan_capture_sel %0d, clock %0d: phase bins %b", kind, slot % 2, clock, masked);
+            errors = errors + 1;
+          end
+        end
+      end
     end
+
+    // Coverage of each clock's phase to scan_clk at the switches
+    drift_hit = 0;
+    drift_needed = 0;
+    for (kind = 0; kind < KINDS; kind = kind + 1) begin
+      for (clock = 0; clock < 3; clock = clock + 1) begin
+        if (clock == 2 && moves_scan_en(kind)) continue;
+        drift = drift_bins[kind * 3 + clock];
+        drift_hit = drift_hit + $countones(drift);
+        drift_needed = drift_needed + 20;
+        if (drift != 20'hFFFFF) begin
+          $display("ERROR switch kind %0d, clock %0d: phase to scan_clk bins %b", kind, clock, drift);
+          errors = errors + 1;
+        end
+      end
+    end
+
+    errors = errors + u_check_core.errors + u_check_net.errors + u_check_ahb.errors;
+    $display("mode switches %0d, resets in func %0d, switch phase bins hit %0d of %0d, clock to scan_clk phase bins hit %0d of %0d",
+             switches, resets, hit, needed, drift_hit, drift_needed);
+    u_check_core.summary;
+    u_check_net.summary;
+    u_check_ahb.summary;
     if (errors == 0) $display("CLOCK_CONTROLLER PASS");
     else $display("CLOCK_CONTROLLER FAIL (%0d errors)", errors);
     $finish;
   end
 
   initial begin
-    #(400000000.0);
+    #(2.0e9);
     $display("CLOCK_CONTROLLER FAIL (watchdog)");
     $finish;
   end
