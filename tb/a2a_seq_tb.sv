@@ -782,6 +782,7 @@ module a2a_seq_tb;
   bit     rx_prev_expect = 1'b0;
   logic [19:0] rx_prev_pair = '0;
   bit     rx_drop = 1'b0;
+  bit     rx_ready_was_bad = 1'b0;
   int     rx_held = 0;
   int     rx_held_longest = 0;
   int     rx_skip = 0;
@@ -789,6 +790,19 @@ module a2a_seq_tb;
   longint rx_last_ps = 0;
   int     rx_beat_count = 0;
   longint rx_beat_ps = 0;
+
+  // Beats left over from a message cut by a fast-domain reset. With
+  // rx_keep_stale set the NIC keeps them and offers them first (state 3)
+  // when the next window opens, or with rx_stale_eager from the release on.
+  bit     rx_keep_stale = 1'b0;
+  bit     rx_stale_eager = 1'b0;
+  bit     rx_stale = 1'b0;
+  int     rx_stale_seq = 0;
+  int     rx_stale_round = 0;
+  int     rx_stale_index = 0;
+  int     rx_stale_beats = 0;
+  int     rx_stale_for = 0;
+  int     rx_stale_taken = 0;
 
   // Beats of the message on the wire (header beat 0), with the fault applied
   function automatic int rx_total_beats(int seq, int k);
@@ -862,7 +876,7 @@ module a2a_seq_tb;
     taken = 1'b0;
     msg_slot = rx_msg_seq % SLOTS;
 
-    if (!rx_drop && rx_state != 2) begin
+    if (!rx_drop && rx_state != 2 && rx_state != 3) begin
       while (rx_seq < started && d_retired[rx_seq % SLOTS]) begin
         rx_seq++;
         rx_round = 0;
@@ -872,7 +886,7 @@ module a2a_seq_tb;
     slot = rx_seq % SLOTS;
     awaited = rx_seq < started && !d_retired[slot] && rx_round < d_rounds[slot] && !d_rx_done[slot];
     stopping = rx_seq < started && d_stop[slot] && !d_retired[slot];
-    draining = rx_state == 2 && d_stop[msg_slot];
+    draining = (rx_state == 2 && d_stop[msg_slot]) || (rx_state == 3 && d_stop[rx_stale_for % SLOTS]);
     wanted = {d_coll[slot][15:0], rx_round[3:0]};
 
     if (checks_on) begin
@@ -883,11 +897,18 @@ module a2a_seq_tb;
         if (rx_prev_expect && expect_now && pair != rx_prev_pair)
           fail($sformatf("net_rx pair changed from %h/%0d to %h/%0d while net_rx_expect stayed high",
                          rx_prev_pair[19:4], rx_prev_pair[3:0], pair[19:4], pair[3:0]));
-        if (rx_after_last && (expect_now || ready_now))
+        // a window opened while a stopped collective's message was drained
+        // stays open for its own message
+        if (rx_after_last && (expect_now || ready_now)
+            && !(d_stop[msg_slot] && pair != {d_coll[msg_slot][15:0], rx_msg_round[3:0]}))
           fail($sformatf("net_rx_expect=%0d net_rx_ready=%0d in the cycle after the last beat of round %0d of %s",
                          expect_now, ready_now, rx_msg_round, describe(rx_msg_seq)));
-        if (ready_now && !expect_now && !draining && !rx_drop)
-          fail("net_rx_ready is high while net_rx_expect is low");
+        if (ready_now && !expect_now && !draining && !rx_drop) begin
+          if (!rx_ready_was_bad) fail("net_rx_ready is high while net_rx_expect is low");
+          rx_ready_was_bad = 1'b1;
+        end else begin
+          rx_ready_was_bad = 1'b0;
+        end
         if (expect_now && rx_state != 2 && !stopping && !rx_drop) begin
           if (!awaited)
             fail($sformatf("net_rx_expect is high (%h/%0d) with no round awaited (after %s)", pair[19:4],
@@ -899,6 +920,12 @@ module a2a_seq_tb;
         if (rx_state == 2 && !d_stop[msg_slot] && !expect_now)
           fail($sformatf("net_rx_expect fell inside the round-%0d message of %s", rx_msg_round,
                          describe(rx_msg_seq)));
+        // once is enough: the block drains the rest as after any error
+        if (rx_state == 3 && !d_stop[rx_stale_for % SLOTS] && !expect_now && rx_stale_taken > 0) begin
+          fail($sformatf("net_rx_expect fell after %0d of the beats left from before the reset, %s",
+                         rx_stale_taken, describe(rx_stale_for)));
+          d_stop[rx_stale_for % SLOTS] = 1'b1;
+        end
         rx_after_last = 1'b0;
 
         // beats of an expected message that the block holds off
@@ -909,12 +936,22 @@ module a2a_seq_tb;
           rx_held = 0;
         end
 
-        if (net_rx_valid && ready_now && !rx_drop) begin
+        if (net_rx_valid && ready_now && !rx_drop && rx_state == 3) begin
+          taken = 1'b1;
+          rx_stale_taken++;
+          if (rx_stale_index == rx_stale_beats - 1) begin
+            rx_state = 0;
+            rx_stale = 1'b0;
+          end else begin
+            rx_stale_index++;
+          end
+        end else if (net_rx_valid && ready_now && !rx_drop) begin
           if (rx_state == 0) begin
             fail("net_rx beat taken while none was offered");
           end else begin
             taken = 1'b1;
-            if (rx_msg_index > 0 && expect_now && pair != {d_coll[msg_slot][15:0], rx_msg_round[3:0]})
+            if (rx_msg_index > 0 && expect_now && pair != {d_coll[msg_slot][15:0], rx_msg_round[3:0]}
+                && !d_stop[msg_slot])
               fail($sformatf("net_rx beat %0d of round %0d of %s taken while net_rx_expect shows %h/%0d",
                              rx_msg_index, rx_msg_round, describe(rx_msg_seq), pair[19:4], pair[3:0]));
             if (rx_msg_index == 0) begin
@@ -976,6 +1013,13 @@ module a2a_seq_tb;
       end
       rx_drop = 1'b0;
       rx_after_last = 1'b0;
+      if (rx_stale && rx_stale_eager) begin
+        rx_state = 3;
+        rx_stale_taken = 0;
+        beat = rx_beat(rx_stale_seq, rx_stale_round, rx_stale_index);
+        nrx_valid_q <= 1'b1;
+        {nrx_last_q, nrx_header_q, nrx_data_q} <= beat;
+      end
     end else begin
       if (rx_state == 1 && !rx_msg_early && !taken) begin
         if (!expect_now || pair != {d_coll[msg_slot][15:0], rx_msg_round[3:0]} || d_retired[msg_slot]) begin
@@ -987,7 +1031,18 @@ module a2a_seq_tb;
         nrx_valid_q <= 1'b0;
         rx_state = 0;
       end
-      if (rx_state == 2) begin
+      if (rx_state == 3 && !taken && rx_stale_taken == 0 && d_retired[rx_stale_for % SLOTS]) begin
+        nrx_valid_q <= 1'b0;
+        rx_state = 0;
+        rx_stale = 1'b0;
+      end
+      if (rx_state == 3) begin
+        if (taken || !nrx_valid_q) begin
+          beat = rx_beat(rx_stale_seq, rx_stale_round, rx_stale_index);
+          nrx_valid_q <= 1'b1;
+          {nrx_last_q, nrx_header_q, nrx_data_q} <= beat;
+        end
+      end else if (rx_state == 2) begin
         if (taken || !nrx_valid_q) begin
           if (stall_rx > 0 && chance(stall_rx)) begin
             nrx_valid_q <= 1'b0;
@@ -1001,7 +1056,14 @@ module a2a_seq_tb;
         nrx_valid_q <= 1'b0;
         slot = rx_seq % SLOTS;
         awaited = rx_seq < started && !d_retired[slot] && rx_round < d_rounds[slot] && !d_rx_done[slot];
-        if (awaited && expect_now && pair == {d_coll[slot][15:0], rx_round[3:0]}
+        if (awaited && expect_now && pair == {d_coll[slot][15:0], rx_round[3:0]} && rx_stale) begin
+          rx_state = 3;
+          rx_stale_for = rx_seq;
+          rx_stale_taken = 0;
+          beat = rx_beat(rx_stale_seq, rx_stale_round, rx_stale_index);
+          nrx_valid_q <= 1'b1;
+          {nrx_last_q, nrx_header_q, nrx_data_q} <= beat;
+        end else if (awaited && expect_now && pair == {d_coll[slot][15:0], rx_round[3:0]}
             && !(stall_rx > 0 && chance(stall_rx))
             && !(rx_after_tx && !(d_tx_msgs[slot] > rx_round && net_cycle >= tx_done_cycle + 16))) begin
           rx_msg_early = 1'b0;
@@ -1127,6 +1189,15 @@ module a2a_seq_tb;
     tx_seq = started;
     tx_round = 0;
     tx_stalled = 1'b0;
+    if (rx_keep_stale && rx_state == 2 && rx_msg_index > 0) begin
+      rx_stale = 1'b1;
+      rx_stale_seq = rx_msg_seq;
+      rx_stale_round = rx_msg_round;
+      rx_stale_index = rx_msg_index;
+      rx_stale_beats = rx_msg_beats;
+      rx_stale_for = started;
+      rx_stale_taken = 0;
+    end
     rx_drop = 1'b1;
     rx_skip = started;
   endfunction
@@ -1275,6 +1346,11 @@ module a2a_seq_tb;
     end else begin
       if (status[0] || status[1] || status[15:8] != code || status[3:2] != 0)
         fail($sformatf("STATUS %h after the stop of %s, expected ERROR=%0d", status, describe(seq), code));
+      // a collective that never stopped is aborted, so that the next START is taken
+      if (status[0]) begin
+        ahb_write(REG_CTRL, 32'h2);
+        repeat (40) @(posedge hclk);
+      end
     end
     retire(seq);
     wait_network_past(seq);
@@ -1345,6 +1421,42 @@ module a2a_seq_tb;
         drive_resets(which, 1'b1);
       end
     join_none
+  endtask
+
+  // Both network ports at least beats into round 0 of collective seq
+  task automatic wait_mid_message(int seq, int beats);
+    wait ((tx_seq == seq && tx_round == 0 && tx_in_message && tx_beat >= beats)
+          && (rx_state == 2 && rx_msg_seq == seq && rx_msg_round == 0 && rx_msg_index >= beats));
+  endtask
+
+  // A fast-domain reset alone at its minimum length, with START of the
+  // recovery on the first hclk edge after the release and host words at once
+  task automatic pulse_and_recover(int which, int recovery);
+    longint t0 = clear_instant(now_ps() + 1, MIN_RESET_PS);
+    wait_until_ps(t0);
+    drive_resets(which, 1'b0);
+    hard_abandon();
+    release_with_transfer(which, t0 + MIN_RESET_PS);
+    start(recovery, 1'b1, 1'b0);
+  endtask
+
+  task automatic wait_for_fault(int seq);
+    longint limit = now_ps() + 64'd20_000_000;
+    while (!d_stop[seq % SLOTS] && now_ps() < limit) @(posedge hclk);
+    if (!d_stop[seq % SLOTS]) fail($sformatf("the injected fault of %s was never taken", describe(seq)));
+  endtask
+
+  // finish_good, and where the block stopped the collective instead, drop
+  // it on the bench side too so that later collectives still line up
+  task automatic finish_settled(int seq, output logic [31:0] irq_status);
+    int slot = seq % SLOTS;
+    finish_good(seq, irq_status);
+    if (!d_out_done[slot]) begin
+      d_stop[slot] = 1'b1;
+      ahb_write(REG_CTRL, 32'h2);
+      retire(seq);
+      wait_network_past(seq);
+    end
   endtask
 
   // ------------------------------------------------------------------
@@ -1603,6 +1715,7 @@ module a2a_seq_tb;
 
   task automatic test_errors();
     int seq;
+    int next;
     int code;
     int peers;
     int rank;
@@ -1710,6 +1823,52 @@ module a2a_seq_tb;
     wait (rx_seq > seq || (rx_seq == seq && rx_round >= 1));
     ahb_write(REG_CTRL, 32'h1);
     finish_good(seq, irq_status);
+
+    // ABORT about 100 beats into 256-beat messages both ways: the net_tx
+    // message is completed with zero data beats and the net_rx message is
+    // drained, each up to its last beat. Then a second header inside a long
+    // message, and a data beat where round 0's header is due in a collective
+    // with no reset before it.
+    seq = arm(1024, urange(0, 1023), 16, fresh_coll());
+    start(seq, 1'b0, 1'b1);
+    wait_mid_message(seq, 100);
+    d_stop[seq % SLOTS] = 1'b1;
+    if (verbose) $display("%0.3f ns: abort %s", $realtime, describe(seq));
+    ahb_write(REG_CTRL, 32'h2);
+    confirm_stop(seq, ERR_ABORTED, 1'b0);
+    for (int fault = FAULT_HEADER_MID; fault <= FAULT_DATA_FIRST; fault++) begin
+      seq = arm(fault == FAULT_HEADER_MID ? 1024 : 8, 5, 16, fresh_coll());
+      d_fault[seq % SLOTS] = fault;
+      d_fault_round[seq % SLOTS] = 0;
+      d_fault_beat[seq % SLOTS] = 100;
+      start(seq, 1'b0, 1'b1);
+      wait (d_stop[seq % SLOTS]);
+      confirm_stop(seq, ERR_BAD_LENGTH, 1'b0);
+    end
+
+    // ABORT with a NIC that is slow to finish the cut net_rx message, so the
+    // drain overlaps the next collective. Its window opens during the drain
+    // and stays open for its own message after the drained last beat.
+    seq = arm(1024, urange(0, 1023), 16, fresh_coll());
+    start(seq, 1'b0, 1'b1);
+    wait_mid_message(seq, 100);
+    stall_rx = 97;
+    d_stop[seq % SLOTS] = 1'b1;
+    ahb_write(REG_CTRL, 32'h2);
+    status_poll(seq, status);
+    if (status[0] || status[15:8] != ERR_ABORTED)
+      fail($sformatf("STATUS %h after the stop of %s, expected ERROR=4", status, describe(seq)));
+    irq_check_clear(irq_status);
+    retire(seq);
+    next = arm(8, urange(0, 7), 32, fresh_coll());
+    start(next, 1'b0, 1'b1);
+    wait ((net_rx_expect === 1'b1 && {net_rx_coll_id, net_rx_round} == {d_coll[next % SLOTS][15:0], 4'd0})
+          || rx_state != 2);
+    if (rx_state != 2) fail("bench: the drain ended before the next window opened");
+    repeat (200) @(posedge clk_net);
+    stall_rx = 0;
+    finish_settled(next, irq_status);
+    run_good(1024, urange(0, 1023), 16);
     wait_quiet();
   endtask
 
@@ -1734,30 +1893,50 @@ module a2a_seq_tb;
       fail($sformatf("early offers not exercised: %0d taken, longest wait %0d cycles", early_taken, early_longest));
   endtask
 
+  task automatic measure_turnaround(int peers, int bytes, inout int worst);
+    int seq;
+    logic [31:0] irq_status;
+    logic [31:0] turnaround;
+    seq = arm(peers, urange(0, peers - 1), bytes, fresh_coll());
+    start(seq, 1'b0, 1'b1);
+    ahb_read(REG_TURNAROUND, turnaround);
+    if (turnaround != 0 && !(rx_seq > seq || rx_round > 0))
+      fail($sformatf("TURNAROUND %h right after START of %s, expected 0", turnaround, describe(seq)));
+    finish_good(seq, irq_status);
+    ahb_read(REG_TURNAROUND, turnaround);
+    $display("turnaround %0d cycles, %s, %0s", turnaround, describe(seq),
+             rx_after_tx ? "arrivals after the send" : "arrivals waiting");
+    if (turnaround[31:8] != 0 || turnaround == 0 || turnaround > 7)
+      fail($sformatf("TURNAROUND %h for %s, the bound is 7", turnaround, describe(seq)));
+    if (turnaround > worst) worst = turnaround;
+  endtask
+
   task automatic test_turnaround();
     int seq;
     int worst = 0;
     int peer_list[3] = '{4, 5, 6};
     // B / 8 even, so that the NIC may hold each arrival back at either lane setting
     int byte_list[2] = '{16, 48};
+    int odd_peers[8] = '{768, 3, 5, 6, 7, 12, 100, 1000};
+    int odd_bytes[4] = '{16, 32, 64, 48};
     logic [31:0] irq_status;
     logic [31:0] turnaround;
     rx_after_tx = 1'b1;
-    for (int p = 0; p < 3; p++) begin
-      for (int b = 0; b < 2; b++) begin
-        seq = arm(peer_list[p], urange(0, peer_list[p] - 1), byte_list[b], fresh_coll());
-        start(seq, 1'b0, 1'b1);
-        ahb_read(REG_TURNAROUND, turnaround);
-        if (turnaround != 0 && !(rx_seq > seq || rx_round > 0))
-          fail($sformatf("TURNAROUND %h right after START of %s, expected 0", turnaround, describe(seq)));
-        finish_good(seq, irq_status);
-        ahb_read(REG_TURNAROUND, turnaround);
-        $display("turnaround %0d cycles, %s", turnaround, describe(seq));
-        if (turnaround[31:8] != 0 || turnaround == 0 || turnaround > 7)
-          fail($sformatf("TURNAROUND %h for %s, the bound is 7", turnaround, describe(seq)));
-        if (turnaround > worst) worst = turnaround;
-      end
+    for (int p = 0; p < 3; p++)
+      for (int b = 0; b < 2; b++)
+        measure_turnaround(peer_list[p], byte_list[b], worst);
+
+    // Peer counts that are not powers of two, with each arrival held until
+    // the round's send is out and with the peer's message already waiting in
+    // the NIC. At P = 768 with 16 B blocks, round 8 sends 256 blocks and
+    // keeps 512.
+    for (int held = 0; held < 2; held++) begin
+      rx_after_tx = held == 1;
+      for (int p = 0; p < 8; p++)
+        for (int b = 0; b < 4; b++)
+          if (odd_peers[p] * odd_bytes[b] <= 16384) measure_turnaround(odd_peers[p], odd_bytes[b], worst);
     end
+    rx_after_tx = 1'b1;
 
     // one round: no change of round to measure
     seq = arm(2, 1, 32, fresh_coll());
@@ -1770,6 +1949,175 @@ module a2a_seq_tb;
     $display("FIGURE turnaround_cycles %0d", worst);
   endtask
 
+  // A fast-domain reset alone in the rounds of a collective, after which
+  // nothing may start until the next START: STATUS keeps ERROR = 5 with BUSY
+  // and PHASE at 0, and the port checkers see host_in_ready, net_tx_valid and
+  // net_rx_expect stay low
+  task automatic reset_then_idle(int which);
+    int target;
+    longint t0;
+    logic [31:0] status;
+    logic [31:0] irq_status;
+    target = arm(16, urange(0, 15), 64, fresh_coll());
+    start(target, 1'b0, 1'b1);
+    wait (tx_seq == target && tx_round >= 1);
+    t0 = clear_instant(now_ps() + 1, MIN_RESET_PS);
+    wait_until_ps(t0);
+    drive_resets(which, 1'b0);
+    hard_abandon();
+    wait_until_ps(t0 + MIN_RESET_PS);
+    drive_resets(which, 1'b1);
+    for (int i = 0; i < 24; i++) begin
+      ahb_read(REG_STATUS, status);
+      if (status[0] || status[1] || status[15:8] != ERR_RESET || status[3:2] != 0)
+        fail($sformatf("STATUS %h %0d ns after a reset (%0d) of %s, %0d STARTs so far, expected ERROR=5 and idle",
+                       status, (now_ps() - t0) / 1000, which, describe(target), started));
+      repeat (16) @(posedge hclk);
+    end
+    irq_check_clear(irq_status);
+    if (!irq_status[1]) fail($sformatf("IRQ_STATUS %h after a reset (%0d) of %s", irq_status, which, describe(target)));
+  endtask
+
+  // Resets alone in the middle of 256-beat messages both ways. The NIC
+  // drops the rest of the cut net_rx message, or offers it ahead of the
+  // next collective's first message, or offers it from the release on. The
+  // block must take and drop those beats while net_rx_expect is high, up to
+  // the first header, which is checked as usual. After that header a data
+  // beat in a header's place is error 3 again, and an abort before any
+  // header leaves the discard for the collective after it.
+  task automatic reset_mid_message();
+    int which_list[9] = '{RESET_CORE, RESET_NET, RESET_CORE, RESET_NET, RESET_CORE, RESET_NET, RESET_CORE,
+                          RESET_NET, RESET_CORE};
+    int nic_list[9] = '{1, 1, 1, 1, 2, 2, 1, 0, 0};
+    int fault_list[9] = '{FAULT_NONE, FAULT_NONE, FAULT_DATA_FIRST, FAULT_DEST, FAULT_NONE, FAULT_NONE, FAULT_NONE,
+                          FAULT_NONE, FAULT_NONE};
+    int target;
+    int recovery;
+    int which;
+    int left;
+    logic [31:0] irq_status;
+    for (int n = 0; n < 9; n++) begin
+      which = which_list[n];
+      rx_keep_stale = nic_list[n] != 0;
+      rx_stale_eager = nic_list[n] == 2;
+      target = arm(1024, urange(0, 1023), 16, fresh_coll());
+      start(target, 1'b0, 1'b1);
+      if (n == 6) recovery = arm(64, urange(0, 63), 64, fresh_coll());
+      else recovery = arm(8, urange(0, 7), 32, fresh_coll());
+      d_fault[recovery % SLOTS] = fault_list[n];
+      d_fault_round[recovery % SLOTS] = (fault_list[n] == FAULT_DATA_FIRST) ? 1 : 0;
+      queue_descriptor(recovery);
+      ahb_go(1'b0);
+      wait_mid_message(target, 100);
+      if (n == 6) stall_host_in = 60;
+      pulse_and_recover(which, recovery);
+      left = rx_stale ? rx_stale_beats - rx_stale_index : 0;
+      if (rx_keep_stale && left < 100)
+        fail($sformatf("bench: %0d beats left of the cut message, expected over 100", left));
+      if (n == 6) begin
+        wait (hi_count >= 4);
+        d_stop[recovery % SLOTS] = 1'b1;
+        ahb_write(REG_CTRL, 32'h2);
+        confirm_stop(recovery, ERR_ABORTED, 1'b0);
+        stall_host_in = 0;
+        if (!rx_stale || rx_stale_taken != 0)
+          fail($sformatf("%0d beats left from before the reset (%0d) were taken in ingress", rx_stale_taken, which));
+        recovery = arm(8, urange(0, 7), 32, fresh_coll());
+        start(recovery, 1'b0, 1'b1);
+      end
+      if (fault_list[n] != FAULT_NONE) begin
+        wait_for_fault(recovery);
+        confirm_stop(recovery, fault_list[n] == FAULT_DEST ? ERR_BAD_HEADER : ERR_BAD_LENGTH, 1'b0);
+      end else begin
+        finish_settled(recovery, irq_status);
+        if (!irq_status[1] && n != 6)
+          fail($sformatf("IRQ_STATUS %h after a reset (%0d) and recovery", irq_status, which));
+      end
+      if (rx_keep_stale && (rx_stale || rx_stale_taken != left))
+        fail($sformatf("%0d of the %0d beats left from before the reset (%0d) were taken", rx_stale_taken, left,
+                       which));
+      rx_keep_stale = 1'b0;
+      rx_stale_eager = 1'b0;
+      rx_stale = 1'b0;
+
+      // no reset since the last header
+      if (n < 2) begin
+        target = arm(8, urange(0, 7), 32, fresh_coll());
+        d_fault[target % SLOTS] = FAULT_DATA_FIRST;
+        d_fault_round[target % SLOTS] = 0;
+        start(target, 1'b0, 1'b1);
+        wait_for_fault(target);
+        confirm_stop(target, ERR_BAD_LENGTH, 1'b0);
+      end
+      run_good(8, urange(0, 7), 32);
+    end
+  endtask
+
+  // hresetn alone resets no fast domain, so a data beat in place of a
+  // header after it is still error 3
+  task automatic ahb_reset_no_discard();
+    int seq;
+    longint t0;
+    run_good(8, urange(0, 7), 32);
+    t0 = clear_instant(now_ps() + 1, MIN_RESET_PS);
+    wait_until_ps(t0);
+    drive_resets(RESET_AHB, 1'b0);
+    irq_enable = 0;
+    wait_until_ps(t0 + MIN_RESET_PS);
+    drive_resets(RESET_AHB, 1'b1);
+    repeat (4) @(posedge hclk);
+    seq = arm(8, urange(0, 7), 32, fresh_coll());
+    d_fault[seq % SLOTS] = FAULT_DATA_FIRST;
+    d_fault_round[seq % SLOTS] = 0;
+    start(seq, 1'b0, 1'b1);
+    wait_for_fault(seq);
+    confirm_stop(seq, ERR_BAD_LENGTH, 1'b0);
+    run_good(8, urange(0, 7), 32);
+  endtask
+
+  // START written while a fast-domain reset is low is held until the
+  // release. An ABORT written in that wait cancels it with ERROR = 4 and
+  // nothing starts; without one the collective runs after the release.
+  task automatic start_in_reset(int which, bit cancel);
+    int seq;
+    longint t0;
+    logic [31:0] status;
+    logic [31:0] irq_status;
+    seq = arm(8, urange(0, 7), 32, fresh_coll());
+    queue_descriptor(seq);
+    ahb_go(1'b0);
+    t0 = clear_instant(now_ps() + 1, 25000);
+    wait_until_ps(t0);
+    drive_resets(which, 1'b0);
+    hard_abandon();
+    wait_until_ps(t0 + 10000);
+    if (cancel) begin
+      aq_push(REG_CTRL, 1'b1, 32'h1);
+      aq_push(REG_CTRL, 1'b1, 32'h2);
+      ahb_go(1'b0);
+      if (now_ps() >= t0 + 25000) fail("bench: START and ABORT did not fit inside the reset");
+      wait_until_ps(t0 + 25000);
+      drive_resets(which, 1'b1);
+      // the armed slot is never started, so the next one reuses it
+      armed--;
+      for (int i = 0; i < 24; i++) begin
+        ahb_read(REG_STATUS, status);
+        if (status[0] || status[1] || status[15:8] != ERR_ABORTED || status[3:2] != 0)
+          fail($sformatf("STATUS %h %0d ns after START and ABORT written in a reset (%0d), expected ERROR=4 and idle",
+                         status, (now_ps() - t0) / 1000, which));
+        repeat (16) @(posedge hclk);
+      end
+      irq_check_clear(irq_status);
+      if (!irq_status[1]) fail($sformatf("IRQ_STATUS %h after START and ABORT in a reset (%0d)", irq_status, which));
+    end else begin
+      start(seq, 1'b0, 1'b0);
+      if (now_ps() >= t0 + 25000) fail("bench: START did not fit inside the reset");
+      wait_until_ps(t0 + 25000);
+      drive_resets(which, 1'b1);
+      finish_good(seq, irq_status);
+    end
+  endtask
+
   // Each reset alone in ingress, rounds and egress of a collective
   task automatic test_reset_alone();
     int target;
@@ -1778,6 +2126,24 @@ module a2a_seq_tb;
     longint t0;
     logic [31:0] irq_status;
     logic [31:0] status;
+
+    // after an odd and an even number of STARTs from power-up
+    reset_then_idle(RESET_CORE);
+    run_good(8, urange(0, 7), 32);
+    run_good(5, urange(0, 4), 48);
+    reset_then_idle(RESET_CORE);
+    run_good(8, urange(0, 7), 32);
+    reset_then_idle(RESET_NET);
+    run_good(8, urange(0, 7), 32);
+    run_good(5, urange(0, 4), 48);
+    reset_then_idle(RESET_NET);
+    run_good(8, urange(0, 7), 32);
+    start_in_reset(RESET_CORE, 1'b1);
+    start_in_reset(RESET_NET, 1'b1);
+    start_in_reset(RESET_CORE, 1'b0);
+    start_in_reset(RESET_NET, 1'b0);
+    run_good(8, urange(0, 7), 32);
+
     for (int r = 0; r < 3; r++) begin
       which = (r == 0) ? RESET_CORE : (r == 1) ? RESET_NET : RESET_AHB;
       for (int phase = 1; phase <= 3; phase++) begin
@@ -1861,6 +2227,8 @@ module a2a_seq_tb;
     stall_host_out = 0;
     stall_tx = 0;
     stall_rx = 0;
+    reset_mid_message();
+    ahb_reset_no_discard();
     wait_quiet();
   endtask
 
@@ -1932,6 +2300,10 @@ module a2a_seq_tb;
     end
     wait_until_ps(t0);
     drive_resets(sweep_which, 1'b0);
+    if (sweep_free_tx) begin
+      stall_tx = 0;
+      ntx_ready_q = 1'b1;
+    end
     if ((sweep_which & (RESET_CORE | RESET_NET)) != 0) hard_abandon();
     else d_stop[sweep_target % SLOTS] = 1'b1;
     if ((sweep_which & RESET_AHB) != 0) irq_enable = 0;
@@ -1949,6 +2321,7 @@ module a2a_seq_tb;
 
   // fires the sweep's reset from the START edge while START is still on the bus
   bit     sweep_on_start = 1'b0;
+  bit     sweep_free_tx = 1'b0;
   bit     sweep_near_hclk = 1'b0;
   int     sweep_start_gap = 0;
   longint sweep_delay_ps = 0;
@@ -2014,6 +2387,39 @@ module a2a_seq_tb;
         wait_network_past(sweep_target);
       end
     end
+
+    // A core or network reset alone while net_tx is stalled with a message
+    // in the tx FIFO. The assertion is swept over a period of clk_net or of
+    // clk_core, and net_tx_ready is high from the assertion on, so any word
+    // left over from before the reset would leave at once.
+    for (int offset = 0; offset < 16; offset++) begin
+      sweep_which = (offset % 2 == 0) ? RESET_CORE : RESET_NET;
+      sweep_near_hclk = 1'b0;
+      sweep_start_gap = (offset / 2) % 3;
+      sweep_target = arm(64, urange(0, 63), 64, fresh_coll());
+      sweep_recovery = arm(64, d_rank[sweep_target % SLOTS], 64, fresh_coll());
+      recovery_coll = d_coll[sweep_recovery % SLOTS];
+      sweep_done = 1'b0;
+      stall_tx = 100;
+      start(sweep_target, 1'b0, 1'b1, 32'h1, recovery_coll);
+      wait (net_tx_valid === 1'b1 && !hi_open);
+      repeat (urange(2, 40)) @(posedge clk_net);
+      if ((offset / 2) % 2 == 0) begin
+        @(posedge clk_net);
+        step = 2 * net_half_ps;
+      end else begin
+        @(posedge clk_core);
+        step = 2 * core_half_ps;
+      end
+      fraction = ((offset / 4) * step) / 4 + urange(0, int'(step / 4) - 1);
+      sweep_free_tx = 1'b1;
+      sweep_reset(now_ps() + fraction, 1'b0);
+      sweep_free_tx = 1'b0;
+      finish_good(sweep_recovery, irq_status);
+      if (!irq_status[1])
+        fail($sformatf("IRQ_STATUS %h after a reset (%0d) with a message in the tx FIFO", irq_status, sweep_which));
+      wait_network_past(sweep_target);
+    end
     wait_quiet();
   endtask
 
@@ -2043,10 +2449,12 @@ module a2a_seq_tb;
     void'($urandom(seed));
     case (test_name)
       "large":       watchdog_ns = 60000;
+      "errors":      watchdog_ns = 80000;
+      "turnaround":  watchdog_ns = 100000;
       "random":      watchdog_ns = 60000;
       "wrap":        watchdog_ns = 400000;
-      "reset_alone": watchdog_ns = 80000;
-      "reset_sweep": watchdog_ns = 80000;
+      "reset_alone": watchdog_ns = 200000;
+      "reset_sweep": watchdog_ns = 200000;
       default:       watchdog_ns = 30000;
     endcase
 
