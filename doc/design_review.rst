@@ -256,6 +256,27 @@ Run results are in the run records.
        This narrowing of the specification's turnaround target is listed
        as open.
      - ``+test=turnaround`` (arrival-decided rounds only)
+   * - S1
+     - A core or network reset in mid-message, P = 1,024, 16 B, round 0,
+       after 100 of 256 data beats. The NIC is not reset and cannot see
+       ``rst_core_n``. On ``net_rx`` the other 156 beats are still at the
+       head of its queue and reach the next collective ahead of its
+       header, which stops it with error 3. On ``net_tx`` the cut message
+       never ends. After an abort the message was drained, but when the
+       next collective had opened its window before the drain's last
+       beat, that beat closed the window and the collective hung.
+     - high
+     - After every fast-domain reset ``net_rx`` takes and drops data beats
+       until the first header, with no error, and from that header on a
+       data beat in place of a header is error 3 again. Only a message
+       begun under the window closes it. On ``net_tx`` a header beat
+       always begins a message and is the first beat after a reset, and
+       the NIC drops the cut message there. The abort case also showed a
+       queued write leaving in the flush cycle into the half being read,
+       and no write now leaves in that cycle.
+     - reference model tests of ``NetRxPort``; testbench runs of a cut
+       message whose rest is offered after the release, and of an abort
+       whose drain overlaps the next window (planned)
 
 The reviewers also worked through the Bruck placement and egress order,
 the peer and count arithmetic for odd P, the slot-of-one-fate rule from

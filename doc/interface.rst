@@ -326,7 +326,10 @@ beat are 0. Header fields (all other header bits are 0):
 ``net_tx`` sends exactly one message per round, round 0 first. A message
 is not started (its header made valid) until the whole message or its
 header and 8 data beats are ready inside the block, so that the network
-sees at most short gaps.
+sees at most short gaps. On ``net_tx`` a header beat always begins a new
+message. The only message that can lack its ``last`` beat is one cut off
+by a core or network reset (see Resets), and the NIC must drop such a
+message when the next header beat arrives.
 
 One exception couples the two network ports. With 8-byte granules
 (``GRANULE_LANES`` = 8) and B / 8 odd, the kept half of each slot shared
@@ -364,6 +367,26 @@ either error the remainder of the message, up to its ``last`` beat, is
 accepted and discarded, the collective stops, and ``IRQ_STATUS.ERROR`` is
 set.
 
+A message that has begun on ``net_rx`` (its first beat was taken and not
+dropped by the discard described below) is always taken up to its
+``last`` beat, and the NIC must deliver the whole of it. When the collective stops first, the rest is drained with
+``net_rx_ready`` high, however long the NIC takes, and the drain can
+overlap the next collective. Only a message whose first beat was taken
+while ``net_rx_expect`` was high counts as the expected one, so the last
+beat of a drained message never closes a window that was opened after
+the message began. That window stays open, and its message follows the
+drained one.
+
+After every reset of the fast domains, ``net_rx`` drops data beats until
+it takes a header beat. While ``net_rx_expect`` is high it accepts every
+data beat (``header`` = 0) and discards it with no error, ``last`` or
+not. The first header beat taken after the release ends the discard and
+is checked as usual. From then on, a data beat where a header is expected
+is error 3 again. For example, at P = 1,024 with 16 B blocks, a reset
+after 100 of the 256 data beats of round 0 can leave 156 beats at the
+head of the NIC's queue, and the next collective takes and drops them
+before the header of its own round 0.
+
 A collective that stops on an error or an abort ends its phase at once.
 A message whose header is already in the block's egress FIFO is completed
 with zero data beats up to its ``last``, so the network always sees whole
@@ -393,6 +416,11 @@ Ordering where requests meet
      - not accepted (``net_rx_ready`` stays low)
    * - next-collective message offered while the current one is shown
      - its header is taken and the collective stops with error 2
+   * - last beat of a drained message taken while a later window is shown
+     - the window stays open for its own message
+   * - data beats left from before a core or network reset, offered while
+       ``net_rx_expect`` is high
+     - taken and dropped up to the first header beat, with no error
 
 Resets
 ------
@@ -410,8 +438,7 @@ A reset of any domain while BUSY stops the collective with error 5. For a
 core or network reset, the AHB side shows ``BUSY`` = 0 and ``ERROR`` = 5
 and sets ``IRQ_STATUS.ERROR``. For ``hresetn`` alone, the core abandons the
 collective, and after the release the AHB registers read as after reset,
-with ``BUSY`` = 0. A message half sent on ``net_tx`` at a core or network
-reset stays incomplete, and the NIC must drop it.
+with ``BUSY`` = 0.
 
 Each reset must be held low for at least 10 ns, four hclk periods, so that
 every synchronizer and every handshake between the domains sees it in all
@@ -422,9 +449,14 @@ release as described under Registers, and the stream ports of the
 released logic follow their phase from the fourth cycle of their clock
 after the release.
 
-A message half received on ``net_rx`` at a core or network reset is lost,
-and the NIC must drop its remaining beats. Messages that the NIC holds for
-a collective that stopped on an error, an abort or a reset are no longer
+A core or network reset cuts off any message in flight on the network
+ports. A message half sent on ``net_tx`` never gets its ``last`` beat. The
+block's first beat after the release is a header beat, which ends the
+cut message for the NIC. A message half received on ``net_rx`` is lost.
+The NIC may drop its remaining beats or still offer them, since ``net_rx``
+discards data beats after the release up to the first header (see Network
+ports). Messages that the NIC holds for a collective that stopped on an
+error, an abort or a reset, and has not begun to deliver, are no longer
 wanted, and the host must have the NIC drop them.
 
 Test modes

@@ -94,7 +94,8 @@ instantiate kit cells.
      - east egress port registers and the message start policy
    * - ``net_rx_port``
      - clk_net
-     - east ingress port registers, rx window display, drain
+     - east ingress port registers, rx window display, drain, discard
+       after reset
    * - ``ahb_regs``
      - hclk
      - AHB-Lite slave and the register map
@@ -600,6 +601,12 @@ margin.
 Toggle receivers (start, abort, status and rx window) load their reference
 from the synchronized toggle while their side is in reset. Otherwise a
 reset of one side alone could make a stale toggle look like a new START.
+
+A fast-domain reset cuts the network messages in flight, while the NIC
+keeps its state. ``net_rx_port`` therefore comes out of reset dropping
+data beats until it takes a header, which removes the rest of a cut
+message that the NIC still offers. On ``net_tx`` the first beat after the
+release is always a header, and the NIC ends the cut message there.
 
 Scan
 ~~~~

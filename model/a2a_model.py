@@ -136,6 +136,47 @@ def unpack(words, length):
     return data[:length]
 
 
+class NetRxPort:
+    """Message boundaries at net_rx, kept across collectives and cleared by a reset.
+
+    A message whose first beat was taken is taken up to its last beat, even
+    after its collective stopped. After a reset, data beats are dropped until
+    the first header beat, since the NIC may still offer the rest of a message
+    that the reset cut off.
+    """
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.discarding = True
+        self.in_message = False
+
+    def drain(self, beats):
+        """Drops the rest of a begun message and returns the beats after its last one."""
+        beats = list(beats)
+        while self.in_message and beats:
+            self.in_message = not beats.pop(0).last
+        return beats
+
+    def take(self, beats):
+        """Returns the beats that reach the checks, after any drain and discard."""
+        kept = []
+        for beat in self.drain(beats):
+            if self.discarding and not beat.header:
+                continue
+            if beat.header:
+                self.discarding = False
+            kept.append(beat)
+        return kept
+
+    def taken(self, beats, used):
+        """Marks the first used beats as taken; a stop drains the rest of the message."""
+        for beat in list(beats)[:used]:
+            self.in_message = not beat.last
+        return self.drain(list(beats)[used:])
+
+
 class Collective:
     """One collective as the block runs it, driven round by round."""
 
@@ -144,6 +185,7 @@ class Collective:
         self.error = descriptor.check()
         self.blocks = None
         self.round = 0
+        self.used = 0
 
     def ingress(self, stream):
         """Takes the host_in stream (bytes, at least P x B) and places block j at index (j - R) mod P."""
@@ -174,6 +216,7 @@ class Collective:
                           coll_id=d.coll_id, beats=d.data_beats(k))
 
         # header beat
+        self.used = 1
         if not beats or not beats[0].header or beats[0].last:
             return self.stop(ERROR_BAD_LENGTH)
         if Header.from_word(beats[0].data) != expected:
@@ -182,6 +225,7 @@ class Collective:
         # data beats
         data = []
         for beat in beats[1:]:
+            self.used += 1
             if beat.header:
                 return self.stop(ERROR_BAD_LENGTH)
             data.append(beat.data)
@@ -212,12 +256,14 @@ class Collective:
         return [(word, position == len(words) - 1) for position, word in enumerate(words)]
 
 
-def run(descriptor, host_in, arrivals):
+def run(descriptor, host_in, arrivals, port=None):
     """Runs one collective at one rank.
 
     arrivals holds, for each round, the list of beats offered on net_rx. The
     message of a round is given in full even when that round then stops on an
-    error, although the port may complete it with zero data beats.
+    error, although the port may complete it with zero data beats. A port
+    carries the message boundaries over from earlier collectives and resets;
+    without one, the collective starts clean.
     """
     collective = Collective(descriptor)
     outcome = Outcome(error=collective.error)
@@ -226,11 +272,33 @@ def run(descriptor, host_in, arrivals):
     collective.ingress(host_in)
     for k in range(descriptor.rounds):
         outcome.messages.append(collective.message_out())
-        outcome.error = collective.receive(arrivals[k])
+        beats = arrivals[k] if port is None else port.take(arrivals[k])
+        outcome.error = collective.receive(beats)
+        if port is not None:
+            port.taken(beats, collective.used)
         if outcome.error:
             return outcome
     outcome.host_out = collective.egress()
     return outcome
+
+
+def nic_messages(beats):
+    """Whole messages as the NIC takes them from net_tx.
+
+    A header beat always begins a new message, so a message that a reset cut
+    off before its last beat is dropped when the next header arrives.
+    """
+    messages = []
+    current = None
+    for beat in beats:
+        if beat.header:
+            current = [beat]
+        elif current is not None:
+            current.append(beat)
+        if current is not None and beat.last:
+            messages.append(current)
+            current = None
+    return messages
 
 
 def run_system(descriptors, host_inputs):

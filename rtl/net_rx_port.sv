@@ -4,6 +4,8 @@
 // the toggle. net_rx_expect is high from the window load until the last
 // beat of the expected message, and ready follows it with a FIFO margin,
 // except that a message already begun is always taken up to its last beat.
+// After a reset, data beats are dropped until the first header, because the
+// NIC may still hold the rest of a message that the reset cut off.
 module net_rx_port (
   input  logic         clk,
   input  logic         rst_n,
@@ -30,6 +32,7 @@ module net_rx_port (
   localparam logic [5:0] FIFO_DEPTH = 6'd16;
 
   logic         accept;
+  logic         keep;
   logic         beat_valid;
   logic [255:0] beat_data;
   logic         beat_header;
@@ -43,18 +46,32 @@ module net_rx_port (
   logic         consumed_next;
   logic         in_message;
   logic         in_message_next;
+  logic         owned;
+  logic         owned_next;
+  logic         window_begin;
+  logic         discarding;
   logic         expect_next;
   logic [5:0]   fifo_used;
   logic         fifo_room;
 
   assign accept = net_rx_valid & net_rx_ready;
+  assign keep = accept & (net_rx_header | ~discarding);
 
   // Port input registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;
     end else begin
-      beat_valid <= accept;
+      beat_valid <= keep;
+    end
+  end
+
+  // Remnant discard, from reset to the first header taken
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      discarding <= 1'b1;
+    end else if (accept & net_rx_header) begin
+      discarding <= 1'b0;
     end
   end
 
@@ -96,10 +113,12 @@ module net_rx_port (
   end
 
   // Message tracking
-  // Only the expected message marks the window used, so the tail of a
-  // drained message never closes a later window.
-  assign consumed_next = ~window_load & (consumed | (accept & net_rx_last & net_rx_expect));
-  assign in_message_next = accept ? ~net_rx_last : in_message;
+  // Only a message that began under the window marks it used, so the tail
+  // of a drained message never closes a later window.
+  assign window_begin = keep & ~in_message & net_rx_expect;
+  assign owned_next = ~window_load & (accept ? ~net_rx_last & (owned | window_begin) : owned);
+  assign consumed_next = ~window_load & (consumed | (accept & net_rx_last & (owned | window_begin)));
+  assign in_message_next = keep ? ~net_rx_last : in_message;
 
   // The expect output drops for the cycle in which round and ID change.
   assign expect_next = window_load ? 1'b0 : window_valid & ~consumed_next;
@@ -113,11 +132,13 @@ module net_rx_port (
     if (!rst_n) begin
       consumed <= 1'b0;
       in_message <= 1'b0;
+      owned <= 1'b0;
       net_rx_expect <= 1'b0;
       net_rx_ready <= 1'b0;
     end else begin
       consumed <= consumed_next;
       in_message <= in_message_next;
+      owned <= owned_next;
       net_rx_expect <= expect_next;
       net_rx_ready <= (expect_next | in_message_next) & fifo_room;
     end

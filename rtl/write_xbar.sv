@@ -465,8 +465,10 @@ module write_xbar
     end
 
     // Bank write select
+    // No write leaves in the flush cycle. The phase is already idle then, so
+    // a queued round write would land in the half being read.
     always_comb begin
-      bw_en[b] = arr_sel[b] || pair_sel[b] || copy_sel[b];
+      bw_en[b] = (arr_sel[b] || pair_sel[b] || copy_sel[b]) && !flush;
       bw_half[b] = dst_half;
       if (arr_sel[b]) begin
         bw_row[b] = aq_row[b][aq_head[b]];

@@ -7,7 +7,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
 
 from a2a_model import (  # noqa: E402
     ERROR_BAD_DESCRIPTOR, ERROR_BAD_HEADER, ERROR_BAD_LENGTH, ERROR_NONE,
-    Beat, Descriptor, Header, pack, run, run_system, unpack,
+    Beat, Descriptor, Header, NetRxPort, nic_messages, pack, run, run_system, unpack,
 )
 
 COLL_ID = 0x1234
@@ -248,3 +248,104 @@ def test_bad_header_in_round1():
     out = run(d, host_stream(1, 4, 16), [good_round0(), message(1, 2, 1, [(3, 1), (2, 1)], 16)])
     assert out.error == ERROR_BAD_HEADER
     assert len(out.messages) == 2
+
+
+# Message boundaries across resets and stops, P = 4, R = 1, B = 16
+
+def stale_beats(count):
+    """Data beats left from a message that a reset or a stop cut off."""
+    return [Beat(0x5A00 + i, last=i == count - 1) for i in range(count)]
+
+
+def test_remnant_after_reset_is_dropped():
+    port = NetRxPort()
+    port.reset()
+    out = run_round0(stale_beats(156) + good_round0(), size=16)
+    assert out.error == ERROR_BAD_LENGTH
+    d = Descriptor(peers=4, rank=1, block_bytes=16, coll_id=COLL_ID)
+    out = run(d, host_stream(1, 4, 16), [stale_beats(156) + good_round0(),
+                                         message(1, 3, 1, [(3, 1), (2, 1)], 16)], port)
+    assert out.error == ERROR_NONE
+    expected = b"".join(block(s, 1, 16) for s in range(4))
+    assert unpack([w for w, _ in out.host_out], 64) == expected
+
+
+def test_remnant_without_last_is_dropped():
+    port = NetRxPort()
+    port.reset()
+    beats = [Beat(7), Beat(8)] + good_round0()
+    assert port.take(beats) == good_round0()
+
+
+def test_discard_ends_at_the_first_header():
+    port = NetRxPort()
+    port.reset()
+    d = Descriptor(peers=4, rank=1, block_bytes=16, coll_id=COLL_ID)
+    round1 = message(1, 3, 1, [(3, 1), (2, 1)], 16)
+    out = run(d, host_stream(1, 4, 16), [good_round0(), round1[1:]], port)
+    assert out.error == ERROR_BAD_LENGTH
+    assert not port.discarding
+
+
+def test_data_first_in_a_later_collective_is_an_error():
+    port = NetRxPort()
+    port.reset()
+    d = Descriptor(peers=4, rank=1, block_bytes=16, coll_id=COLL_ID)
+    round1 = message(1, 3, 1, [(3, 1), (2, 1)], 16)
+    assert run(d, host_stream(1, 4, 16), [good_round0(), round1], port).error == ERROR_NONE
+    assert run(d, host_stream(1, 4, 16), [good_round0()[1:], round1], port).error == ERROR_BAD_LENGTH
+
+
+def test_header_with_last_after_reset_is_an_error():
+    port = NetRxPort()
+    port.reset()
+    beats = good_round0()
+    beats[0] = Beat(beats[0].data, header=True, last=True)
+    d = Descriptor(peers=4, rank=1, block_bytes=16, coll_id=COLL_ID)
+    out = run(d, host_stream(1, 4, 16), [stale_beats(3) + beats], port)
+    assert out.error == ERROR_BAD_LENGTH
+    assert not port.discarding
+
+
+def test_drain_carries_into_the_next_collective():
+    """An abort after 100 of 257 beats; the other 157 come with the next window shown."""
+    port = NetRxPort()
+    port.reset()
+    cut = [Beat(Header(1, 0, 0, 0x77, 256).word, header=True)] + stale_beats(256)
+    assert port.take(cut[:101]) == cut[:101]
+    port.taken(cut[:101], 101)
+    assert port.in_message
+    d = Descriptor(peers=4, rank=1, block_bytes=16, coll_id=COLL_ID)
+    out = run(d, host_stream(1, 4, 16), [cut[101:] + good_round0(),
+                                         message(1, 3, 1, [(3, 1), (2, 1)], 16)], port)
+    assert out.error == ERROR_NONE
+    assert not port.in_message
+
+
+def test_drain_after_an_error_holds_headers():
+    """A header inside the rest of a drained message is drained with it."""
+    port = NetRxPort()
+    port.reset()
+    bad = replace_header(two_beat_round0(), source=2)
+    d = Descriptor(peers=4, rank=1, block_bytes=32, coll_id=COLL_ID)
+    out = run(d, host_stream(1, 4, 32), [bad[:2]], port)
+    assert out.error == ERROR_BAD_HEADER
+    assert port.in_message
+    assert port.take([bad[0], Beat(1, last=True)] + good_round0()) == good_round0()
+
+
+def test_reset_ends_a_drain():
+    port = NetRxPort()
+    port.reset()
+    cut = [Beat(Header(1, 0, 0, 0x77, 256).word, header=True)] + stale_beats(256)
+    port.taken(port.take(cut[:50]), 50)
+    port.reset()
+    assert port.take(cut[50:] + good_round0()) == good_round0()
+
+
+def test_nic_drops_a_message_cut_by_a_reset():
+    d = Descriptor(peers=4, rank=1, block_bytes=16, coll_id=COLL_ID)
+    out = run(d, host_stream(1, 4, 16), [good_round0(), message(1, 3, 1, [(3, 1), (2, 1)], 16)])
+    first, second = (m.beats for m in out.messages)
+    cut = [Beat(Header(2, 1, 0, 0x77, 256).word, header=True)] + [Beat(i) for i in range(100)]
+    assert nic_messages(cut + first + second) == [first, second]
