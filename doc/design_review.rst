@@ -232,8 +232,9 @@ Run results are in the run records.
        word that spans two rows (n = 3 entering round 1, 8 lanes) the
        word reaches the FIFO at edge 8.
      - low
-     - Open. Writing the oldest entry first would keep 7. At 4 lanes a
-       first word never spans two rows.
+     - Fixed with S3. The last arrival is now written only after every
+       copy of the round has been issued to the banks, so no copy can
+       wait behind it. At 8 lanes P = 4, 5 and 6 with 24 B blocks read 7.
      - ``+test=turnaround`` (TURNAROUND register)
    * - A3-1
      - Strict alternation reads a kept row between two sent rows. P = 4,
@@ -251,11 +252,10 @@ Run results are in the run records.
        (P = 768, B = 16, round 8) the copies finish about 35 cycles after
        the last arrival, so ``TURNAROUND`` reads above 7.
      - low
-     - The bound is applied where the last arrival decides the round,
-       which is how the interface specification states the register.
-       This narrowing of the specification's turnaround target is listed
-       as open.
-     - ``+test=turnaround`` (arrival-decided rounds only)
+     - Fixed with S3, which is the same case worked further. The
+       narrowed statement of the bound is gone from the interface
+       specification.
+     - as S3
    * - S1
      - A core or network reset in mid-message, P = 1,024, 16 B, round 0,
        after 100 of 256 data beats. The NIC is not reset and cannot see
@@ -277,6 +277,22 @@ Run results are in the run records.
      - reference model tests of ``NetRxPort``; testbench runs of a cut
        message whose rest is offered after the release, and of an abort
        whose drain overlaps the next window (planned)
+   * - S3
+     - Copies outlast arrivals when kept blocks outnumber sent ones.
+       P = 768, 16 B, round 8: 256 blocks sent and 512 kept, so each bank
+       takes 192 writes, and the last arrival was written 62 cycles before
+       the next round's first word (7 allowed). Power-of-two P hides it.
+       In simulation at 4 lanes, 26 of 66 shapes with P from 3 to 1,024
+       and B from 16 to 128 exceeded 7, up to 68 (P = 200, 80 B).
+     - high
+     - The beat that ends the message waits in the arrival stage until
+       every copy has been issued, the round's message is in the tx FIFO
+       and the next round is prepared, so that its write decides the
+       round. The same 66 shapes then read 6 at both lane settings.
+       ``TURNAROUND`` also skipped every second round when a count started
+       in the cycle of advance, which is fixed.
+     - ``+test=turnaround`` at non-power-of-two P with the kept blocks in
+       the majority (planned)
 
 The reviewers also worked through the Bruck placement and egress order,
 the peer and count arithmetic for odd P, the slot-of-one-fate rule from

@@ -221,11 +221,19 @@ and lag it by up to 16 hclk cycles.
 from the cycle after the last arriving slot of round k is written into
 the staging memory to the cycle in which the first data word of round
 k + 1 is written into the egress FIFO, and keeps the largest count of
-the collective (saturating at 255). It reads 0 when K = 1. The count
-includes any wait for the round's own send to finish, so back-pressure on
-``net_tx`` raises it; the specification's bound of 7 cycles applies where
-the last arrival decides the round. ``ahb_irq`` is ``|(IRQ_STATUS & IRQ_ENABLE)``. All RW
-registers reset to 0.
+the collective (saturating at 255). It reads 0 when K = 1. The block
+writes the last arriving slot of a round only after every kept block of
+the round has been copied, its own message of the round is in the egress
+FIFO and the next round is prepared. That write therefore decides the
+round, and the count covers only the path from it to the egress FIFO,
+which is at most 7 cycles in every round while ``net_tx_ready`` stays
+high. Back-pressure on ``net_tx`` can delay the next round's first
+word and raise the count. The one exception is the change from round 0 to
+round 1 with ``GRANULE_LANES`` = 8 and B / 8 odd, where the shared slots
+pair kept and arriving halves and round 0 is not held in this way.
+
+``ahb_irq`` is ``|(IRQ_STATUS & IRQ_ENABLE)``. All RW registers reset
+to 0.
 
 Error codes, in ``STATUS.ERROR``:
 

@@ -56,7 +56,7 @@ instantiate kit cells.
    * - ``write_xbar``
      - clk_core
      - per-bank write queues and scheduler, arrival addresses, round-0
-       pairing buffer, written-granule counters
+       pairing buffer, last-arrival hold, written-granule counters
    * - ``bank_pair`` (4)
      - clk_core
      - the bank's two macros (half 0 and half 1), their address, enable
@@ -340,7 +340,19 @@ Round turnaround
 
 The turnaround bound is counted from the edge that writes the last
 arriving slot to the edge that writes the first data word of the next
-round into the tx FIFO.
+round into the tx FIFO. We make that write the one that completes the
+round. ``write_xbar`` keeps the beat that ends the incoming message in its
+arrival stage until every copy of the round has been issued to the banks,
+and until the round engine reports the round's message in the tx FIFO and
+the next round's parameters ready. The hold matters whenever kept blocks
+outnumber sent ones. With P = 768 and 16 B blocks, round 8 sends 256
+blocks and keeps 512, so each bank takes 192 writes while the arrivals
+last only about 144 cycles. Without the hold, a simulation of that
+collective read ``TURNAROUND`` = 62. By the pipeline count, the hold adds
+two cycles to a round that its copies decide and three to one that its
+send decides. The last round is not held, since no turnaround follows it, and
+neither is round 0 with the pairing buffer, whose shared slots need the
+arriving halves before the copies can finish.
 
 .. list-table::
    :header-rows: 1

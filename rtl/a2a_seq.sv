@@ -281,6 +281,8 @@ module a2a_seq #(
   logic          round_start;
   logic          egress_start;
   logic          flush;
+  logic          arrival_hold;
+  logic          arrival_wait;
   logic          rx_win_valid;
   logic [3:0]    rx_win_round;
   logic [15:0]   rx_win_coll;
@@ -317,6 +319,8 @@ module a2a_seq #(
     .round_start(round_start),
     .egress_start(egress_start),
     .flush(flush),
+    .arrival_hold(arrival_hold),
+    .arrival_wait(arrival_wait),
     .status_busy(core_busy),
     .status_done(core_done),
     .status_error(core_error),
@@ -472,6 +476,7 @@ module a2a_seq #(
   logic                  ar_valid;
   logic [2:0]            ar_count;
   logic [255:0]          ar_data;
+  logic                  ar_final;
   logic                  ar_ready;
 
   ingress_unpacker #(
@@ -490,6 +495,7 @@ module a2a_seq #(
     .ar_valid(ar_valid),
     .ar_count(ar_count),
     .ar_data(ar_data),
+    .ar_final(ar_final),
     .ar_ready(ar_ready),
     .rx_error(rx_error)
   );
@@ -513,6 +519,8 @@ module a2a_seq #(
     .phase(phase),
     .params(params),
     .round_start(round_start),
+    .arrival_hold(arrival_hold),
+    .arrival_wait(arrival_wait),
     .ing_valid(ing_valid),
     .ing_slot(ing_slot),
     .ing_data(ing_data),
@@ -528,6 +536,7 @@ module a2a_seq #(
     .ar_valid(ar_valid),
     .ar_count(ar_count),
     .ar_data(ar_data),
+    .ar_final(ar_final),
     .ar_ready(ar_ready),
     .bw_en(bw_en),
     .bw_half(bw_half),

@@ -24,6 +24,7 @@ module ingress_unpacker
   output logic           ar_valid,
   output logic [2:0]     ar_count,
   output logic [255:0]   ar_data,
+  output logic           ar_final,
   input  logic           ar_ready,
 
   output logic [1:0]     rx_error
@@ -167,6 +168,7 @@ module ingress_unpacker
     if (load_out) begin
       ar_count <= final_beat ? remaining[2:0] : 3'(WORD_G);
       ar_data <= rxf_rd_data[255:0];
+      ar_final <= final_beat;
     end
   end
 

@@ -44,6 +44,8 @@ module round_engine
   output logic          round_start,
   output logic          egress_start,
   output logic          flush,
+  output logic          arrival_hold,
+  output logic          arrival_wait,
 
   output logic          status_busy,
   output logic          status_done,
@@ -114,6 +116,13 @@ module round_engine
   assign advance_rounds = (phase == PHASE_ROUNDS) && !round_start && sent_q && (next_ready_q || last_round_q) && copies_complete && arrivals_complete;
   assign advance = advance_ingress || advance_rounds;
   assign next_round = (phase == PHASE_INGRESS) || !last_round_q;
+
+  // The last arrival of a round is held back while anything else that the
+  // round needs is still due, so that it is the write that decides the
+  // round and the turnaround is counted from it. The last round and the
+  // pairing round are not held.
+  assign arrival_hold = (phase == PHASE_ROUNDS) && !last_round_q && !params.pair_mode;
+  assign arrival_wait = !(sent_q && next_ready_q);
 
   // Phase and round sequence. The next round counts as ready two cycles
   // after its parameters are loaded, because the read scheduler prepares its
@@ -275,8 +284,10 @@ module round_engine
           turnaround_max <= 8'd0;
         end
       end else if ((phase == PHASE_ROUNDS) && !round_start && !last_round_q && !count_active_q && !count_seen_q && arrivals_complete) begin
+        // A count that starts in the cycle of advance belongs to the round
+        // that ends, so the next round must still find its own start.
         count_active_q <= 1'b1;
-        count_seen_q <= 1'b1;
+        count_seen_q <= !advance;
         count_q <= 8'd1;
       end else if (count_armed_q && first_word) begin
         count_active_q <= 1'b0;

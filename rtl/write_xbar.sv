@@ -18,6 +18,8 @@ module write_xbar
   input  logic [2:0]         phase,
   input  round_params_t      params,
   input  logic               round_start,
+  input  logic               arrival_hold,
+  input  logic               arrival_wait,
 
   input  logic [1:0]         ing_valid,
   input  logic [1:0][9:0]    ing_slot,
@@ -36,6 +38,7 @@ module write_xbar
   input  logic               ar_valid,
   input  logic [2:0]         ar_count,
   input  logic [255:0]       ar_data,
+  input  logic               ar_final,
   output logic               ar_ready,
 
   output logic [3:0]         bw_en,
@@ -92,7 +95,7 @@ module write_xbar
 
   logic unused_params;
 
-  assign unused_params = ^{params.round, params.total, params.keep_gran, params.beats, params.dest_rank, params.src_rank, params.coll_id};
+  assign unused_params = ^{params.round, params.total, params.beats, params.dest_rank, params.src_rank, params.coll_id};
 
   // Arrival address generator
   //
@@ -300,7 +303,12 @@ module write_xbar
   end
 
   // Arrival stage register
+  // The beat that ends the message stays here until every copy of the
+  // round has been issued to the banks and the round engine lets it go.
   logic          s_valid;
+  logic          s_final;
+  logic          s_hold;
+  logic          copies_issued;
   logic [1:0]    s_slot_valid;
   logic [9:0]    s_slot [2];
   logic [127:0]  s_data [2];
@@ -313,7 +321,8 @@ module write_xbar
 
   assign ar_ready = !s_valid || s_advance;
   assign ar_take = ar_valid && ar_ready;
-  assign s_advance = s_valid && (&arr_room) && head_room;
+  assign s_hold = s_final && arrival_hold && (arrival_wait || !copies_issued);
+  assign s_advance = s_valid && (&arr_room) && head_room && !s_hold;
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
@@ -325,6 +334,7 @@ module write_xbar
 
   always_ff @(posedge clk) begin
     if (ar_take) begin
+      s_final <= ar_final;
       s_slot_valid <= new_slot_valid;
       s_head_count <= new_head_count;
       for (int s = 0; s < 2; s++) begin
@@ -700,6 +710,30 @@ module write_xbar
       end else if ((phase == PHASE_IDLE) || (phase == PHASE_SETUP)) begin
         ing_written <= 12'd0;
       end
+    end
+  end
+
+  // Copies issued to the banks this round
+  logic [3:0]  issue_sum;
+  logic [11:0] issued_next;
+  logic [11:0] issued;
+
+  always_comb begin
+    issue_sum = 4'd0;
+    for (int b = 0; b < 4; b++) begin
+      issue_sum = issue_sum + (bw_en[b] ? {2'd0, bw_copy_gran[b]} : 4'd0);
+    end
+  end
+
+  assign issued_next = (round_start ? 12'd0 : issued) + {8'd0, issue_sum};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      issued <= 12'd0;
+      copies_issued <= 1'b0;
+    end else begin
+      issued <= issued_next;
+      copies_issued <= (issued_next == params.keep_gran);
     end
   end
 
