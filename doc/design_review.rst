@@ -8,7 +8,10 @@ distinct faults, R1 to R12. Every fix is in the plan. Three later changes
 of architecture, A1 to A3, depart from the plan as first proposed. They
 were given to a reviewer who had no part in them, with only the
 requirements, the plan and the interface specification, and the faults
-found are rows A1-1 to A3-1 below.
+found are rows A1-1 to A3-1 below. A second review of the plan and the
+interface specification, by reading only, reported six cases, S1 to S6.
+Each was checked against the RTL, and the two that held are rows S1 and
+S3.
 
 Each covering check is named as a testbench run (``+test=...``), a model
 run or a flow run. The testbench runs and the model exist, and the
@@ -293,6 +296,20 @@ Run results are in the run records.
        in the cycle of advance, which is fixed.
      - ``+test=turnaround`` at non-power-of-two P with the kept blocks in
        the majority (planned)
+
+The second review's other four cases did not hold for the design. S2, a
+START toggle that a core reset alone would replay, does not occur because
+the core's toggle receivers keep tracking the hclk toggle through their
+own reset, so no edge appears at the release. S4, a three-row first word
+with 8 B blocks in the split layout, does not apply because the split
+layout is gone and the delivered 4-lane setting takes only multiples of
+16 B. At 8 lanes, P = 28 with 8 B blocks reads a turnaround of 6. S5, a
+clock controller whose reset stops its clock, does not occur because the
+controller's reset state is the func selection with the PLL gate open.
+S6, shift pulses lost after a capture, does not occur because ``scan_en``
+stays low for at least three rises, so the PLL gate's closing has long
+passed the scan side when ``scan_en`` rises, and the scan gate reopens in
+the low phase before the first shift rise.
 
 The reviewers also worked through the Bruck placement and egress order,
 the peer and count arithmetic for odd P, the slot-of-one-fate rule from

@@ -448,6 +448,16 @@ and sets ``IRQ_STATUS.ERROR``. For ``hresetn`` alone, the core abandons the
 collective, and after the release the AHB registers read as after reset,
 with ``BUSY`` = 0.
 
+A reset never starts a collective. A START that the AHB side accepts while
+it sees the core in reset is held and reaches the core when the reset
+ends, and an ABORT written during that wait cancels it with ``ERROR`` = 4.
+A START accepted before the AHB side sees a core or network reset ends
+with ``ERROR`` = 5, like any collective that the reset meets.
+
+Every domain keeps its clock through its resets. In func mode each clock
+controller passes its PLL clock while its reset pin is low, and the hclk
+multiplexer passes ``hclk`` while ``hresetn`` is low.
+
 Each reset must be held low for at least 10 ns, four hclk periods, so that
 every synchronizer and every handshake between the domains sees it in all
 three clocks. After a release, the first access may come on the next
@@ -490,7 +500,7 @@ Test modes
      - 0
      - the first scan_clk rise after scan_en falls makes the domain chosen by
        ``scan_capture_sel`` take exactly two pulses of its own PLL clock; the
-       other fast domain is held; the hclk domain takes scan_clk
+       other fast domain is held; the hclk domain takes every scan_clk rise
 
 In test modes the reset synchronizers pass the reset pins directly, and
 the reset pins must stay high through shift and capture. The tester must
@@ -503,3 +513,13 @@ without a short pulse:
   each change, and both PLL clocks and ``hclk`` run while modes change.
 - The ``scan_clk`` rise that follows the fall of ``scan_en`` triggers the
   capture; it reaches neither fast domain.
+
+A pattern generator can model a capture as follows. The hclk domain runs
+on ``scan_clk`` throughout, so it takes one pulse on every ``scan_clk``
+rise with ``scan_en`` low, the trigger rise included. With ``scan_en`` low
+for m rises, the hclk domain captures m times and the chosen fast domain
+exactly twice, from its PLL clock after the trigger. The first
+``scan_clk`` rise after ``scan_en`` rises is the first shift pulse of
+every domain, because each controller has seen its PLL gate closed well
+before then and reopens its scan gate in the low phase that precedes
+that rise.
