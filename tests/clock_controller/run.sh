@@ -5,9 +5,9 @@ set -eu -o pipefail
 trap 'echo "CLOCK_CONTROLLER FAIL (script stopped at line $LINENO)"' ERR
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-rtl=$(realpath "${1:-$root/rtl/clock_controller.sv}")
+rtl=$(realpath -m "${1:-$root/rtl/clock_controller.sv}")
 seed=${2:-1}
-mux_rtl=$(realpath "${3:-$root/rtl/clock_mux.sv}")
+mux_rtl=$(realpath -m "${3:-$root/rtl/clock_mux.sv}")
 out=$root/build/clock_controller
 mkdir -p "$out"
 cd "$root"

@@ -5,7 +5,7 @@ set -eu -o pipefail
 trap 'echo "RESET_X FAIL (script stopped at line $LINENO)"' ERR
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-netlist=$(realpath "${1:-$root/build/a2a_seq/synth/a2a_seq.v}")
+netlist=$(realpath -m "${1:-$root/build/a2a_seq/synth/a2a_seq.v}")
 seed=${2:-1}
 out=$root/build/reset_x
 mkdir -p "$out"
