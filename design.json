@@ -44,7 +44,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -83,7 +83,7 @@
       "+test=shapes",
       "+test=large",
       "+test=errors",
-      "+test=early",
+      "+test=early +then=capture",
       "+test=turnaround",
       "+test=reset_alone",
       "+test=reset_sweep +seed=1 +verilator+rand+reset+2 +verilator+seed+11",

@@ -67,14 +67,18 @@ module a2a_seq_tb;
   initial forever #0.5 clk_net = ~clk_net;
   initial forever #1.25 hclk = ~hclk;
 
-  // Test mode inputs, only moved by the capture test
+  // Test mode inputs, only moved by the capture tests
   logic test_mode_q = 1'b0;
   logic capture_sel_q = 1'b0;
   bit   scan_running = 1'b0;
   wire  test_mode_in;
   wire  capture_sel_in;
 
+  logic scan_en_q = 1'b0;
+  wire  scan_en_in;
+
   assign #0.01 test_mode_in = test_mode_q;
+  assign #0.01 scan_en_in = scan_en_q;
   assign #0.01 capture_sel_in = capture_sel_q;
 
   initial forever begin
@@ -172,7 +176,7 @@ module a2a_seq_tb;
     .rst_net_n        (rst_net_n),
     .hresetn          (hresetn),
     .test_mode        (test_mode_in),
-    .scan_en          (1'b0),
+    .scan_en          (scan_en_in),
     .scan_capture_sel (capture_sel_in),
     .scan_in          (16'h0000),
     .scan_out         (scan_out),
@@ -215,6 +219,7 @@ module a2a_seq_tb;
   // Run settings and failure reporting
 
   string test_name = "workload";
+  string then_name = "";
   int    seed = 1;
   int    lanes = 4;
   int    granule = 16;
@@ -1189,6 +1194,7 @@ module a2a_seq_tb;
     tx_seq = started;
     tx_round = 0;
     tx_stalled = 1'b0;
+    ho_stalled = 1'b0;
     if (rx_keep_stale && rx_state == 2 && rx_msg_index > 0) begin
       rx_stale = 1'b1;
       rx_stale_seq = rx_msg_seq;
@@ -1774,6 +1780,17 @@ module a2a_seq_tb;
       run_good(peers, rank, bytes);
     end
 
+    // a lone data beat with last where the header of a one-beat message is due
+    for (int k = 0; k < 2; k++) begin
+      seq = arm(k == 0 ? 2 : 3, 1, 16, fresh_coll());
+      d_fault[seq % SLOTS] = FAULT_DATA_FIRST;
+      d_fault_round[seq % SLOTS] = k;
+      start(seq, 1'b0, 1'b1);
+      wait (d_stop[seq % SLOTS]);
+      confirm_stop(seq, ERR_BAD_LENGTH, 1'b0);
+    end
+    run_good(3, 2, 16);
+
     // ABORT in each phase; the rounds case writes START and ABORT together
     for (int phase = 1; phase <= 3; phase++) begin
       stall_host_in = (phase == 1) ? 50 : 0;
@@ -2282,6 +2299,100 @@ module a2a_seq_tb;
     wait_quiet();
   endtask
 
+  // A shift and then a capture in which the chosen domain must take exactly
+  // two pulses, inside the scan_clk period that starts at the trigger (the
+  // first rise after scan_en falls). Its stalled port holds a word with
+  // another behind it, and ready is high only from the fall of scan_en on,
+  // so the port moves once per capture pulse. On clk_net that is the header
+  // and the one data beat of a P = 2 message, so the tx FIFO read pointer
+  // moves by one step only, as the held core side can follow no more. On
+  // clk_core it is host_out, which has no crossing. The RTL has no scan
+  // chains, so shift runs the logic on scan_clk, and every reset is applied
+  // before the next collective.
+  task automatic capture_burst(bit net_domain);
+    int seq;
+    int moves = 0;
+    longint trigger_ps;
+    logic [258:0] shown;
+    logic [258:0] now_shown;
+    longint t0;
+    logic [31:0] irq_status;
+    if (net_domain) stall_tx = 100;
+    else stall_host_out = 100;
+    stall_rx = 0;
+    if (net_domain) seq = arm(2, urange(0, 1), 16, fresh_coll());
+    else seq = arm(16, urange(0, 15), 64, fresh_coll());
+    start(seq, 1'b0, 1'b1);
+    if (net_domain) wait (net_tx_valid === 1'b1 && d_rx_done[seq % SLOTS]);
+    else wait (host_out_valid === 1'b1 && ho_open);
+    repeat (40) @(posedge clk_net);
+    checks_on = 1'b0;
+    ahb_checks_on = 1'b0;
+    stall_rx = 100;
+
+    capture_sel_q = net_domain;
+    test_mode_q = 1'b1;
+    scan_running = 1'b1;
+    repeat (4) @(posedge scan_clk);
+
+    // scan_en moves early in the high phase of scan_clk
+    #1 scan_en_q = 1'b1;
+    repeat (8) @(posedge scan_clk);
+    #1 scan_en_q = 1'b0;
+    trigger_ps = now_ps() + 9000;
+    if (net_domain) stall_tx = 0;
+    else stall_host_out = 0;
+    shown = net_domain ? {1'b0, net_tx_valid, net_tx_header, net_tx_last, net_tx_data}
+                       : {2'b0, host_out_valid, host_out_last, host_out_data};
+    repeat (30) begin
+      if (net_domain) @(posedge clk_net);
+      else @(posedge clk_core);
+      #0.1;
+      now_shown = net_domain ? {1'b0, net_tx_valid, net_tx_header, net_tx_last, net_tx_data}
+                             : {2'b0, host_out_valid, host_out_last, host_out_data};
+      if (now_shown !== shown) begin
+        moves++;
+        if (now_ps() < trigger_ps || now_ps() > trigger_ps + 10000)
+          fail($sformatf("%0s moved %0d ps after the capture trigger, outside its scan_clk period",
+                         net_domain ? "net_tx" : "host_out", now_ps() - trigger_ps));
+      end
+      shown = now_shown;
+    end
+    if (net_domain) stall_tx = 100;
+    else stall_host_out = 100;
+    if (moves != 2)
+      fail($sformatf("%0s took %0d words in one capture, expected exactly 2", net_domain ? "net_tx" : "host_out",
+                     moves));
+    repeat (2) @(posedge scan_clk);
+
+    // functional mode again, then every reset
+    test_mode_q = 1'b0;
+    repeat (4) @(posedge scan_clk);
+    scan_running = 1'b0;
+    repeat (8) @(posedge hclk);
+    t0 = clear_instant(now_ps() + 1, MIN_RESET_PS);
+    wait_until_ps(t0);
+    drive_resets(RESET_ALL, 1'b0);
+    hard_abandon();
+    irq_enable = 0;
+    stall_tx = 0;
+    stall_rx = 0;
+    stall_host_out = 0;
+    wait_until_ps(t0 + MIN_RESET_PS);
+    drive_resets(RESET_ALL, 1'b1);
+    repeat (4) @(posedge hclk);
+    checks_on = 1'b1;
+    ahb_checks_on = 1'b1;
+    run_good(16, urange(0, 15), 64);
+  endtask
+
+  task automatic test_capture();
+    test_capture_hold();
+    capture_burst(1'b1);
+    capture_burst(1'b0);
+    wait_quiet();
+  endtask
+
   // Minimum-length resets swept across the cycles that follow a START, the
   // end of a round and a message beat
   int  sweep_which = 0;
@@ -2484,7 +2595,7 @@ module a2a_seq_tb;
       "shapes":      test_shapes();
       "large":       test_large();
       "wrap":        test_wrap();
-      "capture":     test_capture_hold();
+      "capture":     test_capture();
       "errors":      test_errors();
       "early":       test_early();
       "turnaround":  test_turnaround();
@@ -2492,6 +2603,12 @@ module a2a_seq_tb;
       "reset_sweep": test_reset_sweep();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
+    if ($value$plusargs("then=%s", then_name)) begin
+      case (then_name)
+        "capture": test_capture();
+        default:   fail($sformatf("unknown test %s", then_name));
+      endcase
+    end
 
     finished = 1'b1;
     $display("FIGURE cycles %0d", net_cycle);
