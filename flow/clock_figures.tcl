@@ -1,0 +1,209 @@
+# Clock arrival at every register and macro clock pin, one corner and mode a session
+# The kit's SIMPLE libraries time a few arcs from outputs, which STA reports for every cell.
+suppress_message STA 1212
+
+set corner $::env(CORNER)
+set mode $::env(MODE)
+set final [file join $::env(BUILD_DIR) final $::env(DESIGN)]
+set database [expr {[info exists ::env(CLOCK_DATABASE)] ? $::env(CLOCK_DATABASE) : "$final.odb"}]
+set spef [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : "${final}_$corner.spef"}]
+set figures [expr {[info exists ::env(CLOCK_FIGURES)] ? $::env(CLOCK_FIGURES) :
+    [file join $::env(REPORTS) clock_figures_${mode}_$corner.txt]}]
+foreach file [list $database $spef constraints/$mode.sdc] {
+    if {![file exists $file]} {
+        error "$file is missing"
+    }
+}
+
+# One corner only, so that no view or parasitic of the other corner enters the figures.
+define_corners $corner
+foreach lib [concat [dict get [dict create ss $::env(SS_LIBS) ff $::env(FF_LIBS)] $corner] $::env(MACRO_LIBS)] {
+    read_liberty -corner $corner $lib
+}
+read_db $database
+read_spef -corner $corner $spef
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+
+set clocks {clk_core clk_net hclk}
+# The controllers' own flops run on the clock ahead of the controller's gates, so they are counted apart from
+# the tree's sinks.
+set controllers {u_clock_core u_clock_net u_clock_ahb}
+
+proc active_transition {pin} {
+    set transition ""
+    set edges [[lindex [$pin vertices] 0] out_edge_iterator]
+    while {[$edges has_next]} {
+        set edge [$edges next]
+        if {[$edge role] eq "Reg Clk to Q"} {
+            set transition [[lindex [$edge timing_arcs] 0] from_edge_name]
+            break
+        }
+    }
+    $edges finish
+    return $transition
+}
+
+# {clock {latency path source_edge}} for the early (min) or late (max) arrival of one transition
+proc latencies {pin transition side} {
+    set found {}
+    set paths [[lindex [$pin vertices] 0] path_iterator $transition $side]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock (prop|ideal)\)} [$path tag] -> clock edge kind]} {
+            continue
+        }
+        if {$kind ne "prop"} {
+            error "[get_full_name $pin]: $clock is not propagated"
+        }
+        set edge_time [[sta::find_clock $clock] time [expr {$edge eq "^" ? "rise" : "fall"}]]
+        set latency [sta::time_sta_ui [expr {[$path arrival] - $edge_time}]]
+        if {[dict exists $found $clock]} {
+            set kept [lindex [dict get $found $clock] 0]
+            if {$side eq "min" ? $latency >= $kept : $latency <= $kept} {
+                continue
+            }
+        }
+        dict set found $clock [list $latency $path $edge]
+    }
+    $paths finish
+    return $found
+}
+
+proc report_text {command} {
+    sta::redirect_string_begin
+    set failed [catch {uplevel #0 $command} message]
+    set text [sta::redirect_string_end]
+    if {$failed} {
+        error $message
+    }
+    return $text
+}
+
+proc net_of {pin} {
+    set net [$pin net]
+    if {$net eq "NULL" && [set term [$pin term]] ne "NULL"} {
+        set net [$term net]
+    }
+    return $net
+}
+
+# The path iterators read arrivals as they stand, so the full search runs first.
+report_worst_slack -max -digits 1
+
+# sinks and their latencies
+set clock_nets [dict create]
+set results [dict create]
+set falling {}
+foreach clock $clocks {
+    foreach kind {register macro controller} {
+        dict set results $clock $kind {}
+    }
+}
+foreach pin [all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    set transition [active_transition $pin]
+    if {$transition eq ""} {
+        error "$name: no clock-to-output arc, so its active edge is unknown"
+    }
+    set early [latencies $pin $transition min]
+    set late [latencies $pin $transition max]
+    set cell [get_cells -of_objects $pin]
+    set instance [get_full_name $cell]
+    foreach clock [dict keys $late] {
+        if {$clock ni $clocks} {
+            continue
+        }
+        if {[lsearch -exact $controllers [lindex [split $instance .] 0]] >= 0} {
+            set kind controller
+        } elseif {[get_property $cell ref_name] eq $::env(MACRO_MASTER)} {
+            set kind macro
+        } else {
+            set kind register
+        }
+        if {![dict exists $early $clock]} {
+            error "$name: $clock has a late arrival and no early one"
+        }
+        lassign [dict get $late $clock] late_latency late_path source_edge
+        dict set results $clock $kind [concat [dict get $results $clock $kind] \
+            [list [list $name [lindex [dict get $early $clock] 0] $late_latency]]]
+        if {$kind ne "controller" && $source_edge ne "^"} {
+            lappend falling $name
+        }
+        foreach path_pin [$late_path pins] {
+            set net [net_of $path_pin]
+            if {$net ne "NULL"} {
+                dict set clock_nets [get_full_name $net] 1
+            }
+        }
+    }
+}
+
+# Every net of the clock network must carry extracted parasitics, or its delay would read as zero.
+set listing [report_text {report_parasitic_annotation -report_unannotated}]
+set bare {}
+foreach line [split $listing "\n"] {
+    set driver [string trim $line]
+    set pin [get_pins -quiet $driver]
+    if {$pin eq "" && [set port [get_ports -quiet $driver]] ne ""} {
+        set pin [sta::get_port_pin $port]
+    }
+    if {$pin eq "" || [set net [net_of $pin]] eq "NULL"} {
+        continue
+    }
+    if {[dict exists $clock_nets [get_full_name $net]]} {
+        lappend bare [get_full_name $net]
+    }
+}
+
+# report_clock_skew includes the clock uncertainty, which is taken out again for the comparison.
+proc tool_skew {check} {
+    set text [report_text "report_clock_skew -$check -digits 2"]
+    set found {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^Clock (\S+)} $line -> clock]} {
+            set uncertainty 0.0
+        } elseif {[regexp {^\s*(-?[0-9.]+) clock uncertainty} $line -> value]} {
+            set uncertainty $value
+        } elseif {[regexp {^\s*(-?[0-9.]+) (setup|hold) skew} $line -> value]} {
+            dict set found $clock [list $value $uncertainty]
+        }
+    }
+    return $found
+}
+set setup_skew [tool_skew setup]
+set hold_skew [tool_skew hold]
+
+set out [open $figures.tmp w]
+puts $out "session mode $mode corner $corner"
+puts $out "database $database"
+puts $out "spef $spef"
+puts $out "clock_nets [dict size $clock_nets] unannotated [llength $bare] [lrange $bare 0 4]"
+puts $out "falling_edge_sinks [llength $falling] [lrange $falling 0 4]"
+foreach clock $clocks {
+    set sinks [concat [dict get $results $clock register] [dict get $results $clock macro]]
+    puts $out "clock $clock registers [llength [dict get $results $clock register]]\
+        macros [llength [dict get $results $clock macro]] controller [llength [dict get $results $clock controller]]"
+    foreach {group list} [list sinks $sinks controller [dict get $results $clock controller]] {
+        if {![llength $list]} {
+            continue
+        }
+        foreach {label index} {early 1 late 2} {
+            set ordered [lsort -real -index $index $list]
+            foreach {end item} [list min [lindex $ordered 0] max [lindex $ordered end]] {
+                puts $out [format "latency %s %s %s_%s %.2f %s" $clock $group $label $end \
+                    [lindex $item $index] [lindex $item 0]]
+            }
+        }
+    }
+    foreach {check table} [list setup $setup_skew hold $hold_skew] {
+        if {[dict exists $table $clock]} {
+            lassign [dict get $table $clock] value uncertainty
+            puts $out [format "tool_skew %s %s %.2f uncertainty %.2f" $clock $check $value $uncertainty]
+        }
+    }
+}
+puts $out complete
+close $out
+file rename -force $figures.tmp $figures
+puts "clock figures: $figures"
