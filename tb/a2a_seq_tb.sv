@@ -1735,6 +1735,23 @@ module a2a_seq_tb;
 
     test_registers();
 
+    // The power-up reset also starts the net_rx discard, so data beats at
+    // the head of the NIC's queue ahead of the first collective are dropped.
+    seq = arm(8, 3, 32, fresh_coll());
+    rx_stale = 1'b1;
+    rx_stale_seq = seq;
+    rx_stale_round = 0;
+    rx_stale_index = 1;
+    rx_stale_beats = round_beats(seq % SLOTS, 0) + 1;
+    rx_stale_for = seq;
+    rx_stale_taken = 0;
+    start(seq, 1'b0, 1'b1);
+    finish_settled(seq, irq_status);
+    if (rx_stale || rx_stale_taken != rx_stale_beats - 1)
+      fail($sformatf("%0d of the %0d data beats offered ahead of the first collective were taken", rx_stale_taken,
+                     rx_stale_beats - 1));
+    rx_stale = 1'b0;
+
     // descriptor checks
     bad_peers = '{0, 1, 1025, 2047, 4, 4, 4, 4, 1024};
     bad_rank = '{0, 0, 0, 0, 4, 1023, 1, 1, 0};
