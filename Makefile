@@ -23,12 +23,14 @@ export DESIGN GRANULE_LANES CLOCK_GATE CLOCK_GATE_MIN RTL_FILES SYNTH_LIBS SYNTH
   ABC_DRIVER ABC_LOAD TIE_HIGH TIE_LOW MIN_BUFFER TECH_LEF CELL_LEFS MACRO_LEFS MACRO_MASTER SS_LIBS FF_LIBS SITE \
   CORE_UTILIZATION ASPECT_RATIO CORE_MARGIN MACRO_CHANNEL MACRO_ROW_SPAN MACRO_HALO PIN_LAYERS_EAST_WEST \
   PIN_LAYERS_SOUTH CORNER_PINS TAP_CELL TAP_DISTANCE SCAN_EXCLUDE SCAN_TIE_GROUP PLACE_DENSITY SETUP_MARGIN \
-  MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER THREADS REPORTS
+  MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER THREADS REPORTS SCAN_CHAINS SCAN_BAND SCAN_NO_END \
+  CLOCK_RC_LAYER MACRO_CLOCK_PIN CTS_BUFFERS CTS_ROOT_BUFFER CTS_OPTIONS HOLD_MARGIN ROUTING_ADJUSTMENT ROUTE_ITERATIONS \
+  FILL_CELLS GDS_ALLOW_EMPTY GATE_GROUP GATE_MASTER CORNER_WIDTH CORNER_CELLS CLOCK_ROOTS
 export TMPDIR := /tmp
 
-STAGES := floorplan macros pins scan power place repair detail
+STAGES := floorplan macros pins scan power place gates stitch repair detail cts grt route
 
-.PHONY: all synth $(STAGES) report checks early floorplan-check picture ci clean FORCE
+.PHONY: all synth $(STAGES) final gds spef views stitch-netlist signoff report checks early floorplan-check picture ci clean FORCE
 all: report
 
 synth: $(B)/synth/$(DESIGN).v
@@ -88,16 +90,96 @@ $(B)/place.sum: $(B)/power.odb
 $(B)/place.odb: $(B)/place.sum
 	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/place.log flow/place.tcl
 
-INPUTS_repair = flow/repair.tcl flow/load.tcl constraints/func.sdc $(B)/place.odb
+# clock gates split by placement
+INPUTS_gates = flow/clock_gates.py $(B)/place.odb
+SETTINGS_gates = $(GATE_GROUP) $(GATE_MASTER) $(CORNER_WIDTH) $(CORNER_CELLS) $(CLOCK_ROOTS) $(TIE_HIGH)
+$(B)/gates.sum: $(B)/place.odb
+$(B)/gates.odb: $(B)/gates.sum
+	$(OPENROAD) -python -exit -no_init -log $(LOGS)/gates.log flow/clock_gates.py
+
+# scan chains by placement
+INPUTS_stitch = flow/stitch.py $(B)/gates.odb
+SETTINGS_stitch = $(SCAN_CHAINS) $(SCAN_BAND) $(SCAN_NO_END) $(MIN_BUFFER)
+$(B)/stitch.sum: $(B)/gates.odb
+$(B)/stitch.odb: $(B)/stitch.sum
+	$(OPENROAD) -python -exit -no_init -log $(LOGS)/stitch.log flow/stitch.py
+
+stitch-netlist: $(B)/stitch/$(DESIGN).v
+$(B)/stitch/$(DESIGN).v: $(B)/stitch.odb flow/netlist.tcl
+	@mkdir -p $(@D)
+	STAGE=stitch NETLIST=$@ $(OPENROAD) -exit -no_init -log $(LOGS)/stitch_netlist.log flow/netlist.tcl
+
+INPUTS_repair = flow/repair.tcl flow/load.tcl constraints/func.sdc $(B)/stitch.odb
 SETTINGS_repair = $(SETUP_MARGIN)
-$(B)/repair.sum: $(B)/place.odb
+$(B)/repair.sum: $(B)/stitch.odb
 $(B)/repair.odb: $(B)/repair.sum
 	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/repair.log flow/repair.tcl
 
 INPUTS_detail = flow/detail.tcl flow/load.tcl $(B)/repair.odb
+SETTINGS_detail = $(CORNER_CELLS)
 $(B)/detail.sum: $(B)/repair.odb
 $(B)/detail.odb: $(B)/detail.sum
 	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/detail.log flow/detail.tcl
+
+# clock trees, then hold in func at both corners and in shift
+INPUTS_cts = flow/cts.tcl flow/cts_repair.tcl flow/shift_hold.tcl flow/load.tcl constraints/func.sdc constraints/shift.sdc $(B)/detail.odb
+SETTINGS_cts = $(CLOCK_RC_LAYER) $(MACRO_CLOCK_PIN) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_OPTIONS) $(HOLD_MARGIN) $(SETUP_MARGIN)
+$(B)/cts.sum: $(B)/detail.odb
+$(B)/cts.odb: $(B)/cts.sum
+	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/cts.log flow/cts.tcl
+	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/cts_repair.log flow/cts_repair.tcl
+	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/shift_hold.log flow/shift_hold.tcl
+
+# global route, with repair on the routed estimates
+INPUTS_grt = flow/grt.tcl flow/load.tcl constraints/func.sdc $(B)/cts.odb
+SETTINGS_grt = $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTING_ADJUSTMENT) $(HOLD_MARGIN)
+$(B)/grt.sum: $(B)/cts.odb
+$(B)/grt.odb: $(B)/grt.sum
+	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/grt.log flow/grt.tcl
+
+INPUTS_route = flow/route.tcl flow/load.tcl $(B)/grt.odb
+SETTINGS_route = $(ROUTE_ITERATIONS)
+$(B)/route.sum: $(B)/grt.odb
+$(B)/route.odb: $(B)/route.sum
+	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/route.log flow/route.tcl
+
+# fill, final database, DEF and netlists
+FINAL := $(B)/final/$(DESIGN)
+INPUTS_final = flow/final.tcl flow/load.tcl $(B)/route.odb
+SETTINGS_final = $(FILL_CELLS)
+$(B)/final.sum: $(B)/route.odb
+final: $(FINAL).odb
+$(FINAL).odb: $(B)/final.sum
+	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/final.log flow/final.tcl
+
+# GDS from the final DEF and the kit's cell layouts, through the platform's layer map
+gds: $(FINAL).gds
+$(FINAL).gds: $(FINAL).odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(B)/final/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --reference-dir $(B)/final \
+	  --map-files $(wildcard $(PLATFORM_DIR)/*map)
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(FINAL).def \
+	  -rd in_files="$(GDS_FILES)" -rd seal_file="" -rd out_file=$@.tmp -rd tech_file=$(B)/final/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/gds.log
+	mv $@.tmp $@
+
+# parasitics and hand-off views from the final database
+spef: $(FINAL)_ss.spef
+$(FINAL)_ss.spef: $(FINAL).odb flow/extract.tcl
+	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/extract.log flow/extract.tcl
+
+VIEWS := $(B)/views
+views: $(FINAL).gds $(FINAL)_ss.spef flow/views.tcl
+	VIEW=physical $(OPENROAD) -exit -no_init -log $(LOGS)/views_physical.log flow/views.tcl
+	for corner in ss ff; do VIEW=liberty CORNER=$$corner $(OPENROAD) -exit -no_init \
+	  -log $(LOGS)/views_liberty_$$corner.log flow/views.tcl || exit 1; done
+	for mode in func shift capture; do VIEW=sdc MODE=$$mode $(OPENROAD) -exit -no_init \
+	  -log $(LOGS)/views_sdc_$$mode.log flow/views.tcl || exit 1; done
+	cp $(FINAL).gds $(FINAL)_ss.spef $(FINAL)_ff.spef $(VIEWS)/
+
+# the whole sign-off and the project's own scripts, outside CI
+signoff: $(FINAL).gds $(FINAL)_ss.spef $(B)/synth/$(DESIGN).v
+	bash flow/signoff.sh
 
 # timing at both corners, func and capture
 REPORT_MODES := func capture

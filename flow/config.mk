@@ -61,12 +61,40 @@ TAP_DISTANCE := 25
 SCAN_EXCLUDE := u_clock_core.* u_clock_net.* u_clock_ahb.* u_reset_core.* u_reset_net.* u_reset_ahb.*
 SCAN_TIE_GROUP := 32
 
+# clock gates split by placement
+GATE_GROUP := 24
+GATE_MASTER := ICGx5_ASAP7_75t_L
+CORNER_WIDTH := 12
+CLOCK_ROOTS := u_clock_core u_clock_net u_clock_ahb
+CORNER_CELLS := u_clock_core u_clock_net u_clock_ahb u_reset_core u_reset_net u_reset_ahb
+
+# scan chains, stitched by placement
+SCAN_CHAINS := 16
+SCAN_BAND := 5.4
+SCAN_NO_END := *.u_first
+
 # placement and repair
 PLACE_DENSITY := 0.62
 SETUP_MARGIN := 0
 MAX_SLVT_PCT := 35
 
+# clock trees
+CLOCK_RC_LAYER := M5
+MACRO_CLOCK_PIN := clk
+CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
+CTS_OPTIONS := -sink_clustering_enable -repair_clock_nets -distance_between_buffers 50
+HOLD_MARGIN := 15
+
 # routing
+ROUTING_ADJUSTMENT := 0.25
+ROUTE_ITERATIONS := 64
 MIN_ROUTING_LAYER := M2
 MAX_ROUTING_LAYER := M7
 MIN_CLOCK_LAYER := M4
+
+# fill and stream
+FILL_CELLS := FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L \
+  DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
+GDS_FILES := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+GDS_ALLOW_EMPTY := fakeram.*

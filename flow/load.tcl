@@ -19,3 +19,28 @@ proc load_stage {name} {
     set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
     set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
 }
+
+# The clock controllers and the hclk mux are built from kit cells for their pulse behaviour, and the nets
+# inside them carry the clocks, so no repair may buffer, resize or clone them. Their outputs are the roots
+# of the trees.
+proc controller_nets {cells} {
+    set nets [get_nets {clk_core clk_net hclk scan_clk}]
+    foreach pin [get_pins -of_objects $cells -filter "direction == output"] {
+        if {![string match "*.u_join" [get_full_name [get_cells -of_objects $pin]]]} {
+            lappend nets [get_nets -of_objects $pin]
+        }
+    }
+    return $nets
+}
+
+proc keep_clock_controllers {} {
+    set cells [get_cells {u_clock_core.* u_clock_net.* u_clock_ahb.*}]
+    set_dont_touch $cells
+    set_dont_touch [controller_nets $cells]
+}
+
+proc release_clock_controllers {} {
+    set cells [get_cells {u_clock_core.* u_clock_net.* u_clock_ahb.*}]
+    unset_dont_touch $cells
+    unset_dont_touch [controller_nets $cells]
+}

@@ -1,10 +1,12 @@
 source flow/load.tcl
-load_stage place
+load_stage stitch
 read_sdc constraints/func.sdc
+keep_clock_controllers
 set_dont_use $::env(DONT_USE)
 estimate_parasitics -placement
 
-# slew, capacitance and fanout first, then setup at the slow corner
+# a buffer at every signal port, then slew, capacitance and fanout, then setup at the slow corner
+buffer_ports -inputs -outputs
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 

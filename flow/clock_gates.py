@@ -1,0 +1,142 @@
+# Clock structure after global placement: controllers into the clock corner, clock gates split by group
+import os
+import odb
+
+build = os.environ["BUILD_DIR"]
+db = odb.dbDatabase.create()
+odb.read_db(db, os.path.join(build, "place.odb"))
+block = db.getChip().getBlock()
+group_size = int(os.environ["GATE_GROUP"])
+master = db.findMaster(os.environ["GATE_MASTER"])
+if master is None:
+    raise SystemExit(f"clock_gates: no master {os.environ['GATE_MASTER']}")
+
+
+def centre(iterm):
+    box = iterm.getInst().getBBox()
+    return ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
+
+
+def split(sinks):
+    """Halve along the wider side until every group fits."""
+    if len(sinks) <= group_size:
+        return [sinks]
+    xs = [centre(sink)[0] for sink in sinks]
+    ys = [centre(sink)[1] for sink in sinks]
+    axis = 0 if max(xs) - min(xs) >= max(ys) - min(ys) else 1
+    ordered = sorted(sinks, key=lambda sink: centre(sink)[axis])
+    half = len(ordered) // 2
+    return split(ordered[:half]) + split(ordered[half:])
+
+
+# Synthesis gives one gate to each enable, however far apart its flops lie, and the tree below a gate is then
+# as deep as the whole core. A copy of the gate at each group's centre keeps one gate level in every branch.
+gates = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("ICG")]
+created = 0
+for gate in gates:
+    output = gate.findITerm("GCLK").getNet()
+    sinks = [iterm for iterm in output.getITerms() if iterm.getIoType() == "INPUT"]
+    inputs = {name: gate.findITerm(name).getNet() for name in ("CLK", "ENA", "SE")}
+    gate.swapMaster(master)
+    for index, group in enumerate(split(sinks)):
+        if index == 0:
+            target, net = gate, output
+        else:
+            target = odb.dbInst_create(block, master, f"{gate.getName()}_group{index}")
+            net = odb.dbNet_create(block, f"{output.getName()}_group{index}")
+            for name, source in inputs.items():
+                target.findITerm(name).connect(source)
+            target.findITerm("GCLK").connect(net)
+            for sink in group:
+                sink.disconnect()
+                sink.connect(net)
+            created += 1
+        x = sum(centre(sink)[0] for sink in group) // len(group)
+        y = sum(centre(sink)[1] for sink in group) // len(group)
+        target.setLocation(x, y)
+        target.setPlacementStatus("PLACED")
+
+# The placer pulls each controller toward the centre of its thousands of sinks, which stretches the nets
+# between its gates. Every controller and reset synchronizer goes back into the southwest corner beside
+# the clock pins, packed in rows, and detailed placement legalizes them.
+core = block.getCoreArea()
+row_height = block.getRows()[0].getBBox().dy()
+corner_width = round(float(os.environ["CORNER_WIDTH"]) * block.getDbUnitsPerMicron())
+prefixes = os.environ["CORNER_CELLS"].split()
+x, y = core.xMin(), core.yMin()
+moved = 0
+for prefix in prefixes:
+    # the clock path cells first, side by side
+    members = sorted((inst for inst in block.getInsts() if inst.getName().startswith(prefix + ".")),
+                     key=lambda inst: (not inst.getName().split(".")[-1].startswith(("u_gate", "u_join")),
+                                       inst.getName()))
+    if not members:
+        raise SystemExit(f"clock_gates: no cells under {prefix}")
+    for inst in members:
+        width = inst.getMaster().getWidth()
+        if x + width > core.xMin() + corner_width:
+            x, y = core.xMin(), y + row_height
+        inst.setLocation(x, y)
+        inst.setPlacementStatus("PLACED")
+        x += width
+        moved += 1
+
+# Free flops and the macros get always-enabled gates of their own, so that every branch carries exactly one
+# gate level and the tree builder balances gates against gates.
+tie_master = db.findMaster(os.environ["TIE_HIGH"].split()[0])
+tie_pin = os.environ["TIE_HIGH"].split()[1]
+scan_en = block.findBTerm("scan_en").getNet()
+roots = [block.findInst(f"{prefix}.u_join").findITerm("Y").getNet() for prefix in os.environ["CLOCK_ROOTS"].split()]
+free_gates = 0
+
+
+def free_gate(name, clock, sinks):
+    gate = odb.dbInst_create(block, master, name)
+    tie = odb.dbInst_create(block, tie_master, f"{name}_tie")
+    enable = odb.dbNet_create(block, f"{name}_enable")
+    output = odb.dbNet_create(block, f"{name}_clock")
+    tie.findITerm(tie_pin).connect(enable)
+    gate.findITerm("ENA").connect(enable)
+    gate.findITerm("SE").connect(scan_en)
+    gate.findITerm("CLK").connect(clock)
+    gate.findITerm("GCLK").connect(output)
+    for sink in sinks:
+        sink.disconnect()
+        sink.connect(output)
+    return gate, tie
+
+
+def place_near(insts, x, y):
+    for inst in insts:
+        inst.setLocation(x, y)
+        inst.setPlacementStatus("PLACED")
+
+
+for root in roots:
+    flops = []
+    for iterm in list(root.getITerms()):
+        if iterm.getIoType() != "INPUT":
+            continue
+        inst = iterm.getInst()
+        kind = inst.getMaster()
+        if kind.isBlock():
+            # a macro's clock pin gets a gate beside it
+            gate, tie = free_gate(f"{inst.getName()}_clock_gate", root, [iterm])
+            box = iterm.getBBox()
+            place_near([gate, tie], box.xMin(), box.yMin())
+            free_gates += 1
+        elif not kind.getName().startswith("ICG"):
+            flops.append(iterm)
+    for index, group in enumerate(split(flops)):
+        gate, tie = free_gate(f"{root.getName()}_free{index}", root, group)
+        place_near([gate, tie], sum(centre(sink)[0] for sink in group) // len(group),
+                   sum(centre(sink)[1] for sink in group) // len(group))
+        free_gates += 1
+
+report = os.path.join(os.environ["REPORTS"], "clock_gates.rpt")
+with open(report, "w") as handle:
+    handle.write(f"gates {len(gates)}\nadded {created}\ngroup {group_size}\nmaster {master.getName()}\n")
+    handle.write(f"corner cells {moved}\nalways-enabled gates {free_gates}\n")
+print(f"clock_gates: {len(gates)} gates from synthesis, {created} copies added, at most {group_size} flops each")
+
+odb.write_db(db, os.path.join(build, "gates.odb"))

@@ -1,0 +1,40 @@
+source flow/load.tcl
+load_stage detail
+read_sdc constraints/func.sdc
+# The tree builder stops on a dont_touch net, so the controllers are released for the tree alone.
+release_clock_controllers
+set_dont_use $::env(DONT_USE)
+
+# The kit estimates clock wires at M1's resistance; the tree is routed on M4 and above.
+set_wire_rc -clock -layer $::env(CLOCK_RC_LAYER)
+
+# Every flop and macro sits behind a gate that drives at most one local group, so the trees are built on the
+# controller outputs alone and every gate is a sink of equal weight.
+set roots {}
+foreach prefix $::env(CLOCK_ROOTS) {
+    lappend roots [get_full_name [get_nets -of_objects [get_pins $prefix.u_join/Y]]]
+}
+
+clock_tree_synthesis \
+    -buf_list $::env(CTS_BUFFERS) \
+    -root_buf $::env(CTS_ROOT_BUFFER) \
+    -clk_nets [join $roots " "] \
+    {*}$::env(CTS_OPTIONS)
+
+# The builder also buffers the port nets ahead of the controllers, which sit beside the pins, so those
+# buffers only add delay.
+set block [ord::get_db_block]
+set port_buffers {}
+foreach port {clk_core clk_net hclk scan_clk} {
+    foreach inst [$block getInsts] {
+        if {[string match "clkbuf_*_$port" [$inst getName]]} {
+            lappend port_buffers [$inst getName]
+        }
+    }
+}
+if {[llength $port_buffers]} {
+    remove_buffers {*}$port_buffers
+}
+puts "port buffers removed: [llength $port_buffers]"
+
+write_db [file join $::env(BUILD_DIR) cts_tree.odb]

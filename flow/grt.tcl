@@ -1,0 +1,41 @@
+source flow/load.tcl
+load_stage cts
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+keep_clock_controllers
+set_dont_use $::env(DONT_USE)
+
+# Signals on M2 to M7, clocks from M4; M8 and M9 carry only power.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+
+global_route \
+    -congestion_report_file [file join $::env(REPORTS) congestion.rpt] \
+    -allow_congestion \
+    -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# The global routes are longer than the placement estimates; the repairs change only the routed nets.
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental \
+    -congestion_report_file [file join $::env(REPORTS) congestion_repair.rpt]
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_design_area
+
+# ASAP7's technology LEF has no antenna rules, so check_antennas has nothing to judge.
+check_antennas
+
+write_db [file join $::env(BUILD_DIR) grt.odb]

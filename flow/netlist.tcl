@@ -1,0 +1,3 @@
+source flow/load.tcl
+load_stage $::env(STAGE)
+write_verilog $::env(NETLIST)

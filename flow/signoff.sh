@@ -1,0 +1,36 @@
+#!/usr/bin/env bash
+# Whole sign-off of the built design, then the project's own scripts; every step runs and the closing line counts them.
+set -u
+passed=0
+failed=0
+results=()
+build=${BUILD_DIR:-build/a2a_seq}
+final=$build/final/a2a_seq
+
+step() {
+    local name=$1
+    shift
+    echo "== $name: $*"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        results+=("PASS $name ($((SECONDS - start)) s)")
+    else
+        failed=$((failed + 1))
+        results+=("FAIL $name ($((SECONDS - start)) s)")
+    fi
+    echo "${results[-1]}"
+}
+
+step signoff signoff run signoff/a2a_seq.toml -j "${THREADS:-8}"
+step clock-controllers bash tests/clock_controller/run.sh
+step reset-x bash tests/reset_x/run.sh "$build/synth/a2a_seq.v"
+step scan bash tests/scan/run.sh "$final.v" "$build/reports/scan_chains.rpt"
+step turnaround bash tests/turnaround/run.sh
+step clock-targets python3 scripts/clock_targets.py --jobs 4
+step cells openroad -python -exit -no_init scripts/check_cells.py "$final.odb"
+step floorplan openroad -python -exit -no_init scripts/check_floorplan.py "$build"
+
+printf '%s\n' "${results[@]}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
