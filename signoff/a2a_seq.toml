@@ -75,6 +75,12 @@ modes = ["shift", "capture"]
 period_ns = 2.5
 uncertainty_ns = [0.008, 0.030]
 
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the RTL ties scan_out low; the flow swaps every flop for its scan twin and stitches the chains after global placement"
+
 # clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
