@@ -11,7 +11,7 @@ requirements, the plan and the interface specification, and the faults
 found are rows A1-1 to A3-1 below. A second review of the plan and the
 interface specification, by reading only, reported six cases, S1 to S6.
 Each was checked against the RTL, and the two that held are rows S1 and
-S3.
+S3. Row C1 was found later by reading the control crossing.
 
 Each covering check is named as a testbench run (``+test=...``), a model
 run or a flow run. The testbench runs and the model exist, and the
@@ -296,6 +296,19 @@ Run results are in the run records.
        in the cycle of advance, which is fixed.
      - ``+test=turnaround`` at non-power-of-two P with the kept blocks in
        the majority (planned)
+   * - C1
+     - START accepted while the AHB side sees the core in reset, then
+       ``PEERS`` written with 2,000 before the release. The crossing
+       copied the descriptor registers when the held START was sent at
+       the release, so the core took P = 2,000 instead of the checked
+       value. The core's own check then stops it with error 1, and a
+       rewritten ``RANK`` or ``COLL_ID`` that passes the check runs a
+       collective that the host never started.
+     - high
+     - The AHB registers keep a copy of the descriptor taken at
+       acceptance, and a held START sends that copy.
+     - a testbench run that rewrites the descriptor while a START waits
+       for the release (planned)
 
 The second review's other four cases did not hold for the design. S2, a
 START toggle that a core reset alone would replay, does not occur because

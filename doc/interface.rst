@@ -451,6 +451,8 @@ with ``BUSY`` = 0.
 A reset never starts a collective. A START that the AHB side accepts while
 it sees the core in reset is held and reaches the core when the reset
 ends, and an ABORT written during that wait cancels it with ``ERROR`` = 4.
+The held START carries the descriptor that was checked when it was
+accepted, so descriptor writes during the wait do not affect it.
 A START accepted before the AHB side sees a core or network reset ends
 with ``ERROR`` = 5, like any collective that the reset meets.
 

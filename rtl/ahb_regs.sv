@@ -71,6 +71,10 @@ module ahb_regs #(
   logic [1:0]  irq_status_q;
   logic [1:0]  irq_enable_q;
   logic [7:0]  turnaround_q;
+  logic [10:0] accepted_peers;
+  logic [9:0]  accepted_rank;
+  logic [13:0] accepted_block_bytes;
+  logic [15:0] accepted_coll_id;
 
   logic [10:0] peers_d;
   logic [9:0]  rank_d;
@@ -281,9 +285,21 @@ module ahb_regs #(
     end
   end
 
-  assign desc_peers = peers_q;
-  assign desc_rank = rank_q;
-  assign desc_block_bytes = block_bytes_q;
-  assign desc_coll_id = coll_id_q;
+  // Descriptor to the crossing
+  // A START held through a core reset goes out with the descriptor that was
+  // checked, because the host may rewrite the registers before the release.
+  always_ff @(posedge hclk) begin
+    if (start_accept) begin
+      accepted_peers <= peers_q;
+      accepted_rank <= rank_q;
+      accepted_block_bytes <= block_bytes_q;
+      accepted_coll_id <= coll_id_q;
+    end
+  end
+
+  assign desc_peers = start_pending ? accepted_peers : peers_q;
+  assign desc_rank = start_pending ? accepted_rank : rank_q;
+  assign desc_block_bytes = start_pending ? accepted_block_bytes : block_bytes_q;
+  assign desc_coll_id = start_pending ? accepted_coll_id : coll_id_q;
 
 endmodule
