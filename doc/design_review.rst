@@ -11,7 +11,8 @@ requirements, the plan and the interface specification, and the faults
 found are rows A1-1 to A3-1 below. A second review of the plan and the
 interface specification, by reading only, reported six cases, S1 to S6.
 Each was checked against the RTL, and the two that held are rows S1 and
-S3. Row C1 was found later by reading the control crossing.
+S3. Two faults, C1 and C2, were found later by reading the control
+crossing.
 
 Each covering check is named as a testbench run (``+test=...``), a model
 run or a flow run. The testbench runs and the model exist, and the
@@ -309,6 +310,20 @@ Run results are in the run records.
        acceptance, and a held START sends that copy.
      - a testbench run that rewrites the descriptor while a START waits
        for the release (planned)
+   * - C2
+     - A core reset about three hclk cycles after a status request. The
+       snapshot register had a synchronous core reset, outside the
+       request and acknowledge handshake, and ``core_in_reset`` reaches
+       the hclk side one edge too late to block the capture. The AHB
+       side could take zeros, or a mix of zeros and the snapshot, as the
+       end of a collective (a wrong ``ERROR`` code or ``TURNAROUND``).
+     - medium
+     - The snapshot register has no reset and changes only on an
+       acknowledged send. A flag cleared by the core reset makes the
+       first snapshot after each reset go out unconditionally.
+     - a testbench run that places a core reset at each hclk cycle
+       after a status request and checks what the AHB side captures
+       (planned)
 
 The second review's other four cases did not hold for the design. S2, a
 START toggle that a core reset alone would replay, does not occur because

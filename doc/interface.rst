@@ -429,6 +429,10 @@ Ordering where requests meet
    * - data beats left from before a core or network reset, offered while
        ``net_rx_expect`` is high
      - taken and dropped up to the first header beat, with no error
+   * - core or network reset while the end of a collective is crossing
+       to the AHB side
+     - the collective ends either with its own outcome or with
+       ``ERROR`` = 5; the order is free
 
 Resets
 ------

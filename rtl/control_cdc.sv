@@ -71,6 +71,7 @@ module control_cdc (
   logic                   ended_now;
   logic [STATUS_BITS-1:0] status_now;
   logic [STATUS_BITS-1:0] status_hold;
+  logic                   snapshot_sent;
   logic                   status_toggle;
   logic                   status_ack;
   logic                   status_send;
@@ -224,14 +225,22 @@ module control_cdc (
     .q     (status_ack)
   );
 
-  assign status_send = (status_ack == status_toggle) & (status_now != status_hold);
+  assign status_send = (status_ack == status_toggle) & (~snapshot_sent | (status_now != status_hold));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       status_toggle <= 1'b0;
-      status_hold <= '0;
+      snapshot_sent <= 1'b0;
     end else if (status_send) begin
       status_toggle <= ~status_toggle;
+      snapshot_sent <= 1'b1;
+    end
+  end
+
+  // The snapshot has no reset, because the hclk side can still be capturing
+  // it when a core reset arrives. It changes only on an acknowledged send.
+  always_ff @(posedge clk) begin
+    if (rst_n && status_send) begin
       status_hold <= status_now;
     end
   end
