@@ -7,7 +7,12 @@ estimate_parasitics -placement
 
 # a buffer at every signal port, then slew, capacitance and fanout, then setup at the slow corner
 buffer_ports -inputs -outputs
+
+# scan_en is held by case analysis in func, so the repair would leave its 22,000 loads on one net; it is
+# buffered with the case lifted, as a plain net.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 
 report_worst_slack -max

@@ -69,10 +69,17 @@ while sum(shares.values()) < chain_count:
     shares[largest] += 1
 
 
-def serpentine(inst):
-    x, y = inst.getLocation()
+def serpentine_point(x, y):
     row = y // band
     return (row, x if row % 2 == 0 else -x)
+
+
+def serpentine(inst):
+    """Flops of one clock gate stay together, so that neighbours in a chain share a leaf of the tree and the
+    shift path between them needs no hold buffers."""
+    driver = inst.findITerm("CLK").getNet().getFirstOutput()
+    gate = driver.getInst() if driver is not None else inst
+    return serpentine_point(*gate.getLocation()) + (gate.getName(),) + serpentine_point(*inst.getLocation())
 
 
 def is_first_stage(inst):
