@@ -80,6 +80,20 @@ set_input_delay {*}$ahb_arrival -min 0 $ahb_inputs
 set_output_delay {*}$ahb_arrival -max 1000 $ahb_outputs
 set_output_delay {*}$ahb_arrival -min 0 $ahb_outputs
 
+# scan chains, southwest corner, on scan_clk
+set scan_arrival [at_mean_arrival scan_clk]
+set_input_delay {*}$scan_arrival -max 2500 [get_ports {scan_in[*]}]
+set_input_delay {*}$scan_arrival -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$scan_arrival -max 2500 [get_ports {scan_out[*]}]
+set_output_delay {*}$scan_arrival -min 0 [get_ports {scan_out[*]}]
+# With scan_en at 0 no flop takes SI, and the tester reads scan_out only in shift, so the chain ends need
+# only a bound of one scan_clk period.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_max_delay 10000 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+# Nothing is taken from the chain ends in this mode, so they have no hold to keep.
+set_false_path -hold -from [get_ports {scan_in[*]}]
+set_false_path -hold -to [get_ports {scan_out[*]}]
+
 # clk_core to clk_net
 set tx_write_pointer [get_pins u_tx_fifo.g_sync*.u_wr_pointer.u_first/D]
 set rx_read_pointer [get_pins u_rx_fifo.g_sync*.u_rd_pointer.u_first/D]

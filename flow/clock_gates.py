@@ -85,21 +85,23 @@ for prefix in prefixes:
 # gate level and the tree builder balances gates against gates.
 tie_master = db.findMaster(os.environ["TIE_HIGH"].split()[0])
 tie_pin = os.environ["TIE_HIGH"].split()[1]
-scan_en = block.findBTerm("scan_en").getNet()
+free_master = db.findMaster(os.environ["FREE_GATE"].split()[0])
+free_clock, free_enable, free_output = os.environ["FREE_GATE"].split()[1:4]
 roots = [block.findInst(f"{prefix}.u_join").findITerm("Y").getNet() for prefix in os.environ["CLOCK_ROOTS"].split()]
 free_gates = 0
 
 
 def free_gate(name, clock, sinks):
-    gate = odb.dbInst_create(block, master, name)
+    # An AND gate with one input tied high, not an ICG: OpenSTA passes no rising edge through an ICG whose
+    # enable is held at 1, and would leave these flops untimed.
+    gate = odb.dbInst_create(block, free_master, name)
     tie = odb.dbInst_create(block, tie_master, f"{name}_tie")
     enable = odb.dbNet_create(block, f"{name}_enable")
     output = odb.dbNet_create(block, f"{name}_clock")
     tie.findITerm(tie_pin).connect(enable)
-    gate.findITerm("ENA").connect(enable)
-    gate.findITerm("SE").connect(scan_en)
-    gate.findITerm("CLK").connect(clock)
-    gate.findITerm("GCLK").connect(output)
+    gate.findITerm(free_enable).connect(enable)
+    gate.findITerm(free_clock).connect(clock)
+    gate.findITerm(free_output).connect(output)
     for sink in sinks:
         sink.disconnect()
         sink.connect(output)

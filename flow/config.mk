@@ -65,6 +65,7 @@ SCAN_TIE_GROUP := 32
 GATE_GROUP := 24
 GATE_MASTER := ICGx5_ASAP7_75t_L
 CORNER_WIDTH := 12
+FREE_GATE := AND2x6_ASAP7_75t_L A B Y
 CLOCK_ROOTS := u_clock_core u_clock_net u_clock_ahb
 CORNER_CELLS := u_clock_core u_clock_net u_clock_ahb u_reset_core u_reset_net u_reset_ahb
 
