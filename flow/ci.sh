@@ -19,12 +19,14 @@ step() {
 }
 
 threads=${THREADS:-8}
-step signoff-bench signoff run signoff/a2a_seq.toml --only lock,design,bench,mutants
+step signoff-bench signoff run signoff/a2a_seq.toml --only lock,design,bench,coverage,mutants -j "$threads"
 step model-tests /usr/bin/python3 -m pytest -q tests/test_a2a_model.py
 step lanes-8 bash tests/lanes/run.sh 8
 step clock-controllers bash tests/clock_controller/run.sh
+step turnaround bash tests/turnaround/run.sh
 step flow make detail THREADS="$threads"
 step checks make -j3 checks THREADS="$threads"
+step reset-x bash tests/reset_x/run.sh build/a2a_seq/synth/a2a_seq.v
 step early make early
 step floorplan make floorplan-check
 

@@ -31,6 +31,26 @@ def split(sinks):
 
 # Synthesis gives one gate to each enable, however far apart its flops lie, and the tree below a gate is then
 # as deep as the whole core. A copy of the gate at each group's centre keeps one gate level in every branch.
+# A gate whose enable synthesis reduced to a tie cell gates nothing, and OpenSTA passes no edge through an
+# ICG held open, so its flops go back on the clock and get a free gate below.
+dropped = 0
+for gate in [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("ICG")]:
+    driver = gate.findITerm("ENA").getNet().getFirstOutput()
+    if driver is None or not driver.getInst().getMaster().getName().startswith("TIEHI"):
+        continue
+    clock = gate.findITerm("CLK").getNet()
+    output = gate.findITerm("GCLK").getNet()
+    for sink in [iterm for iterm in output.getITerms() if iterm.getIoType() == "INPUT"]:
+        sink.disconnect()
+        sink.connect(clock)
+    enable = gate.findITerm("ENA").getNet()
+    odb.dbInst_destroy(gate)
+    odb.dbNet_destroy(output)
+    if len(enable.getITerms()) == 1:
+        odb.dbInst_destroy(driver.getInst())
+        odb.dbNet_destroy(enable)
+    dropped += 1
+
 gates = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("ICG")]
 created = 0
 for gate in gates:
@@ -137,7 +157,7 @@ for root in roots:
 
 report = os.path.join(os.environ["REPORTS"], "clock_gates.rpt")
 with open(report, "w") as handle:
-    handle.write(f"gates {len(gates)}\nadded {created}\ngroup {group_size}\nmaster {master.getName()}\n")
+    handle.write(f"gates {len(gates)}\ndropped with a tied enable {dropped}\nadded {created}\ngroup {group_size}\nmaster {master.getName()}\n")
     handle.write(f"corner cells {moved}\nalways-enabled gates {free_gates}\n")
 print(f"clock_gates: {len(gates)} gates from synthesis, {created} copies added, at most {group_size} flops each")
 

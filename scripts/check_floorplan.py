@@ -202,9 +202,21 @@ check("routing layers", (lowest, highest) == ROUTING_LAYERS
       f"database {lowest}-{highest}, settings {config.get('MIN_ROUTING_LAYER')}-{config.get('MAX_ROUTING_LAYER')}, "
       f"signal pins on {' '.join(sorted(pin_layers))}")
 
-# scan flops
+# scan flops and chains
 excluded = config.get("SCAN_EXCLUDE", "").split()
 scan_en = block.findBTerm("scan_en").getNet()
+
+
+def through_buffers(net):
+    """The net that a chain of buffers starts from, as the repair stages buffer long nets."""
+    for _ in range(64):
+        driver = net.getFirstOutput() if net is not None else None
+        if driver is None or not driver.getInst().getMaster().getName().startswith("BUF"):
+            return net, driver
+        net = driver.getInst().findITerm("A").getNet()
+    return net, None
+
+
 plain, wrong_enable, excluded_scan, scan_count = [], [], [], 0
 for inst in block.getInsts():
     name = inst.getMaster().getName()
@@ -215,11 +227,27 @@ for inst in block.getInsts():
         scan_count += 1
         if left_out:
             excluded_scan.append(inst.getName())
-        if inst.findITerm("SE").getNet() != scan_en or inst.findITerm("SI").getNet() is None:
+        enable, _ = through_buffers(inst.findITerm("SE").getNet())
+        shift_in, driver = through_buffers(inst.findITerm("SI").getNet())
+        tied = driver is not None and driver.getInst().getMaster().getName().startswith("TIE")
+        if enable != scan_en or shift_in is None or tied:
             wrong_enable.append(inst.getName())
 check("scan flops", scan_count > 0 and not plain and not wrong_enable and not excluded_scan,
-      f"{scan_count} SDFH with SE on scan_en; {len(plain)} DFFHQN left, {len(wrong_enable)} with SE or SI wrong, "
-      f"{len(excluded_scan)} in controllers or reset synchronizers")
+      f"{scan_count} SDFH with SE on scan_en and SI on a chain; {len(plain)} DFFHQN left, "
+      f"{len(wrong_enable)} with SE or SI wrong, {len(excluded_scan)} in controllers or reset synchronizers")
+
+chains = int(config.get("SCAN_CHAINS", "0"))
+no_end = config.get("SCAN_NO_END", "").split()
+bad_ends = []
+for index in range(chains):
+    term = block.findBTerm(f"scan_out[{index}]")
+    _, driver = through_buffers(term.getNet() if term is not None else None)
+    last = driver.getInst() if driver is not None else None
+    if last is None or not last.getMaster().getName().startswith("SDFH") \
+            or any(fnmatch.fnmatchcase(last.getName(), pattern) for pattern in no_end):
+        bad_ends.append(f"scan_out[{index}]")
+check("scan chains", chains == 16 and not bad_ends,
+      f"{chains} chains, ends not on a scan flop or on a synchronizer first stage: {' '.join(bad_ends) or 'none'}")
 
 # threshold-voltage mix, counted as on the final database
 check("SLVT share", *check_cells.slvt_share(block))

@@ -1,0 +1,42 @@
+RTL freeze
+==========
+
+The RTL is frozen at commit 91bc9d8. That commit holds the fixes for the
+second review of the plan (rows S1 and S3 of the design review: the net_rx
+discard after a reset and the held last arrival of a round) and for the
+two faults found in the control crossing (rows C1 and C2: a START held
+through a core reset and the status snapshot). After freeze, a change to
+``rtl/`` needs a reason from a report, a review or a failing test, named
+in its commit.
+
+Synthesis of the frozen RTL (``make synth``, GRANULE_LANES = 4, Yosys
+clock gating, SS libraries):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - cells, macros included
+     - 76,122
+   * - chip area
+     - 22,036.4 um2
+   * - of which the eight SRAMs (16.72 x 84 um each)
+     - 11,235.8 um2
+   * - standard cells
+     - 10,800.5 um2
+   * - sequential
+     - 6,141.4 um2 (27.9%)
+
+The outline follows from that area with the plan's rule: at 54%
+utilization and 1.6:1, east to west, the floorplan stage gives a core of
+256.82 x 160.38 um (41,189 um2, 1.601:1) inside a die of 261.17 x
+164.85 um, and reports 54.05% utilization on whole rows and sites. The
+outline is fixed from here on. ``scripts/check_floorplan.py`` holds the
+placed design to it in CI.
+
+The bench passes on the frozen RTL with all twelve runs, and coverage is
+99.18% of lines and 98.16% of branches with no exclusion (run
+``signoff run --only lock,design,bench,coverage,mutants`` on the bench of
+beb342b and the RTL of 91bc9d8); mutants catch 27 of 30 over all modules
+and 20 of 20 in control logic. Coverage is in CI from this commit on.
