@@ -877,9 +877,9 @@ insertion budget is split as follows: 50 ps in the controller, 120 ps in
 the trunk, 150 ps in the local tree including one gate level, and 30 ps of
 margin.
 
-Each fast domain has a trunk on M6 and M7 with double width and double
-spacing, from the southwest corner to its load centroids. clk_core has two
-taps. One is at the middle of the channels, for the ``bank_pair``
+Each fast domain was planned with a trunk on M6 and M7 with double width and
+double spacing, from the southwest corner to its load centroids. clk_core
+has two taps. One is at the middle of the channels, for the ``bank_pair``
 registers, the macros and the south band, about 190 um from the corner.
 The other is in the north of the FIFO region for the 4,128 tx storage
 flops behind their entry gates, about 320 um from the corner. Both taps
@@ -888,15 +888,23 @@ the far one, and the near branch is padded to match. clk_net has one tap
 at the middle of the FIFO region, about 280 um from the corner. The hclk
 loads lie along the south edge near the corner and need no trunk.
 
-Every branch carries exactly one gate level. The FIFO entries have their
-own gates, and all other leaves get an always-enabled gate, so that gated
-and free branches match (a gate adds about 40 ps). The gated nets are
-listed to the tree builder so that it balances them against the free ones.
-The macro clock pins, at the top of each macro, are hung on the register
-tree after CTS, on the leaf that clocks their own input registers, not on
-a separate macro tree. The Liberty model gives the macro no clock
-insertion, so a separate tree would balance the macro as an ordinary sink,
-and the 50 ps setup and hold would then see the skew between two trees.
+Every branch carries exactly one gate level. After global placement the
+flow splits each clock gate from synthesis into copies that clock at most
+24 flops each, placed at the centre of their group, and puts every free flop
+group and each macro behind an always-enabled gate (an AND gate with one
+input tied high, since the timer passes no edge through an ICG held
+open). A gate adds about 40 ps, so gated and free branches match. The tree
+builder then works on the three controller outputs alone, with every gate
+as a sink of equal weight, and each macro's clock pin hangs on its own gate
+beside the pin rather than on a separate macro tree. The Liberty model
+gives the macro no clock insertion, so a separate tree would balance the
+macro as an ordinary sink, and its 50 ps setup and hold would then see the
+skew between two trees.
+
+The trunks themselves are not built yet. The stock builder places its root
+buffer at the centre of the sinks and reaches it from the corner through
+repair buffers, and the measured insertion and skew are above the
+targets (run record *Clock tree structure*).
 
 Flops are LVT. SLVT is used only where a path needs it, within the limit
 of 35% of cells.
