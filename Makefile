@@ -159,9 +159,9 @@ $(FINAL).gds: $(FINAL).odb
 	  --output $(B)/final/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --reference-dir $(B)/final \
 	  --map-files $(wildcard $(PLATFORM_DIR)/*map)
 	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(FINAL).def \
-	  -rd in_files="$(GDS_FILES)" -rd seal_file="" -rd out_file=$@.tmp -rd tech_file=$(B)/final/klayout.lyt \
+	  -rd in_files="$(GDS_FILES)" -rd seal_file="" -rd out_file=$(FINAL).tmp.gds -rd tech_file=$(B)/final/klayout.lyt \
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/gds.log
-	mv $@.tmp $@
+	mv $(FINAL).tmp.gds $@
 
 # parasitics and hand-off views from the final database
 spef: $(FINAL)_ss.spef
