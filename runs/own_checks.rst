@@ -34,3 +34,35 @@ input, kept outside the repository, and seen to fail.
        messages sharing the path into the block)
      - each fails with the expected deadlock or wrong-collective message,
        and the target fails if one of them stops failing
+   * - ``tests/clock_controller/run.sh`` (switch instants swept over both
+       clocks, resets in func, shift after capture, hclk multiplexer)
+     - a controller whose reset closes the PLL gate; a scan gate that
+       reopens one period late; a three-pulse burst; pulses one period
+       apart too far; a multiplexer whose hclk side does not wait
+     - exit 1 each, with the missing pulse, the lost scan_clk rise, the
+       third pulse, the gap or the 28.8 ps low pulse reported
+   * - ``tests/reset_x/run.sh`` (four-state reset simulation, Icarus)
+     - a netlist whose ``host_out_last`` flop has no reset; one whose
+       ``host_in_ready`` is not gated by the reset synchronizer; a
+       missing netlist
+     - exit 1, with the unknown output and the time reported
+   * - ``tests/scan/run.sh`` (shift and capture through all chains)
+     - chain 5 with one flop skipped; a report with chain 3 one flop too
+       long; a clk_core scan gate that opens one period late; malformed
+       and missing chain reports
+     - exit 1, e.g. "seen after 1456 shifts, reported 1457"
+   * - ``tests/turnaround/run.sh`` (turnaround from internal probes)
+     - ``--bound 5``; a scratch copy of the RTL with one and with two
+       extra registers on the arrival count
+     - 556, 704 and 1,260 misses, exit 1
+   * - ``scripts/clock_targets.py`` (insertion and skew)
+     - a missing SPEF; a SPEF without 618 leaf nets; a limit above the
+       target
+     - four failed sessions, 618 unannotated clock nets, refused (exit 2)
+   * - ``scripts/check_cells.py`` (SLVT share, outline, clock pins)
+     - a copy with 40% of the LVT logic swapped to SLVT and clk_core moved
+       to the east edge
+     - 41.8% SLVT and the clock pin reported, exit 1
+   * - ``scripts/check_floorplan.py`` (scan chains)
+     - settings naming every flop a synchronizer first stage
+     - all 16 chain ends reported, exit 1
