@@ -30,7 +30,7 @@ export TMPDIR := /tmp
 
 STAGES := floorplan macros pins scan power place gates stitch repair detail cts grt route
 
-.PHONY: all synth $(STAGES) final gds spef views stitch-netlist signoff report checks early floorplan-check picture ci clean FORCE
+.PHONY: all synth $(STAGES) final gds spef views routed-picture stitch-netlist signoff report checks early floorplan-check picture ci clean FORCE
 all: report
 
 synth: $(B)/synth/$(DESIGN).v
@@ -164,8 +164,8 @@ $(FINAL).gds: $(FINAL).odb
 	mv $(FINAL).tmp.gds $@
 
 # parasitics and hand-off views from the final database
-spef: $(FINAL)_ss.spef
-$(FINAL)_ss.spef: $(FINAL).odb flow/extract.tcl
+spef: $(FINAL)_ss.spef $(FINAL)_ff.spef
+$(FINAL)_ss.spef $(FINAL)_ff.spef &: $(FINAL).odb flow/extract.tcl
 	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/extract.log flow/extract.tcl
 
 VIEWS := $(B)/views
@@ -177,8 +177,13 @@ views: $(FINAL).gds $(FINAL)_ss.spef flow/views.tcl
 	  -log $(LOGS)/views_sdc_$$mode.log flow/views.tcl || exit 1; done
 	cp $(FINAL).gds $(FINAL)_ss.spef $(FINAL)_ff.spef $(VIEWS)/
 
+# the routed layout picture for the README
+routed-picture: $(FINAL).png
+$(FINAL).png: $(FINAL).gds flow/picture_routed.py
+	$(PYTHON_EXE) flow/picture_routed.py
+
 # the whole sign-off and the project's own scripts, outside CI
-signoff: $(FINAL).gds $(FINAL)_ss.spef $(B)/synth/$(DESIGN).v
+signoff: $(FINAL).gds $(FINAL)_ss.spef $(FINAL)_ff.spef $(B)/synth/$(DESIGN).v
 	bash flow/signoff.sh
 
 # timing at both corners, func and capture
