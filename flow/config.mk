@@ -88,6 +88,7 @@ CTS_OPTIONS := -sink_clustering_enable -repair_clock_nets -distance_between_buff
 HOLD_MARGIN := 15
 
 # routing
+SLEW_MARGIN := 20
 ROUTING_ADJUSTMENT := 0.25
 ROUTE_ITERATIONS := 64
 MIN_ROUTING_LAYER := M2

@@ -1,12 +1,14 @@
 source flow/load.tcl
 load_stage stitch
 read_sdc constraints/func.sdc
-keep_clock_controllers
 set_dont_use $::env(DONT_USE)
 estimate_parasitics -placement
 
 # a buffer at every signal port, then slew, capacitance and fanout, then setup at the slow corner
 buffer_ports -inputs -outputs
+
+# The controllers are kept only after the port buffers, which must also reach the reset pins that feed them.
+keep_clock_controllers
 
 # scan_en is held by case analysis in func, so the repair would leave its 22,000 loads on one net; it is
 # buffered with the case lifted, as a plain net.
