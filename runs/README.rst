@@ -60,6 +60,36 @@ typical-only SRAM model, so they are estimates.
      - not routed
      - same netlist as ``place-l4cg``
      - this table (notes below)
+   * - ``cts-trials``
+     - working tree before 5cc43c4 to d8f1869
+     - clock tree only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - tree figures only
+     - *Clock tree structure*
+   * - ``first-pass``
+     - RTL 91bc9d8, flow d8f1869 to e3de1dd
+     - GDS, whole sign-off
+     - -238 / -10,930 (sign-off, SS; +2.5 / 0 at global route)
+     - met on the sign-off timer
+     - -2.5 (sign-off, FF, shift output hold)
+     - 0
+     - 0 router markers
+     - 25,419 before fill (86,460 cells)
+     - *First pass to GDS*
+   * - ``ci-81df8f7``
+     - 81df8f7
+     - detailed placement, checks, early sign-off
+     - not reported by CI
+     - not reported by CI
+     - not reported
+     - not routed
+     - not routed
+     - frozen RTL
+     - this table (notes below)
 
 ``ci-ab64e86`` is ``.ci/run`` on a clean clone with an empty HOME: 7 of 8
 steps passed in about 11 minutes. ``signoff run --early`` on the placed
@@ -85,3 +115,12 @@ master follows the reset wait. On the final bench, ``signoff run --only
 lock,design,bench,mutants`` passed every check: bench 18 of 18, mutants
 26 of 30 over all modules and 19 of 20 in control logic; the 8-lane build
 passed 8 of 8. The RTL and the flow are unchanged since ``ci-c087f5d``.
+
+``ci-81df8f7`` is ``.ci/run`` on a clean clone with an empty HOME at the
+RTL freeze, with the routed run using the other cores: 10 of 10 steps
+passed in about 45 minutes. The bench sign-off passed design, bench (18
+of 18), coverage (99.18% of lines, 98.16% of branches) and mutants (27 of
+30, 20 of 20; lock is not applicable in a clone without the locked
+folder); the 8-lane bench passed 8 of 8; the early sign-off passed
+placement, sdc, constrained (26 of 26) and exceptions; check_setup was
+clean in every mode; the floorplan and scan check passed 24 of 24.
