@@ -17,6 +17,17 @@ def centre(iterm):
     return ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
 
 
+def group_centre(group):
+    return (sum(centre(sink)[0] for sink in group) // len(group),
+            sum(centre(sink)[1] for sink in group) // len(group))
+
+
+def place_near(insts, x, y):
+    for inst in insts:
+        inst.setLocation(x, y)
+        inst.setPlacementStatus("PLACED")
+
+
 def split(sinks):
     """Halve along the wider side until every group fits."""
     if len(sinks) <= group_size:
@@ -71,10 +82,7 @@ for gate in gates:
                 sink.disconnect()
                 sink.connect(net)
             created += 1
-        x = sum(centre(sink)[0] for sink in group) // len(group)
-        y = sum(centre(sink)[1] for sink in group) // len(group)
-        target.setLocation(x, y)
-        target.setPlacementStatus("PLACED")
+        place_near([target], *group_centre(group))
 
 # The placer pulls each controller toward the centre of its thousands of sinks, which stretches the nets
 # between its gates. Every controller and reset synchronizer goes back into the southwest corner beside
@@ -128,12 +136,6 @@ def free_gate(name, clock, sinks):
     return gate, tie
 
 
-def place_near(insts, x, y):
-    for inst in insts:
-        inst.setLocation(x, y)
-        inst.setPlacementStatus("PLACED")
-
-
 for root in roots:
     flops = []
     for iterm in list(root.getITerms()):
@@ -151,8 +153,7 @@ for root in roots:
             flops.append(iterm)
     for index, group in enumerate(split(flops)):
         gate, tie = free_gate(f"{root.getName()}_free{index}", root, group)
-        place_near([gate, tie], sum(centre(sink)[0] for sink in group) // len(group),
-                   sum(centre(sink)[1] for sink in group) // len(group))
+        place_near([gate, tie], *group_centre(group))
         free_gates += 1
 
 report = os.path.join(os.environ["REPORTS"], "clock_gates.rpt")

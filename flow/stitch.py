@@ -1,7 +1,6 @@
 # Scan chains by placement: sixteen chains, each in one clock domain
 import fnmatch
 import os
-import re
 import odb
 
 build = os.environ["BUILD_DIR"]
