@@ -183,7 +183,7 @@ $(FINAL).png: $(FINAL).gds flow/picture_routed.py
 	$(PYTHON_EXE) flow/picture_routed.py
 
 # the whole sign-off and the project's own scripts, outside CI
-signoff: $(FINAL).gds $(FINAL)_ss.spef $(FINAL)_ff.spef $(B)/synth/$(DESIGN).v
+signoff: $(FINAL).gds $(FINAL)_ss.spef $(FINAL)_ff.spef $(B)/synth/$(DESIGN).v views routed-picture
 	bash flow/signoff.sh
 
 # timing at both corners, func and capture

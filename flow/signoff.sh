@@ -22,7 +22,7 @@ step() {
     echo "${results[-1]}"
 }
 
-step signoff signoff run signoff/a2a_seq.toml -j "${THREADS:-8}"
+step signoff signoff run signoff/a2a_seq.toml --record -j "${THREADS:-8}"
 step clock-controllers bash tests/clock_controller/run.sh
 step reset-x bash tests/reset_x/run.sh "$build/synth/a2a_seq.v"
 step scan bash tests/scan/run.sh "$final.v" "$build/reports/scan_chains.rpt"
