@@ -9,12 +9,20 @@ foreach lib [concat $::env(SYNTH_LIBS) $::env(MACRO_LIBS)] {
     read_liberty -overwrite -setattr liberty_cell -lib $lib
 }
 
-read_slang -D SYNTHESIS --top $top --ignore-assertions -G GRANULE_LANES=$::env(GRANULE_LANES) {*}$::env(RTL_FILES)
+read_slang -D SYNTHESIS --top $top --keep-hierarchy --ignore-assertions -G GRANULE_LANES=$::env(GRANULE_LANES) {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $top
 
-# generic synthesis, flat
-synth -top $top -flatten -noabc
+# generic synthesis, flat. Arrays become flops before the generic passes, which would merge some of
+# their words into wider ones, and state machines keep their encoding. Either change gave flops names that
+# the RTL uses for other bits, or none, and the netlist could not be compared with the RTL register by
+# register.
+yosys proc
+setattr -mod -unset keep_hierarchy
+yosys flatten -noscopeinfo
+memory_collect
+memory_map
+synth -top $top -noabc -nofsm
 opt_clean -purge
 renames -wire
 
