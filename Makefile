@@ -25,10 +25,11 @@ export DESIGN GRANULE_LANES CLOCK_GATE CLOCK_GATE_MIN RTL_FILES SYNTH_LIBS SYNTH
   PIN_LAYERS_SOUTH CORNER_PINS TAP_CELL TAP_DISTANCE SCAN_EXCLUDE SCAN_TIE_GROUP PLACE_DENSITY SETUP_MARGIN \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER THREADS REPORTS SCAN_CHAINS SCAN_BAND SCAN_NO_END \
   CLOCK_RC_LAYER MACRO_CLOCK_PIN CTS_BUFFERS CTS_ROOT_BUFFER CTS_OPTIONS HOLD_MARGIN ROUTING_ADJUSTMENT ROUTE_ITERATIONS \
-  FILL_CELLS GDS_ALLOW_EMPTY GATE_GROUP GATE_MASTER CORNER_WIDTH CORNER_CELLS CLOCK_ROOTS FREE_GATE SLEW_MARGIN
+  BALANCE_WINDOW BALANCE_BUFFER BALANCE_STEP BALANCE_ROUNDS \
+  ECO_HOLD_MARGIN FILL_CELLS GDS_ALLOW_EMPTY GATE_GROUP GATE_SPAN GATE_MASTER CORNER_WIDTH CONTROLLER_SIZES CORNER_CELLS CLOCK_ROOTS FREE_GATE SLEW_MARGIN
 export TMPDIR := /tmp
 
-STAGES := floorplan macros pins scan power place gates stitch repair detail cts grt route
+STAGES := floorplan macros pins scan power place gates stitch repair detail cts grt route eco
 
 .PHONY: all synth $(STAGES) final gds spef views routed-picture stitch-netlist signoff report checks early floorplan-check picture ci clean FORCE
 all: report
@@ -92,7 +93,7 @@ $(B)/place.odb: $(B)/place.sum
 
 # clock gates split by placement
 INPUTS_gates = flow/clock_gates.py $(B)/place.odb
-SETTINGS_gates = $(GATE_GROUP) $(GATE_MASTER) $(CORNER_WIDTH) $(CORNER_CELLS) $(CLOCK_ROOTS) $(FREE_GATE) $(TIE_HIGH)
+SETTINGS_gates = $(GATE_GROUP) $(GATE_SPAN) $(GATE_MASTER) $(CORNER_WIDTH) $(CONTROLLER_SIZES) $(CORNER_CELLS) $(CLOCK_ROOTS) $(FREE_GATE) $(TIE_HIGH)
 $(B)/gates.sum: $(B)/place.odb
 $(B)/gates.odb: $(B)/gates.sum
 	$(OPENROAD) -python -exit -no_init -log $(LOGS)/gates.log flow/clock_gates.py
@@ -122,11 +123,13 @@ $(B)/detail.odb: $(B)/detail.sum
 	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/detail.log flow/detail.tcl
 
 # clock trees, then hold in func at both corners and in shift
-INPUTS_cts = flow/cts.tcl flow/cts_repair.tcl flow/shift_hold.tcl flow/load.tcl constraints/func.sdc constraints/shift.sdc $(B)/detail.odb
-SETTINGS_cts = $(CLOCK_RC_LAYER) $(MACRO_CLOCK_PIN) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_OPTIONS) $(HOLD_MARGIN) $(SETUP_MARGIN)
+INPUTS_cts = flow/cts.tcl flow/balance.tcl flow/cts_repair.tcl flow/shift_hold.tcl flow/load.tcl constraints/func.sdc constraints/shift.sdc $(B)/detail.odb
+SETTINGS_cts = $(CLOCK_RC_LAYER) $(MACRO_CLOCK_PIN) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_OPTIONS) \
+  $(BALANCE_WINDOW) $(BALANCE_BUFFER) $(BALANCE_STEP) $(BALANCE_ROUNDS) $(HOLD_MARGIN) $(SETUP_MARGIN)
 $(B)/cts.sum: $(B)/detail.odb
 $(B)/cts.odb: $(B)/cts.sum
 	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/cts.log flow/cts.tcl
+	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/balance.log flow/balance.tcl
 	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/cts_repair.log flow/cts_repair.tcl
 	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/shift_hold.log flow/shift_hold.tcl
 
@@ -143,11 +146,21 @@ $(B)/route.sum: $(B)/grt.odb
 $(B)/route.odb: $(B)/route.sum
 	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/route.log flow/route.tcl
 
+# the last timing misses on the routed database, in func and then in shift
+INPUTS_eco = flow/eco.tcl flow/load.tcl constraints/func.sdc constraints/shift.sdc $(B)/route.odb
+SETTINGS_eco = $(ECO_HOLD_MARGIN) $(ROUTE_ITERATIONS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER)
+$(B)/eco.sum: $(B)/route.odb
+$(B)/eco.odb: $(B)/eco.sum
+	ECO_MODE=func ECO_FROM=route ECO_TO=eco_func $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	  -log $(LOGS)/eco_func.log flow/eco.tcl
+	ECO_MODE=shift ECO_FROM=eco_func ECO_TO=eco $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	  -log $(LOGS)/eco_shift.log flow/eco.tcl
+
 # fill, final database, DEF and netlists
 FINAL := $(B)/final/$(DESIGN)
-INPUTS_final = flow/final.tcl flow/load.tcl $(B)/route.odb
+INPUTS_final = flow/final.tcl flow/load.tcl $(B)/eco.odb
 SETTINGS_final = $(FILL_CELLS)
-$(B)/final.sum: $(B)/route.odb
+$(B)/final.sum: $(B)/eco.odb
 final: $(FINAL).odb
 $(FINAL).odb: $(B)/final.sum
 	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/final.log flow/final.tcl

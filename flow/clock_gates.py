@@ -7,6 +7,7 @@ db = odb.dbDatabase.create()
 odb.read_db(db, os.path.join(build, "place.odb"))
 block = db.getChip().getBlock()
 group_size = int(os.environ["GATE_GROUP"])
+group_span = round(float(os.environ["GATE_SPAN"]) * block.getDbUnitsPerMicron())
 master = db.findMaster(os.environ["GATE_MASTER"])
 if master is None:
     raise SystemExit(f"clock_gates: no master {os.environ['GATE_MASTER']}")
@@ -29,11 +30,12 @@ def place_near(insts, x, y):
 
 
 def split(sinks):
-    """Halve along the wider side until every group fits."""
-    if len(sinks) <= group_size:
-        return [sinks]
+    """Halve along the wider side until every group fits in count and in span."""
     xs = [centre(sink)[0] for sink in sinks]
     ys = [centre(sink)[1] for sink in sinks]
+    span = max(xs) - min(xs) + max(ys) - min(ys)
+    if len(sinks) == 1 or (len(sinks) <= group_size and span <= group_span):
+        return [sinks]
     axis = 0 if max(xs) - min(xs) >= max(ys) - min(ys) else 1
     ordered = sorted(sinks, key=lambda sink: centre(sink)[axis])
     half = len(ordered) // 2
@@ -83,6 +85,19 @@ for gate in gates:
                 sink.connect(net)
             created += 1
         place_near([target], *group_centre(group))
+
+# The controllers' output gates drive the tree roots, and at the kit's smallest drive they alone took 57 ps
+# of the insertion delay. Same function, larger cells, resized before the corner is packed.
+for prefix in os.environ["CLOCK_ROOTS"].split():
+    for entry in os.environ["CONTROLLER_SIZES"].split():
+        name, size = entry.split(":")
+        inst = block.findInst(f"{prefix}.{name}")
+        if inst is None:
+            continue
+        kept = inst.isDoNotTouch()
+        inst.setDoNotTouch(False)
+        inst.swapMaster(db.findMaster(size))
+        inst.setDoNotTouch(kept)
 
 # The placer pulls each controller toward the centre of its thousands of sinks, which stretches the nets
 # between its gates. Every controller and reset synchronizer goes back into the southwest corner beside
@@ -151,6 +166,14 @@ for root in roots:
             free_gates += 1
         elif not kind.getName().startswith("ICG"):
             flops.append(iterm)
+    # The reset synchronizers sit in the corner, far from any other free flop: grouped with those, they hung
+    # on a long wire behind a gate at the group's centre and arrived last. They get a gate in the corner.
+    corner = [iterm for iterm in flops if iterm.getInst().getName().startswith(tuple(p + "." for p in prefixes))]
+    flops = [iterm for iterm in flops if iterm not in corner]
+    if corner:
+        gate, tie = free_gate(f"{root.getName()}_free_corner", root, corner)
+        place_near([gate, tie], *group_centre(corner))
+        free_gates += 1
     for index, group in enumerate(split(flops)):
         gate, tie = free_gate(f"{root.getName()}_free{index}", root, group)
         place_near([gate, tie], *group_centre(group))
@@ -158,7 +181,7 @@ for root in roots:
 
 report = os.path.join(os.environ["REPORTS"], "clock_gates.rpt")
 with open(report, "w") as handle:
-    handle.write(f"gates {len(gates)}\ndropped with a tied enable {dropped}\nadded {created}\ngroup {group_size}\nmaster {master.getName()}\n")
+    handle.write(f"gates {len(gates)}\ndropped with a tied enable {dropped}\nadded {created}\ngroup {group_size}\nspan {os.environ['GATE_SPAN']} um\nmaster {master.getName()}\n")
     handle.write(f"corner cells {moved}\nalways-enabled gates {free_gates}\n")
 print(f"clock_gates: {len(gates)} gates from synthesis, {created} copies added, at most {group_size} flops each")
 

@@ -63,10 +63,13 @@ SCAN_TIE_GROUP := 32
 
 # clock gates split by placement
 GATE_GROUP := 24
-GATE_MASTER := ICGx5_ASAP7_75t_L
+GATE_SPAN := 40
+GATE_MASTER := ICGx5_ASAP7_75t_SL
 CORNER_WIDTH := 12
-FREE_GATE := AND2x6_ASAP7_75t_L A B Y
+FREE_GATE := AND2x6_ASAP7_75t_SL A B Y
 CLOCK_ROOTS := u_clock_core u_clock_net u_clock_ahb
+CONTROLLER_SIZES := u_join:OR2x6_ASAP7_75t_SL u_gate_pll:AND2x4_ASAP7_75t_SL u_gate_scan:AND2x4_ASAP7_75t_SL \
+  u_gate0:AND2x4_ASAP7_75t_SL u_gate1:AND2x4_ASAP7_75t_SL
 CORNER_CELLS := u_clock_core u_clock_net u_clock_ahb u_reset_core u_reset_net u_reset_ahb
 
 # scan chains, stitched by placement
@@ -82,15 +85,20 @@ MAX_SLVT_PCT := 35
 # clock trees
 CLOCK_RC_LAYER := M5
 MACRO_CLOCK_PIN := clk
-CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
+CTS_BUFFERS := BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_SL
 CTS_OPTIONS := -sink_clustering_enable -repair_clock_nets -distance_between_buffers 50
+BALANCE_WINDOW := 40
+BALANCE_BUFFER := BUFx2_ASAP7_75t_SL
+BALANCE_STEP := 12
+BALANCE_ROUNDS := 5
 HOLD_MARGIN := 15
 
 # routing
 SLEW_MARGIN := 20
 ROUTING_ADJUSTMENT := 0.25
 ROUTE_ITERATIONS := 64
+ECO_HOLD_MARGIN := 5
 MIN_ROUTING_LAYER := M2
 MAX_ROUTING_LAYER := M7
 MIN_CLOCK_LAYER := M4

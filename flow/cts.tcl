@@ -37,4 +37,11 @@ if {[llength $port_buffers]} {
 }
 puts "port buffers removed: [llength $port_buffers]"
 
+# scan_clk reaches the controllers' scan-side flops straight from its pin, which is no tree at all, so a
+# buffer beside the pin drives them and the controllers' scan gates.
+set pin_box [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
+insert_buffer -net scan_clk -buffer_cell [lindex $::env(CTS_BUFFERS) 0] \
+    -location [list [ord::dbu_to_microns [$pin_box xMax]] [ord::dbu_to_microns [$pin_box yMax]]] \
+    -buffer_name scan_clk_root -net_name scan_clk_tree
+
 write_db [file join $::env(BUILD_DIR) cts_tree.odb]

@@ -1,5 +1,5 @@
 source flow/load.tcl
-load_stage cts_tree
+load_stage cts_balanced
 set_dont_use $::env(DONT_USE)
 set_wire_rc -clock -layer $::env(CLOCK_RC_LAYER)
 

@@ -592,6 +592,8 @@ module a2a_seq_tb;
   int           ho_seq = 0;
   int           ho_count = 0;
   bit           ho_stalled = 1'b0;
+  longint       ho_end_ps = 0;
+  int           ho_end_count = 0;
   logic [256:0] ho_held;
 
   always @(posedge clk_core) begin
@@ -626,6 +628,8 @@ module a2a_seq_tb;
             if (ho_count == d_words[slot]) begin
               ho_open = 1'b0;
               d_out_done[slot] = 1'b1;
+              ho_end_ps = now_ps();
+              ho_end_count++;
             end
           end
         end else if (host_out_valid && !ho_open) begin
@@ -2152,6 +2156,136 @@ module a2a_seq_tb;
     end
   endtask
 
+  // A START accepted while the AHB side sees the core in reset, and then the
+  // descriptor rewritten before the release. The held START must run the
+  // collective that was checked, while the registers take the new values.
+  task automatic start_held_rewrite(int which, int variant);
+    int seq;
+    int slot;
+    longint t0;
+    logic [31:0] rewrite[4];
+    logic [31:0] irq_status;
+    seq = arm(8, urange(0, 4), 32, fresh_coll());
+    slot = seq % SLOTS;
+    queue_descriptor(seq);
+    ahb_go(1'b0);
+    rewrite = '{d_peers[slot], d_rank[slot], d_bytes[slot], d_coll[slot]};
+    case (variant)
+      0: rewrite[0] = 2000;
+      1: begin
+        rewrite[1] = (d_rank[slot] + 3) % 8;
+        rewrite[3] = d_coll[slot] ^ 32'h5A5A;
+      end
+      default: begin
+        rewrite[0] = 5;
+        rewrite[2] = 16;
+        rewrite[3] = d_coll[slot] ^ 32'h00FF;
+      end
+    endcase
+
+    t0 = clear_instant(now_ps() + 1, 35000);
+    wait_until_ps(t0);
+    drive_resets(which, 1'b0);
+    hard_abandon();
+    wait_until_ps(t0 + 10000);
+    start(seq, 1'b0, 1'b0);
+    aq_push(REG_PEERS, 1'b1, rewrite[0]);
+    aq_push(REG_RANK, 1'b1, rewrite[1]);
+    aq_push(REG_BLOCK_BYTES, 1'b1, rewrite[2]);
+    aq_push(REG_COLL_ID, 1'b1, rewrite[3]);
+    ahb_go(1'b0);
+    if (now_ps() >= t0 + 35000) fail("bench: START and the descriptor rewrite did not fit inside the reset");
+    wait_until_ps(t0 + 35000);
+    drive_resets(which, 1'b1);
+    finish_good(seq, irq_status);
+
+    aq_push(REG_PEERS, 1'b0, '0);
+    aq_push(REG_RANK, 1'b0, '0);
+    aq_push(REG_BLOCK_BYTES, 1'b0, '0);
+    aq_push(REG_COLL_ID, 1'b0, '0);
+    ahb_go(1'b0);
+    for (int i = 0; i < 4; i++)
+      if (aq_rdata[i] != rewrite[i])
+        fail($sformatf("descriptor register %0d reads %h after a rewrite to %h during a held START", i, aq_rdata[i],
+                       rewrite[i]));
+  endtask
+
+  // A core reset placed offset steps after the last host_out word, while the
+  // end of the collective crosses to the AHB side. With shortest set the
+  // steps are clk_core cycles and the reset has its minimum length, so that
+  // the end's status transfer and its acknowledge are still in flight at the
+  // release. Its two target shapes differ in their number of rounds, and
+  // hence in the status updates that come before the end. Otherwise the steps
+  // are hclk cycles, and the outcome is read inside a 30 ns reset: it must be
+  // the collective's own or ERROR = 5, never a mix, with TURNAROUND kept from
+  // the rounds. Either way the next START comes on the first hclk edge after
+  // the release and must run exactly once.
+  task automatic reset_after_end(int offset, bit shortest, int peers = 8);
+    int target;
+    int recovery;
+    int count_before;
+    longint width;
+    longint step;
+    longint t0;
+    logic [31:0] status;
+    logic [31:0] irq_status;
+    logic [31:0] turnaround;
+    if (shortest) target = arm(peers, urange(0, peers - 1), 32, fresh_coll());
+    else target = arm(32, urange(0, 31), 64, fresh_coll());
+    recovery = arm(8, urange(0, 7), 32, fresh_coll());
+    count_before = ho_end_count;
+    start(target, 1'b0, 1'b1);
+    queue_descriptor(recovery);
+    ahb_go(1'b0);
+    wait (ho_end_count != count_before);
+
+    width = shortest ? MIN_RESET_PS : 30000;
+    step = shortest ? 2 * core_half_ps : 2 * hclk_half_ps;
+    t0 = clear_instant(ho_end_ps + offset * step + 700, width);
+    wait_until_ps(t0);
+    drive_resets(RESET_CORE, 1'b0);
+    hard_abandon();
+
+    if (!shortest) begin
+      wait_until_ps(t0 + 12500);
+      aq_push(REG_STATUS, 1'b0, '0);
+      aq_push(REG_IRQ_STATUS, 1'b0, '0);
+      aq_push(REG_TURNAROUND, 1'b0, '0);
+      aq_push(REG_IRQ_STATUS, 1'b1, 32'h3);
+      ahb_go(1'b0);
+      status = aq_rdata[0];
+      irq_status = aq_rdata[1];
+      turnaround = aq_rdata[2];
+      if (status[0] || status[3:2] != 0 || !(status[1] ? status[15:8] == 0 : status[15:8] == ERR_RESET))
+        fail($sformatf("STATUS %h after a core reset %0d hclk cycles after the end of %s, expected DONE or ERROR=5",
+                       status, offset, describe(target)));
+      if (irq_status[1:0] != (status[1] ? 2'b01 : 2'b10))
+        fail($sformatf("IRQ_STATUS %h with STATUS %h after a core reset %0d hclk cycles after the end of %s",
+                       irq_status, status, offset, describe(target)));
+      if (turnaround == 0 || turnaround > 7)
+        fail($sformatf("TURNAROUND %h after a core reset %0d hclk cycles after the end of %s", turnaround, offset,
+                       describe(target)));
+    end
+
+    release_with_transfer(RESET_CORE, t0 + width);
+    start(recovery, 1'b1, 1'b0);
+    finish_good(recovery, irq_status);
+    if (!shortest && irq_status[1])
+      fail($sformatf("IRQ_STATUS %h after the recovery from a core reset %0d hclk cycles after an end", irq_status,
+                     offset));
+
+    // no late end or error
+    for (int i = 0; i < 3; i++) begin
+      repeat (16) @(posedge hclk);
+      aq_push(REG_STATUS, 1'b0, '0);
+      aq_push(REG_IRQ_STATUS, 1'b0, '0);
+      ahb_go(1'b0);
+      if (aq_rdata[0][0] || !aq_rdata[0][1] || aq_rdata[0][15:8] != 0 || aq_rdata[1][1:0] != 0)
+        fail($sformatf("STATUS %h IRQ_STATUS %h after %s, which followed a core reset %0d %0s after an end",
+                       aq_rdata[0], aq_rdata[1], describe(recovery), offset, shortest ? "clk_core cycles" : "hclk cycles"));
+    end
+  endtask
+
   // Each reset alone in ingress, rounds and egress of a collective
   task automatic test_reset_alone();
     int target;
@@ -2176,6 +2310,19 @@ module a2a_seq_tb;
     start_in_reset(RESET_NET, 1'b1);
     start_in_reset(RESET_CORE, 1'b0);
     start_in_reset(RESET_NET, 1'b0);
+    run_good(8, urange(0, 7), 32);
+
+    // held STARTs with the descriptor rewritten
+    start_held_rewrite(RESET_CORE, 0);
+    start_held_rewrite(RESET_CORE, 1);
+    start_held_rewrite(RESET_NET, 2);
+
+    // core resets while the end of a collective crosses
+    for (int offset = 0; offset < 8; offset++) reset_after_end(offset, 1'b0);
+    for (int offset = 0; offset < 12; offset++) begin
+      reset_after_end(offset, 1'b1, 8);
+      reset_after_end(offset, 1'b1, 4);
+    end
     run_good(8, urange(0, 7), 32);
 
     for (int r = 0; r < 3; r++) begin

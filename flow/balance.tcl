@@ -1,0 +1,93 @@
+source flow/load.tcl
+load_stage cts_tree
+set_dont_use $::env(DONT_USE)
+set_wire_rc -clock -layer $::env(CLOCK_RC_LAYER)
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+estimate_parasitics -placement
+
+# Arrivals are read for the functional clock edges alone, so each controller's scan side is held off
+# and its PLL side held open here, or the enable registers' paths would count as late clock arrivals.
+foreach prefix $::env(CLOCK_ROOTS) {
+    foreach {pin value} {u_gate_scan/B 0 u_gate_pll/B 1 u_gate1/B 0 u_gate0/B 1} {
+        set found [get_pins -quiet $prefix.$pin]
+        if {[llength $found]} {
+            set_case_analysis $value $found
+        }
+    }
+}
+
+# The builder balances the gates' clock pins, not the flops behind them, and a gate's delay follows its
+# load, so flops behind lightly loaded gates and next to the macros see their clock up to 80 ps before
+# the rest. Every gate whose flops are early by more than the window gets delay cells ahead of it.
+set free_master [lindex $::env(FREE_GATE) 0]
+set free_clock [lindex $::env(FREE_GATE) 1]
+set window $::env(BALANCE_WINDOW)
+set master [lindex $::env(BALANCE_BUFFER) 0]
+set step $::env(BALANCE_STEP)
+set block [ord::get_db_block]
+
+proc gate_input {inst} {
+    if {[string match "ICG*" [get_property $inst ref_name]]} {
+        return [get_pins -of_objects $inst -filter "name == CLK"]
+    }
+    return [get_pins -of_objects $inst -filter "name == $::free_clock"]
+}
+
+# the latest arrival at a gate's flops and macro pins
+proc gate_latest {inst} {
+    set output [get_pins -of_objects $inst -filter "direction == output"]
+    set latest -1e9
+    foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+        set arrival [get_property $load arrival_max_rise]
+        if {$arrival > $latest} {
+            set latest $arrival
+        }
+    }
+    return $latest
+}
+
+set gates {}
+foreach inst [get_cells -filter "ref_name =~ ICG* || ref_name == $free_master"] {
+    if {![string match "u_clock_*" [get_full_name $inst]]} {
+        lappend gates $inst
+    }
+}
+
+set added 0
+for {set round 1} {$round <= $::env(BALANCE_ROUNDS)} {incr round} {
+    set by_clock [dict create]
+    foreach inst $gates {
+        set clocks [get_full_name [get_property [gate_input $inst] clocks]]
+        set clock [lsearch -inline -regexp $clocks {^(clk_core|clk_net|hclk)$}]
+        dict lappend by_clock $clock [list $inst [gate_latest $inst]]
+    }
+    set padded 0
+    dict for {clock entries} $by_clock {
+        set latest [tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 1}]]
+        foreach entry $entries {
+            lassign $entry inst arrival
+            if {$latest - $arrival <= $window + $step / 2.0} {
+                continue
+            }
+            set pin [gate_input $inst]
+            set box [[sta::sta_to_db_inst $inst] getBBox]
+            set name "balance_${added}"
+            insert_buffer -buffer_cell $master -load_pins $pin \
+                -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+                -buffer_name $name -net_name ${name}_clock
+            incr added
+            incr padded
+        }
+    }
+    puts "balance round $round: $padded gates padded"
+    if {$padded == 0} {
+        break
+    }
+    estimate_parasitics -placement
+}
+puts "balance: $added delay cells ahead of [llength $gates] gates"
+
+detailed_placement
+check_placement -verbose
+write_db [file join $::env(BUILD_DIR) cts_balanced.odb]
