@@ -308,8 +308,10 @@ Run results are in the run records.
      - high
      - The AHB registers keep a copy of the descriptor taken at
        acceptance, and a held START sends that copy.
-     - a testbench run that rewrites the descriptor while a START waits
-       for the release (planned)
+     - ``+test=reset_alone`` (a START held through a core or network
+       reset while ``PEERS``, ``RANK``, ``BLOCK_BYTES`` and ``COLL_ID``
+       are rewritten, with ``PEERS`` = 2,000 in one case and a valid
+       rewrite in two)
    * - C2
      - A core reset about three hclk cycles after a status request. The
        snapshot register had a synchronous core reset, outside the
@@ -321,9 +323,13 @@ Run results are in the run records.
      - The snapshot register has no reset and changes only on an
        acknowledged send. A flag cleared by the core reset makes the
        first snapshot after each reset go out unconditionally.
-     - a testbench run that places a core reset at each hclk cycle
-       after a status request and checks what the AHB side captures
-       (planned)
+     - ``+test=reset_alone`` (a core reset at each of eight hclk cycles
+       after the last ``host_out`` word, with ``STATUS``, ``IRQ_STATUS``
+       and ``TURNAROUND`` read inside the reset). With the fix undone the
+       AHB side takes zeros in this run, but zeros carry no end and the
+       ports show ``ERROR`` = 5, which the specification allows. A mix
+       needs bits that settle at different times, so RTL simulation cannot
+       tell the fault from the fix here.
 
 The second review's other four cases did not hold for the design. S2, a
 START toggle that a core reset alone would replay, does not occur because
