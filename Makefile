@@ -26,10 +26,10 @@ export DESIGN GRANULE_LANES CLOCK_GATE CLOCK_GATE_MIN RTL_FILES SYNTH_LIBS SYNTH
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER THREADS REPORTS SCAN_CHAINS SCAN_BAND SCAN_NO_END \
   CLOCK_RC_LAYER MACRO_CLOCK_PIN CTS_BUFFERS CTS_ROOT_BUFFER CTS_OPTIONS HOLD_MARGIN ROUTING_ADJUSTMENT ROUTE_ITERATIONS \
   BALANCE_WINDOW BALANCE_BUFFER BALANCE_STEP BALANCE_ROUNDS \
-  ECO_HOLD_MARGIN FILL_CELLS GDS_ALLOW_EMPTY GATE_GROUP GATE_SPAN GATE_MASTER CORNER_WIDTH CONTROLLER_SIZES CORNER_CELLS CLOCK_ROOTS FREE_GATE SLEW_MARGIN
+  SHIFT_HOLD_MARGIN GRT_HOLD_MARGIN FILL_CELLS GDS_ALLOW_EMPTY GATE_GROUP GATE_SPAN GATE_MASTER CORNER_WIDTH CONTROLLER_SIZES CORNER_CELLS CLOCK_ROOTS FREE_GATE SLEW_MARGIN
 export TMPDIR := /tmp
 
-STAGES := floorplan macros pins scan power place gates stitch repair detail cts grt route eco
+STAGES := floorplan macros pins scan power place gates stitch repair detail cts grt route
 
 .PHONY: all synth $(STAGES) final gds spef views routed-picture stitch-netlist signoff report checks early floorplan-check picture ci clean FORCE
 all: report
@@ -122,9 +122,9 @@ $(B)/detail.sum: $(B)/repair.odb
 $(B)/detail.odb: $(B)/detail.sum
 	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/detail.log flow/detail.tcl
 
-# clock trees, then hold in func at both corners and in shift
+# clock trees and their balance, then hold in func at both corners and in shift
 INPUTS_cts = flow/cts.tcl flow/balance.tcl flow/cts_repair.tcl flow/shift_hold.tcl flow/load.tcl constraints/func.sdc constraints/shift.sdc $(B)/detail.odb
-SETTINGS_cts = $(CLOCK_RC_LAYER) $(MACRO_CLOCK_PIN) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_OPTIONS) \
+SETTINGS_cts = $(SHIFT_HOLD_MARGIN) $(CLOCK_RC_LAYER) $(MACRO_CLOCK_PIN) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_OPTIONS) \
   $(BALANCE_WINDOW) $(BALANCE_BUFFER) $(BALANCE_STEP) $(BALANCE_ROUNDS) $(HOLD_MARGIN) $(SETUP_MARGIN)
 $(B)/cts.sum: $(B)/detail.odb
 $(B)/cts.odb: $(B)/cts.sum
@@ -135,7 +135,7 @@ $(B)/cts.odb: $(B)/cts.sum
 
 # global route, with repair on the routed estimates
 INPUTS_grt = flow/grt.tcl flow/load.tcl constraints/func.sdc $(B)/cts.odb
-SETTINGS_grt = $(SLEW_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTING_ADJUSTMENT) $(HOLD_MARGIN)
+SETTINGS_grt = $(SLEW_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTING_ADJUSTMENT) $(GRT_HOLD_MARGIN)
 $(B)/grt.sum: $(B)/cts.odb
 $(B)/grt.odb: $(B)/grt.sum
 	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/grt.log flow/grt.tcl
@@ -146,21 +146,11 @@ $(B)/route.sum: $(B)/grt.odb
 $(B)/route.odb: $(B)/route.sum
 	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/route.log flow/route.tcl
 
-# the last timing misses on the routed database, in func and then in shift
-INPUTS_eco = flow/eco.tcl flow/load.tcl constraints/func.sdc constraints/shift.sdc $(B)/route.odb
-SETTINGS_eco = $(ECO_HOLD_MARGIN) $(ROUTE_ITERATIONS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER)
-$(B)/eco.sum: $(B)/route.odb
-$(B)/eco.odb: $(B)/eco.sum
-	ECO_MODE=func ECO_FROM=route ECO_TO=eco_func $(OPENROAD) -exit -no_init -threads $(THREADS) \
-	  -log $(LOGS)/eco_func.log flow/eco.tcl
-	ECO_MODE=shift ECO_FROM=eco_func ECO_TO=eco $(OPENROAD) -exit -no_init -threads $(THREADS) \
-	  -log $(LOGS)/eco_shift.log flow/eco.tcl
-
 # fill, final database, DEF and netlists
 FINAL := $(B)/final/$(DESIGN)
-INPUTS_final = flow/final.tcl flow/load.tcl $(B)/eco.odb
+INPUTS_final = flow/final.tcl flow/load.tcl $(B)/route.odb
 SETTINGS_final = $(FILL_CELLS)
-$(B)/final.sum: $(B)/eco.odb
+$(B)/final.sum: $(B)/route.odb
 final: $(FINAL).odb
 $(FINAL).odb: $(B)/final.sum
 	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/final.log flow/final.tcl

@@ -25,7 +25,6 @@ set free_clock [lindex $::env(FREE_GATE) 1]
 set window $::env(BALANCE_WINDOW)
 set master [lindex $::env(BALANCE_BUFFER) 0]
 set step $::env(BALANCE_STEP)
-set block [ord::get_db_block]
 
 proc gate_input {inst} {
     if {[string match "ICG*" [get_property $inst ref_name]]} {

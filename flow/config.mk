@@ -93,12 +93,15 @@ BALANCE_BUFFER := BUFx2_ASAP7_75t_SL
 BALANCE_STEP := 12
 BALANCE_ROUNDS := 5
 HOLD_MARGIN := 15
+# Hold slack fell by up to 15 ps in func and 17.4 ps in shift from the flow's last estimate to the
+# extracted routed design (run first-pass), so the last repairs before routing keep more.
+SHIFT_HOLD_MARGIN := 25
+GRT_HOLD_MARGIN := 22
 
 # routing
 SLEW_MARGIN := 20
 ROUTING_ADJUSTMENT := 0.25
 ROUTE_ITERATIONS := 64
-ECO_HOLD_MARGIN := 5
 MIN_ROUTING_LAYER := M2
 MAX_ROUTING_LAYER := M7
 MIN_CLOCK_LAYER := M4
