@@ -12,7 +12,8 @@ found are rows A1-1 to A3-1 below. A second review of the plan and the
 interface specification, by reading only, reported six cases, S1 to S6.
 Each was checked against the RTL, and the two that held are rows S1 and
 S3. Two faults, C1 and C2, were found later by reading the control
-crossing.
+crossing, and a weakness, C3, by reasoning on its timing while the tests
+for C1 and C2 were written. C3 is still open.
 
 Each covering check is named as a testbench run (``+test=...``), a model
 run or a flow run. The testbench runs and the model exist, and the
@@ -330,6 +331,23 @@ Run results are in the run records.
        ports show ``ERROR`` = 5, which the specification allows. A mix
        needs bits that settle at different times, so RTL simulation cannot
        tell the fault from the fix here.
+   * - C3
+     - A core reset within about one clk_core cycle after a status send,
+       found by reasoning on the handshake timing and not seen in
+       simulation. A stale acknowledge can then reach the core just after
+       its first send after the release, with at least 1.6 ns of margin,
+       less than the 2.5 ns that one more hclk cycle of resolution would
+       give. The core could take it as the reply to its first send, and
+       the first one or two snapshots after the release could be lost or
+       captured while they change. Neither carries an end, so at worst
+       ``PHASE`` or ``ROUND`` reads wrong for a moment, with no false end
+       and no hang.
+     - low
+     - open
+     - ``+test=reset_alone`` places a minimum-length core reset at each of
+       12 clk_core cycles after the last word (P = 8 and P = 4) and sees
+       nothing lost, repeated or stuck at the ports. Zero-delay simulation
+       cannot show the case.
 
 The second review's other four cases did not hold for the design. S2, a
 START toggle that a core reset alone would replay, does not occur because
