@@ -26,7 +26,7 @@ export DESIGN GRANULE_LANES CLOCK_GATE CLOCK_GATE_MIN RTL_FILES SYNTH_LIBS SYNTH
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER THREADS REPORTS SCAN_CHAINS SCAN_BAND SCAN_NO_END \
   CLOCK_RC_LAYER MACRO_CLOCK_PIN CTS_BUFFERS CTS_ROOT_BUFFER CTS_OPTIONS HOLD_MARGIN ROUTING_ADJUSTMENT ROUTE_ITERATIONS \
   BALANCE_WINDOW BALANCE_BUFFER BALANCE_STEP BALANCE_ROUNDS \
-  SHIFT_HOLD_MARGIN GRT_HOLD_MARGIN FILL_CELLS GDS_ALLOW_EMPTY GATE_GROUP GATE_SPAN GATE_MASTER CORNER_WIDTH CONTROLLER_SIZES CORNER_CELLS CLOCK_ROOTS FREE_GATE SLEW_MARGIN
+  FILL_CELLS GDS_ALLOW_EMPTY GATE_GROUP GATE_SPAN GATE_MASTER CORNER_WIDTH CONTROLLER_SIZES CORNER_CELLS CLOCK_ROOTS FREE_GATE SLEW_MARGIN
 export TMPDIR := /tmp
 
 STAGES := floorplan macros pins scan power place gates stitch repair detail cts grt route
@@ -124,7 +124,7 @@ $(B)/detail.odb: $(B)/detail.sum
 
 # clock trees and their balance, then hold in func at both corners and in shift
 INPUTS_cts = flow/cts.tcl flow/balance.tcl flow/cts_repair.tcl flow/shift_hold.tcl flow/load.tcl constraints/func.sdc constraints/shift.sdc $(B)/detail.odb
-SETTINGS_cts = $(SHIFT_HOLD_MARGIN) $(CLOCK_RC_LAYER) $(MACRO_CLOCK_PIN) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_OPTIONS) \
+SETTINGS_cts = $(CLOCK_RC_LAYER) $(MACRO_CLOCK_PIN) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_OPTIONS) \
   $(BALANCE_WINDOW) $(BALANCE_BUFFER) $(BALANCE_STEP) $(BALANCE_ROUNDS) $(HOLD_MARGIN) $(SETUP_MARGIN)
 $(B)/cts.sum: $(B)/detail.odb
 $(B)/cts.odb: $(B)/cts.sum
@@ -135,7 +135,7 @@ $(B)/cts.odb: $(B)/cts.sum
 
 # global route, with repair on the routed estimates
 INPUTS_grt = flow/grt.tcl flow/load.tcl constraints/func.sdc $(B)/cts.odb
-SETTINGS_grt = $(SLEW_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTING_ADJUSTMENT) $(GRT_HOLD_MARGIN)
+SETTINGS_grt = $(SLEW_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTING_ADJUSTMENT) $(HOLD_MARGIN)
 $(B)/grt.sum: $(B)/cts.odb
 $(B)/grt.odb: $(B)/grt.sum
 	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/grt.log flow/grt.tcl

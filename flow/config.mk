@@ -93,10 +93,6 @@ BALANCE_BUFFER := BUFx2_ASAP7_75t_SL
 BALANCE_STEP := 12
 BALANCE_ROUNDS := 5
 HOLD_MARGIN := 15
-# Hold slack fell by up to 15 ps in func and 17.4 ps in shift from the flow's last estimate to the
-# extracted routed design (run first-pass), so the last repairs before routing keep more.
-SHIFT_HOLD_MARGIN := 25
-GRT_HOLD_MARGIN := 22
 
 # routing
 SLEW_MARGIN := 20
