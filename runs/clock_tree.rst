@@ -82,18 +82,94 @@ the three controller outputs, and the port-net buffers are removed.
 hclk, with its loads along the south edge near the corner, arrives
 between 199.2 and 231.9 ps (32.7 ps of skew) with the kept setting.
 
+Second tree
+-----------
+
+Run ``first-pass`` measured 436.5 ps and 133.5 ps for clk_core at SS on
+the routed design. The trials below were run on the placed database of the
+frozen netlist (the gates stage onward rerun for each, every row after the
+third on top of the third), judged like the table above but after the
+balance step where there is one. On the kept path of the first tree the
+controller took 57 ps (an AND2x2 and an OR2x2 driving 9 to 10 fF), the
+reset synchronizers hung on a long wire behind a free gate at the centre
+of their group (clk_net's latest sink, u_reset_net.u_second, arrived 100
+ps after its group), and a few gate copies spread over up to 145 um, which
+set both the slowest clock edges and most of the spread.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - clk_core SS (ps)
+     - clk_net SS (ps)
+     - clk_core FF (ps)
+   * - first tree, rerun on this database
+     - 287.9 to 439.7
+     - 314.5 to 480.1
+     - 180.0 to 282.1
+   * - tree buffers and gates in SLVT
+     - 265.6 to 388.6
+     - 301.5 to 453.8
+     - 175.3 to 262.1
+   * - and the reset synchronizers behind a gate in the corner
+     - 268.7 to 392.0
+     - 270.8 to 364.8
+     - 175.9 to 264.5
+   * - and gate copies of 16 flops
+     - 271.7 to 412.6
+     - 276.9 to 367.4
+     - 179.3 to 281.4
+   * - and ICGx8DC copies of 24 flops
+     - 273.1 to 449.0
+     - 284.3 to 389.8
+     - 178.4 to 318.6
+   * - and ICGx8DC copies of 32 flops
+     - 275.3 to 435.9
+     - 279.7 to 454.4
+     - 180.9 to 308.7
+   * - and tree buffers every 100 um
+     - 264.5 to 397.5
+     - 276.3 to 381.2
+     - 175.0 to 276.1
+   * - and sink clusters of 30 within 80 um
+     - 295.6 to 415.0
+     - 273.4 to 382.1
+     - 189.1 to 278.0
+   * - and BUFx8 to BUFx24, every 80 um
+     - 291.7 to 402.8
+     - 280.0 to 393.1
+     - 196.6 to 289.3
+   * - and clock wires estimated on M6
+     - 257.4 to 374.7
+     - 257.8 to 346.1
+     - 163.2 to 241.6
+   * - and the controller gates at OR2x6 and AND2x4 (SLVT)
+     - 242.4 to 362.0
+     - 239.6 to 329.6
+     - 165.9 to 253.4
+   * - kept: SLVT, corner gate, controller gates, span of 40 um, balance
+     - 267.8 to 360.9
+     - 248.5 to 329.2
+     - 181.7 to 254.3
+
+The kept tree uses SLVT buffers and gates, resizes the controllers'
+output gates in the gates stage, splits gate copies by span as well as by
+count, gives the reset synchronizers their own gate in the corner, and
+adds the balance step (``flow/balance.tcl``). The builder balances the
+gates' clock pins, and a gate's own delay follows its load, so the balance
+step puts delay cells ahead of every gate whose flops see the clock more
+than 40 ps before the latest, in up to five rounds (364 cells ahead of
+1,491 gates on this database). Taking the drivers of slow leaf nets one
+size up made the latest arrival worse (376.6 ps) and was dropped. The
+M6 estimate was not kept, because the clock nets are routed on M4 to M7.
+With the kept tree no clock pin is over 60 ps at TT (worst 49.9 ps), and
+scan_clk now reaches the controllers through a buffer at its pin.
+
 What is still missed
 --------------------
 
-Neither target is met: the latest clk_core register sees 437 ps against
-350, and the skew is about 150 ps against 80. The kept path runs 66 ps
-through the controller, 68 ps in two repair buffers from the corner to
-the root buffer at the centre of the tree, four H-tree levels of 30 to 48
-ps, a leaf and the gate. The gate copies of 24 flops still carry up to
-37 fF, so their output slew reaches 104 to 123 ps, and that spread is
-most of the skew. The plan's own trunk on M6 and M7, with taps at the
-channels and in the FIFO region, has not been built; the stock builder
-still places the root buffer at the centre of the sinks, so the corner
-entry costs the two repair buffers. Smaller groups with the builder
-allowed under the gates, and the trunk, are the next steps. The hold
-buffers that the skew costs are counted in the routed run's record.
+On this database the latest clk_core pin, an SRAM clock, sees 360.9 ps at
+SS against 350: it sits at the end of a long branch from the centre of
+the tree, behind its own always-enabled gate. The plan's trunk on M6 and
+M7 with taps at the channels has not been built. The routed figures are
+in the run records.

@@ -32,11 +32,43 @@ The outline follows from that area with the plan's rule: at 54%
 utilization and 1.6:1, east to west, the floorplan stage gives a core of
 256.82 x 160.38 um (41,189 um2, 1.601:1) inside a die of 261.17 x
 164.85 um, and reports 54.05% utilization on whole rows and sites. The
-outline is fixed from here on. ``scripts/check_floorplan.py`` holds the
-placed design to it in CI.
+outline follows the synthesized area, and ``scripts/check_floorplan.py``
+holds the placed design to it in CI.
 
 The bench passes on the frozen RTL with all twelve runs, and coverage is
 99.18% of lines and 98.16% of branches with no exclusion (run
 ``signoff run --only lock,design,bench,coverage,mutants`` on the bench of
 beb342b and the RTL of 91bc9d8); mutants catch 27 of 30 over all modules
 and 20 of 20 in control logic. Coverage is in CI from this commit on.
+
+Synthesis change after freeze
+-----------------------------
+
+The RTL is unchanged since 91bc9d8, but synthesis changed in 9e5f7c3 so
+that the final netlist can be compared with the RTL register by register
+(sign-off rtl had left 4,311 registers unmatched in run ``first-pass``).
+Arrays are mapped to flops right after flattening, and state machines
+keep their encoding. The same frozen RTL then synthesizes to:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - at freeze
+     - after 9e5f7c3
+   * - cells, macros included
+     - 76,122
+     - 76,154
+   * - chip area
+     - 22,036.4 um2
+     - 22,011.3 um2
+   * - standard cells
+     - 10,800.5 um2
+     - 10,775.5 um2
+   * - core
+     - 256.82 x 160.38 um, 54.05%
+     - 256.66 x 160.38 um, 54.03%
+
+The outline moved by 0.16 um in width. ``signoff run --only rtl`` on the
+new synthesized netlist passed 7 of 7 items, with 32 of 65,230 points
+resting on random cycles.
