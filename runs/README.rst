@@ -90,6 +90,36 @@ typical-only SRAM model, so they are estimates.
      - not routed
      - frozen RTL
      - this table (notes below)
+   * - ``clean-1074824``
+     - 1074824 (RTL 91bc9d8)
+     - GDS, views, own scripts; sign-off stopped (memory)
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - 0 router markers
+     - 86,236 cells
+     - *Clean passes after freeze*
+   * - ``ci-be48c26``
+     - be48c26
+     - detailed placement, checks, early sign-off
+     - not reported by CI
+     - not reported by CI
+     - not reported
+     - not routed
+     - not routed
+     - synthesis of 9e5f7c3
+     - this table (notes below)
+   * - ``clean-5d3184c``
+     - 5d3184c (RTL 91bc9d8)
+     - GDS, whole sign-off
+     - -50.6 / -731 (sign-off, SS)
+     - not separated (the worst setup item is clk_core's)
+     - -10.8 (sign-off, SS, shift); +5.3 at FF in func
+     - 0
+     - 0 router markers
+     - 14,050 before fill (86,605 cells)
+     - *Clean passes after freeze*
 
 ``ci-ab64e86`` is ``.ci/run`` on a clean clone with an empty HOME: 7 of 8
 steps passed in about 11 minutes. ``signoff run --early`` on the placed
@@ -124,3 +154,9 @@ of 18), coverage (99.18% of lines, 98.16% of branches) and mutants (27 of
 folder); the 8-lane bench passed 8 of 8; the early sign-off passed
 placement, sdc, constrained (26 of 26) and exceptions; check_setup was
 clean in every mode; the floorplan and scan check passed 24 of 24.
+
+``ci-be48c26`` is ``.ci/run`` on a clean clone with an empty HOME after
+the synthesis change and the second clock tree, with two routed runs
+using the other cores: 10 of 10 steps passed in 60 minutes. Bench 18 of
+18 with the new ``reset_alone`` cases for review rows C1 to C3, coverage
+and mutants passed.

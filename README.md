@@ -11,40 +11,46 @@ plus scan_clk, and three modes (func, shift, capture).
 
 ![routed a2a_seq](runs/routed.png)
 
-The picture is the routed design of run `first-pass` (signal metals M2 to
+The picture is the routed design of run `clean-5d3184c` (signal metals M2 to
 M7): the macro row on the north edge as four pin-facing pairs, host ports
 west, network ports east, AHB south, clock and test pins at the southwest
 corner.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at 91bc9d8
-(runs/rtl_freeze.rst: 10,800.5 um2 of standard cells, core 256.82 x
-160.38 um at 54.05% and 1.601:1). The bench passes all twelve runs, with
-99.18% line and 98.16% branch coverage and mutants at 27 of 30 and 20 of
-20, all in CI. The flow runs from synthesis through scan stitching, clock
-trees, hold repair in func and shift, global and detailed routing, fill and
-GDS; the first whole sign-off run and its misses are in
-runs/first_pass.rst and signoff/pending.
+The design is **not signed off**. The RTL is frozen at 91bc9d8; synthesis
+changed after freeze (9e5f7c3) so that the netlist compares with the RTL
+register by register (runs/rtl_freeze.rst: 10,775.5 um2 of standard
+cells, core 256.66 x 160.38 um at 54.03% and 1.600:1). The bench passes
+all twelve runs, with 99.18% line and 98.16% branch coverage and mutants
+at 27 of 30 and 20 of 20, all in CI. `make signoff` runs from a clean
+clone through synthesis, scan, clock trees and their balance, hold repair
+in func and shift, global and detailed routing, fill, GDS, SPEF, the
+hand-off views and the whole sign-off. Its last run, `clean-5d3184c`
+(runs/clean_pass.rst), ended SIGNOFF FAIL with 22 checks passed; every
+miss is a row in signoff/pending.
 
 | target (the specification's) | measured | run, commit |
 |---|---|---|
-| clk_core 1.125 GHz, setup at SS with OCV, func and capture | -238 ps on the sign-off timer, 364 endpoints, all behind one clock gate whose enable synthesis tied high, which the flow's timer could not time (dropped from the flow in 81df8f7, not yet rerun); +2.5 ps at the flow's global route | `first-pass`, 91bc9d8 RTL; open |
-| clk_net 1.0 GHz, setup at SS, func and capture | not separated in the sign-off summary, whose worst setup item is clk_core's; +2.5 ps WNS over all clocks at the flow's global route | `first-pass`; open |
-| hold at FF, 8 ps uncertainty, every mode | -0.02 ps (one macro write-enable pin) and -2.5 ps on `ahb_irq` in shift; about 8,000 hold buffers | `first-pass`; open |
-| insertion delay at most 350 ps, skew at most 80 ps | clk_core 436.5 ps and 133.5 ps at SS, clk_net 427.8 ps and 90.1 ps; hclk 212.2 ps and 19.4 ps | `first-pass`, `scripts/clock_targets.py`; open |
-| port budgets 450 / 400 / 1,000 ps from the mean clock arrival | in the SDC of every mode; sign-off sdc, constrained and exceptions | CI and `first-pass` |
-| slew, capacitance, fanout | 184 pins over the 320 ps slew limit at SS; reset pins without a port buffer | `first-pass`; open |
-| SLVT at most 35% of cells | 3.2% of 86,460 cells | `first-pass`, `scripts/check_cells.py` |
-| starting utilization 54%, outline 1.6:1 | 54.05%, core 256.82 x 160.38 um (1.601:1), fixed at freeze | runs/rtl_freeze.rst |
-| clock pins at the southwest corner, pin sides, chains | floorplan and scan check, 24 of 24 items | CI, 81df8f7 |
-| routing M1 to M7, M8 and M9 power | signals on M2 to M7; 0 router markers after 8 rounds, no overflow | `first-pass` |
-| static IR drop at most 3% per rail | 1.09% (7.6 mV) on the workload, an estimate since each SRAM counts at 4 mW | `first-pass`, sign-off ir |
+| clk_core 1.125 GHz, setup at SS with OCV, func and capture | -50.6 ps on the sign-off timer, 40 endpoints (a high-fanout net into a bank's write data); +0.5 ps at the flow's global route | `clean-5d3184c`; open |
+| clk_net 1.0 GHz, setup at SS, func and capture | not separated in the sign-off summary, whose worst setup item is clk_core's | `clean-5d3184c` |
+| hold at FF, 8 ps uncertainty, every mode | func and capture met at every corner (+5.3 ps at FF); shift -10.8 ps at SS from three `scan_in` ports; 7,384 hold buffers | `clean-5d3184c`; open in shift |
+| insertion delay at most 350 ps, skew at most 80 ps | clk_core 339.1 ps and 55.8 ps at SS, clk_net 316.1 and 51.7, hclk 147.7 and 12.5; the worst launch and capture pair with derates misses (clk_core hold 110.6 ps at SS) | `clean-5d3184c`, `scripts/clock_targets.py`; open for the pairs |
+| clock tree, clock slew, port skew | sign-off clocks pass, worst clock slew 50.9 ps at TT | `clean-5d3184c` |
+| port budgets 450 / 400 / 1,000 ps from the mean clock arrival | in the SDC of every mode; sign-off sdc, constrained and exceptions pass | CI and `clean-5d3184c` |
+| slew, capacitance, fanout | 2 pins over the 320 ps slew limit (380 ps); every port buffered | `clean-5d3184c`; open |
+| register-by-register match with the RTL | sign-off equiv 6 of 6 and rtl pass | `clean-5d3184c` |
+| gate-level bench on synthesized and final netlists | 23 of 24: `early,then=capture` fails on the final netlist, cause not yet found | `clean-5d3184c`; open |
+| SLVT at most 35% of cells | 5.1% of 86,605 cells | `clean-5d3184c`, `scripts/check_cells.py` |
+| starting utilization 54%, outline 1.6:1 | 54.03%, core 256.66 x 160.38 um (1.600:1) | runs/rtl_freeze.rst, `clean-5d3184c` |
+| clock pins at the southwest corner, pin sides, chains | floorplan and scan check, 24 of 24 items | CI, be48c26 |
+| routing M1 to M7, M8 and M9 power | signals on M2 to M7; 0 router markers, no overflow, 735,408 um | `clean-5d3184c` |
+| static IR drop at most 3% per rail | 0.97% (6.8 mV) on the workload, an estimate since each SRAM counts at 4 mW | `clean-5d3184c`, sign-off ir |
 | round turnaround at most 7 clk_core cycles | 6 cycles, register and internal probes (152 cases incl. P = 768) | bench and `tests/turnaround/run.sh`, CI |
 | egress rate 1.0 word per clk_net cycle at 16, 32, 64 B; 0.75 otherwise | 1.0 and 1.0 | bench `+test=workload`, CI |
-| about 50,000 placed cells | 86,460 routed (hold buffers included) | `first-pass`; open |
+| about 50,000 placed cells | 86,605 routed (hold buffers included) | `clean-5d3184c`; open |
 | clock controllers: two pulses per capture, none in shift, no short pulse | pass over 3,400 swept mode switches, shortest pulses 444.4 ps and 500 ps | `tests/clock_controller/run.sh`, CI |
-| scan chains shift and capture | 16 of 16 chains on the routed netlist, both capture selections | `tests/scan/run.sh`, `first-pass` |
+| scan chains shift and capture | 16 of 16 chains on the routed netlist, both capture selections | `tests/scan/run.sh`, `clean-5d3184c` |
 | no control output unknown after reset | pass, 3 scenarios, synthesized netlist | `tests/reset_x/run.sh`, CI |
 
 Figures after placement rest on estimated parasitics, and every SRAM
@@ -80,7 +86,7 @@ where it lies.
 | `make detail` | synthesis, floorplan, macros, pins, scan flops, power grid, global placement, clock gates, scan chains, repair and detailed placement into `build/a2a_seq/` |
 | `make final`, `make gds` | clock trees, hold repair, global and detailed routing, fill, the final database, DEF and netlists, and the GDS |
 | `make spef`, `make views` | SPEF per corner, and the hand-off views (LEF, Liberty at SS and FF, netlists, SDC per mode, GDS, SPEF) in `build/a2a_seq/views/` |
-| `make signoff` | everything to GDS, then `signoff run signoff/a2a_seq.toml` and the project's own scripts (`flow/signoff.sh`); outside CI, hours |
+| `make signoff` | everything to GDS, SPEF, the hand-off views and the routed picture, then `signoff run signoff/a2a_seq.toml --record` and the project's own scripts (`flow/signoff.sh`); outside CI, about three hours on 8 threads |
 | `make report` | timing at SS and FF in func and capture |
 | `make checks`, `make early`, `make floorplan-check` | constraint, placement and grid checks, early sign-off, floorplan targets |
 | `make picture` | the layout picture |
@@ -93,26 +99,26 @@ checksum of its inputs changes. `build/` is scratch and may be a link.
 
 Every miss stands in `signoff/pending` with its figure.
 
-- The first routed run (`first-pass`, runs/first_pass.rst) was made stage
-  by stage while the flow was being fixed, not by one `make signoff` from
-  a clean checkout. Four flow fixes came after it (the tied clock gate,
-  fill of both flavours, the reset port buffers and the slew margin) and
-  are proved only to detailed placement. The next work is one clean
-  `make signoff`.
-- The clock trees miss both targets on clk_core and clk_net (insertion
-  about 430 ps against 350, skew 90 to 134 ps against 80). The plan's
-  trunks on M6 and M7 are not built (runs/clock_tree.rst).
-- The whole sign-off run on `first-pass` gave SIGNOFF FAIL with 24 checks
-  passed (runs/first_pass.rst): setup misses by 238 ps behind the tied
-  clock gate and hold by up to 2.5 ps; 184 pins exceed the slew limit and
-  the reset ports had no port buffer; 65 clock pins exceed the clock slew
-  limit; the RTL comparison leaves merged registers unmatched; and
-  runs/signoff.csv has no recorded row yet.
-- Placed cells are 86,460 against the planned 50,000.
+- Setup misses by 50.6 ps at SS on 40 endpoints, hold in shift by 10.8 ps
+  on three `scan_in` paths, and two pins break the slew limit. The flow
+  has no working repair on the routed database: a scripted ECO stopped
+  with RSZ-0074 and was dropped (runs/clean_pass.rst).
+- The gate-level bench run `early,then=capture` fails on the final
+  netlist of `clean-5d3184c`; it passed on `first-pass`. A zero-delay race
+  at a clock gate behind the balance delay cells is suspected, not
+  confirmed.
+- The clock trees meet insertion and arrival spread, but the worst
+  launch and capture pairs with derates miss 80 ps (runs/clock_tree.rst).
+  The plan's trunks on M6 and M7 are not built.
+- `clean-5d3184c` was resumed once in its folder after a stop in the
+  shift hold repair; `clean-1074824`, one `make signoff` from a clean
+  clone, lost its sign-off run to the out-of-memory killer.
+- Placed cells are 86,605 against the planned 50,000.
 - Three mutants survive (the host ingress lane-wrap compare, the rx FIFO
   room constant and one phase compare in the round engine); the bars are
-  met. No bench run yet covers the two control-crossing fixes (design
-  review rows C1 and C2), and no legal test fills the rx FIFO.
+  met. Review row C2's test cannot fail on the unfixed RTL in zero-delay
+  simulation, and row C3, a short acknowledge margin after a core reset,
+  is open (doc/design_review.rst). No legal test fills the rx FIFO.
 - With 8 lanes the round-0 pairing buffer keeps two high-severity faults
   from its independent review (doc/design_review.rst, A1-1 and A1-2); the
   delivered setting is 4 lanes, which does not use it.
