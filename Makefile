@@ -26,10 +26,11 @@ export DESIGN GRANULE_LANES CLOCK_GATE CLOCK_GATE_MIN RTL_FILES SYNTH_LIBS SYNTH
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER THREADS REPORTS SCAN_CHAINS SCAN_BAND SCAN_NO_END \
   CLOCK_RC_LAYER MACRO_CLOCK_PIN CTS_BUFFERS CTS_ROOT_BUFFER CTS_OPTIONS HOLD_MARGIN ROUTING_ADJUSTMENT ROUTE_ITERATIONS \
   BALANCE_WINDOW BALANCE_BUFFER BALANCE_STEP BALANCE_ROUNDS \
-  FILL_CELLS GDS_ALLOW_EMPTY GATE_GROUP GATE_SPAN GATE_MASTER CORNER_WIDTH CONTROLLER_SIZES CORNER_CELLS CLOCK_ROOTS FREE_GATE SLEW_MARGIN
+  FILL_CELLS GDS_ALLOW_EMPTY GATE_GROUP GATE_SPAN GATE_MASTER CORNER_WIDTH CONTROLLER_SIZES CORNER_CELLS CLOCK_ROOTS FREE_GATE SLEW_MARGIN \
+  ECO_HOLD_MARGIN ECO_HOLD_BUFFER ECO_SETUP_MARGIN
 export TMPDIR := /tmp
 
-STAGES := floorplan macros pins scan power place gates stitch repair detail cts grt route
+STAGES := floorplan macros pins scan power place gates stitch repair detail cts grt route eco
 
 .PHONY: all synth $(STAGES) final gds spef views routed-picture stitch-netlist signoff report checks early floorplan-check picture ci clean FORCE
 all: report
@@ -145,6 +146,16 @@ SETTINGS_route = $(ROUTE_ITERATIONS)
 $(B)/route.sum: $(B)/grt.odb
 $(B)/route.odb: $(B)/route.sum
 	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/route.log flow/route.tcl
+
+# Trial, not in the chain to the final database: repair on the routed database with extracted parasitics,
+# then detailed routing of the changed nets (runs/routed_repair.rst).
+INPUTS_eco = flow/eco_setup.tcl flow/eco.tcl flow/extracted.tcl flow/load.tcl constraints/func.sdc constraints/shift.sdc $(B)/route.odb
+SETTINGS_eco = $(ECO_HOLD_MARGIN) $(ECO_HOLD_BUFFER) $(ECO_SETUP_MARGIN) $(TIE_LOW) $(TIE_HIGH) $(DONT_USE) \
+  $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTING_ADJUSTMENT) $(ROUTE_ITERATIONS)
+$(B)/eco.sum: $(B)/route.odb
+$(B)/eco.odb: $(B)/eco.sum
+	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/eco_setup.log flow/eco_setup.tcl
+	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/eco.log flow/eco.tcl
 
 # fill, final database, DEF and netlists
 FINAL := $(B)/final/$(DESIGN)

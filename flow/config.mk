@@ -98,6 +98,11 @@ HOLD_MARGIN := 15
 SLEW_MARGIN := 20
 ROUTING_ADJUSTMENT := 0.25
 ROUTE_ITERATIONS := 64
+
+# repair on the routed database: hold margin in shift (ps), the cell put ahead of each miss, setup margin (ps)
+ECO_HOLD_MARGIN := 3
+ECO_HOLD_BUFFER := BUFx2_ASAP7_75t_L
+ECO_SETUP_MARGIN := 5
 MIN_ROUTING_LAYER := M2
 MAX_ROUTING_LAYER := M7
 MIN_CLOCK_LAYER := M4

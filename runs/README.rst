@@ -120,6 +120,16 @@ typical-only SRAM model, so they are estimates.
      - 0 router markers
      - 14,050 before fill (86,605 cells)
      - *Clean passes after freeze*
+   * - ``clean-cf3b408``
+     - cf3b408 (RTL 91bc9d8)
+     - GDS, whole sign-off, own scripts, in one uninterrupted ``make signoff``
+     - -50.6 / -731 (sign-off, SS)
+     - not separated (the worst setup item is clk_core's)
+     - -10.8 (sign-off, SS, shift); +5.3 at FF in func
+     - 0
+     - 0 router markers
+     - 14,050 before fill (86,605 cells)
+     - *Uninterrupted clean pass and repair on the routed database*
 
 ``ci-ab64e86`` is ``.ci/run`` on a clean clone with an empty HOME: 7 of 8
 steps passed in about 11 minutes. ``signoff run --early`` on the placed

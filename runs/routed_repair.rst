@@ -1,0 +1,91 @@
+Uninterrupted clean pass and repair on the routed database
+==========================================================
+
+Run ``clean-cf3b408``
+---------------------
+
+``make signoff`` (8 threads) ran once, without a stop, in a clean clone
+of cf3b408, alone on the machine: from synthesis to the end of the
+project's own scripts in 2 hours 43 minutes (synthesis to the start of
+detailed routing 26 minutes, whole sign-off 74 minutes). Its flow is that
+of ``clean-5d3184c`` (runs/clean_pass.rst), and every figure repeated
+that run's to the last digit: 86,605 cells, detailed routing with 0
+markers, setup -50.6 ps at SS on 40 endpoints, shift hold -10.8 ps at
+SS, the same two slew pins, gatesim 23 of 24, and the same clock tree
+figures.
+
+Its verdict was ``SIGNOFF OPEN a2a_seq (not signed off): 24 passed;
+open: gatesim, slack, electrical``, each open item matched by its row in
+signoff/pending. The sign-off command then reported lock, frozen,
+antenna, rebuilt, levels, faults and record as not applicable in the
+clone. Of the project's own scripts, clock-controllers, reset-x, scan,
+turnaround, cells and floorplan passed, and clock-targets failed on the
+derated worst pairs alone (clk_core hold 110.6 ps at SS).
+
+The gate-level capture miss
+---------------------------
+
+The bench run ``early,then=capture`` fails on the final netlist because
+of the bench, not the clocks. To find out, the sign-off's own gate-level
+build of ``clean-5d3184c`` (the same netlist) was compiled again with a
+monitor bound into the bench, which printed the host output's valid and
+last flops, their D and scan inputs and the ports at every edge of their
+clock from 2.3 to 2.9 us:
+
+- During the eight shift cycles of scan_clk, ``host_out_valid`` and
+  ``host_out_last`` took the values of their neighbours on chain 0 (the
+  valid flop sits at position 647, after ``host_out_last`` and the host
+  egress command flops), alternating 1 and 0. After the last shift the
+  valid flop held 0.
+- The capture then gave exactly two clk_core edges at the flops, 888 ps
+  apart (2,855.364 and 2,856.252 ns), as it should. With valid at 0 and
+  the staging state that the shift had left, the D input stayed 0, so no
+  output moved, and the bench counted 0 words against the 2 it expects.
+
+The bench's check takes for granted that the host output keeps the word
+that it held before the shift. That holds on the synthesized netlist,
+which has no chains, and held on the final netlist of ``first-pass`` by
+the chance of that chain order; it does not hold for this chain order.
+The check therefore depends on where the placement stitches the chains.
+It stays in as a listed miss (signoff/pending); no test was changed.
+
+Repair on the routed database (trial)
+-------------------------------------
+
+A new stage ``eco`` (``flow/eco_setup.tcl``, ``flow/eco.tcl``,
+``flow/extracted.tcl``; ``make eco``) repairs the routed database on its
+extracted parasitics, in two sessions since the modes' constraints can't
+share one. It is not in the chain to the final database.
+
+1. The cells as routed, and the pins of every net, are written down.
+   Every tie cell's net is split so that each load gets its own tie cell
+   (``repair_tie_fanout``): the two slew misses are D pins of
+   ``u_host_egress.cmd_take_q[0][2]`` and ``[0][3]``, constant 0 with
+   four lanes, which share one tie-low net with the ``ahb_hrdata[17]``
+   port and other flops across the die. Setup in func is then repaired
+   by sizing, threshold and pin swaps only (``repair_timing
+   -skip_buffering``), since buffering on the routed database stopped
+   with RSZ-0074 before.
+2. With the shift constraints, each hold miss under 3 ps gets a BUFx2
+   right ahead of its endpoint, in up to four rounds. Cells that are new,
+   resized or moved are legalized with all others held, the nets on them
+   or with changed pins lose their wires, and global and detailed routing
+   run again.
+
+On the routed database of ``clean-cf3b408`` (run ``eco-trial``, 8
+threads, in a copy of that run's folder):
+
+- The extraction timed func setup at -50.59 ps, as sign-off did
+  (-50.6 ps). Sizing alone (35 cells, 17 up and 18 threshold swaps, 4
+  pin swaps) brought it to +6.0 ps, with func hold at +5.3 ps.
+  ``repair_tie_fanout`` put in 24 tie-low and 185 tie-high cells.
+- Shift hold read -22.3 ps on this timer with the gates taken as open;
+  19 buffers in four rounds brought every endpoint to +3.1 ps or more.
+- Legalization placed every changed cell (251 cells, 299 nets to route
+  again). The first version then ran a full global route before detailed
+  routing; the detailed router reported broken connectivity on nets that
+  its check, by pin counts, had not marked as changed (scan chain nets
+  between ``params`` flops among them), and stopped with a segmentation
+  fault after 20 minutes at 40 GB. Pin swaps keep a net's pin count, so
+  the second version compares the pins themselves, and routes
+  incrementally around the edits instead of globally from scratch.

@@ -11,7 +11,7 @@ plus scan_clk, and three modes (func, shift, capture).
 
 ![routed a2a_seq](runs/routed.png)
 
-The picture is the routed design of run `clean-5d3184c` (signal metals M2 to
+The picture is the routed design of run `clean-cf3b408` (signal metals M2 to
 M7): the macro row on the north edge as four pin-facing pairs, host ports
 west, network ports east, AHB south, clock and test pins at the southwest
 corner.
@@ -26,31 +26,34 @@ all twelve runs, with 99.18% line and 98.16% branch coverage and mutants
 at 27 of 30 and 20 of 20, all in CI. `make signoff` runs from a clean
 clone through synthesis, scan, clock trees and their balance, hold repair
 in func and shift, global and detailed routing, fill, GDS, SPEF, the
-hand-off views and the whole sign-off. Its last run, `clean-5d3184c`
-(runs/clean_pass.rst), ended SIGNOFF FAIL with 22 checks passed; every
-miss is a row in signoff/pending.
+hand-off views and the whole sign-off. Its last run, `clean-cf3b408`,
+went once without a stop from a clean clone to the end of the project's
+own scripts in 2 hours 43 minutes, and repeated every figure of
+`clean-5d3184c` (runs/routed_repair.rst, runs/clean_pass.rst). It ended
+`SIGNOFF OPEN` with 24 checks passed and gatesim, slack and electrical
+open, each miss a row in signoff/pending.
 
 | target (the specification's) | measured | run, commit |
 |---|---|---|
-| clk_core 1.125 GHz, setup at SS with OCV, func and capture | -50.6 ps on the sign-off timer, 40 endpoints (a high-fanout net into a bank's write data); +0.5 ps at the flow's global route | `clean-5d3184c`; open |
-| clk_net 1.0 GHz, setup at SS, func and capture | not separated in the sign-off summary, whose worst setup item is clk_core's | `clean-5d3184c` |
-| hold at FF, 8 ps uncertainty, every mode | func and capture met at every corner (+5.3 ps at FF); shift -10.8 ps at SS from three `scan_in` ports; 7,384 hold buffers | `clean-5d3184c`; open in shift |
-| insertion delay at most 350 ps, skew at most 80 ps | clk_core 339.1 ps and 55.8 ps at SS, clk_net 316.1 and 51.7, hclk 147.7 and 12.5; the worst launch and capture pair with derates misses (clk_core hold 110.6 ps at SS) | `clean-5d3184c`, `scripts/clock_targets.py`; open for the pairs |
-| clock tree, clock slew, port skew | sign-off clocks pass, worst clock slew 50.9 ps at TT | `clean-5d3184c` |
-| port budgets 450 / 400 / 1,000 ps from the mean clock arrival | in the SDC of every mode; sign-off sdc, constrained and exceptions pass | CI and `clean-5d3184c` |
-| slew, capacitance, fanout | 2 pins over the 320 ps slew limit (380 ps); every port buffered | `clean-5d3184c`; open |
-| register-by-register match with the RTL | sign-off equiv 6 of 6 and rtl pass | `clean-5d3184c` |
-| gate-level bench on synthesized and final netlists | 23 of 24: `early,then=capture` fails on the final netlist, cause not yet found | `clean-5d3184c`; open |
-| SLVT at most 35% of cells | 5.1% of 86,605 cells | `clean-5d3184c`, `scripts/check_cells.py` |
-| starting utilization 54%, outline 1.6:1 | 54.03%, core 256.66 x 160.38 um (1.600:1) | runs/rtl_freeze.rst, `clean-5d3184c` |
+| clk_core 1.125 GHz, setup at SS with OCV, func and capture | -50.6 ps on the sign-off timer, 40 endpoints (a high-fanout net into a bank's write data); +0.5 ps at the flow's global route | `clean-cf3b408`; open |
+| clk_net 1.0 GHz, setup at SS, func and capture | not separated in the sign-off summary, whose worst setup item is clk_core's | `clean-cf3b408` |
+| hold at FF, 8 ps uncertainty, every mode | func and capture met at every corner (+5.3 ps at FF); shift -10.8 ps at SS from three `scan_in` ports; 7,384 hold buffers | `clean-cf3b408`; open in shift |
+| insertion delay at most 350 ps, skew at most 80 ps | clk_core 339.1 ps and 55.8 ps at SS, clk_net 316.1 and 51.7, hclk 147.7 and 12.5; the worst launch and capture pair with derates misses (clk_core hold 110.6 ps at SS) | `clean-cf3b408`, `scripts/clock_targets.py`; open for the pairs |
+| clock tree, clock slew, port skew | sign-off clocks pass, worst clock slew 50.9 ps at TT | `clean-cf3b408` |
+| port budgets 450 / 400 / 1,000 ps from the mean clock arrival | in the SDC of every mode; sign-off sdc, constrained and exceptions pass | CI and `clean-cf3b408` |
+| slew, capacitance, fanout | 2 pins over the 320 ps slew limit (380 ps); every port buffered | `clean-cf3b408`; open |
+| register-by-register match with the RTL | sign-off equiv 6 of 6 and rtl pass | `clean-cf3b408` |
+| gate-level bench on synthesized and final netlists | 23 of 24: `early,then=capture` fails on the final netlist; its check depends on the scan chain order (runs/routed_repair.rst) | `clean-cf3b408`; open |
+| SLVT at most 35% of cells | 5.1% of 86,605 cells | `clean-cf3b408`, `scripts/check_cells.py` |
+| starting utilization 54%, outline 1.6:1 | 54.03%, core 256.66 x 160.38 um (1.600:1) | runs/rtl_freeze.rst, `clean-cf3b408` |
 | clock pins at the southwest corner, pin sides, chains | floorplan and scan check, 24 of 24 items | CI, be48c26 |
-| routing M1 to M7, M8 and M9 power | signals on M2 to M7; 0 router markers, no overflow, 735,408 um | `clean-5d3184c` |
-| static IR drop at most 3% per rail | 0.97% (6.8 mV) on the workload, an estimate since each SRAM counts at 4 mW | `clean-5d3184c`, sign-off ir |
+| routing M1 to M7, M8 and M9 power | signals on M2 to M7; 0 router markers, no overflow, 735,408 um | `clean-cf3b408` |
+| static IR drop at most 3% per rail | 0.97% (6.8 mV) on the workload, an estimate since each SRAM counts at 4 mW | `clean-cf3b408`, sign-off ir |
 | round turnaround at most 7 clk_core cycles | 6 cycles, register and internal probes (152 cases incl. P = 768) | bench and `tests/turnaround/run.sh`, CI |
 | egress rate 1.0 word per clk_net cycle at 16, 32, 64 B; 0.75 otherwise | 1.0 and 1.0 | bench `+test=workload`, CI |
-| about 50,000 placed cells | 86,605 routed (hold buffers included) | `clean-5d3184c`; open |
+| about 50,000 placed cells | 86,605 routed (hold buffers included) | `clean-cf3b408`; open |
 | clock controllers: two pulses per capture, none in shift, no short pulse | pass over 3,400 swept mode switches, shortest pulses 444.4 ps and 500 ps | `tests/clock_controller/run.sh`, CI |
-| scan chains shift and capture | 16 of 16 chains on the routed netlist, both capture selections | `tests/scan/run.sh`, `clean-5d3184c` |
+| scan chains shift and capture | 16 of 16 chains on the routed netlist, both capture selections | `tests/scan/run.sh`, `clean-cf3b408` |
 | no control output unknown after reset | pass, 3 scenarios, synthesized netlist | `tests/reset_x/run.sh`, CI |
 
 Figures after placement rest on estimated parasitics, and every SRAM
@@ -85,6 +88,7 @@ where it lies.
 | `make ci` | the test command: bench sign-off (lock, design, bench, coverage, mutants), reference model tests, 8-lane bench, controller netlist simulation, turnaround script, flow to detailed placement, checks in every mode, four-state reset simulation, early sign-off, floorplan and scan check; closes with `N passed, N failed` |
 | `make detail` | synthesis, floorplan, macros, pins, scan flops, power grid, global placement, clock gates, scan chains, repair and detailed placement into `build/a2a_seq/` |
 | `make final`, `make gds` | clock trees, hold repair, global and detailed routing, fill, the final database, DEF and netlists, and the GDS |
+| `make eco` | trial repair on the routed database: tie nets split, setup by sizing, shift hold buffers, detailed routing of what changed; not in the chain to the final database (runs/routed_repair.rst) |
 | `make spef`, `make views` | SPEF per corner, and the hand-off views (LEF, Liberty at SS and FF, netlists, SDC per mode, GDS, SPEF) in `build/a2a_seq/views/` |
 | `make signoff` | everything to GDS, SPEF, the hand-off views and the routed picture, then `signoff run signoff/a2a_seq.toml --record` and the project's own scripts (`flow/signoff.sh`); outside CI, about three hours on 8 threads |
 | `make report` | timing at SS and FF in func and capture |
@@ -100,19 +104,21 @@ checksum of its inputs changes. `build/` is scratch and may be a link.
 Every miss stands in `signoff/pending` with its figure.
 
 - Setup misses by 50.6 ps at SS on 40 endpoints, hold in shift by 10.8 ps
-  on three `scan_in` paths, and two pins break the slew limit. The flow
-  has no working repair on the routed database: a scripted ECO stopped
-  with RSZ-0074 and was dropped (runs/clean_pass.rst).
+  on three `scan_in` paths, and two pins break the slew limit (D pins on
+  a tie-low net that spans the die). A repair stage on the routed
+  database (`make eco`, a trial outside the chain to the final database)
+  met setup by sizing alone (+6.0 ps on its extraction), split the tie
+  nets and met shift hold with 19 buffers, but its detailed routing has
+  not yet completed (runs/routed_repair.rst).
 - The gate-level bench run `early,then=capture` fails on the final
-  netlist of `clean-5d3184c`; it passed on `first-pass`. A zero-delay race
-  at a clock gate behind the balance delay cells is suspected, not
-  confirmed.
+  netlist (runs `clean-5d3184c` and `clean-cf3b408`). A monitor in the
+  gate-level bench showed both capture edges arriving 888 ps apart, and
+  the shift before them leaving `host_out_valid` at 0 from its chain
+  neighbours: the bench's capture check depends on the chain order, not
+  on the clocks (runs/routed_repair.rst). It stays in as a listed miss.
 - The clock trees meet insertion and arrival spread, but the worst
   launch and capture pairs with derates miss 80 ps (runs/clock_tree.rst).
   The plan's trunks on M6 and M7 are not built.
-- `clean-5d3184c` was resumed once in its folder after a stop in the
-  shift hold repair; `clean-1074824`, one `make signoff` from a clean
-  clone, lost its sign-off run to the out-of-memory killer.
 - Placed cells are 86,605 against the planned 50,000.
 - Three mutants survive (the host ingress lane-wrap compare, the rx FIFO
   room constant and one phase compare in the round engine); the bars are
