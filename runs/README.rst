@@ -130,6 +130,16 @@ typical-only SRAM model, so they are estimates.
      - 0 router markers
      - 14,050 before fill (86,605 cells)
      - *Uninterrupted clean pass and repair on the routed database*
+   * - ``eco-trial``
+     - 0d09a82 (``make eco`` on the routed database of ``clean-cf3b408``)
+     - repair on extracted parasitics; detailed routing not completed
+     - +6.0 after sizing (its own timer, SS, func)
+     - not separated
+     - shift +3.1 after 19 buffers (its own timer)
+     - not routed
+     - not routed
+     - 35 cells resized, 209 tie cells and 19 buffers added
+     - *Uninterrupted clean pass and repair on the routed database*
 
 ``ci-ab64e86`` is ``.ci/run`` on a clean clone with an empty HOME: 7 of 8
 steps passed in about 11 minutes. ``signoff run --early`` on the placed

@@ -73,7 +73,9 @@ share one. It is not in the chain to the final database.
    run again.
 
 On the routed database of ``clean-cf3b408`` (run ``eco-trial``, 8
-threads, in a copy of that run's folder):
+threads, in a copy of that run's folder). A first version of the
+scripts, not committed, ran before the second, which is the one in
+0d09a82:
 
 - The extraction timed func setup at -50.59 ps, as sign-off did
   (-50.6 ps). Sizing alone (35 cells, 17 up and 18 threshold swaps, 4
@@ -89,3 +91,25 @@ threads, in a copy of that run's folder):
   fault after 20 minutes at 40 GB. Pin swaps keep a net's pin count, so
   the second version compares the pins themselves, and routes
   incrementally around the edits instead of globally from scratch.
+- The second version repeated the figures above and marked 301 nets.
+  Its detailed routing read 865,261 guides and held 40 GB in the guide
+  query, as the first one had; with CI sharing the machine the free
+  memory reached zero, and it was stopped by hand about ten minutes into
+  detailed routing, without a result.
+
+So the stage has not produced a routed database, and no sign-off has
+judged its repairs: the setup, hold and slew misses stay open with the
+figures of ``clean-cf3b408``. The next step is to let its detailed
+routing run alone, and if it still needs the whole die's guides, to
+hand the router only the changed nets' guides.
+
+What was not done
+-----------------
+
+- No run after ``clean-cf3b408`` judged timing with sign-off, and the
+  repair stage's figures are its own timer's (OpenROAD's extraction with
+  the kit's rules), which matched sign-off's worst setup slack to 0.01 ps
+  on the unrepaired database.
+- The gate-level capture check was not changed; a check that does not
+  depend on the chain order is not written yet.
+- The derated worst clock pairs (runs/clean_pass.rst) were not worked on.
