@@ -140,6 +140,16 @@ typical-only SRAM model, so they are estimates.
      - not routed
      - 35 cells resized, 209 tie cells and 19 buffers added
      - *Uninterrupted clean pass and repair on the routed database*
+   * - ``ci-0d09a82``
+     - 0d09a82
+     - detailed placement, checks, early sign-off
+     - not reported by CI
+     - not reported by CI
+     - not reported
+     - not routed
+     - not routed
+     - synthesis of 9e5f7c3
+     - this table (notes below)
 
 ``ci-ab64e86`` is ``.ci/run`` on a clean clone with an empty HOME: 7 of 8
 steps passed in about 11 minutes. ``signoff run --early`` on the placed
@@ -180,3 +190,10 @@ the synthesis change and the second clock tree, with two routed runs
 using the other cores: 10 of 10 steps passed in 60 minutes. Bench 18 of
 18 with the new ``reset_alone`` cases for review rows C1 to C3, coverage
 and mutants passed.
+
+``ci-0d09a82`` is ``.ci/run`` on a clean clone with an empty HOME: 10 of
+10 steps passed in 55 minutes (bench sign-off with bench 18 of 18,
+coverage and mutants; reference model tests; 8-lane bench; controller
+netlist simulation; turnaround; flow to detailed placement; checks in
+every mode; four-state reset simulation; early sign-off; floorplan and
+scan check).
