@@ -132,7 +132,7 @@ typical-only SRAM model, so they are estimates.
      - *Uninterrupted clean pass and repair on the routed database*
    * - ``eco-trial``
      - 0d09a82 (``make eco`` on the routed database of ``clean-cf3b408``)
-     - repair on extracted parasitics; detailed routing not completed
+     - repair on extracted parasitics; detailed routing stopped with a segmentation fault
      - +6.0 after sizing (its own timer, SS, func)
      - not separated
      - shift +3.1 after 19 buffers (its own timer)

@@ -95,13 +95,18 @@ scripts, not committed, ran before the second, which is the one in
   Its detailed routing read 865,261 guides and held 40 GB in the guide
   query, as the first one had; with CI sharing the machine the free
   memory reached zero, and it was stopped by hand about ten minutes into
-  detailed routing, without a result.
+  detailed routing, without a result. Run again alone from its first
+  part's database, it stopped with a segmentation fault in the detailed
+  router after 19 minutes (the log ends in the guide setup, and its
+  last messages were not flushed).
 
 So the stage has not produced a routed database, and no sign-off has
 judged its repairs: the setup, hold and slew misses stay open with the
-figures of ``clean-cf3b408``. The next step is to let its detailed
-routing run alone, and if it still needs the whole die's guides, to
-hand the router only the changed nets' guides.
+figures of ``clean-cf3b408``. The detailed router's crash on this
+database is not understood; the next steps are to run it with its
+output kept (the messages before the fault), to try the changed nets
+alone in a scratch session, and otherwise to move the tie split and a
+setup margin ahead of routing, which needs a full rerun.
 
 What was not done
 -----------------

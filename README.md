@@ -108,9 +108,9 @@ Every miss stands in `signoff/pending` with its figure.
   a tie-low net that spans the die). A repair stage on the routed
   database (`make eco`, a trial outside the chain to the final database)
   met setup by sizing alone (+6.0 ps on its extraction), split the tie
-  nets and met shift hold with 19 buffers, but its detailed routing has
-  not completed (it held 40 GB and was stopped), so no sign-off has
-  judged it (runs/routed_repair.rst).
+  nets and met shift hold with 19 buffers, but its detailed routing
+  stops with a segmentation fault at 40 GB, so no sign-off has judged it
+  (runs/routed_repair.rst).
 - The gate-level bench run `early,then=capture` fails on the final
   netlist (runs `clean-5d3184c` and `clean-cf3b408`). A monitor in the
   gate-level bench showed both capture edges arriving 888 ps apart, and
