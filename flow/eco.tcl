@@ -30,11 +30,12 @@ for {set round 0} {$round < 4} {incr round} {
                       -group_path_count 200 -endpoint_path_count 1] {
         lappend misses [get_full_name [get_property $path endpoint]]
     }
-    puts "eco shift hold round $round: [llength [lsort -unique $misses]] endpoints under $::env(ECO_HOLD_MARGIN) ps"
+    set misses [lsort -unique $misses]
+    puts "eco shift hold round $round: [llength $misses] endpoints under $::env(ECO_HOLD_MARGIN) ps"
     if {$misses eq {}} {
         break
     }
-    foreach name [lsort -unique $misses] {
+    foreach name $misses {
         insert_buffer -buffer_cell $hold_buffer -load_pins [list $name] \
             -buffer_name eco_hold_$added -net_name eco_hold_net_$added
         incr added
@@ -76,10 +77,12 @@ foreach inst $held {
 
 # Nets on any new, resized or moved cell, and nets whose pins changed, lose their wires.
 set touched [dict create]
+set changed 0
 foreach inst [$block getInsts] {
     if {[unchanged $inst]} {
         continue
     }
+    incr changed
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -94,12 +97,6 @@ foreach net [$block getNets] {
     }
     if {[dict get $pins_before $name] ne [net_pins $net]} {
         dict set touched $name $net
-    }
-}
-set changed 0
-foreach inst [$block getInsts] {
-    if {![unchanged $inst]} {
-        incr changed
     }
 }
 dict for {name net} $touched {
