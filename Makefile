@@ -21,13 +21,13 @@ export BUILD_DIR := $(B)
 export PLATFORM_DIR
 export DESIGN GRANULE_LANES CLOCK_GATE CLOCK_GATE_MIN RTL_FILES SYNTH_LIBS SYNTH_SEQ_LIB MACRO_LIBS DONT_USE ADDER_MAP ABC_SCRIPT ABC_PERIOD \
   ABC_DRIVER ABC_LOAD TIE_HIGH TIE_LOW MIN_BUFFER TECH_LEF CELL_LEFS MACRO_LEFS MACRO_MASTER SS_LIBS FF_LIBS SITE \
-  CORE_UTILIZATION ASPECT_RATIO CORE_MARGIN MACRO_CHANNEL MACRO_ROW_SPAN MACRO_HALO PIN_LAYERS_EAST_WEST \
+  DIE_AREA CORE_AREA MACRO_CHANNEL MACRO_ROW_SPAN MACRO_HALO PIN_LAYERS_EAST_WEST \
   PIN_LAYERS_SOUTH CORNER_PINS TAP_CELL TAP_DISTANCE SCAN_EXCLUDE SCAN_TIE_GROUP PLACE_DENSITY SETUP_MARGIN \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER THREADS REPORTS SCAN_CHAINS SCAN_BAND SCAN_NO_END \
   CLOCK_RC_LAYER MACRO_CLOCK_PIN CTS_BUFFERS CTS_ROOT_BUFFER CTS_OPTIONS HOLD_MARGIN ROUTING_ADJUSTMENT ROUTE_ITERATIONS \
   BALANCE_WINDOW BALANCE_BUFFER BALANCE_STEP BALANCE_ROUNDS \
   FILL_CELLS GDS_ALLOW_EMPTY GATE_GROUP GATE_SPAN GATE_MASTER CORNER_WIDTH CONTROLLER_SIZES CORNER_CELLS CLOCK_ROOTS FREE_GATE SLEW_MARGIN \
-  ECO_HOLD_MARGIN ECO_HOLD_BUFFER ECO_SETUP_MARGIN
+  ECO_SETUP_MARGIN ECO_ROUNDS SCAN_IN_HOLD_MARGIN
 export TMPDIR := /tmp
 
 STAGES := floorplan macros pins scan power place gates stitch repair detail cts grt route eco
@@ -54,7 +54,7 @@ $(B)/synth/$(DESIGN).v: $(B)/synth.sum
 
 # floorplan
 INPUTS_floorplan = flow/floorplan.tcl flow/load.tcl $(B)/synth/$(DESIGN).v
-SETTINGS_floorplan = $(SITE) $(CORE_UTILIZATION) $(ASPECT_RATIO) $(CORE_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
+SETTINGS_floorplan = $(SITE) $(DIE_AREA) $(CORE_AREA) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 $(B)/floorplan.sum: $(B)/synth/$(DESIGN).v
 $(B)/floorplan.odb: $(B)/floorplan.sum
 	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/floorplan.log flow/floorplan.tcl
@@ -112,7 +112,7 @@ $(B)/stitch/$(DESIGN).v: $(B)/stitch.odb flow/netlist.tcl
 	STAGE=stitch NETLIST=$@ $(OPENROAD) -exit -no_init -log $(LOGS)/stitch_netlist.log flow/netlist.tcl
 
 INPUTS_repair = flow/repair.tcl flow/load.tcl constraints/func.sdc $(B)/stitch.odb
-SETTINGS_repair = $(SETUP_MARGIN)
+SETTINGS_repair = $(SETUP_MARGIN) $(TIE_LOW) $(TIE_HIGH)
 $(B)/repair.sum: $(B)/stitch.odb
 $(B)/repair.odb: $(B)/repair.sum
 	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/repair.log flow/repair.tcl
@@ -126,7 +126,7 @@ $(B)/detail.odb: $(B)/detail.sum
 # clock trees and their balance, then hold in func at both corners and in shift
 INPUTS_cts = flow/cts.tcl flow/balance.tcl flow/cts_repair.tcl flow/shift_hold.tcl flow/load.tcl constraints/func.sdc constraints/shift.sdc $(B)/detail.odb
 SETTINGS_cts = $(CLOCK_RC_LAYER) $(MACRO_CLOCK_PIN) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_OPTIONS) \
-  $(BALANCE_WINDOW) $(BALANCE_BUFFER) $(BALANCE_STEP) $(BALANCE_ROUNDS) $(HOLD_MARGIN) $(SETUP_MARGIN)
+  $(BALANCE_WINDOW) $(BALANCE_BUFFER) $(BALANCE_STEP) $(BALANCE_ROUNDS) $(HOLD_MARGIN) $(SCAN_IN_HOLD_MARGIN) $(SETUP_MARGIN)
 $(B)/cts.sum: $(B)/detail.odb
 $(B)/cts.odb: $(B)/cts.sum
 	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/cts.log flow/cts.tcl
@@ -147,21 +147,18 @@ $(B)/route.sum: $(B)/grt.odb
 $(B)/route.odb: $(B)/route.sum
 	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/route.log flow/route.tcl
 
-# Trial, not in the chain to the final database: repair on the routed database with extracted parasitics,
-# then detailed routing of the changed nets (runs/routed_repair.rst).
-INPUTS_eco = flow/eco_setup.tcl flow/eco.tcl flow/extracted.tcl flow/load.tcl constraints/func.sdc constraints/shift.sdc $(B)/route.odb
-SETTINGS_eco = $(ECO_HOLD_MARGIN) $(ECO_HOLD_BUFFER) $(ECO_SETUP_MARGIN) $(TIE_LOW) $(TIE_HIGH) $(DONT_USE) \
-  $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTING_ADJUSTMENT) $(ROUTE_ITERATIONS)
+# post-route repair on extracted parasitics, by threshold swaps that keep every wire
+INPUTS_eco = flow/eco.tcl flow/extracted.tcl flow/load.tcl constraints/func.sdc $(B)/route.odb
+SETTINGS_eco = $(ECO_SETUP_MARGIN) $(ECO_ROUNDS)
 $(B)/eco.sum: $(B)/route.odb
 $(B)/eco.odb: $(B)/eco.sum
-	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/eco_setup.log flow/eco_setup.tcl
 	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/eco.log flow/eco.tcl
 
 # fill, final database, DEF and netlists
 FINAL := $(B)/final/$(DESIGN)
-INPUTS_final = flow/final.tcl flow/load.tcl $(B)/route.odb
+INPUTS_final = flow/final.tcl flow/load.tcl $(B)/eco.odb
 SETTINGS_final = $(FILL_CELLS)
-$(B)/final.sum: $(B)/route.odb
+$(B)/final.sum: $(B)/eco.odb
 final: $(FINAL).odb
 $(FINAL).odb: $(B)/final.sum
 	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/final.log flow/final.tcl

@@ -38,10 +38,11 @@ CLOCK_GATE := ICGx1_ASAP7_75t_L ENA:CLK:GCLK
 CLOCK_GATE_MIN := 8
 
 # floorplan
+# The outline was fixed at RTL freeze from 54% starting utilization at 1.6:1 (runs/rtl_freeze.rst), and
+# later netlists are placed in it unchanged. Die and core in um, lower left and upper right.
 SITE := asap7sc7p5t
-CORE_UTILIZATION := 54
-ASPECT_RATIO := 0.625
-CORE_MARGIN := 2.16
+DIE_AREA := 0 0 261.02 164.758
+CORE_AREA := 2.16 2.16 258.822 162.54
 
 # macro row
 MACRO_CHANNEL := 12
@@ -93,6 +94,8 @@ BALANCE_BUFFER := BUFx2_ASAP7_75t_SL
 BALANCE_STEP := 12
 BALANCE_ROUNDS := 5
 HOLD_MARGIN := 15
+# hold margin of the scan_in paths in shift: HOLD_MARGIN and the 26 ps that sign-off read below the estimate
+SCAN_IN_HOLD_MARGIN := 41
 
 # routing
 SLEW_MARGIN := 20
@@ -102,10 +105,9 @@ MIN_ROUTING_LAYER := M2
 MAX_ROUTING_LAYER := M7
 MIN_CLOCK_LAYER := M4
 
-# repair on the routed database: hold margin in shift (ps), the cell put ahead of each miss, setup margin (ps)
-ECO_HOLD_MARGIN := 3
-ECO_HOLD_BUFFER := BUFx2_ASAP7_75t_L
+# post-route threshold swaps: setup margin (ps) and rounds
 ECO_SETUP_MARGIN := 5
+ECO_ROUNDS := 4
 
 # fill and stream
 FILL_KINDS := FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10

@@ -1,5 +1,5 @@
 source flow/load.tcl
-load_stage route
+load_stage eco
 
 # fill, then every new cell on the supplies
 filler_placement $::env(FILL_CELLS)

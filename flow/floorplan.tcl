@@ -7,12 +7,11 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 read_verilog [file join $::env(BUILD_DIR) synth $::env(DESIGN).v]
 link_design $::env(DESIGN)
 
-# Core area is (cell area + macro area) / utilization, on the synthesized netlist.
+# outline fixed at RTL freeze
 initialize_floorplan \
     -site $::env(SITE) \
-    -utilization $::env(CORE_UTILIZATION) \
-    -aspect_ratio $::env(ASPECT_RATIO) \
-    -core_space $::env(CORE_MARGIN)
+    -die_area $::env(DIE_AREA) \
+    -core_area $::env(CORE_AREA)
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \

@@ -4,6 +4,14 @@ read_sdc constraints/func.sdc
 set_dont_use $::env(DONT_USE)
 estimate_parasitics -placement
 
+# Synthesis leaves one tie cell of each kind, whose nets reach constant pins across the die; each load gets a
+# tie cell of its own beside it.
+foreach tie [list $::env(TIE_LOW) $::env(TIE_HIGH)] {
+    lassign $tie cell port
+    set lib [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+    repair_tie_fanout -separation 0.5 $lib/$cell/$port
+}
+
 # a buffer at every signal port, then slew, capacitance and fanout, then setup at the slow corner
 buffer_ports -inputs -outputs
 

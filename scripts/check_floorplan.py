@@ -65,8 +65,12 @@ instance_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() f
 utilization = 100.0 * instance_area / (core.dx() * core.dy())
 check("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
       f"{utilization:.2f}% of the core at the floorplan, target {UTILIZATION} +- {UTILIZATION_TOLERANCE}")
-check("utilization setting", float(config.get("CORE_UTILIZATION", "nan")) == UTILIZATION,
-      f"CORE_UTILIZATION = {config.get('CORE_UTILIZATION')}")
+fixed = [round(float(value) * dbu) for value in config.get("DIE_AREA", "").split()]
+die = floor.getDieArea()
+drawn = [die.xMin(), die.yMin(), die.xMax(), die.yMax()]
+check("outline", len(fixed) == 4 and all(abs(a - b) <= 1 for a, b in zip(fixed, drawn)),
+      f"die {die.dx() / dbu:.3f} x {die.dy() / dbu:.3f} um ({die.dx() * die.dy() / dbu ** 2:,.0f} um2), "
+      f"DIE_AREA = {config.get('DIE_AREA')}")
 aspect = core.dx() / core.dy()
 check("aspect", abs(aspect - ASPECT) <= ASPECT_TOLERANCE,
       f"core {core.dx() / dbu:.2f} x {core.dy() / dbu:.2f} um, {aspect:.3f}:1 east to west, target {ASPECT}:1")

@@ -68,3 +68,14 @@ min = 1.0
 [[goal]]
 figure = "bench_egress_rate_other"
 min = 0.75
+
+# outline fixed at RTL freeze: 54% starting utilization, 1.6:1, wide east to west
+[[goal]]
+figure = "die_area_um2"
+min = 42950
+max = 43060
+
+[[goal]]
+figure = "die_width_um"
+min = 260.5
+max = 261.5
