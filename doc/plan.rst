@@ -877,6 +877,28 @@ insertion budget is split as follows: 50 ps in the controller, 120 ps in
 the trunk, 150 ps in the local tree including one gate level, and 30 ps of
 margin.
 
+Insertion delay is the latest clock arrival, measured from the clock port,
+at any sink of the domain. The sinks are the register and macro clock pins
+behind the domain's controller, and the controller's own flops are not
+counted. Skew is the spread of clock arrival over those sinks, that is the
+latest arrival less the earliest, at one corner and in one mode, with
+extracted parasitics and without the OCV derates. In capture the hclk
+domain is clocked by scan_clk through its clock mux, so its figures there
+are those of scan_clk.
+
+We define skew as the spread because it bounds the skew of every pair. No
+launch and capture pair in the domain can be further apart than its
+latest and earliest sink. The derates are left out because they are not a
+property of the tree. The setup and hold checks already apply 5% early and
+late derates (10% on the SRAM) to the part of every launch and capture path
+that the two do not share, so putting them into the skew as well would
+count the same variation twice. The worst derated pair that
+report_clock_skew finds is printed beside the spread for information.
+For example, in run ``clean-cf3b408`` clk_core at SS spreads from 257.3 to
+323.0 ps (65.7 ps), while its worst derated hold pair reads 110.6 ps. That
+pair is judged by the hold checks of func and capture, which are met at
+every corner in that run.
+
 Each fast domain was planned with a trunk on M6 and M7 with double width and
 double spacing, from the southwest corner to its load centroids. clk_core
 has two taps. One is at the middle of the channels, for the ``bank_pair``

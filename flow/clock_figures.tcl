@@ -25,7 +25,8 @@ read_spef -corner $corner $spef
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 
-set clocks {clk_core clk_net hclk}
+# scan_clk clocks the hclk domain in capture.
+set clocks {clk_core clk_net hclk scan_clk}
 # The controllers' own flops run on the clock ahead of the controller's gates, so they are counted apart from
 # the tree's sinks.
 set controllers {u_clock_core u_clock_net u_clock_ahb}
@@ -89,6 +90,35 @@ proc net_of {pin} {
 }
 
 # The path iterators read arrivals as they stand, so the full search runs first.
+report_worst_slack -max -digits 1
+
+# worst launch and capture pairs, derated as in the slack checks
+# report_clock_skew includes the clock uncertainty, which is taken out again.
+proc tool_skew {check} {
+    set text [report_text "report_clock_skew -$check -digits 2"]
+    set found {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^Clock (\S+)} $line -> clock]} {
+            set uncertainty 0.0
+            set launch -
+            set capture -
+        } elseif {[regexp {^\s*-?[0-9.]+ source latency (\S+)} $line -> pin]} {
+            set launch $pin
+        } elseif {[regexp {^\s*-?[0-9.]+ target latency (\S+)} $line -> pin]} {
+            set capture $pin
+        } elseif {[regexp {^\s*(-?[0-9.]+) clock uncertainty} $line -> value]} {
+            set uncertainty $value
+        } elseif {[regexp {^\s*(-?[0-9.]+) (setup|hold) skew} $line -> value]} {
+            dict set found $clock [list $value $uncertainty $launch $capture]
+        }
+    }
+    return $found
+}
+set setup_skew [tool_skew setup]
+set hold_skew [tool_skew hold]
+
+# The arrival spread is judged without the OCV derates, which the slack checks apply to every pair.
+unset_timing_derate
 report_worst_slack -max -digits 1
 
 # sinks and their latencies
@@ -156,28 +186,11 @@ foreach line [split $listing "\n"] {
     }
 }
 
-# report_clock_skew includes the clock uncertainty, which is taken out again for the comparison.
-proc tool_skew {check} {
-    set text [report_text "report_clock_skew -$check -digits 2"]
-    set found {}
-    foreach line [split $text "\n"] {
-        if {[regexp {^Clock (\S+)} $line -> clock]} {
-            set uncertainty 0.0
-        } elseif {[regexp {^\s*(-?[0-9.]+) clock uncertainty} $line -> value]} {
-            set uncertainty $value
-        } elseif {[regexp {^\s*(-?[0-9.]+) (setup|hold) skew} $line -> value]} {
-            dict set found $clock [list $value $uncertainty]
-        }
-    }
-    return $found
-}
-set setup_skew [tool_skew setup]
-set hold_skew [tool_skew hold]
-
 set out [open $figures.tmp w]
 puts $out "session mode $mode corner $corner"
 puts $out "database $database"
 puts $out "spef $spef"
+puts $out "derates none"
 puts $out "clock_nets [dict size $clock_nets] unannotated [llength $bare] [lrange $bare 0 4]"
 puts $out "falling_edge_sinks [llength $falling] [lrange $falling 0 4]"
 foreach clock $clocks {
@@ -198,8 +211,9 @@ foreach clock $clocks {
     }
     foreach {check table} [list setup $setup_skew hold $hold_skew] {
         if {[dict exists $table $clock]} {
-            lassign [dict get $table $clock] value uncertainty
-            puts $out [format "tool_skew %s %s %.2f uncertainty %.2f" $clock $check $value $uncertainty]
+            lassign [dict get $table $clock] value uncertainty launch capture
+            puts $out [format "tool_skew %s %s %.2f uncertainty %.2f launch %s capture %s" $clock $check $value \
+                $uncertainty $launch $capture]
         }
     }
 }

@@ -57,8 +57,11 @@ input, kept outside the repository, and seen to fail.
      - 556, 704 and 1,260 misses, exit 1
    * - ``scripts/clock_targets.py`` (insertion and skew)
      - a missing SPEF; a SPEF without 618 leaf nets; a limit above the
-       target
-     - four failed sessions, 618 unannotated clock nets, refused (exit 2)
+       target; ``--skew-limit 60`` on ``clean-cf3b408``; with
+       ``--judge-only``, figures with a cut line, without hclk, without
+       the derate line and one file missing
+     - four failed sessions, 618 unannotated clock nets, refused (exit 2);
+       six spreads over 60 ps, exit 1; four misses, exit 1
    * - ``scripts/check_cells.py`` (SLVT share, outline, clock pins)
      - a copy with 40% of the LVT logic swapped to SLVT and clk_core moved
        to the east edge
