@@ -144,11 +144,12 @@ Run results are in the run records.
        about 40 ps against ungated leaves, and unbalanced gated branches
        gave 84 ps of skew in the kit's own trial.
      - medium
-     - A second clk_core tap in the FIFO region, one gate level on every
-       branch, gated nets listed to the tree builder, and the budget of
-       50, 120, 150 and 30 ps.
-     - clock tree run, with insertion and skew per domain in func and
-       capture at both corners (planned)
+     - One gate level on every branch, gate copies of at most 24 flops
+       within 40 um, the trees built on the controller outputs alone, and
+       a balance step ahead of early gates. The planned trunk and FIFO tap
+       were not built, because these met the targets without them.
+     - ``scripts/clock_targets.py`` on run ``clean-cf3b408``: clk_core
+       323.0 ps insertion and 65.7 ps skew at SS, in func and capture
    * - R12
      - M6 and M8 are both horizontal, so a grid of M1, M5, M6, M8 and M9
        joins M8 to M6 only where straps happen to overlap, and the 3% drop

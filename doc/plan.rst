@@ -450,10 +450,235 @@ more flops by one ICG.
      - 75,919
      - yes, with gating
 
-All four counts are far above the planned 50,000, because the plan counted
-the FIFO flops and little else. The overrun is listed as open. With 4
-lanes the round-0 pairing buffer is not built, so its faults A1-1 and
-A1-2 of the review table do not touch the delivered setting.
+All four counts are far above the specification's estimate of 50,000
+cells, because that estimate counted the FIFO flops and little else. The
+counted size is given below. With 4 lanes the round-0 pairing buffer is
+not built, so its faults A1-1 and A1-2 of the review table do not touch
+the delivered setting.
+
+Size
+----
+
+The design is about 76,000 standard cells at synthesis and 86,600 after
+routing, plus the eight macros, against the specification's estimate of
+about 50,000 placed cells. The tables below were produced by
+``scripts/cell_counts.py`` from the synthesized netlist and the routed
+database of run ``clean-cf3b408`` (frozen RTL, 4 lanes).
+
+At synthesis the netlist is flat, and the hierarchy survives in the names
+of the flops and of the nets that the RTL names. A flop named after a
+top-level net is counted in the unit whose output drives that net. Most
+combinational cells have no name of their own. Such a cell is counted in
+the unit of the named net that it drives, or else in the unit that most of
+its loads lie in, working back from the registers. The flop counts are
+therefore exact, and the split of the other cells between units that
+share a path is close but not exact. The per-bank write queues are the
+``aq_*`` and ``cq_*`` registers of ``write_xbar`` and the logic counted
+with them. The FIFO rows include each FIFO's 16-entry read multiplexer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - group
+     - flops and clock gates
+     - other cells
+     - cells
+   * - ``tx_fifo``
+     - FIFO storage
+     - 4,182
+     - 8,906
+     - 13,088
+   * - ``rx_fifo``
+     - FIFO storage
+     - 4,182
+     - 8,875
+     - 13,057
+   * - ``write_xbar`` queues (``aq_*``, ``cq_*``)
+     - per-bank queues
+     - 3,377
+     - 2,896
+     - 6,273
+   * - ``write_xbar``
+     - crossbars
+     - 388
+     - 9,808
+     - 10,196
+   * - ``read_xbar``
+     - crossbars
+     - 2,637
+     - 4,783
+     - 7,420
+   * - ``host_egress``
+     - staging and ports
+     - 1,411
+     - 5,265
+     - 6,676
+   * - ``egress_packer``
+     - staging and ports
+     - 930
+     - 3,656
+     - 4,586
+   * - ``bank_pair``
+     - staging and ports
+     - 1,125
+     - 2,871
+     - 3,996
+   * - ``host_ingress``
+     - staging and ports
+     - 862
+     - 1,704
+     - 2,566
+   * - ``net_rx_port``
+     - staging and ports
+     - 290
+     - 412
+     - 702
+   * - ``net_tx_port``
+     - staging and ports
+     - 261
+     - 393
+     - 654
+   * - ``ingress_unpacker``
+     - staging and ports
+     - 279
+     - 268
+     - 547
+   * - ``read_sched``
+     - control
+     - 328
+     - 1,583
+     - 1,911
+   * - ``ahb_regs``
+     - control
+     - 161
+     - 1,683
+     - 1,844
+   * - ``mod_arith``
+     - control
+     - 243
+     - 1,025
+     - 1,268
+   * - ``round_engine``
+     - control
+     - 280
+     - 449
+     - 729
+   * - ``control_cdc``
+     - control
+     - 173
+     - 342
+     - 515
+   * - clock controllers, clock mux, reset synchronizers
+     - control
+     - 40
+     - 57
+     - 97
+   * - top level
+     - control
+     - 0
+     - 21
+     - 21
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - flops and clock gates
+     - other cells
+     - cells
+   * - FIFO storage
+     - 8,364
+     - 17,781
+     - 26,145
+   * - per-bank queues
+     - 3,377
+     - 2,896
+     - 6,273
+   * - crossbars
+     - 3,025
+     - 14,591
+     - 17,616
+   * - staging and ports
+     - 5,158
+     - 14,569
+     - 19,727
+   * - control
+     - 1,225
+     - 5,160
+     - 6,385
+   * - standard cells
+     - 21,149
+     - 54,997
+     - 76,146
+   * - macros
+     -
+     -
+     - 8
+
+The FIFOs alone hold 26,145 cells, and their 8,256 storage flops were most
+of the original estimate. The estimate left out the 17,781 other cells of
+the FIFOs, most of them the two 258-bit read multiplexers, and the
+11,560 flops of the per-bank queues, the crossbars' row buffers and the
+staging registers of the host and network paths, together with the logic
+in front of them.
+
+After routing every cell falls into one class by its instance name or its
+master. The flow's names are ``hold*`` for hold buffers, ``input*`` and
+``output*`` for port buffers, ``clkbuf*`` and ``clkload*`` for the tree
+builder's cells, ``balance_*`` for the balance step, ``*_group*``,
+``*_free*`` and ``*_clock_gate`` for the gate copies and always-enabled
+gates, and ``place*``, ``load*``, ``wire*`` and ``rebuffer*`` for the
+buffers of timing and electrical repair. Taps and fill carry no logic and
+are not counted in the 86,605.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - cells
+     - main masters
+   * - logic
+     - 70,327
+     - SDFHx1_L 21,000, INVx1_L 9,690, NAND2x1_L 6,680
+   * - clock gates
+     - 1,465
+     - ICGx5_SL 1,289, AND2x6_SL 176
+   * - clock buffers and inverters
+     - 1,122
+     - BUFx8_SL 509, BUFx2_SL 326, INVx4_L 106
+   * - hold buffers
+     - 7,384
+     - BUFx2_L 7,384
+   * - timing repair buffers
+     - 4,964
+     - BUFx2_L 2,156, BUFx3_L 786, BUFx24_L 604
+   * - port buffers
+     - 1,149
+     - BUFx2_L 1,149
+   * - tie cells
+     - 178
+     - TIEHIx1_L 177, TIELOx1_L 1
+   * - scan output buffers
+     - 16
+     - BUFx2_L 16
+   * - standard cells
+     - 86,605
+     -
+   * - taps
+     - 5,445
+     -
+   * - fill and decap
+     - 108,795
+     -
+   * - macros
+     - 8
+     -
+
+The logic class is the synthesized netlist without its 109 clock gates,
+its two tie cells and the 5,708 buffers of synthesis, which placement
+removes. Hold repair adds the most cells (7,384 buffers), then timing
+repair (4,964) and the clock network (2,587 gates and buffers).
 
 Round protocol model
 --------------------
@@ -873,9 +1098,9 @@ Clock trees
 
 Insertion delay is at most 350 ps including the controller, and skew at
 most 80 ps in each domain, in func and capture at both corners. The
-insertion budget is split as follows: 50 ps in the controller, 120 ps in
-the trunk, 150 ps in the local tree including one gate level, and 30 ps of
-margin.
+insertion budget is split as follows: 50 ps in the controller, 270 ps in
+the tree from the controller to the sinks including one gate level, and
+30 ps of margin.
 
 Insertion delay is the latest clock arrival, measured from the clock port,
 at any sink of the domain. The sinks are the register and macro clock pins
@@ -899,34 +1124,88 @@ For example, in run ``clean-cf3b408`` clk_core at SS spreads from 257.3 to
 pair is judged by the hold checks of func and capture, which are met at
 every corner in that run.
 
-Each fast domain was planned with a trunk on M6 and M7 with double width and
-double spacing, from the southwest corner to its load centroids. clk_core
-has two taps. One is at the middle of the channels, for the ``bank_pair``
-registers, the macros and the south band, about 190 um from the corner.
-The other is in the north of the FIFO region for the 4,128 tx storage
-flops behind their entry gates, about 320 um from the corner. Both taps
-must arrive within the trunk's 120 ps, which is about 38 ps per 100 um for
-the far one, and the near branch is padded to match. clk_net has one tap
-at the middle of the FIFO region, about 280 um from the corner. The hclk
-loads lie along the south edge near the corner and need no trunk.
-
-Every branch carries exactly one gate level. After global placement the
-flow splits each clock gate from synthesis into copies that clock at most
-24 flops each, placed at the centre of their group, and puts every free flop
-group and each macro behind an always-enabled gate (an AND gate with one
-input tied high, since the timer passes no edge through an ICG held
-open). A gate adds about 40 ps, so gated and free branches match. The tree
-builder then works on the three controller outputs alone, with every gate
-as a sink of equal weight, and each macro's clock pin hangs on its own gate
+Every domain's tree starts at its controller in the southwest corner.
+After global placement the gates stage (``flow/clock_gates.py``) packs the
+controllers and the reset synchronizers into the corner beside the clock
+pins, where detailed placement keeps them, and sizes the controllers'
+output gates up (OR2x6 and AND2x4, SLVT). It then splits each clock gate
+from synthesis into ICGx5 copies that clock at most 24 flops within a
+40 um span, placed at the centre of their group. Every free flop group,
+each macro and each domain's reset synchronizers get an always-enabled
+gate of their own (an AND2x6 with one input tied high, since the timer
+passes no edge through an ICG held open). Every branch therefore carries
+exactly one gate level. Each macro's clock pin hangs on its own gate
 beside the pin rather than on a separate macro tree. The Liberty model
 gives the macro no clock insertion, so a separate tree would balance the
 macro as an ordinary sink, and its 50 ps setup and hold would then see the
 skew between two trees.
 
-The trunks themselves are not built yet. The stock builder places its root
-buffer at the centre of the sinks and reaches it from the corner through
-repair buffers, and the measured insertion and skew are above the
-targets (run record *Clock tree structure*).
+The tree builder (``flow/cts.tcl``) works on the three controller outputs
+alone, with every gate as a sink of equal weight. It uses SLVT BUFx4,
+BUFx8 and BUFx12f buffers under a BUFx16f root, with sink clustering and
+a buffer at least every 50 um, and estimates clock wires at M5's
+resistance because clock nets are routed on M4 to M7. The buffers that
+the builder puts on the port nets ahead of the controllers are removed,
+since the controllers sit beside the pins, and scan_clk gets one buffer
+at its pin. A gate's delay follows its load, so the builder's balance of
+the gate pins leaves the flops behind lightly loaded gates early. The
+balance step (``flow/balance.tcl``) therefore puts BUFx2 delay cells
+(about 12 ps each) ahead of every gate whose flops see the clock more than
+40 ps before the latest in their domain, in up to five rounds.
+
+The first plan had a trunk for each fast domain on M6 and M7, from the
+corner to taps at the load centroids, because clk_core's loads reach
+about 320 um from the corner (the tx storage in the north of the FIFO
+region) and clk_net's about 280 um. The trunks were never built. With the
+stock builder clk_core arrived between 389.5 and 626.9 ps (237.4 ps of
+skew) on the placed design, and the gate copies, the corner placement and
+the single gate level described above brought that to 287.5 to 437.3 ps
+(run record *Clock tree structure*). On the routed design this first tree
+gave 433.4 ps of insertion and 124.3 ps of skew for clk_core at SS in run
+``clean-1074824``. The second tree added the SLVT buffers and gates, the
+larger controller gates, the 40 um span, the corner gate for the reset
+synchronizers and the balance step, and gave 339.1 ps and 55.8 ps in run
+``clean-5d3184c`` (run record *Clean passes after freeze*). Both targets
+were then met without a trunk. A trial with the clock wires estimated on
+M6 was not kept, because the router places clock nets on M4 to M7, and
+the nets are not given double width or spacing. The current figures,
+judged as defined above, are in the following table (run
+``clean-cf3b408``, ``scripts/clock_targets.py``, func and capture alike
+for the fast clocks).
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - insertion, SS (ps)
+     - skew, SS (ps)
+     - insertion, FF (ps)
+     - skew, FF (ps)
+   * - clk_core
+     - 323.0
+     - 65.7
+     - 235.7
+     - 62.2
+   * - clk_net
+     - 301.1
+     - 61.7
+     - 222.0
+     - 54.0
+   * - hclk (func)
+     - 140.7
+     - 19.0
+     - 96.9
+     - 17.5
+   * - hclk domain on scan_clk (capture)
+     - 168.3
+     - 20.5
+     - 114.1
+     - 18.2
+
+clk_core leaves 27 ps of the 350 ps, which is close to the 30 ps margin.
+The latest clk_core sinks are tx FIFO storage flops in the northeast, so
+a change that moves that storage further from the corner should be
+judged against this table.
 
 Flops are LVT. SLVT is used only where a path needs it, within the limit
 of 35% of cells.

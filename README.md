@@ -117,8 +117,9 @@ Every miss stands in `signoff/pending` with its figure.
   the shift before them leaving `host_out_valid` at 0 from its chain
   neighbours: the bench's capture check depends on the chain order, not
   on the clocks (runs/routed_repair.rst). It stays in as a listed miss.
-- The plan's trunks on M6 and M7 are not built (runs/clock_tree.rst).
-- Placed cells are 86,605 against the planned 50,000.
+- Placed cells are 86,605 against the specification's estimate of
+  50,000. The plan counts them by unit at synthesis and by class after
+  routing (*a2a_seq plan*, *Size*).
 - Three mutants survive (the host ingress lane-wrap compare, the rx FIFO
   room constant and one phase compare in the round engine); the bars are
   met. Review row C2's test cannot fail on the unfixed RTL in zero-delay
