@@ -6,8 +6,6 @@ import os
 import re
 import sys
 
-import odb
-
 OUTPUT_PINS = {"Y", "QN", "GCLK", "H", "L", "rd_out"}
 SEQUENTIAL = ("DFF", "SDF", "ICG")
 MACRO = "fakeram_256x128"
@@ -58,8 +56,8 @@ def unit_of(name, drivers):
     return parts[0]
 
 
-def synthesis_counts(path, drivers):
-    """{unit: [sequential, other]} with every anonymous cell given to the unit that most of its loads lie in."""
+def synthesis_units(path, drivers):
+    """({instance: unit}, {instance: kind}) with every anonymous cell given to a unit by its nets."""
     text = open(path).read()
     units, kinds, loads, driven = {}, {}, collections.defaultdict(list), collections.defaultdict(list)
     for match in re.finditer(r"^\s*(\w+)\s+(\\?\S+)\s*\((.*?)\);", text, re.M | re.S):
@@ -116,7 +114,12 @@ def synthesis_counts(path, drivers):
         if len(waiting) == len(pending):
             raise SystemExit(f"cell_counts: {len(waiting)} anonymous cells in a loop, e.g. {waiting[0]}")
         pending = waiting
+    return units, kinds
 
+
+def synthesis_counts(path, drivers):
+    """{unit: [sequential, other, macros]}"""
+    units, kinds = synthesis_units(path, drivers)
     counts = collections.defaultdict(lambda: [0, 0, 0])
     for name, unit in units.items():
         if unit.startswith(("u_clock_", "u_reset_")):
@@ -154,6 +157,8 @@ def routed_class(inst):
 
 
 def routed_counts(path):
+    import odb
+
     db = odb.dbDatabase.create()
     odb.read_db(db, path)
     counts = collections.Counter()
