@@ -1120,9 +1120,12 @@ that the two do not share, so putting them into the skew as well would
 count the same variation twice. The worst derated pair that
 report_clock_skew finds is printed beside the spread for information.
 For example, in run ``clean-cf3b408`` clk_core at SS spreads from 257.3 to
-323.0 ps (65.7 ps), while its worst derated hold pair reads 110.6 ps. That
-pair is judged by the hold checks of func and capture, which are met at
-every corner in that run.
+323.0 ps (65.7 ps), while report_clock_skew gives 110.6 ps for its worst
+derated hold pair (from ``txf_wr_data[51]`` to
+``u_tx_fifo.entry_word[2373]``). report_clock_skew adds the 19.1 ps of
+clock reconvergence pessimism on that pair where the hold check takes it
+off. The hold check itself sees the capture clock 72.4 ps after the launch
+clock and meets with 101.7 ps of slack.
 
 Every domain's tree starts at its controller in the southwest corner.
 After global placement the gates stage (``flow/clock_gates.py``) packs the

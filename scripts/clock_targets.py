@@ -169,7 +169,8 @@ def main():
 
     lines.append("")
     lines.append("For information, not judged: report_clock_skew's worst launch and capture pair with the "
-                 "derates of the slack checks and CRPR, clock uncertainty taken out (ps).")
+                 "derates of the slack checks and CRPR, clock uncertainty taken out (ps). Its hold figure adds "
+                 "the CRPR that the hold check takes off.")
     lines.append(f"{'mode':8} {'corner':6} {'domain':8} {'check':6} {'skew':>6}  launch -> capture")
     lines.extend(pairs)
     lines.append("")
