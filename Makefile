@@ -190,7 +190,7 @@ views: $(FINAL).gds $(FINAL)_ss.spef flow/views.tcl
 
 # the routed layout picture for the README
 routed-picture: $(FINAL).png
-$(FINAL).png: $(FINAL).gds flow/picture_routed.py
+$(FINAL).png: $(FINAL).gds $(B)/synth/$(DESIGN).v flow/picture_routed.py scripts/cell_counts.py
 	$(PYTHON_EXE) flow/picture_routed.py
 
 # the whole sign-off and the project's own scripts, outside CI

@@ -2,7 +2,6 @@ source flow/load.tcl
 load_stage stitch
 read_sdc constraints/func.sdc
 set_dont_use $::env(DONT_USE)
-estimate_parasitics -placement
 
 # Synthesis leaves one tie cell of each kind, whose nets reach constant pins across the die; each load gets a
 # tie cell of its own beside it.
@@ -11,6 +10,8 @@ foreach tie [list $::env(TIE_LOW) $::env(TIE_HIGH)] {
     set lib [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
     repair_tie_fanout -separation 0.5 $lib/$cell/$port
 }
+
+estimate_parasitics -placement
 
 # a buffer at every signal port, then slew, capacitance and fanout, then setup at the slow corner
 buffer_ports -inputs -outputs
