@@ -77,6 +77,10 @@ def contributions(estimate, extracted, side):
         "check": -delta["margin"],
     }
     parts["other"] = extracted["slack"] - estimate["slack"] - sum(parts.values())
+
+    # A port's delay counts from its reference register's clock arrival, which the path does not list.
+    if "/" not in extracted["start"] and not estimate["launch"] and not extracted["launch"]:
+        parts["launch"], parts["other"] = parts["other"], 0.0
     return parts
 
 

@@ -55,17 +55,25 @@ def parasitics(spef_file):
     """Total capacitance (fF) and summed resistance (ohm) of every net."""
     names = {}
     totals = {}
+    scales = {"PF": 1e3, "FF": 1.0, "OHM": 1.0, "KOHM": 1e3}
+    farads = ohms = None
     with open(spef_file) as text:
         section = None
         net = None
         for line in text:
+            if line.startswith("*C_UNIT"):
+                farads = float(line.split()[1]) * scales[line.split()[2].upper()]
+            if line.startswith("*R_UNIT"):
+                ohms = float(line.split()[1]) * scales[line.split()[2].upper()]
             if line.startswith("*NAME_MAP"):
                 section = "map"
                 continue
             if line.startswith("*D_NET"):
                 _, key, cap = line.split()[:3]
                 net = unescape(names.get(key, key))
-                totals[net] = [float(cap) * 1e3, 0.0]
+                if farads is None or ohms is None:
+                    raise SystemExit(f"{spef_file}: no *C_UNIT or *R_UNIT ahead of the nets")
+                totals[net] = [float(cap) * farads, 0.0]
                 section = None
                 continue
             if line.startswith("*RES"):
@@ -84,7 +92,7 @@ def parasitics(spef_file):
             if section == "res":
                 words = line.split()
                 if len(words) >= 4:
-                    totals[net][1] += float(words[3])
+                    totals[net][1] += float(words[3]) * ohms
             elif section == "map":
                 section = None
     return totals
