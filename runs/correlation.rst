@@ -29,6 +29,13 @@ or hold time. ``scripts/correlation.sh`` runs the sessions for one mode
 and view, and ``scripts/correlation.py`` prints the summary and writes the
 per-endpoint table. ``scripts/net_rc.py`` fits resistance and capacitance
 per layer to the extracted nets against their routed length in the DEF.
+For a new run (``RUN`` is its build folder), per mode::
+
+    scripts/correlation.sh RUN func extracted OUT/func.extracted
+    scripts/correlation.py OUT/func.extracted OUT/func.extracted --ends
+    scripts/correlation.sh RUN func estimate OUT/func.estimate flow/rc.tcl OUT/func.extracted
+    scripts/correlation.py OUT/func.estimate OUT/func.extracted --csv OUT/func.csv
+
 The comparison stops with an error when a view's report is missing or
 holds no paths (tried on a folder whose report held only an error line).
 
