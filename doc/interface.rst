@@ -529,3 +529,36 @@ exactly twice, from its PLL clock after the trigger. The first
 every domain, because each controller has seen its PLL gate closed well
 before then and reopens its scan gate in the low phase that precedes
 that rise.
+
+What a capture test can rely on
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock controllers promise, for each capture trigger and for both values
+of ``scan_capture_sel``, exactly two pulses at the period of the chosen
+domain's PLL clock, both inside the ``scan_clk`` period that begins at the
+trigger. The chosen domain takes no other PLL pulse in capture mode, and
+the other fast domain takes none. With ``scan_en`` low and no trigger
+(capture mode entered straight from func), neither fast domain takes a
+pulse and both keep their state.
+
+A shift defines only what the chains load. Each shift pulse moves every
+chain by one flop, so after a shift a flop holds the value of the flop (or
+``scan_in`` bit) that lies before it on its chain, and which flop that is
+depends on the chain order that placement chooses. The state that a
+domain held before the shift is therefore not kept, and nothing at a port
+after a shift is defined unless the test loads it through the chains. The
+reset synchronizers, the clock controllers, the clock gates' latches and
+the SRAM contents are not on the chains. The macros are clocked during the
+shift with whatever their control flops hold, so their contents are not
+kept either.
+
+The chains can be found from the ports alone. With ``scan_en`` high,
+``scan_out[i]`` after shift pulse k shows ``scan_in[i]`` of pulse
+k - L + 1 for a chain of L flops, inverted or not by a fixed rule of that
+chain (the scan flops invert at every stage). A test that knows L and the inversion of each chain can shift out
+a chain's contents and shift the same values back in, so that after at
+least L pulses the chain holds its state from before the shift. A capture
+that follows such a shift starts from the functional state, and its
+outcome at the ports follows from the function. The RTL and the
+synthesized netlist have no chains (``scan_out`` is 0), and in their shift
+the logic runs on ``scan_clk`` with the ports' inputs as driven.

@@ -108,6 +108,60 @@ output kept (the messages before the fault), to try the changed nets
 alone in a scratch session, and otherwise to move the tie split and a
 setup margin ahead of routing, which needs a full rerun.
 
+The corrected capture run
+-------------------------
+
+The old expectation of ``early,then=capture`` took for granted that a
+domain keeps its state through the eight shift pulses before the
+trigger. The interface specification promises no such thing: a shift
+defines only what the chains load, and that follows the chain order. On
+the RTL and the synthesized netlist, which have no chains, the shift ran
+the stalled logic on ``scan_clk`` and the host output kept its word, so
+the check held there and on ``first-pass`` by chance.
+
+The run keeps its name and its check (exactly two words at the stalled
+port inside the ``scan_clk`` period of the trigger, none outside it, for
+``scan_capture_sel`` 0 and 1), and now makes its starting state follow
+from the specification. At its start it shifts 2,112 random bits into
+every ``scan_in`` and finds each chain's length and inversion from
+``scan_out``, over the last 64 pulses (chains of up to 2,048 flops). Each
+capture's shift then runs for the longest chain's length and feeds every
+chain back, in its last L pulses, what it showed at ``scan_out`` in its
+first ones, so that every chain ends in its state from before the shift,
+whatever its order. With no chain at ``scan_out`` (RTL, synthesized
+netlist) the shift stays at eight pulses. The run fails when some chains
+are found and others not, or when ``scan_out`` moves and no chain is
+found. It got 22 us longer on the RTL (3.4 to 24.7 us simulated, 0.49 s).
+
+Scratch copies of the RTL in the build folder, with the clock controller
+changed to open its PLL gate for one period or for three (the pulse term
+``pll_second`` left out, or a flop ``pll_third`` added after it), were
+built with the bench as sign-off builds it (Verilator 5.046, the same
+options), and the run was made as sign-off makes it
+(``bench +verilator+seed+1 +test=early +then=capture +period_ns=0.8889``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock controller
+     - result
+     - lines
+   * - as delivered (rtl/)
+     - BENCH PASS
+     - ``scan chains: none at scan_out``
+   * - one pulse per trigger
+     - BENCH FAIL, 2 checks
+     - ``net_tx took 1 words in one capture, expected exactly 2``,
+       ``host_out took 1 words in one capture, expected exactly 2``
+   * - three pulses per trigger
+     - BENCH FAIL, 1 check
+     - ``host_out took 3 words in one capture, expected exactly 2``
+
+Note that the clk_net half does not see a third pulse. Its stalled message
+is a header and one data beat (P = 2), so after two pulses ``net_tx`` has
+nothing more to show. The clock controller's own netlist simulation
+counts the pulses of both controllers directly.
+
 What was not done
 -----------------
 
@@ -115,6 +169,4 @@ What was not done
   repair stage's figures are its own timer's (OpenROAD's extraction with
   the kit's rules), which matched sign-off's worst setup slack to 0.01 ps
   on the unrepaired database.
-- The gate-level capture check was not changed; a check that does not
-  depend on the chain order is not written yet.
 - The derated worst clock pairs (runs/clean_pass.rst) were not worked on.

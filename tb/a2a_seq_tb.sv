@@ -81,6 +81,11 @@ module a2a_seq_tb;
   assign #0.01 scan_en_in = scan_en_q;
   assign #0.01 capture_sel_in = capture_sel_q;
 
+  logic [15:0] scan_in_q = '0;
+  wire  [15:0] scan_in_w;
+
+  assign #0.01 scan_in_w = scan_in_q;
+
   initial forever begin
     wait (scan_running);
     #5 scan_clk = 1'b1;
@@ -178,7 +183,7 @@ module a2a_seq_tb;
     .test_mode        (test_mode_in),
     .scan_en          (scan_en_in),
     .scan_capture_sel (capture_sel_in),
-    .scan_in          (16'h0000),
+    .scan_in          (scan_in_w),
     .scan_out         (scan_out),
     .host_in_valid    (host_in_valid),
     .host_in_ready    (host_in_ready),
@@ -2463,6 +2468,118 @@ module a2a_seq_tb;
     wait_quiet();
   endtask
 
+  // Scan chains as seen at the ports
+  // The bench learns each chain's length and inversion from scan_in and
+  // scan_out, so that a shift can load every chain with the state that it
+  // held before the shift, whatever the chain order. The RTL and the
+  // synthesized netlist have no chains and keep scan_out at 0.
+  localparam int CHAINS = 16;
+  localparam int CHAIN_LIMIT = 2048;
+  localparam int CHAIN_MATCH = 64;
+
+  int chain_length[CHAINS];
+  bit chain_inverts[CHAINS];
+  bit chains_found = 1'b0;
+  int chain_longest = 0;
+
+  // Shift of count pulses with scan_en high, from the high phase of scan_clk
+  // to the high phase after the last pulse. With restore set, chain i takes
+  // back in its last chain_length[i] pulses what it showed at scan_out in
+  // its first ones, so it ends in its starting state. Otherwise random bits
+  // go in. seen[k] is scan_out after pulse k, fed[k] scan_in at pulse k.
+  task automatic shift(int count, bit restore, ref logic [15:0] seen[$], ref logic [15:0] fed[$]);
+    int first_refill;
+    seen.delete();
+    fed.delete();
+    fed.push_back('0);
+    #1 scan_en_q = 1'b1;
+    for (int k = 1; k <= count; k++) begin
+      @(negedge scan_clk);
+      seen.push_back(scan_out);
+      for (int i = 0; i < CHAINS; i++) begin
+        if (!restore) begin
+          scan_in_q[i] = 1'($urandom);
+        end else begin
+          first_refill = count - chain_length[i] + 1;
+          scan_in_q[i] = (chains_found && k >= first_refill) ? seen[k - first_refill][i] ^ chain_inverts[i] : 1'b0;
+        end
+      end
+      fed.push_back(scan_in_q);
+      @(posedge scan_clk);
+    end
+    #1 scan_en_q = 1'b0;
+    scan_in_q = '0;
+  endtask
+
+  // Leaves test mode and applies every reset at its minimum length
+  task automatic leave_test_mode();
+    longint t0;
+    test_mode_q = 1'b0;
+    repeat (4) @(posedge scan_clk);
+    scan_running = 1'b0;
+    repeat (8) @(posedge hclk);
+    t0 = clear_instant(now_ps() + 1, MIN_RESET_PS);
+    wait_until_ps(t0);
+    drive_resets(RESET_ALL, 1'b0);
+    hard_abandon();
+    irq_enable = 0;
+    stall_tx = 0;
+    stall_rx = 0;
+    stall_host_out = 0;
+    wait_until_ps(t0 + MIN_RESET_PS);
+    drive_resets(RESET_ALL, 1'b1);
+    repeat (4) @(posedge hclk);
+    checks_on = 1'b1;
+    ahb_checks_on = 1'b1;
+  endtask
+
+  // Random bits are shifted in, and chain i has length L and inversion v when
+  // scan_out after pulse k equals scan_in at pulse k - L + 1, inverted by v,
+  // over the last CHAIN_MATCH pulses. The capture that ends the shift and
+  // the state it leaves are cleared by the resets that follow.
+  task automatic find_chains();
+    logic [15:0] seen[$];
+    logic [15:0] fed[$];
+    int count = CHAIN_LIMIT + CHAIN_MATCH;
+    int found = 0;
+    bit moved = 1'b0;
+    bit inverts;
+    bit match;
+    checks_on = 1'b0;
+    ahb_checks_on = 1'b0;
+    capture_sel_q = 1'b0;
+    test_mode_q = 1'b1;
+    scan_running = 1'b1;
+    repeat (4) @(posedge scan_clk);
+    shift(count, 1'b0, seen, fed);
+    for (int i = 0; i < CHAINS; i++) begin
+      chain_length[i] = 0;
+      for (int k = 1; k < count; k++) if (seen[k][i] !== seen[0][i]) moved = 1'b1;
+      for (int length = 1; length <= CHAIN_LIMIT && chain_length[i] == 0; length++) begin
+        inverts = seen[count - 1][i] ^ fed[count - length][i];
+        match = 1'b1;
+        for (int k = count - CHAIN_MATCH; k < count && match; k++)
+          match = (seen[k][i] ^ fed[k - length + 1][i]) === inverts;
+        if (match) begin
+          chain_length[i] = length;
+          chain_inverts[i] = inverts;
+        end
+      end
+      if (chain_length[i] != 0) found++;
+      if (chain_length[i] > chain_longest) chain_longest = chain_length[i];
+    end
+    chains_found = found != 0;
+    if (found != 0 && found != CHAINS)
+      fail($sformatf("%0d of %0d scan chains found at scan_out", found, CHAINS));
+    if (found == 0 && moved)
+      fail($sformatf("scan_out moved in shift, but no chain of up to %0d flops was found", CHAIN_LIMIT));
+    if (found == 0) $display("scan chains: none at scan_out");
+    else for (int i = 0; i < CHAINS; i++)
+      $display("scan chain %0d: %0d flops%s", i, chain_length[i], chain_inverts[i] ? ", inverting" : "");
+    repeat (4) @(posedge scan_clk);
+    leave_test_mode();
+  endtask
+
   // A shift and then a capture in which the chosen domain must take exactly
   // two pulses, inside the scan_clk period that starts at the trigger (the
   // first rise after scan_en falls). Its stalled port holds a word with
@@ -2470,17 +2587,19 @@ module a2a_seq_tb;
   // so the port moves once per capture pulse. On clk_net that is the header
   // and the one data beat of a P = 2 message, so the tx FIFO read pointer
   // moves by one step only, as the held core side can follow no more. On
-  // clk_core it is host_out, which has no crossing. The RTL has no scan
-  // chains, so shift runs the logic on scan_clk, and every reset is applied
-  // before the next collective.
+  // clk_core it is host_out, which has no crossing. Only what the chains
+  // load is defined after a shift, so the shift gives every chain back its
+  // own state. Without chains (RTL, synthesized netlist) eight shift pulses
+  // run the logic on scan_clk, with the port still stalled. Every reset is
+  // applied before the next collective.
   task automatic capture_burst(bit net_domain);
     int seq;
     int moves = 0;
     longint trigger_ps;
     logic [258:0] shown;
     logic [258:0] now_shown;
-    longint t0;
-    logic [31:0] irq_status;
+    logic [15:0] seen[$];
+    logic [15:0] fed[$];
     if (net_domain) stall_tx = 100;
     else stall_host_out = 100;
     stall_rx = 0;
@@ -2500,9 +2619,7 @@ module a2a_seq_tb;
     repeat (4) @(posedge scan_clk);
 
     // scan_en moves early in the high phase of scan_clk
-    #1 scan_en_q = 1'b1;
-    repeat (8) @(posedge scan_clk);
-    #1 scan_en_q = 1'b0;
+    shift(chains_found ? chain_longest : 8, 1'b1, seen, fed);
     trigger_ps = now_ps() + 9000;
     if (net_domain) stall_tx = 0;
     else stall_host_out = 0;
@@ -2530,27 +2647,14 @@ module a2a_seq_tb;
     repeat (2) @(posedge scan_clk);
 
     // functional mode again, then every reset
-    test_mode_q = 1'b0;
-    repeat (4) @(posedge scan_clk);
-    scan_running = 1'b0;
-    repeat (8) @(posedge hclk);
-    t0 = clear_instant(now_ps() + 1, MIN_RESET_PS);
-    wait_until_ps(t0);
-    drive_resets(RESET_ALL, 1'b0);
-    hard_abandon();
-    irq_enable = 0;
-    stall_tx = 0;
-    stall_rx = 0;
-    stall_host_out = 0;
-    wait_until_ps(t0 + MIN_RESET_PS);
-    drive_resets(RESET_ALL, 1'b1);
-    repeat (4) @(posedge hclk);
-    checks_on = 1'b1;
-    ahb_checks_on = 1'b1;
+    leave_test_mode();
     run_good(16, urange(0, 15), 64);
   endtask
 
   task automatic test_capture();
+    watchdog_ns += 80000;
+    wait_quiet();
+    find_chains();
     test_capture_hold();
     capture_burst(1'b1);
     capture_burst(1'b0);
