@@ -18,6 +18,7 @@
     "rtl/net_tx_port.sv",
     "rtl/read_sched.sv",
     "rtl/read_xbar.sv",
+    "rtl/register_copy.sv",
     "rtl/reset_sync.sv",
     "rtl/round_engine.sv",
     "rtl/sram_256x128.sv",

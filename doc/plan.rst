@@ -784,6 +784,17 @@ because of the ``advance`` path to the ``bank_pair`` registers. The two
 clock controllers and the reset synchronizers sit at the southwest corner
 beside the clock pins.
 
+Wide read multiplexers take their select from register copies, so that no
+single flop drives a whole word across the band. In ``write_xbar`` each
+bank's copy and arrival queue heads and its arrival-queue flag have a copy
+for every 32-bit slice of the write word, in ``read_xbar`` the row buffer's
+head and its buffered flag have one copy per bank, and each async FIFO has
+a copy of its read pointer for every 32-bit slice. The copies are kit flops
+in ``register_copy``, because synthesis would merge equal registers back
+into one. With one register each, the routed design of run clean-cf3b408
+missed setup by 50.6 ps at SS, with five placement buffers between
+``u_write_xbar.cq_head[1][0]`` and the bank 1 write-data register.
+
 Pins
 ~~~~
 

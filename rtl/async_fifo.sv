@@ -27,6 +27,8 @@ module async_fifo #(
 );
 
   localparam int ADDR = $clog2(DEPTH);
+  localparam int SW = 32;
+  localparam int SLICES = (WIDTH + SW - 1) / SW;
 
   function automatic logic [ADDR:0] gray_to_binary(input logic [ADDR:0] gray);
     logic [ADDR:0] binary;
@@ -91,7 +93,6 @@ module async_fifo #(
   assign rd_pop = rd_en & ~rd_empty;
   assign rd_binary_next = rd_binary + 1'b1;
   assign rd_count = gray_to_binary(wr_gray_synced) - rd_binary;
-  assign rd_data = entry_word[rd_binary[ADDR-1:0]];
 
   always_ff @(posedge rd_clk) begin
     if (!rd_rst_n) begin
@@ -101,6 +102,30 @@ module async_fifo #(
       rd_binary <= rd_binary_next;
       rd_gray <= rd_binary_next ^ (rd_binary_next >> 1);
     end
+  end
+
+  // Read select, one pointer copy per 32-bit slice
+  // A single pointer drove the whole read multiplexer through a chain of
+  // placement buffers, so each slice reads with its own copy.
+  logic [ADDR-1:0] rd_select_next;
+
+  assign rd_select_next = !rd_rst_n ? '0 : (rd_pop ? rd_binary_next[ADDR-1:0] : rd_binary[ADDR-1:0]);
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_slice
+    localparam int LO = s * SW;
+    localparam int HI = (LO + SW > WIDTH) ? WIDTH : LO + SW;
+
+    logic [ADDR-1:0] slice_select;
+
+    register_copy #(
+      .WIDTH (ADDR)
+    ) u_select (
+      .clk (rd_clk),
+      .d   (rd_select_next),
+      .q   (slice_select)
+    );
+
+    assign rd_data[HI-1:LO] = entry_word[slice_select][HI-1:LO];
   end
 
   // Pointer synchronizers

@@ -49,6 +49,8 @@ module read_xbar
   logic [1:0]    head_q;
   logic [1:0]    tail_q;
   logic [1:0]    count_q;
+  logic [1:0]    head_next;
+  logic [1:0]    count_next;
 
   logic          buffered;
   logic          present;
@@ -78,16 +80,35 @@ module read_xbar
   // Oldest row first
   always_comb begin
     if (buffered) begin
-      row_data = buf_data_q[head_q];
       row_valid = buf_valid_q[head_q];
       row_fate = buf_fate_q[head_q];
       row_number = buf_row_q[head_q];
     end else begin
-      row_data = rd_data;
       row_valid = md_valid;
       row_fate = md_fate;
       row_number = md_row;
     end
+  end
+
+  // Row data, one register copy per bank
+  // The head pointer and the buffered flag each drove all 512 row
+  // multiplexers through a chain of five buffers, so every bank's 128 bits
+  // get their own copy of both.
+  for (genvar b = 0; b < 4; b++) begin : g_bank
+    logic [1:0]   bank_head;
+    logic         bank_buffered;
+    logic [127:0] bank_data;
+
+    register_copy #(
+      .WIDTH (3)
+    ) u_select (
+      .clk (clk),
+      .d   ({head_next, count_next != 2'd0}),
+      .q   ({bank_head, bank_buffered})
+    );
+
+    assign bank_data = bank_buffered ? buf_data_q[bank_head][b*128 +: 128] : rd_data[b*128 +: 128];
+    assign row_data[b*128 +: 128] = bank_data;
   end
 
   assign send = row_valid & row_fate;
@@ -137,19 +158,28 @@ module read_xbar
   assign push = md_en && (buffered || !pop);
   assign row_credit = pop;
 
+  always_comb begin
+    head_next = head_q;
+    count_next = count_q + 2'(push) - 2'(pop && buffered);
+    if (pop && buffered) begin
+      head_next = (head_q == 2'(DEPTH - 1)) ? 2'd0 : head_q + 2'd1;
+    end
+    if (!rst_n || flush) begin
+      head_next = 2'd0;
+      count_next = 2'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_q <= head_next;
+    count_q <= count_next;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
-      head_q <= 2'd0;
       tail_q <= 2'd0;
-      count_q <= 2'd0;
-    end else begin
-      if (push) begin
-        tail_q <= (tail_q == 2'(DEPTH - 1)) ? 2'd0 : tail_q + 2'd1;
-      end
-      if (pop && buffered) begin
-        head_q <= (head_q == 2'(DEPTH - 1)) ? 2'd0 : head_q + 2'd1;
-      end
-      count_q <= count_q + 2'(push) - 2'(pop && buffered);
+    end else if (push) begin
+      tail_q <= (tail_q == 2'(DEPTH - 1)) ? 2'd0 : tail_q + 2'd1;
     end
   end
 

@@ -70,6 +70,8 @@ module write_xbar
   localparam int TRB = $clog2(TAIL_ROWS);
   localparam int HRB = $clog2(HEAD_ROWS);
   localparam int LANE_BITS = $clog2(WORD_G + 1);
+  localparam int SLICES = 4;
+  localparam int SW = 128 / SLICES;
 
   // Round constants
   logic [11:0]  run_len;
@@ -386,6 +388,9 @@ module write_xbar
     logic [7:0]   copy_row;
     logic [127:0] copy_data;
     logic [1:0]   copy_gran;
+    logic [AP-1:0] aq_head_next;
+    logic [2:0]   aq_count_next;
+    logic [CP-1:0] cq_head_next;
 
     // Arrival queue, two pushes a cycle
     assign first_from_second = !(s_slot_valid[0] && (s_slot[0][1:0] == 2'(b)));
@@ -398,19 +403,30 @@ module write_xbar
     assign arr_keep = aq_count[b] - {2'd0, arr_sel[b]};
     assign arr_room[b] = (arr_keep + {2'd0, arr_push[0]} + {2'd0, arr_push[1]}) <= 3'(AQ_DEPTH);
 
+    always_comb begin
+      if (!rst_n || flush) begin
+        aq_head_next = '0;
+        aq_count_next = 3'd0;
+      end else begin
+        aq_head_next = aq_head[b] + AP'(arr_sel[b]);
+        if (s_advance) begin
+          aq_count_next = arr_keep + {2'd0, arr_push[0]} + {2'd0, arr_push[1]};
+        end else begin
+          aq_count_next = arr_keep;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      aq_head[b] <= aq_head_next;
+      aq_count[b] <= aq_count_next;
+    end
+
     always_ff @(posedge clk) begin
       if (!rst_n || flush) begin
-        aq_head[b] <= '0;
         aq_tail[b] <= '0;
-        aq_count[b] <= 3'd0;
-      end else begin
-        aq_head[b] <= aq_head[b] + AP'(arr_sel[b]);
-        if (s_advance) begin
-          aq_tail[b] <= aq_tail[b] + AP'(arr_push[0]) + AP'(arr_push[1]);
-          aq_count[b] <= arr_keep + {2'd0, arr_push[0]} + {2'd0, arr_push[1]};
-        end else begin
-          aq_count[b] <= arr_keep;
-        end
+      end else if (s_advance) begin
+        aq_tail[b] <= aq_tail[b] + AP'(arr_push[0]) + AP'(arr_push[1]);
       end
     end
 
@@ -452,13 +468,17 @@ module write_xbar
 
     assign copy_sel[b] = !arr_sel[b] && !pair_sel[b] && (cq_count[b] != 3'd0);
 
+    assign cq_head_next = (!rst_n || flush) ? '0 : cq_head[b] + CP'(copy_sel[b]);
+
+    always_ff @(posedge clk) begin
+      cq_head[b] <= cq_head_next;
+    end
+
     always_ff @(posedge clk) begin
       if (!rst_n || flush) begin
-        cq_head[b] <= '0;
         cq_tail[b] <= '0;
         cq_count[b] <= 3'd0;
       end else begin
-        cq_head[b] <= cq_head[b] + CP'(copy_sel[b]);
         cq_tail[b] <= cq_tail[b] + CP'(copy_push);
         cq_count[b] <= cq_count[b] + {2'd0, copy_push} - {2'd0, copy_sel[b]};
       end
@@ -482,20 +502,49 @@ module write_xbar
       bw_half[b] = dst_half;
       if (arr_sel[b]) begin
         bw_row[b] = aq_row[b][aq_head[b]];
-        bw_data[b] = aq_data[b][aq_head[b]];
         bw_copy_gran[b] = 2'd0;
         bw_arr_gran[b] = aq_gran[b][aq_head[b]];
       end else if (pair_sel[b]) begin
         bw_row[b] = pair_row[b];
-        bw_data[b] = pair_data[b];
         bw_copy_gran[b] = 2'd1;
         bw_arr_gran[b] = 2'd1;
       end else begin
         bw_row[b] = cq_row[b][cq_head[b]];
-        bw_data[b] = cq_data[b][cq_head[b]];
         bw_copy_gran[b] = copy_sel[b] ? cq_gran[b][cq_head[b]] : 2'd0;
         bw_arr_gran[b] = 2'd0;
       end
+    end
+
+    // Write data select, one register copy per slice
+    // One head and one queue flag drove all 128 data multiplexers of the
+    // bank and needed a chain of five buffers after placement. Each
+    // 32-bit slice now has its own copy of the queue heads and of the
+    // arrival queue's not-empty flag.
+    for (genvar s = 0; s < SLICES; s++) begin : g_slice
+      logic [AP-1:0] slice_aq_head;
+      logic [CP-1:0] slice_cq_head;
+      logic          slice_arr_sel;
+      logic [SW-1:0] slice_data;
+
+      register_copy #(
+        .WIDTH (AP + CP + 1)
+      ) u_select (
+        .clk (clk),
+        .d   ({aq_head_next, cq_head_next, aq_count_next != 3'd0}),
+        .q   ({slice_aq_head, slice_cq_head, slice_arr_sel})
+      );
+
+      always_comb begin
+        if (slice_arr_sel) begin
+          slice_data = aq_data[b][slice_aq_head][s*SW +: SW];
+        end else if (pair_sel[b]) begin
+          slice_data = pair_data[b][s*SW +: SW];
+        end else begin
+          slice_data = cq_data[b][slice_cq_head][s*SW +: SW];
+        end
+      end
+
+      assign bw_data[b][s*SW +: SW] = slice_data;
     end
   end
 
