@@ -37,6 +37,7 @@ module host_egress #(
   localparam int GW = 512 / GRANULE_LANES;
   localparam int GW_SHIFT = (GRANULE_LANES == 8) ? 6 : 7;
   localparam int WORD_G = GRANULE_LANES / 2;
+  localparam int TAKE_BITS = $clog2(WORD_G + 1);
   localparam int CAP = WORD_G + WORD_G + WORD_G + WORD_G;
   localparam logic [4:0] ROOM = 5'(CAP);
 
@@ -63,7 +64,7 @@ module host_egress #(
   // Command pipeline to the capture register
   logic [2:0]    cmd_en_q;
   logic [LANE_BITS-1:0] cmd_lane_q [3];
-  logic [3:0]    cmd_take_q [3];
+  logic [TAKE_BITS-1:0] cmd_take_q [3];
   logic [2:0]    cmd_down_q;
 
   // Granule stage and output
@@ -159,7 +160,7 @@ module host_egress #(
 
   always_ff @(posedge clk) begin
     cmd_lane_q[0] <= lane;
-    cmd_take_q[0] <= take;
+    cmd_take_q[0] <= TAKE_BITS'(take);
     cmd_down_q[0] <= single_q;
     for (int s = 1; s < 3; s++) begin
       cmd_lane_q[s] <= cmd_lane_q[s-1];
@@ -173,14 +174,14 @@ module host_egress #(
     for (int m = 0; m < WORD_G; m++) begin
       gathered[m] = '0;
       for (int l = 0; l < L; l++) begin
-        if ((4'(m) < cmd_take_q[2]) && (cmd_down_q[2] ? (4'(cmd_lane_q[2]) == 4'(l + m)) : (4'(l) == 4'(cmd_lane_q[2]) + 4'(m)))) begin
+        if ((4'(m) < 4'(cmd_take_q[2])) && (cmd_down_q[2] ? (4'(cmd_lane_q[2]) == 4'(l + m)) : (4'(l) == 4'(cmd_lane_q[2]) + 4'(m)))) begin
           gathered[m] = rd_data[(l << GW_SHIFT) +: GW];
         end
       end
     end
   end
 
-  assign in_count = cmd_en_q[2] ? cmd_take_q[2] : 4'd0;
+  assign in_count = cmd_en_q[2] ? 4'(cmd_take_q[2]) : 4'd0;
 
   // Stage: a word leaves only into an empty output register
   assign emit = !host_out_valid && ((stage_count_q >= 5'(WORD_G)) || ((fill_left_q == 12'd0) && (stage_count_q != 5'd0)));

@@ -31,6 +31,7 @@ module ingress_unpacker
 );
 
   localparam int WORD_G = GRANULE_LANES / 2;
+  localparam int COUNT_BITS = $clog2(WORD_G + 1);
 
   typedef enum logic [1:0] {
     HEADER,
@@ -52,6 +53,7 @@ module ingress_unpacker
   logic          load_out;
   logic          header_error;
   logic          length_error;
+  logic [COUNT_BITS-1:0] ar_count_q;
 
   assign beat_valid = !rxf_empty;
   assign beat_last = rxf_rd_data[257];
@@ -166,11 +168,13 @@ module ingress_unpacker
 
   always_ff @(posedge clk) begin
     if (load_out) begin
-      ar_count <= final_beat ? remaining[2:0] : 3'(WORD_G);
+      ar_count_q <= final_beat ? COUNT_BITS'(remaining) : COUNT_BITS'(WORD_G);
       ar_data <= rxf_rd_data[255:0];
       ar_final <= final_beat;
     end
   end
+
+  assign ar_count = 3'(ar_count_q);
 
   logic unused_fields;
 

@@ -40,6 +40,7 @@ module read_xbar
   localparam int GW_SHIFT = (GRANULE_LANES == 8) ? 6 : 7;
   localparam int SLOT_G = GRANULE_LANES / 4;
   localparam int DEPTH = READ_CREDITS;
+  localparam int COUNT_BITS = $clog2(GRANULE_LANES + 1);
 
   // Row buffer
   logic [511:0]  buf_data_q [DEPTH];
@@ -63,6 +64,7 @@ module read_xbar
   logic [L-1:0]  keep;
   logic [3:0]    rank [L];
   logic [3:0]    send_count;
+  logic [COUNT_BITS-1:0] sd_count_q;
   logic [511:0]  packed_data;
   logic [3:0]    copy_en;
   logic [3:0]    tail_en;
@@ -112,6 +114,7 @@ module read_xbar
   end
 
   assign send = row_valid & row_fate;
+  assign sd_count = 4'(sd_count_q);
   assign keep = row_valid & ~row_fate;
 
   // Prefix count of the send mask
@@ -216,7 +219,7 @@ module read_xbar
   always_ff @(posedge clk) begin
     if (pop && has_send) begin
       sd_data <= packed_data;
-      sd_count <= send_count;
+      sd_count_q <= COUNT_BITS'(send_count);
     end
     if (pop && has_copy) begin
       cp_data <= row_data;
