@@ -943,8 +943,13 @@ The plan's first estimate of about 7,000 um2 of cells gave a core of
 RTL at 4 lanes with clock gating synthesizes to 10,748 um2 of cells (run
 ``synth-lanes``), so the core is (10,748 + 11,236) / 0.54 = 40,711 um2,
 and the flow's floorplan, on whole rows and sites, is 256.3 by 160.1 um
-(run ``place-l4cg``). The outline is fixed at RTL freeze from that day's
-netlist with the same rule.
+(run ``place-l4cg``). The outline was fixed at RTL freeze from that day's
+netlist with the same rule, and the floorplan stage now draws it as fixed
+dimensions (``DIE_AREA`` and ``CORE_AREA`` in the flow settings): a die of
+261.02 x 164.758 um (43,005 um2) around a core of 256.66 x 160.38 um,
+1.600:1. Later netlists are placed in it unchanged, so their starting
+utilization moves a little with the RTL, and the floorplan check holds it
+to 54 +- 0.5% and the die to those dimensions.
 
 Placement
 ~~~~~~~~~
@@ -1223,6 +1228,47 @@ judged against this table.
 
 Flops are LVT. SLVT is used only where a path needs it, within the limit
 of 35% of cells.
+
+Repair margins
+--------------
+
+Each repair step works on estimated parasitics, and the margin that it
+keeps covers what the estimate misses. Run ``clean-cf3b408`` timed its
+routed design both ways endpoint by endpoint (runs/correlation.rst).
+
+Hold keeps 15 ps everywhere (``HOLD_MARGIN``). On register paths the
+global-route estimate came within 10.4 ps of extraction for 95% of the
+worst endpoints at FF, and with 15 ps sign-off read func hold +5.3 ps at
+FF, so the margin held every register path with about 5 ps to spare.
+
+The ``scan_in`` paths in shift read 25.8 ps worse at sign-off (-10.8 ps at
+SS) than at the flow's last estimate (+15.0 ps). Their delays count from
+the mean clock arrival that the SDC takes when it is read, and that mean
+differs between the flow's estimate with both corners loaded and sign-off
+on extraction one corner at a time. We repair them to 15 + 26 = 41 ps
+(``SCAN_IN_HOLD_MARGIN``) after the tree. Their setup budget is 2.5 ns, so
+the extra buffers cost nothing, and the other shift paths keep 15 ps so
+that the 28,000 chain hops under 41 ps get no buffers.
+
+Setup keeps no margin before routing (``SETUP_MARGIN`` = 0). The
+estimate's setup error is not spread over the layers: 95% of the worst
+endpoints came within 17 ps once M2 and M3 resistance were raised 1.3
+times, but the worst stayed 39 ps optimistic, on repeater trees with up to
+67 sinks whose routed shape gives the far sink twice the Elmore delay of
+the global route. A margin of 40 ps at global route would buffer every
+path for the few that miss. Instead the register copies of the wide
+selects shorten those trees, and the repair after routing (below) takes
+what remains on extracted parasitics.
+
+The repair after routing swaps LVT cells on setup paths under 5 ps
+(``ECO_SETUP_MARGIN``) to their SLVT twins, for at most four rounds. The
+kit's two flavors share every footprint and pin shape and differ only in
+the threshold implant, so a swap moves no wire and needs no routing, and
+the extraction that judged it still holds. On the routed database of run
+``clean-cf3b408`` it took setup from -50.6 to +0.2 ps with 247 swaps and
+left func hold at +5.3 ps. The stage's extraction matched sign-off's to
+0.01 ps on that run, so the 5 ps is a small guard rather than a
+correction.
 
 Port budgets
 ------------

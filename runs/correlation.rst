@@ -154,6 +154,20 @@ both corners (-23.2 ps worst, -12.9 ps bound). The port paths need the
 shift hold repair to see the registers behind clock gates first. Until
 then a margin cannot cover them.
 
+What the flow takes from it
+---------------------------
+
+The flow keeps the kit's RC table, and flow/rc.tcl is read only by the
+comparison scripts. A layer table leaves the worst setup paths 39 ps
+optimistic, and a 40 ps margin at global route would add buffers on every
+path for the sake of a few crossbar trees. Those trees are shortened at
+their source by register copies of the wide selects, and what remains is
+repaired after routing on extracted parasitics by threshold swaps that
+move no wire (the plan, *Repair margins*). The ``scan_in`` paths get their
+own 41 ps hold margin after the tree, from the 25.8 ps that sign-off read
+below the flow's last estimate. The next closure run is judged against
+these figures.
+
 What was not checked
 --------------------
 
