@@ -1,0 +1,129 @@
+# Hold buffers of a routed database grouped by launch and capture register (openroad -python -exit THIS ODB)
+import collections
+import re
+import sys
+
+import odb
+
+
+def family(name):
+    name = re.sub(r"\$.*$", "", name.replace("\\", ""))
+    return re.sub(r"\[\d+\]", "", name)
+
+
+def is_hold(inst):
+    return re.fullmatch(r"hold\d+", inst.getName()) is not None
+
+
+def is_port_buffer(inst):
+    return re.fullmatch(r"input\d+", inst.getName()) is not None
+
+
+def is_register(inst):
+    return inst.getMaster().isSequential() or inst.getMaster().isBlock()
+
+
+def output_net(inst):
+    for iterm in inst.getITerms():
+        if iterm.isOutputSignal():
+            return iterm.getNet()
+    return None
+
+
+def input_net(inst):
+    for iterm in inst.getITerms():
+        if iterm.isInputSignal():
+            return iterm.getNet()
+    return None
+
+
+def launch(inst):
+    # back through the chain of hold buffers to the first cell that is not one
+    net = input_net(inst)
+    while net is not None:
+        driver = None
+        for iterm in net.getITerms():
+            if iterm.isOutputSignal():
+                driver = iterm.getInst()
+        if driver is None:
+            ports = [bterm.getName() for bterm in net.getBTerms()]
+            return "port " + family(ports[0]) if ports else "undriven"
+        if is_port_buffer(driver):
+            net = input_net(driver)
+            continue
+        if not is_hold(driver):
+            if is_register(driver):
+                return family(driver.getName())
+            return "logic"
+        net = input_net(driver)
+    return "undriven"
+
+
+def through_logic(inst, limit=64):
+    # registers behind a cone of logic, searched breadth first up to a bound
+    found, queue, visited = set(), [inst], {inst.getName()}
+    while queue and len(visited) < limit:
+        cell = queue.pop(0)
+        net = output_net(cell)
+        if net is None:
+            continue
+        for iterm in net.getITerms():
+            load = iterm.getInst()
+            if iterm.isOutputSignal() or load.getName() in visited:
+                continue
+            visited.add(load.getName())
+            if is_register(load):
+                found.add(f"{family(load.getName())} {iterm.getMTerm().getName()}")
+            else:
+                queue.append(load)
+        for bterm in net.getBTerms():
+            found.add("port " + family(bterm.getName()))
+    return sorted(found) or ["logic"]
+
+
+def captures(inst, seen):
+    found = []
+    net = output_net(inst)
+    if net is None:
+        return found
+    for iterm in net.getITerms():
+        load = iterm.getInst()
+        if iterm.isOutputSignal() or load.getName() in seen:
+            continue
+        if is_hold(load):
+            seen.add(load.getName())
+            found += captures(load, seen)
+        elif is_register(load):
+            found.append(f"{family(load.getName())} {iterm.getMTerm().getName()}")
+        else:
+            found += through_logic(load)
+    for bterm in net.getBTerms():
+        found.append("port " + family(bterm.getName()))
+    return found
+
+
+db = odb.dbDatabase.create()
+odb.read_db(db, sys.argv[1])
+block = db.getChip().getBlock()
+holds = [inst for inst in block.getInsts() if is_hold(inst)]
+if not holds:
+    sys.exit("no hold buffers found")
+
+# A chain counts once, at its first buffer, with every buffer in it.
+classes = collections.Counter()
+for inst in holds:
+    driver_net = input_net(inst)
+    fed_by_hold = driver_net is not None and any(
+        iterm.isOutputSignal() and is_hold(iterm.getInst()) for iterm in driver_net.getITerms())
+    if fed_by_hold:
+        continue
+    seen = {inst.getName()}
+    ends = captures(inst, seen)
+    start = launch(inst)
+    for end in sorted(set(ends)) or ["none"]:
+        classes[(start, end)] += len(seen) / max(1, len(set(ends)))
+
+print(f"{len(holds)} hold buffers")
+print(f"{'buffers':>8}  launch -> capture")
+for (start, end), count in classes.most_common(40):
+    print(f"{count:8.0f}  {start} -> {end}")
