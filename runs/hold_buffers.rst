@@ -11,7 +11,9 @@ with ``scripts/hold_classes.py`` on the run's final database::
 The script follows each chain of hold buffers back through port buffers
 to its launch and forward through logic (breadth first, at most 64 cells)
 to the registers that it reaches. A chain that reaches several registers
-is shared evenly between them, so small classes are approximate.
+is shared evenly between them, so small classes are approximate. On a
+database without hold buffers (the run's ``detail.odb``) the script stops
+with an error and exit code 1.
 
 .. list-table::
    :header-rows: 1
