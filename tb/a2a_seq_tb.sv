@@ -2291,6 +2291,37 @@ module a2a_seq_tb;
     end
   endtask
 
+  // Minimum-length core resets in quarter steps of a clk_core cycle over
+  // the first four cycles after the last host_out word, where the core
+  // sends its end snapshot. The recovery's START comes on the first hclk
+  // edge after the release, so the core sends its next snapshot at once,
+  // and every STATUS read of the recovery must follow the core within the
+  // lag, up to DONE.
+  task automatic test_reset_status();
+    int target;
+    int recovery;
+    int count_before;
+    longint t0;
+    logic [31:0] irq_status;
+    for (int offset = 0; offset < 16; offset++) begin
+      target = arm(4, urange(0, 3), 32, fresh_coll());
+      recovery = arm(8, urange(0, 7), 32, fresh_coll());
+      count_before = ho_end_count;
+      start(target, 1'b0, 1'b1);
+      queue_descriptor(recovery);
+      ahb_go(1'b0);
+      wait (ho_end_count != count_before);
+      t0 = clear_instant(ho_end_ps + offset * core_half_ps / 2 + 100, MIN_RESET_PS);
+      wait_until_ps(t0);
+      drive_resets(RESET_CORE, 1'b0);
+      hard_abandon();
+      release_with_transfer(RESET_CORE, t0 + MIN_RESET_PS);
+      start(recovery, 1'b1, 1'b0);
+      finish_good(recovery, irq_status);
+    end
+    wait_quiet();
+  endtask
+
   // Each reset alone in ingress, rounds and egress of a collective
   task automatic test_reset_alone();
     int target;
@@ -2834,6 +2865,7 @@ module a2a_seq_tb;
       "wrap":        watchdog_ns = 400000;
       "reset_alone": watchdog_ns = 200000;
       "reset_sweep": watchdog_ns = 200000;
+      "reset_status": watchdog_ns = 200000;
       default:       watchdog_ns = 30000;
     endcase
 
@@ -2842,7 +2874,7 @@ module a2a_seq_tb;
     // other runs wait four cycles, so that a fault there shows in those runs
     // alone.
     release_ps = clear_instant(MIN_RESET_PS, 0);
-    if (test_name == "reset_alone" || test_name == "reset_sweep") begin
+    if (test_name == "reset_alone" || test_name == "reset_sweep" || test_name == "reset_status") begin
       release_with_transfer(RESET_ALL, release_ps);
       checks_on = 1'b1;
       ahb_checks_on = 1'b1;
@@ -2869,6 +2901,7 @@ module a2a_seq_tb;
       "turnaround":  test_turnaround();
       "reset_alone": test_reset_alone();
       "reset_sweep": test_reset_sweep();
+      "reset_status": test_reset_status();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     if ($value$plusargs("then=%s", then_name)) begin
