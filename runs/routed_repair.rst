@@ -162,6 +162,16 @@ is a header and one data beat (P = 2), so after two pulses ``net_tx`` has
 nothing more to show. The clock controller's own netlist simulation
 counts the pulses of both controllers directly.
 
+On the final netlist of ``clean-cf3b408`` the bench of f8e7001 was built
+with the sign-off's own flattened netlist and cell models and the same
+Verilator options, and run from one random start
+(``+verilator+rand+reset+2 +verilator+seed+1``). It found all sixteen
+chains (1,458 or 1,459 flops on chains 0 to 10, 1,178 or 1,179 on 11 to 14,
+241 on 15, the odd ones inverting), the same lengths as a trace of the
+netlist's SI pins, and passed: ``BENCH PASS`` at 54 us simulated in 23 s.
+The other three starts, the synthesized netlist and a full gatesim were
+not run, and the one-pulse and three-pulse copies were run on the RTL only.
+
 What was not done
 -----------------
 
