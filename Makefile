@@ -32,7 +32,7 @@ export TMPDIR := /tmp
 
 STAGES := floorplan macros pins scan power place gates stitch repair detail cts grt route eco
 
-.PHONY: all synth $(STAGES) final gds spef views routed-picture stitch-netlist signoff report checks early floorplan-check picture ci clean FORCE
+.PHONY: all synth $(STAGES) final gds spef views routed-picture stitch-netlist signoff clock-controller-routed report checks early floorplan-check picture ci clean FORCE
 all: report
 
 synth: $(B)/synth/$(DESIGN).v
@@ -195,6 +195,11 @@ views: $(FINAL).gds $(FINAL)_ss.spef flow/views.tcl
 routed-picture: $(FINAL).png
 $(FINAL).png: $(FINAL).gds flow/picture_routed.py
 	$(PYTHON_EXE) flow/picture_routed.py
+
+# controller pulses on the routed netlist with its delays at SS and FF, of this build or of ROUTED_BUILD
+ROUTED_BUILD ?= $(B)
+clock-controller-routed:
+	bash tests/clock_controller/routed.sh $(ROUTED_BUILD)
 
 # the whole sign-off and the project's own scripts, outside CI
 signoff: $(FINAL).gds $(FINAL)_ss.spef $(FINAL)_ff.spef $(B)/synth/$(DESIGN).v views routed-picture

@@ -24,6 +24,7 @@ step() {
 
 step signoff signoff run signoff/a2a_seq.toml --record -j "${THREADS:-8}"
 step clock-controllers bash tests/clock_controller/run.sh
+step clock-controllers-routed bash tests/clock_controller/routed.sh "$build"
 step reset-x bash tests/reset_x/run.sh "$build/synth/a2a_seq.v"
 step scan bash tests/scan/run.sh "$final.v" "$build/reports/scan_chains.rpt"
 step turnaround bash tests/turnaround/run.sh

@@ -11,16 +11,22 @@ package clock_test_pkg;
 endpackage
 
 // Every pulse of one controlled clock against the phase that the tester is in.
-// A rise at the instant of a scan_clk rise is a scan pulse, any other rise a
-// pulse of the domain's own clock. The clock start phases are chosen so that
-// no own edge ever falls on a scan_clk edge.
+// A rise that follows a scan_clk rise by the scan path's delay is a scan
+// pulse, and one that follows a rise of the domain's own clock by the own
+// path's delay is an own pulse. The own delay is taken from the first pulse
+// after LEARN_AFTER in func, the scan delay from the first pulse in test mode
+// that does not follow the own clock (both zero in the zero-delay run). Each
+// pulse is judged by the phase at its source edge. The clock start phases are chosen so that no own edge ever
+// falls on a scan_clk edge.
 module pulse_check #(
   parameter string NAME = "clk",
   parameter real PERIOD = 1000.0,
   parameter real SCAN_PERIOD = 10000.0,
-  parameter bit SCAN_IN_CAPTURE = 1'b0
+  parameter bit SCAN_IN_CAPTURE = 1'b0,
+  parameter real LEARN_AFTER = 5000.0
 ) (
   input logic       clk,
+  input logic       own_clk,
   input logic       scan_clk,
   input logic [2:0] phase,
   input logic       target
@@ -31,6 +37,9 @@ module pulse_check #(
   realtime rise_at = -1.0;
   realtime fall_at = -1.0;
   realtime scan_at = -1.0;
+  realtime own_at = -1.0;
+  realtime own_fall_at = -1.0;
+  realtime scan_source = -1.0;
   realtime trigger_at = -1.0;
   realtime capture_first = 0.0;
   realtime min_high = 1.0e9;
@@ -38,6 +47,13 @@ module pulse_check #(
   realtime spacing_min = 1.0e9;
   realtime spacing_max = 0.0;
   realtime latency_max = 0.0;
+  realtime scan_delay = 0.0;
+  realtime own_delay = 0.0;
+  realtime own_fall_delay = 0.0;
+  realtime distortion = 0.0;
+  bit scan_learned = 1'b0;
+  bit own_learned = 1'b0;
+  bit own_fall_learned = 1'b0;
   integer errors = 0;
   integer scan_pulses = 0;
   integer own_pulses = 0;
@@ -45,6 +61,9 @@ module pulse_check #(
   integer captures = 0;
   integer window_pulses = 0;
   logic own_rise = 1'b0;
+  logic [2:0] scan_phase = PHASE_FUNC;
+  logic [2:0] own_phase = PHASE_FUNC;
+  logic [2:0] rise_phase = PHASE_FUNC;
   logic [2:0] last_phase = PHASE_FUNC;
 
   task automatic report(input string what, input realtime value);
@@ -52,23 +71,52 @@ module pulse_check #(
     if (errors <= 20) $display("ERROR %0s: %0s (%0.1f ps) at %0.3f ns", NAME, what, value, $realtime / 1000.0);
   endtask
 
+  function automatic bit same(input realtime a, input realtime b);
+    return a - b < 0.01 && b - a < 0.01;
+  endfunction
+
+  // Source edges
+  always @(posedge own_clk) begin
+    own_at = $realtime;
+    own_phase = phase;
+  end
+
+  always @(negedge own_clk) own_fall_at = $realtime;
+
   // Rising edges
+  // In the zero-delay run a pulse and its source edge share an instant, so
+  // the source edge blocks are let run first.
   always @(posedge clk) begin
-    own_rise = !(scan_clk === 1'b1 && $realtime == scan_at);
+    #0;
+    if (!scan_learned && own_learned && scan_phase != PHASE_FUNC && scan_at >= 0.0 && !same($realtime, own_at + own_delay)) begin
+      scan_delay = $realtime - scan_at;
+      scan_learned = 1'b1;
+      if (scan_delay >= PERIOD / 2.0) report("scan path delay not below half a period", scan_delay);
+    end
+    if (!own_learned && $realtime > LEARN_AFTER && phase == PHASE_FUNC && own_at >= 0.0) begin
+      own_delay = $realtime - own_at;
+      own_learned = 1'b1;
+      if (own_delay >= PERIOD / 2.0) report("own path delay not below half a period", own_delay);
+    end
+    own_rise = !(scan_learned && scan_clk === 1'b1 && same($realtime, scan_at + scan_delay));
+    rise_phase = own_rise ? own_phase : scan_phase;
     if (!own_rise) begin
       scan_pulses = scan_pulses + 1;
-      if (phase == PHASE_FUNC || (!SCAN_IN_CAPTURE && (phase == PHASE_CAPTURE || phase == PHASE_HELD)))
+      scan_source = scan_at;
+      if (rise_phase == PHASE_FUNC || (!SCAN_IN_CAPTURE && (rise_phase == PHASE_CAPTURE || rise_phase == PHASE_HELD)))
         report("scan_clk pulse outside shift", 0.0);
     end else begin
       own_pulses = own_pulses + 1;
-      if (phase == PHASE_SHIFT || phase == PHASE_HELD || (phase == PHASE_CAPTURE && !target))
+      if (own_learned && !same($realtime, own_at + own_delay))
+        report("rise that follows neither clock", $realtime - own_at);
+      if (rise_phase == PHASE_SHIFT || rise_phase == PHASE_HELD || (rise_phase == PHASE_CAPTURE && !target))
         report("own clock pulse in test mode", 0.0);
-      if (phase == PHASE_CAPTURE && target) begin
-        if (trigger_at < 0.0 || $realtime > trigger_at + SCAN_PERIOD)
-          report("capture pulse outside the trigger period", $realtime - trigger_at);
+      if (rise_phase == PHASE_CAPTURE && target) begin
+        if (trigger_at < 0.0 || own_at > trigger_at + SCAN_PERIOD)
+          report("capture pulse outside the trigger period", own_at - trigger_at);
         if (window_pulses == 0) begin
           capture_first = $realtime;
-          if ($realtime - trigger_at > latency_max) latency_max = $realtime - trigger_at;
+          if (own_at - trigger_at > latency_max) latency_max = own_at - trigger_at;
         end else begin
           if ($realtime - capture_first < PERIOD - 1.0 || $realtime - capture_first > PERIOD + 1.0)
             report("capture pulses not one period apart", $realtime - capture_first);
@@ -78,33 +126,51 @@ module pulse_check #(
         window_pulses = window_pulses + 1;
       end
     end
-    if (rise_at >= 0.0 && fall_at >= 0.0) begin
+    if (own_fall_learned && rise_at >= 0.0 && fall_at >= 0.0) begin
       if ($realtime - fall_at < min_low) min_low = $realtime - fall_at;
-      if ($realtime - fall_at < PERIOD / 2.0 - 1.0) report("short low pulse", $realtime - fall_at);
-      if (phase == PHASE_FUNC && $realtime - fall_at > PERIOD / 2.0 + 1.0) report("missing pulse in func", $realtime - fall_at);
+      if ($realtime - fall_at < PERIOD / 2.0 - 1.0 - (distortion > 0.0 ? distortion : 0.0))
+        report("short low pulse", $realtime - fall_at);
+      if (rise_phase == PHASE_FUNC && $realtime - fall_at > PERIOD / 2.0 + 1.0 - (distortion < 0.0 ? distortion : 0.0))
+        report("missing pulse in func", $realtime - fall_at);
     end
     rise_at = $realtime;
   end
 
   // Falling edges
+  // The own path's fall and rise delays differ, which moves every own pulse's
+  // width by the same amount (distortion). Widths are judged from the moment
+  // that it is known, against half a period less that steady change.
   always @(negedge clk) begin
-    if (rise_at >= 0.0) begin
+    #0;
+    if (own_learned && !own_fall_learned && own_rise && rise_phase == PHASE_FUNC && own_fall_at > rise_at - own_delay) begin
+      own_fall_delay = $realtime - own_fall_at;
+      own_fall_learned = 1'b1;
+      distortion = own_fall_delay - own_delay;
+    end
+    if (own_fall_learned && rise_at >= 0.0) begin
       if ($realtime - rise_at < min_high) min_high = $realtime - rise_at;
-      if ($realtime - rise_at < PERIOD / 2.0 - 1.0) report("short high pulse", $realtime - rise_at);
-      if ((phase == PHASE_FUNC || phase == PHASE_CAPTURE) && own_rise && $realtime - rise_at > PERIOD / 2.0 + 1.0)
+      if ($realtime - rise_at < PERIOD / 2.0 - 1.0 + (distortion < 0.0 ? distortion : 0.0))
+        report("short high pulse", $realtime - rise_at);
+      if ((rise_phase == PHASE_FUNC || rise_phase == PHASE_CAPTURE) && own_rise
+          && $realtime - rise_at > PERIOD / 2.0 + 1.0 + (distortion > 0.0 ? distortion : 0.0))
         report("stretched pulse", $realtime - rise_at);
     end
     fall_at = $realtime;
   end
 
   // Every scan_clk rise must reach the domain while it runs on scan_clk
-  always @(posedge scan_clk) begin
-    scan_at = $realtime;
-    if (phase == PHASE_CAPTURE && trigger_at < 0.0) trigger_at = $realtime;
-    #(1.0);
-    if (phase == PHASE_SHIFT || (SCAN_IN_CAPTURE && (phase == PHASE_CAPTURE || phase == PHASE_HELD))) begin
+  always @(posedge scan_clk) begin : scan_rise
+    realtime at;
+    logic [2:0] at_phase;
+    at = $realtime;
+    at_phase = phase;
+    scan_at = at;
+    scan_phase = at_phase;
+    if (at_phase == PHASE_CAPTURE && trigger_at < 0.0) trigger_at = at;
+    #(PERIOD / 2.0);
+    if (at_phase == PHASE_SHIFT || (SCAN_IN_CAPTURE && (at_phase == PHASE_CAPTURE || at_phase == PHASE_HELD))) begin
       scan_checked = scan_checked + 1;
-      if (rise_at != scan_at) report("scan_clk rise lost", 0.0);
+      if (scan_source != at) report("scan_clk rise lost", 0.0);
     end
   end
 
@@ -122,6 +188,8 @@ module pulse_check #(
   end
 
   task automatic summary;
+    if (!scan_learned || !own_learned || !own_fall_learned) report("path delays not learned", 0.0);
+    $display("%0s: path delays own rise %0.1f fall %0.1f, scan rise %0.1f ps", NAME, own_delay, own_fall_delay, scan_delay);
     if (SCAN_IN_CAPTURE)
       $display("%0s: shortest high %0.1f low %0.1f ps, %0d scan_clk rises checked", NAME, min_high, min_low, scan_checked);
     else
@@ -178,6 +246,23 @@ module clock_controller_tb;
   integer switches = 0;
   integer resets = 0;
 
+`ifdef ROUTED
+  // Controllers and hclk mux cut from the routed netlist, with its delays
+  controllers_routed u_routed (
+    .clk_core (pll_core), .clk_net (pll_net), .hclk (hclk), .scan_clk (scan_clk), .rst_core_n (rst_core_n),
+    .rst_net_n (rst_net_n), .hresetn (hresetn), .test_mode (test_mode), .scan_en (scan_en),
+    .scan_capture_sel (capture_sel), .core_clk (clk_core), .net_clk (clk_net), .ahb_clk (clk_ahb)
+  );
+
+  initial begin
+    string sdf;
+    if (!$value$plusargs("sdf=%s", sdf)) begin
+      $display("CLOCK_CONTROLLER FAIL (no +sdf= file)");
+      $finish;
+    end
+    $sdf_annotate(sdf, u_routed);
+  end
+`else
   clock_controller_a u_core (
     .pll_clk (pll_core), .scan_clk (scan_clk), .rst_n (rst_core_n), .test_mode (test_mode),
     .scan_en (scan_en), .scan_capture_sel (capture_sel), .clk_out (clk_core)
@@ -191,6 +276,7 @@ module clock_controller_tb;
   clock_mux u_ahb (
     .clk0 (hclk), .clk1 (scan_clk), .select (test_mode), .rst_n (hresetn), .clk_out (clk_ahb)
   );
+`endif
 
   // Clocks
   // The start offsets keep every PLL and hclk edge off the scan_clk edges,
@@ -248,15 +334,15 @@ module clock_controller_tb;
 
   // Pulse monitors
   pulse_check #(.NAME ("clk_core"), .PERIOD (CORE_PERIOD), .SCAN_PERIOD (SCAN_PERIOD)) u_check_core (
-    .clk (clk_core), .scan_clk (scan_clk), .phase (phase), .target (capture_sel == 1'b0)
+    .clk (clk_core), .own_clk (pll_core), .scan_clk (scan_clk), .phase (phase), .target (capture_sel == 1'b0)
   );
 
   pulse_check #(.NAME ("clk_net"), .PERIOD (NET_PERIOD), .SCAN_PERIOD (SCAN_PERIOD)) u_check_net (
-    .clk (clk_net), .scan_clk (scan_clk), .phase (phase), .target (capture_sel == 1'b1)
+    .clk (clk_net), .own_clk (pll_net), .scan_clk (scan_clk), .phase (phase), .target (capture_sel == 1'b1)
   );
 
   pulse_check #(.NAME ("hclk"), .PERIOD (AHB_PERIOD), .SCAN_PERIOD (SCAN_PERIOD), .SCAN_IN_CAPTURE (1'b1)) u_check_ahb (
-    .clk (clk_ahb), .scan_clk (scan_clk), .phase (phase), .target (1'b0)
+    .clk (clk_ahb), .own_clk (hclk), .scan_clk (scan_clk), .phase (phase), .target (1'b0)
   );
 
   // Stand-in scan chains
@@ -267,9 +353,16 @@ module clock_controller_tb;
   reg [15:0] chain_net = 0;
   reg [15:0] chain_ahb = 0;
 
-  always @(posedge clk_core) chain_core <= scan_en ? {chain_core[14:0], scan_in_core} : chain_core + 16'd1;
-  always @(posedge clk_net) chain_net <= scan_en ? {chain_net[14:0], scan_in_net} : chain_net + 16'd1;
-  always @(posedge clk_ahb) chain_ahb <= scan_en ? {chain_ahb[14:0], scan_in_ahb} : chain_ahb + 16'd1;
+  // The chains see scan_en late, as the scan flops do through its tree, so a
+  // tester change just after a scan_clk rise misses the delayed pulse of that
+  // rise. Every scan path delay must stay below this.
+  localparam real CHAIN_SCAN_EN_DELAY = 400.0;
+  wire chain_scan_en;
+  assign #(CHAIN_SCAN_EN_DELAY) chain_scan_en = scan_en;
+
+  always @(posedge clk_core) chain_core <= chain_scan_en ? {chain_core[14:0], scan_in_core} : chain_core + 16'd1;
+  always @(posedge clk_net) chain_net <= chain_scan_en ? {chain_net[14:0], scan_in_net} : chain_net + 16'd1;
+  always @(posedge clk_ahb) chain_ahb <= chain_scan_en ? {chain_ahb[14:0], scan_in_ahb} : chain_ahb + 16'd1;
 
   // Switch phase coverage
   // Clocks are numbered core, net, hclk, scan_clk. A bin word covers one
@@ -544,12 +637,17 @@ module clock_controller_tb;
       end
     end
 
-    errors = errors + u_check_core.errors + u_check_net.errors + u_check_ahb.errors;
-    $display("mode switches %0d, resets in func %0d, switch phase bins hit %0d of %0d, clock to scan_clk phase bins hit %0d of %0d",
-             switches, resets, hit, needed, drift_hit, drift_needed);
+    if (u_check_core.scan_delay >= CHAIN_SCAN_EN_DELAY || u_check_net.scan_delay >= CHAIN_SCAN_EN_DELAY
+        || u_check_ahb.scan_delay >= CHAIN_SCAN_EN_DELAY) begin
+      $display("ERROR a scan path delay is not below the chains' scan_en delay of %0.1f ps", CHAIN_SCAN_EN_DELAY);
+      errors = errors + 1;
+    end
     u_check_core.summary;
     u_check_net.summary;
     u_check_ahb.summary;
+    errors = errors + u_check_core.errors + u_check_net.errors + u_check_ahb.errors;
+    $display("mode switches %0d, resets in func %0d, switch phase bins hit %0d of %0d, clock to scan_clk phase bins hit %0d of %0d",
+             switches, resets, hit, needed, drift_hit, drift_needed);
     if (errors == 0) $display("CLOCK_CONTROLLER PASS");
     else $display("CLOCK_CONTROLLER FAIL (%0d errors)", errors);
     $finish;
