@@ -2716,6 +2716,94 @@ module a2a_seq_tb;
     end
   end
 
+  // Each test runs from its own initial block, which Verilator makes its own
+  // C++ function. With every test inlined into the main block, that one
+  // function took about 20 minutes to compile.
+  int running = -1;
+
+  function automatic int test_number(string name);
+    case (name)
+      "workload":    return 0;
+      "random":      return 1;
+      "shapes":      return 2;
+      "large":       return 3;
+      "wrap":        return 4;
+      "capture":     return 5;
+      "errors":      return 6;
+      "early":       return 7;
+      "turnaround":  return 8;
+      "reset_alone": return 9;
+      "reset_sweep": return 10;
+      default:       return -1;
+    endcase
+  endfunction
+
+  initial forever begin : run_workload
+    wait (running == 0);
+    test_workload();
+    running = -1;
+  end
+
+  initial forever begin : run_random
+    wait (running == 1);
+    test_random();
+    running = -1;
+  end
+
+  initial forever begin : run_shapes
+    wait (running == 2);
+    test_shapes();
+    running = -1;
+  end
+
+  initial forever begin : run_large
+    wait (running == 3);
+    test_large();
+    running = -1;
+  end
+
+  initial forever begin : run_wrap
+    wait (running == 4);
+    test_wrap();
+    running = -1;
+  end
+
+  initial forever begin : run_capture
+    wait (running == 5);
+    test_capture();
+    running = -1;
+  end
+
+  initial forever begin : run_errors
+    wait (running == 6);
+    test_errors();
+    running = -1;
+  end
+
+  initial forever begin : run_early
+    wait (running == 7);
+    test_early();
+    running = -1;
+  end
+
+  initial forever begin : run_turnaround
+    wait (running == 8);
+    test_turnaround();
+    running = -1;
+  end
+
+  initial forever begin : run_reset_alone
+    wait (running == 9);
+    test_reset_alone();
+    running = -1;
+  end
+
+  initial forever begin : run_reset_sweep
+    wait (running == 10);
+    test_reset_sweep();
+    running = -1;
+  end
+
   initial begin : main
     longint release_ps;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -2753,25 +2841,13 @@ module a2a_seq_tb;
     end
     $display("test %s, seed %0d, GRANULE_LANES %0d", test_name, seed, lanes);
 
-    case (test_name)
-      "workload":    test_workload();
-      "random":      test_random();
-      "shapes":      test_shapes();
-      "large":       test_large();
-      "wrap":        test_wrap();
-      "capture":     test_capture();
-      "errors":      test_errors();
-      "early":       test_early();
-      "turnaround":  test_turnaround();
-      "reset_alone": test_reset_alone();
-      "reset_sweep": test_reset_sweep();
-      default:       fail($sformatf("unknown test %s", test_name));
-    endcase
+    running = test_number(test_name);
+    if (running < 0) fail($sformatf("unknown test %s", test_name));
+    wait (running < 0);
     if ($value$plusargs("then=%s", then_name)) begin
-      case (then_name)
-        "capture": test_capture();
-        default:   fail($sformatf("unknown test %s", then_name));
-      endcase
+      if (then_name == "capture") running = test_number(then_name);
+      else fail($sformatf("unknown test %s", then_name));
+      wait (running < 0);
     end
 
     finished = 1'b1;
