@@ -30,7 +30,7 @@ export DESIGN GRANULE_LANES CLOCK_GATE CLOCK_GATE_MIN RTL_FILES SYNTH_LIBS SYNTH
   ECO_HOLD_MARGIN ECO_HOLD_BUFFER ECO_SETUP_MARGIN
 export TMPDIR := /tmp
 
-STAGES := floorplan macros pins scan power place gates stitch repair detail cts grt route eco
+STAGES := floorplan macros pins scan power place gates stitch legal repair detail cts grt route eco
 
 .PHONY: all synth $(STAGES) final gds spef views routed-picture stitch-netlist signoff clock-controller-routed report checks early floorplan-check picture ci clean FORCE
 all: report
@@ -110,6 +110,13 @@ stitch-netlist: $(B)/stitch/$(DESIGN).v
 $(B)/stitch/$(DESIGN).v: $(B)/stitch.odb flow/netlist.tcl
 	@mkdir -p $(@D)
 	STAGE=stitch NETLIST=$@ $(OPENROAD) -exit -no_init -log $(LOGS)/stitch_netlist.log flow/netlist.tcl
+
+# Side stage, not in the chain: the stitched placement legalized as it stands, which CI checks in place of
+# detail.odb, since repair and detailed placement add nothing that the CI checks need.
+INPUTS_legal = flow/legal.tcl flow/load.tcl $(B)/stitch.odb
+$(B)/legal.sum: $(B)/stitch.odb
+$(B)/legal.odb: $(B)/legal.sum
+	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/legal.log flow/legal.tcl
 
 INPUTS_repair = flow/repair.tcl flow/load.tcl constraints/func.sdc $(B)/stitch.odb
 SETTINGS_repair = $(SETUP_MARGIN)
@@ -215,20 +222,23 @@ report: $(REPORT_MODES:%=$(REPORTS)/timing_%.rpt)
 	@cat $^
 
 # constraints against the placed design in every mode, and placement and grid in func
+# The placed database is detail.odb, or in CI legal.odb (PLACED_STAGE=legal).
+PLACED_STAGE ?= detail
+export PLACED_STAGE
 CHECK_MODES := func shift capture
-INPUTS_checks = flow/checks.tcl flow/load.tcl $(CHECK_MODES:%=constraints/%.sdc) $(B)/detail.odb
-$(B)/checks.sum: $(B)/detail.odb
+INPUTS_checks = flow/checks.tcl flow/load.tcl $(CHECK_MODES:%=constraints/%.sdc) $(B)/$(PLACED_STAGE).odb
+$(B)/checks.sum: $(B)/$(PLACED_STAGE).odb
 $(LOGS)/checks_%.log: $(B)/checks.sum
-	MODE=$* CHECK_STAGE=detail $(OPENROAD) -exit -no_init -threads 2 -log $@.tmp flow/checks.tcl > /dev/null
+	MODE=$* CHECK_STAGE=$(PLACED_STAGE) $(OPENROAD) -exit -no_init -threads 2 -log $@.tmp flow/checks.tcl > /dev/null
 	mv $@.tmp $@
 checks: $(CHECK_MODES:%=$(LOGS)/checks_%.log)
 	@status=0; for mode in $(CHECK_MODES); do \
 	  $(PYTHON) flow/check_log.py $(LOGS)/checks_$$mode.log $$mode || status=1; done; exit $$status
 
-early: $(B)/detail.odb
-	signoff run signoff/$(DESIGN).toml --early $(B)/detail.odb
+early: $(B)/$(PLACED_STAGE).odb
+	signoff run signoff/$(DESIGN).toml --early $(B)/$(PLACED_STAGE).odb
 
-floorplan-check: $(B)/detail.odb
+floorplan-check: $(B)/$(PLACED_STAGE).odb
 	$(OPENROAD) -python -exit -no_init scripts/check_floorplan.py $(B)
 
 picture: $(B)/detail.png
