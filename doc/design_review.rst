@@ -62,7 +62,9 @@ Run results are in the run records.
        hclk test multiplexer works the same way.
      - controller netlist simulation sweeping the switch instant across a
        full period of both clocks for every mode change
-       (``tests/clock_controller/run.sh``, in CI)
+       (``tests/clock_controller/run.sh``, in CI), and the same on the
+       routed netlist with its delays at SS and FF
+       (``tests/clock_controller/routed.sh``, in ``make signoff``)
    * - R4
      - ``set_max_delay -datapath_only`` is not an OpenSTA option, so every
        SDC stops at its first crossing. A bound of one destination period

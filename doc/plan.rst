@@ -584,6 +584,19 @@ switch instant across a full period of both clocks for every mode change,
 shifts random data through all chains before each capture, and measures
 every high and low time and the pulse count per trigger.
 
+The same bench runs twice. In CI it takes the controllers and the hclk mux
+mapped from the RTL, with no delays. Under ``make signoff`` it takes them
+from the final routed netlist, together with the cells that drive their
+inputs back to the ports, with the delays that OpenSTA writes as SDF from
+the routed database and each corner's SPEF, once at SS and once at FF.
+There the own and scan paths have delays, so the bench takes each path's
+delay from its first pulses and tells a scan pulse from an own pulse by
+it. The rise and fall delays of a path differ by a few picoseconds, which
+makes every steady pulse that much wider or narrower than half a period
+(clk_core at SS, 452.0 ps high and 436.9 ps low). Pulse widths are
+therefore judged against half a period less that steady change, which
+still catches a pulse cut short by a switch.
+
 Resets
 ~~~~~~
 

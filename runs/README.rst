@@ -150,6 +150,16 @@ typical-only SRAM model, so they are estimates.
      - not routed
      - synthesis of 9e5f7c3
      - this table (notes below)
+   * - ``ci-a4989d0``
+     - a4989d0
+     - legalized stitched placement, checks, early sign-off
+     - not reported by CI
+     - not reported by CI
+     - not reported
+     - not routed
+     - not routed
+     - synthesis of 9e5f7c3
+     - *CI time*
 
 ``ci-ab64e86`` is ``.ci/run`` on a clean clone with an empty HOME: 7 of 8
 steps passed in about 11 minutes. ``signoff run --early`` on the placed
@@ -197,3 +207,8 @@ coverage and mutants; reference model tests; 8-lane bench; controller
 netlist simulation; turnaround; flow to detailed placement; checks in
 every mode; four-state reset simulation; early sign-off; floorplan and
 scan check).
+
+``ci-a4989d0`` is ``make ci THREADS=4`` on a clean clone, with the three
+groups side by side and the flow stopped at the legalized stitched
+placement: 10 of 10 steps passed in 15.4 minutes on a loaded machine,
+against 97 minutes for the same steps one at a time (*CI time*).

@@ -41,6 +41,15 @@ input, kept outside the repository, and seen to fail.
        apart too far; a multiplexer whose hclk side does not wait
      - exit 1 each, with the missing pulse, the lost scan_clk rise, the
        third pulse, the gap or the 28.8 ps low pulse reported
+   * - ``tests/clock_controller/routed.sh`` (controllers cut from the
+       routed netlist of ``clean-cf3b408``, SDF at SS and FF)
+     - the cut with every arc of ``u_clock_core.u_pll_enable`` 500 ps
+       longer (``--stretch u_clock_core.u_pll_enable:500``), so that the
+       PLL gate's enable moves while the clock is high; a missing build
+       folder
+     - exit 1 at both corners (4,600 errors at FF): high pulses of 190.9
+       and 271.3 ps, rises that follow neither clock, three pulses in a
+       capture (SS); the missing folder names the file it lacks
    * - ``tests/reset_x/run.sh`` (four-state reset simulation, Icarus)
      - a netlist whose ``host_out_last`` flop has no reset; one whose
        ``host_in_ready`` is not gated by the reset synchronizer; a

@@ -66,7 +66,7 @@ def read_netlist(path):
 
 
 # SDF from OpenSTA: the top cell's INTERCONNECT lines and one CELL block per instance
-def read_sdf(path, pick):
+def read_sdf(path, pick, wanted):
     text = open(path).read()
     blocks = text.split("\n (CELL\n")
     interconnects = {}
@@ -86,6 +86,8 @@ def read_sdf(path, pick):
                 interconnects[load.replace("\\", "")] = (driver.replace("\\", ""),
                                                         choose(re.match(value, rise).groups()),
                                                         choose(re.match(value, fall).groups()))
+            continue
+        if instance not in wanted:
             continue
         # COND is not taken by Icarus, so every condition of an arc folds into one value, the largest or smallest.
         arcs = {}
@@ -165,7 +167,7 @@ def main():
             fail(f"no {join} in the netlist")
         joins[output] = instances[join][1]["Y"]
 
-    interconnects, cells = read_sdf(args.sdf, args.pick)
+    interconnects, cells = read_sdf(args.sdf, args.pick, kept)
     for name in kept:
         if name not in cells and any(pin in outputs[instances[name][0]] for pin in instances[name][1]) \
                 and not instances[name][0].startswith("TIE"):

@@ -52,7 +52,7 @@ open, each miss a row in signoff/pending.
 | round turnaround at most 7 clk_core cycles | 6 cycles, register and internal probes (152 cases incl. P = 768) | bench and `tests/turnaround/run.sh`, CI |
 | egress rate 1.0 word per clk_net cycle at 16, 32, 64 B; 0.75 otherwise | 1.0 and 1.0 | bench `+test=workload`, CI |
 | about 50,000 placed cells | 86,605 routed (hold buffers included) | `clean-cf3b408`; open |
-| clock controllers: two pulses per capture, none in shift, no short pulse | pass over 3,400 swept mode switches, shortest pulses 444.4 ps and 500 ps | `tests/clock_controller/run.sh`, CI |
+| clock controllers: two pulses per capture, none in shift, no short pulse | pass over 3,400 swept mode switches, both capture selections, shortest pulses 444.4 ps and 500 ps with no delays; pass on the routed netlist at SS and FF, where the shortest clk_core pulse is the steady 436.9 ps low of a 7.6 ps rise-fall difference (SS) | `tests/clock_controller/run.sh`, CI; `tests/clock_controller/routed.sh` on `clean-cf3b408` |
 | scan chains shift and capture | 16 of 16 chains on the routed netlist, both capture selections | `tests/scan/run.sh`, `clean-cf3b408` |
 | no control output unknown after reset | pass, 3 scenarios, synthesized netlist | `tests/reset_x/run.sh`, CI |
 
@@ -85,14 +85,15 @@ where it lies.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench sign-off (lock, design, bench, coverage, mutants), reference model tests, 8-lane bench, controller netlist simulation, turnaround script, flow to detailed placement, checks in every mode, four-state reset simulation, early sign-off, floorplan and scan check; closes with `N passed, N failed` |
+| `make ci` | the test command: bench sign-off (lock, design, bench, coverage, mutants), reference model tests, 8-lane bench, controller netlist simulation, turnaround script, flow to the stitched placement legalized as it stands (`make legal`), checks in every mode, four-state reset simulation, early sign-off, floorplan and scan check on that database; the three groups run side by side; closes with `N passed, N failed` |
 | `make detail` | synthesis, floorplan, macros, pins, scan flops, power grid, global placement, clock gates, scan chains, repair and detailed placement into `build/a2a_seq/` |
 | `make final`, `make gds` | clock trees, hold repair, global and detailed routing, fill, the final database, DEF and netlists, and the GDS |
 | `make eco` | trial repair on the routed database: tie nets split, setup by sizing, shift hold buffers, detailed routing of what changed; not in the chain to the final database (runs/routed_repair.rst) |
 | `make spef`, `make views` | SPEF per corner, and the hand-off views (LEF, Liberty at SS and FF, netlists, SDC per mode, GDS, SPEF) in `build/a2a_seq/views/` |
 | `make signoff` | everything to GDS, SPEF, the hand-off views and the routed picture, then `signoff run signoff/a2a_seq.toml --record` and the project's own scripts (`flow/signoff.sh`); outside CI, about three hours on 8 threads |
 | `make report` | timing at SS and FF in func and capture |
-| `make checks`, `make early`, `make floorplan-check` | constraint, placement and grid checks, early sign-off, floorplan targets |
+| `make checks`, `make early`, `make floorplan-check` | constraint, placement and grid checks, early sign-off, floorplan targets, on `detail.odb` or with `PLACED_STAGE=legal` on `legal.odb` |
+| `make clock-controller-routed` | the controllers and the hclk mux cut from the final netlist, simulated with OpenSTA's SDF at SS and FF (also in `make signoff`; `ROUTED_BUILD=` names another build folder) |
 | `make picture` | the layout picture |
 | `make model` | the Murphi protocol model (outside CI, about 4 minutes) |
 
