@@ -182,14 +182,37 @@ spef: $(FINAL)_ss.spef $(FINAL)_ff.spef
 $(FINAL)_ss.spef $(FINAL)_ff.spef &: $(FINAL).odb flow/extract.tcl
 	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/extract.log flow/extract.tcl
 
+# Hand-off views. Each corner's timing model comes from a session of its own, since with both corners loaded
+# the fast model takes the slow clock-to-output.
 VIEWS := $(B)/views
-views: $(FINAL).gds $(FINAL)_ss.spef flow/views.tcl
+VIEW_CORNERS := ss ff
+VIEW_MODES := func shift capture
+VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v _pg.v _scan_chains.rpt $(VIEW_CORNERS:%=_%.lib) $(VIEW_CORNERS:%=_%_early.lib) \
+  $(VIEW_CORNERS:%=_%.spef) $(VIEW_MODES:%=_%.sdc))
+views: $(VIEW_FILES)
+
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_pg.v &: $(FINAL).odb flow/views.tcl
 	VIEW=physical $(OPENROAD) -exit -no_init -log $(LOGS)/views_physical.log flow/views.tcl
-	for corner in ss ff; do VIEW=liberty CORNER=$$corner $(OPENROAD) -exit -no_init \
-	  -log $(LOGS)/views_liberty_$$corner.log flow/views.tcl || exit 1; done
-	for mode in func shift capture; do VIEW=sdc MODE=$$mode $(OPENROAD) -exit -no_init \
-	  -log $(LOGS)/views_sdc_$$mode.log flow/views.tcl || exit 1; done
-	cp $(FINAL).gds $(FINAL)_ss.spef $(FINAL)_ff.spef $(VIEWS)/
+
+$(REPORTS)/scan_chains.rpt: $(B)/stitch.odb
+$(VIEWS)/$(DESIGN)_scan_chains.rpt: $(FINAL).odb $(REPORTS)/scan_chains.rpt flow/views_scan.py
+	$(OPENROAD) -python -exit -no_init -log $(LOGS)/views_scan.log flow/views_scan.py
+
+# the late model, with an early copy for hold beside it
+LIBERTY_VIEWS := $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib)
+$(LIBERTY_VIEWS): $(VIEWS)/$(DESIGN)_%.lib: $(FINAL).odb $(FINAL)_%.spef constraints/func.sdc flow/views.tcl
+	VIEW=liberty CORNER=$* $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/views_liberty_$*.log flow/views.tcl
+$(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%_early.lib): $(VIEWS)/$(DESIGN)_%_early.lib: $(VIEWS)/$(DESIGN)_%.lib ;
+
+$(VIEWS)/$(DESIGN)_%.sdc: $(FINAL).odb $(FINAL)_ss.spef $(FINAL)_ff.spef constraints/%.sdc flow/views.tcl
+	VIEW=sdc MODE=$* $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/views_sdc_$*.log flow/views.tcl
+
+$(VIEWS)/$(DESIGN).gds: $(FINAL).gds
+	@mkdir -p $(@D)
+	cp $< $@
+$(VIEWS)/$(DESIGN)_%.spef: $(FINAL)_%.spef
+	@mkdir -p $(@D)
+	cp $< $@
 
 # the routed layout picture for the README
 routed-picture: $(FINAL).png

@@ -75,9 +75,10 @@ switch $view {
         read_spef -corner $corner ${spef_stem}_$corner.spef
         set ::clock_tree_built 1
 
-        # write_timing_model counts a clock port's driving cell into every arc, so the model is written from
-        # the functional constraints without the clock ports' driving cell.
-        set clock_ports {clk_core clk_net hclk scan_clk}
+        # write_timing_model counts a port's driving cell into every arc from it. It also counts an output's
+        # set_load into the clock-to-output under its load table, because the SDC's mean-arrival search has
+        # already reduced the SPEF with that load. The top adds both again, so the model is written from a
+        # copy of the functional constraints without set_driving_cell and set_load.
         set kept ""
         set dropped 0
         set command ""
@@ -87,8 +88,7 @@ switch $view {
             if {[string index $line end] eq "\\" || ![info complete $command]} {
                 continue
             }
-            if {[regexp {^\s*set_driving_cell\s.*\[get_ports \{([^\}]*)\}\]\s*$} $command -> ports]
-                    && [lsort $ports] eq [lsort $clock_ports]} {
+            if {[regexp {^\s*(set_driving_cell|set_load)\s} $command]} {
                 incr dropped
             } else {
                 append kept $command
@@ -96,16 +96,103 @@ switch $view {
             set command ""
         }
         close $source
-        if {$dropped != 1} {
-            error "constraints/func.sdc: expected one set_driving_cell on exactly the ports $clock_ports, found $dropped"
+        if {$dropped == 0 || [regexp {set_driving_cell|set_load} $kept]} {
+            error "constraints/func.sdc: $dropped drivers and loads removed, and one is left inside another command"
         }
-        set model_sdc [file join $views .model_$corner.sdc]
+        set model_sdc [file join $::env(BUILD_DIR) liberty func_unloaded_$corner.sdc]
+        file mkdir [file dirname $model_sdc]
         set handle [open $model_sdc w]
         puts -nonewline $handle $kept
         close $handle
         read_sdc $model_sdc
-        file delete $model_sdc
+        puts "views: $model_sdc without $dropped set_driving_cell and set_load commands"
 
-        write_timing_model -library_name ${design}_$corner -cell_name $design [file join $views ${design}_$corner.lib]
+        set late [file join $views ${design}_$corner.lib]
+        set early [file join $views ${design}_${corner}_early.lib]
+        write_timing_model -library_name ${design}_$corner -cell_name $design $late.tmp
+
+        # The model's clock-to-output is the latest arrival, which hides hold misses at the top. An early
+        # copy shifts each output's tables to its earliest arrival, for read_liberty -min. Outputs without a
+        # hold path (scan_out in this mode) keep the late values.
+        unset_timing_derate
+        suppress_message STA 1010
+        set shifts {}
+        foreach port [get_ports -filter "direction == output" *] {
+            foreach transition {rise fall} {
+                set arrivals {}
+                foreach side {max min} {
+                    set ends [find_timing_paths -path_delay $side -${transition}_to $port -group_path_count 1]
+                    if {[llength $ends]} {
+                        lappend arrivals [sta::time_sta_ui [[[lindex $ends 0] path] arrival]]
+                    }
+                }
+                if {[llength $arrivals] == 2} {
+                    dict set shifts [get_full_name $port] $transition [expr {[lindex $arrivals 1] - [lindex $arrivals 0]}]
+                }
+            }
+        }
+
+        # The model lists the supply terminals as signal inputs. They become pg_pins at the library's voltage,
+        # so that a top netlist without supplies matches the cell.
+        set handle [open $late.tmp]
+        set text [read $handle]
+        close $handle
+        file delete $late.tmp
+        if {![regexp {\n  nom_voltage\s*:\s*([0-9.]+);\n} $text -> voltage]} {
+            error "$late.tmp: no nom_voltage"
+        }
+        set supplies ""
+        foreach bterm [[ord::get_db_block] getBTerms] {
+            set type [$bterm getSigType]
+            if {$type ni {POWER GROUND}} {
+                continue
+            }
+            set name [$bterm getName]
+            set pattern "\n    pin\\(\"$name\"\\) \{\n      direction : input;\n      capacitance : \[0-9.\]+;\n    \}\n"
+            set group [expr {$type eq "POWER" ? "primary_power" : "primary_ground"}]
+            set replacement "\n    pg_pin(\"$name\") \{\n      voltage_name : $name;\n      pg_type : $group;\n    \}\n"
+            if {[regsub $pattern $text $replacement text] != 1} {
+                error "$late.tmp: supply $name is not one plain input pin"
+            }
+            append supplies "  voltage_map ($name, [expr {$type eq "POWER" ? $voltage : 0}]);\n"
+        }
+        regsub {\n  nom_voltage[^\n]*\n} $text "&$supplies" text
+        set handle [open $late w]
+        puts -nonewline $handle $text
+        close $handle
+
+        # early copy, line by line: each clock-to-output table of a pin moves by its own rise or fall shift
+        set lines {}
+        set pin ""
+        set type ""
+        set table ""
+        set shifted 0
+        foreach line [split $text "\n"] {
+            if {[regexp {^library \(([^)]*)\)} $line -> name]} {
+                set line "library (${name}_early) \{"
+            } elseif {[regexp {^    pin\("([^"]+)"\)} $line -> pin]} {
+            } elseif {[regexp {^        timing_type : (\w+);} $line -> type]} {
+            } elseif {[regexp {^        cell_(rise|fall)\(} $line -> table]} {
+                if {$type ni {rising_edge falling_edge}} {
+                    set table ""
+                }
+            } elseif {[regexp {^        (rise|fall)_transition\(} $line]} {
+                set table ""
+            } elseif {$table ne "" && [dict exists $shifts $pin $table]
+                    && [regexp {^(\s*values\(")([^"]*)("\);)$} $line -> head numbers tail]} {
+                set moved {}
+                foreach number [split $numbers ,] {
+                    lappend moved [format %.5f [expr {[string trim $number] + [dict get $shifts $pin $table]}]]
+                }
+                set line $head[join $moved ,]$tail
+                set table ""
+                incr shifted
+            }
+            lappend lines $line
+        }
+        set handle [open $early w]
+        puts -nonewline $handle [join $lines "\n"]
+        close $handle
+        puts "views: $early with $shifted clock-to-output tables moved to the earliest arrival"
     }
 }
