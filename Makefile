@@ -32,7 +32,7 @@ export TMPDIR := /tmp
 
 STAGES := floorplan macros pins scan power place gates stitch repair detail cts grt route eco
 
-.PHONY: all synth $(STAGES) final gds spef views routed-picture stitch-netlist signoff report checks early floorplan-check picture ci clean FORCE
+.PHONY: all synth $(STAGES) final gds spef views check-views routed-picture stitch-netlist signoff report checks early floorplan-check picture ci clean FORCE
 all: report
 
 synth: $(B)/synth/$(DESIGN).v
@@ -213,6 +213,10 @@ $(VIEWS)/$(DESIGN).gds: $(FINAL).gds
 $(VIEWS)/$(DESIGN)_%.spef: $(FINAL)_%.spef
 	@mkdir -p $(@D)
 	cp $< $@
+
+# each Liberty view against flat timing of the routed block at its corner
+check-views: $(VIEW_FILES)
+	$(PYTHON) scripts/check_views.py --views $(VIEWS) --work $(B)/check_views --threads $(THREADS)
 
 # the routed layout picture for the README
 routed-picture: $(FINAL).png
