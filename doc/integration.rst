@@ -1,125 +1,230 @@
 a2a_seq integration notes
 =========================
 
-``a2a_seq`` is delivered as one hard block for the NIC. It sits with its
-west edge toward the DMA engine (host streams), its east edge toward the
-network port, its south edge toward the AHB-Lite fabric, and its
-southwest corner toward the NIC's clock block. The behaviour at the ports
-is given in the interface specification (*a2a_seq interface*), and the
-structure, floorplan and clocking in the plan (*a2a_seq plan*). These
-notes list what the NIC and the chip must provide.
+``a2a_seq`` is one hard block for the NIC, 261.02 x 164.758 um in ASAP7.
+Its west edge faces the DMA engine (host streams), its east edge the
+network port, its south edge the AHB-Lite fabric, and its southwest
+corner the NIC's clock block, where every clock, reset and test pin
+sits. Inside, eight 256x128 SRAM macros form a row along the north edge,
+and two clock controllers and an hclk multiplexer at the southwest corner
+drive three clock trees. The behaviour at the ports is given in the
+interface specification (*a2a_seq interface*), and the structure,
+floorplan and clocking in the plan (*a2a_seq plan*). These notes give
+what the NIC and the chip must provide, and which view holds what.
 
-Network port
-------------
+Figures below come from run ``clean-cf3b408``, the last full run from a
+clean clone, and its sign-off. The design is not signed off (see the
+README), and every figure that rests on the typical-only SRAM model is an
+estimate.
 
-The block accepts exactly one message per round, the one whose
-collective ID and round are shown on ``net_rx_coll_id`` and
-``net_rx_round`` while ``net_rx_expect`` is high. The NIC must offer only
-that message and hold every other one. A peer can run up to K rounds
-ahead of us, into the next collective, and the block has no room to
-buffer an early round. A message offered out of its window is never
-taken, and a header that still does not match stops the collective with
-an error. Messages held for later rounds must never block the delivery
-of the expected one. A hold buffer shared by all sources of one
-destination can fill with early messages and stop the exchange for good.
+Delivered views
+---------------
 
-With 8-byte granules and an odd number of granules per block, our round-0
-message can wait for our round-0 arrivals. The NIC must therefore deliver
-the incoming message of a round while our outgoing message of that round
-is still being sent, and never make one wait for the other.
+``make views`` writes every view from the final database into
+``build/a2a_seq/views/``. The Liberty views are written in a session per
+corner, so that no corner's timing leaks into the other.
 
-When a collective stops on an error, an abort or a reset, its peers are
-not told. Software must abort the same collective on every rank, and the
-NIC must discard the messages of that collective that it still holds.
-After a core or network reset the NIC must also drop the rest of a
-message that it was sending to us and any message that we had begun to
-send, which stays incomplete.
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 14 44
 
-Every message on ``net_tx`` is started only when its header and 8 data
-beats, or the whole message, are ready inside the block. Once started it
-runs at one beat per clk_net cycle unless ``net_tx_ready`` is low.
+   * - file
+     - corner
+     - mode
+     - content
+   * - ``a2a_seq.gds``
+     - all
+     - all
+     - routed layout; the SRAMs are the kit's empty abstract cells, whose
+       layout the chip merges in
+   * - ``a2a_seq.lef``
+     - all
+     - all
+     - outline, signal pins on M4 and M6 (east, west) and M5 and M7
+       (south, southwest corner), VDD and VSS on M9, obstructions on M1
+       to M9 over everything drawn
+   * - ``a2a_seq_ss.lib``, ``a2a_seq_ff.lib``
+     - SS 0.63 V 100 C, FF 0.77 V 0 C
+     - func
+     - timing model: setup and hold at each input, the late clock to
+       output, clock tree latencies; no derates
+   * - ``a2a_seq_ss_early.lib``, ``a2a_seq_ff_early.lib``
+     - as above
+     - func
+     - the same model with each clock to output at its earliest arrival,
+       to be read with ``read_liberty -min`` for hold
+   * - ``a2a_seq.v``, ``a2a_seq_pg.v``
+     - all
+     - all
+     - gate-level netlist with scan, without and with physical cells
+       (fill, decap, taps) and supply pins
+   * - ``a2a_seq_ss.spef``, ``a2a_seq_ff.spef``
+     - SS, FF
+     - all
+     - extracted parasitics; the kit's rules hold one process corner, so
+       both files are the same extraction
+   * - ``a2a_seq_func.sdc``, ``a2a_seq_shift.sdc``, ``a2a_seq_capture.sdc``
+     - both
+     - one each
+     - constraints after the clock tree, with propagated clocks and a
+       written reason for every exception
+   * - ``a2a_seq_scan_chains.rpt``
+     - all
+     - shift
+     - the scan chains traced in the final database (see Test)
+   * - clock controller simulation
+     - typical
+     - all
+     - ``tests/clock_controller/run.sh``: both controllers across every
+       mode switch, with pulse counts and the shortest high and low times
 
-Clocks and modes
-----------------
+The Liberty views cover func mode only. Shift and capture are timed with
+the netlist, the SPEF and their own SDC. The views carry no on-chip
+variation, so the NIC applies its own derates to the block's arcs as to
+any cell. Their input arcs are scalar, taken from an ideal edge at the
+pin, and their clock-to-output arcs are tables over the load.
+
+``make check-views`` times the block at each corner in the context that
+the port budgets assume (below), once flat and once through the views,
+and compares every budget port's setup and hold slack and every clock
+tree latency. The tolerance is 6 ps. On ``clean-cf3b408`` the largest
+differences were 5.5 ps at SS on the longest west inputs, where the view
+lumps the port wire into one capacitance, and 2.2 ps at FF. The reset,
+test and scan ports are not compared, because their func-mode arcs come
+from timing exceptions.
+
+What rests on the typical-only SRAM model
+-----------------------------------------
+
+The kit's ``fakeram_256x128`` has one typical view, which both corners
+use. The SDC derates its arcs by 10% each way in place of 5%. No port arc
+of the Liberty views passes through an SRAM, since every port is
+registered, but every internal path through the SRAMs (the 218 ps read
+access into the crossbars, and address and write data into the macros)
+and the SRAMs' own power rest on it. The block's setup slack, its power
+and its IR drop are therefore estimates, and so is the timing that the
+Liberty views imply inside the block.
+
+Clocks
+------
+
+Every clock enters at the southwest corner, on the south edge, within
+7 um of the corner. The NIC should drive each pin directly from its clock
+block, with no gating and no long wire.
 
 .. list-table::
    :header-rows: 1
 
    * - pin
+     - layer, x
      - source
      - frequency
-     - in test modes
+     - uncertainty (setup, hold)
    * - ``clk_core``
+     - M5, 3.18 um
      - NIC PLL A
-     - 1.125 GHz
-     - shift on scan_clk, two PLL pulses per capture
+     - 1.125 GHz (888.8 ps)
+     - 27 ps, 8 ps
    * - ``clk_net``
+     - M7, 4.18 um
      - NIC PLL B, asynchronous to clk_core
      - 1.0 GHz
-     - shift on scan_clk, two PLL pulses per capture
+     - 30 ps, 8 ps
    * - ``hclk``
+     - M5, 5.15 um
      - fabric clock, asynchronous to both
      - 400 MHz
-     - replaced by scan_clk inside the block
+     - 30 ps, 8 ps
    * - ``scan_clk``
+     - M7, 6.16 um
      - tester
      - 100 MHz
-     - shift and slow capture
+     - 30 ps, 8 ps
 
-The PLL clocks must run freely in every mode, because the clock
-controllers inside the block make the test pulses and switch sources.
-Each controller's insertion delay is part of the 350 ps budget of its
-domain, so the NIC drives the clock pins directly, with no gating of its
-own. The modes are selected by ``test_mode``, ``scan_en`` and
-``scan_capture_sel`` as the interface specification gives them (section
-Test modes). In capture, ``scan_en`` must fall at least a setup time
-before the scan_clk rise that triggers the two pulses.
+The uncertainty is all that the block allows for the PLLs' jitter and the
+NIC's distribution up to the pins. The constraints assume each clock pin
+to be driven by a BUFx8_ASAP7_75t_L.
 
-Resets
-------
+Controllers A and B need from PLL A and PLL B a free-running clock in
+every mode, including the whole of shift and capture and every mode
+change. The controllers make the test pulses themselves: in capture they
+open the PLL gate for exactly two whole periods per trigger, and they
+switch between the PLL and scan_clk break-before-make on falling edges of
+each clock, which needs both clocks running. The PLL clocks should also
+be running when a reset is released, because the release is synchronized
+to them. A netlist simulation of both controllers over 3,400 swept mode
+switches gave two pulses per capture, none in shift, and shortest pulses
+of 444.4 ps (clk_core) and 500 ps (clk_net).
 
-``rst_core_n`` and ``rst_net_n`` form one reset group. Either of them
-resets all logic of both fast domains, including both network FIFOs.
-``hresetn`` resets the AHB side alone, and the core then abandons a
-running collective. Each reset may be asserted at any time and alone,
-and each must be held low for the minimum given in the interface
-specification (section Resets). The PLL clocks should be running when a
-reset is released, because the release is synchronized to them. In test
-modes the resets go straight to the logic, with no synchronizer.
+Clock latency at each clock pin, from the routed design of
+``clean-cf3b408`` with the SDC's 5% derates (early and late arrival over
+the register and macro clock pins behind each controller, and the mean
+arrival in func mode):
 
-Test
-----
+.. list-table::
+   :header-rows: 1
 
-The block has sixteen scan chains (``scan_in[15:0]`` to
-``scan_out[15:0]``), each within one clock domain, shifted on scan_clk.
-The scan cells have inverting outputs, so each chain inverts at every
-stage, and the pattern generator must read the chain order and
-inversions from the delivered netlist. The clock controllers' flops and
-the reset synchronizers are not scanned. Capture covers one fast domain at
-a time, chosen by ``scan_capture_sel``. Paths between domains are not
-captured.
+   * - mode
+     - corner
+     - clock
+     - early (ps)
+     - late (ps)
+     - mean arrival (ps)
+   * - func, capture
+     - SS
+     - clk_core
+     - 244.5 to 292.7
+     - 283.4 to 339.1
+     - 285.8
+   * - func, capture
+     - SS
+     - clk_net
+     - 227.4 to 269.0
+     - 264.4 to 316.1
+     - 268.6
+   * - func
+     - SS
+     - hclk
+     - 115.6 to 123.5
+     - 135.2 to 147.7
+     - 130.2
+   * - func, capture
+     - FF
+     - clk_core
+     - 164.8 to 212.1
+     - 189.8 to 247.5
+     - 197.4
+   * - func, capture
+     - FF
+     - clk_net
+     - 159.6 to 199.2
+     - 184.9 to 233.1
+     - 191.7
+   * - func
+     - FF
+     - hclk
+     - 75.5 to 84.9
+     - 87.8 to 101.8
+     - 86.7
 
-Power
------
-
-VDD and VSS come in on M9 straps, which are the block's supply pins. M8
-and M9 are kept for power and no signal is routed above M7, so the chip
-grid can drop straight onto the M9 pins. We estimate about 60 mW, of
-which 32 mW is in the eight SRAMs at 4 mW each. This figure rests on a
-typical-only SRAM model and no measured activity, so it is an estimate.
-
-The static IR drop limit is 3% per rail at the cells. The drops of the
-chip grid and the block grid add, so the limit is shared. The block's grid
-is designed to 2% from ideal sources on its M9 pins, and the chip grid
-must deliver the supply to those pins within the remaining 1%.
+In capture the hclk domain runs on scan_clk. Shift latencies are not
+tabulated, because every domain then runs on the 100 MHz scan_clk. The
+Liberty views state the same trees without derates, as
+``min_clock_tree_path`` and ``max_clock_tree_path``. For a rising clock
+at the pin they give 254.5 to 319.9 ps (clk_core), 234.9 to 296.4 ps
+(clk_net) and 117.5 to 136.3 ps (hclk) at SS, and 172.2 to 234.2, 165.9
+to 219.8 and 77.5 to 94.8 ps at FF. A NIC register that exchanges data
+with the block should be clocked close to the mean arrival above, which
+is where the port budgets are counted from.
 
 Port budgets
 ------------
 
-Each port is registered at the block edge. The external delay that the
-NIC may use is counted from the mean clock arrival at our port registers,
-which the delivered Liberty model reports. The minimum external delay is
-0.
+Every port is registered at the block edge. The input and output delay
+that the NIC may use is counted from the mean clock arrival at our
+registers. Each mode's SDC refers it to the register nearest that mean
+(``-reference_pin``), and the mean arrivals of ``clean-cf3b408`` are in
+the table above. The minimum external delay is 0.
 
 .. list-table::
    :header-rows: 1
@@ -129,51 +234,233 @@ which the delivered Liberty model reports. The minimum external delay is
      - clock
      - input and output delay
      - modes
+     - reference register
    * - ``net_*``
      - east
      - clk_net
      - 450 ps
      - func, capture
+     - ``u_rx_fifo.entry_word[3278]``
    * - ``host_*``
      - west
      - clk_core
      - 400 ps
      - func, capture
+     - ``u_read_xbar.buf_data_q[1][504]``
    * - ``ahb_*``
      - south
      - hclk
      - 1.0 ns
      - func
+     - ``u_ahb_regs.rank_q[8]``
+   * - ``ahb_*``
+     - south
+     - scan_clk
+     - 1.0 ns
+     - capture
+     - ``ahb_hrdata[14]``
+   * - every port
+     - all
+     - scan_clk
+     - 2.5 ns
+     - shift
+     - ``txf_wr_data[179]``
 
-Inputs are assumed to be driven like a BUFx2_ASAP7_75t_L, and outputs to
-see at most 10 fF, which is about 50 um of wire to the NIC's register.
-Longer connections need a register or a new budget.
+Inputs are assumed to be driven by a BUFx4_ASAP7_75t_L, and every output
+to drive at most 6 fF (25 um of M4 and one D pin). A longer connection
+needs a register or a new budget. Several inputs are not used by the
+design and are left unconnected: ``ahb_hburst``, ``ahb_hprot``,
+``ahb_hsize``, ``ahb_htrans[0]``, ``ahb_haddr[1:0]`` and
+``ahb_hwdata[31:16]``. ``ahb_hresp`` and the ``ahb_hrdata`` bits that
+always read 0 (17, 19, 20, 22, 24, 26 to 28 and 30) are driven by a
+constant and have no timing arc.
 
-Delivered views
----------------
+Resets
+------
 
-The Makefile builds every view from a clean checkout.
+Each reset is asynchronous in assertion and released through the
+receiving domain's own synchronizer, as the interface specification
+gives it (*a2a_seq interface*, section Resets).
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - content
-   * - GDS
-     - routed layout, with the SRAM macros as the kit's abstract cells
-   * - LEF
-     - outline, pins on their edges, M1 to M9 blockages
-   * - Liberty
-     - timing model at the slow and fast corners, with port budgets
-       referred to the mean clock arrival. Arcs through the SRAMs rest on
-       a typical-only model and are estimates.
-   * - netlist
-     - gate-level Verilog with scan inserted
-   * - SPEF
-     - extracted parasitics at both corners
-   * - SDC
-     - one file for each mode (func, shift, capture), with a written
-       reason for every exception
-   * - controller simulation
-     - netlist simulation of both clock controllers across every mode
-       switch, with the pulse counts and the shortest high and low times
+   * - pin
+     - resets
+     - minimum length
+     - a reset of this domain alone
+   * - ``rst_core_n``
+     - all of clk_core and clk_net, both FIFOs, controller A
+     - 10 ns (four hclk periods)
+     - stops a running collective with error 5, which the AHB side
+       shows as ``BUSY`` = 0 and ``ERROR`` = 5 with ``IRQ_STATUS.ERROR``;
+       a message half sent on ``net_tx`` never gets its ``last`` beat
+   * - ``rst_net_n``
+     - the same two domains, controller B
+     - 10 ns
+     - the same as ``rst_core_n``
+   * - ``hresetn``
+     - the AHB registers and the hclk multiplexer
+     - 10 ns
+     - the core abandons a running collective; after the release the
+       registers read as after reset, with ``BUSY`` = 0
+
+While a reset that covers the logic behind a port is low, and until that
+logic leaves reset, the port takes nothing (``host_in_ready``,
+``host_out_valid``, ``net_tx_valid``, ``net_rx_ready`` and
+``net_rx_expect`` are low). Each domain keeps its clock through its
+resets. The first AHB transfer may come on the first hclk edge after
+``hresetn`` rises, and the stream ports follow their phase from the fourth
+cycle of their clock after the release. In test modes the synchronizers
+pass the reset pins straight through, and the reset pins must stay high
+during shift and capture.
+
+Test
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - shift
+     - capture
+     - func
+   * - ``test_mode``
+     - 1
+     - 1
+     - 0
+   * - ``scan_en``
+     - 1
+     - 0
+     - 0
+   * - ``scan_capture_sel``
+     - don't care
+     - 0 clk_core, 1 clk_net, held
+     - don't care
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - chain data on scan_clk
+     - not used
+     - not used
+
+There are sixteen chains, each within one clock domain and ordered by
+placement. Their order is in ``a2a_seq_scan_chains.rpt``, which the
+views step traces in the final database from ``scan_in[N]`` to
+``scan_out[N]`` and holds to the order that the stitch stage wrote. Every
+scan cell (SDFHx1) drives only its inverted output, so the bit at each
+stage inverts, and the list gives the inversion of every flop and of each
+chain's output. A shift therefore needs 1,459 scan_clk cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - domain
+     - flops each (``clean-cf3b408``)
+   * - 0 to 10
+     - clk_core
+     - 1,458 or 1,459
+   * - 11 to 14
+     - clk_net
+     - 1,178 or 1,179
+   * - 15
+     - hclk
+     - 241
+
+The controller flops and the reset synchronizers are not scanned. A
+pattern runs as follows.
+
+1. Shift with ``test_mode`` and ``scan_en`` at 1. Every domain runs on
+   scan_clk, and the first scan_clk rise after ``scan_en`` rises is the
+   first shift pulse of every domain.
+2. Drop ``scan_en`` in the first half of a scan_clk period and keep it low
+   for at least 3 scan_clk rises. The scan_clk rise that follows the fall
+   is the trigger. It reaches neither fast domain, and the domain chosen
+   by ``scan_capture_sel`` then takes exactly two pulses of its PLL clock.
+   The other fast domain is held, and the hclk domain captures on every
+   scan_clk rise with ``scan_en`` low, the trigger included.
+3. Raise ``scan_en``, again in the first half of a period, and shift out.
+
+``scan_en`` may change only in the first half of a scan_clk period.
+``test_mode`` must stay stable for at least 4 scan_clk periods after each
+change, with both PLL clocks and ``hclk`` running. ``scan_capture_sel``
+is set before a capture and held. Paths between domains are not captured.
+
+Note that the gate-level bench run ``early,then=capture`` fails on the
+final netlist of ``clean-cf3b408``, because its capture check depends on
+the chain order. Scan shift and both capture selections pass on the
+routed netlist in the project's scan simulation.
+
+Power
+-----
+
+VDD and VSS are each 12 straps on M9, 1.6 um wide and 21.6 um apart, over
+the block's height (y = 2.15 to 162.55 um). They are the block's supply
+pins. No signal is routed above M7, and M8 and M9 carry only power, so the
+chip grid can drop straight onto the straps.
+
+The static IR drop limit is 3% per rail at the cells. The drops of the
+chip grid and the block's grid add, so the limit is shared: the block's
+grid is given 2% from ideal sources on its M9 pins, and the chip grid must
+hold every M9 pin within the remaining 1% of the supply (6.3 mV at
+0.63 V).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (``clean-cf3b408``, sign-off power and ir, TT 0.7 V)
+     - value
+   * - power on the workload, cells and SRAM model
+     - 56.0 mW (43.2 internal, 11.5 switching, 1.3 leakage)
+   * - of which clock network
+     - 12.3 mW
+   * - SRAM allowance, 4 mW per macro
+     - 32.0 mW
+   * - total
+     - 88.0 mW
+   * - static IR drop, sources on the 12 M9 straps of each rail
+     - VDD 0.96% (6.75 mV), VSS 0.97% (6.81 mV)
+
+The workload is the bench's sustained run, which moves one word per
+clk_net cycle. Every SRAM counts with its model's power plus the 4 mW
+that the specification assumes, about 7.2 mW each. All of these figures
+rest on the typical-only SRAM model and are estimates.
+
+Network ports
+-------------
+
+The block accepts exactly one message per round, the one whose
+collective ID and round are shown on ``net_rx_coll_id`` and
+``net_rx_round`` while ``net_rx_expect`` is high. The NIC must offer only
+that message and hold every other one, because a peer can run up to K
+rounds ahead, into the next collective, and the block has no room for an
+early round. Messages held for later rounds must never block the
+delivery of the expected one, so the NIC needs room for them apart from
+the path into the block. A hold buffer shared by all sources of one
+destination can fill with early messages and stop the exchange for good.
+
+Once its first beat is taken, a message is taken up to its ``last`` beat,
+and the NIC must deliver the whole of it. Every message on ``net_tx`` is
+started only when its header and 8 data beats, or the whole message, are
+ready inside the block, and it then runs at one beat per clk_net cycle
+unless ``net_tx_ready`` is low.
+
+When a collective stops on an error, an abort or a reset, its peers are
+not told. Software must abort the same collective on every rank, and the
+NIC must drop the messages of that collective that it still holds. After
+a core or network reset the NIC must end the message that we were
+sending when our next header beat arrives, and may drop or still offer
+the rest of a message that it was sending to us, since ``net_rx``
+discards data beats up to the next header.
+
+Lane setting
+------------
+
+``GRANULE_LANES`` = 4 is the delivered and supported setting: 16-byte
+granules, blocks in multiples of 16 B, and no coupling between the two
+network ports. At 8 lanes three rows of the review table stay open
+(*a2a_seq design review*): A1-1 (high, the round-0 pairing window caps
+the rate), A1-2 (high, a NIC that injects only whole messages deadlocks
+the ring in round 0) and A3-1 (medium, the turnaround bound is missed for
+n = 3 mod 4 with n >= 7). At 8 lanes the NIC would have to deliver the
+incoming message of a round while our outgoing one is still being sent,
+forwarding every beat without waiting for later ones.

@@ -89,7 +89,8 @@ where it lies.
 | `make detail` | synthesis, floorplan, macros, pins, scan flops, power grid, global placement, clock gates, scan chains, repair and detailed placement into `build/a2a_seq/` |
 | `make final`, `make gds` | clock trees, hold repair, global and detailed routing, fill, the final database, DEF and netlists, and the GDS |
 | `make eco` | trial repair on the routed database: tie nets split, setup by sizing, shift hold buffers, detailed routing of what changed; not in the chain to the final database (runs/routed_repair.rst) |
-| `make spef`, `make views` | SPEF per corner, and the hand-off views (LEF, Liberty at SS and FF, netlists, SDC per mode, GDS, SPEF) in `build/a2a_seq/views/` |
+| `make spef`, `make views` | SPEF per corner, and the hand-off views (LEF, late and early Liberty at SS and FF, netlists, SDC per mode, GDS, SPEF, scan chain list) in `build/a2a_seq/views/` (doc/integration.rst) |
+| `make check-views` | each Liberty view against flat timing of the routed block at its corner, within 6 ps; also a step of `flow/signoff.sh` |
 | `make signoff` | everything to GDS, SPEF, the hand-off views and the routed picture, then `signoff run signoff/a2a_seq.toml --record` and the project's own scripts (`flow/signoff.sh`); outside CI, about three hours on 8 threads |
 | `make report` | timing at SS and FF in func and capture |
 | `make checks`, `make early`, `make floorplan-check` | constraint, placement and grid checks, early sign-off, floorplan targets |
