@@ -72,3 +72,42 @@ keep their encoding. The same frozen RTL then synthesizes to:
 The outline moved by 0.16 um in width. ``signoff run --only rtl`` on the
 new synthesized netlist passed 7 of 7 items, with 32 of 65,230 points
 resting on random cycles.
+
+RTL changes after freeze
+------------------------
+
+Two closure changes touch the RTL after freeze, each with a sign-off
+report as its reason, and the outline stays as drawn after 9e5f7c3: the
+floorplan stage now takes the die (261.02 x 164.758 um, 43,005 um2) and
+core as fixed dimensions rather than from each synthesis.
+
+- 3a8ab91: register copies of the wide read selects (write crossbar queue
+  heads and arrival flag, read crossbar row head, both FIFOs' read
+  pointers), 148 flops. Reason: setup -50.6 ps at SS in run
+  ``clean-cf3b408``, every one of the 40 failing endpoints behind one
+  such register.
+- 1020416: 8 flops removed whose D is constant at four lanes
+  (``cmd_take_q`` bits in host egress, one count bit each in the read
+  crossbar and the ingress unpacker). Reason: the slew report of the same
+  run, two of them on a tie-low net across the die. Ten more constant
+  flops (``u_read_sched.start_send_q`` position bits) are not removed yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - after 9e5f7c3
+     - after 1020416
+   * - chip area
+     - 22,011.3 um2
+     - 21,990.2 um2
+   * - flops
+     - 21,000
+     - 21,140
+   * - starting utilization on the fixed outline
+     - 54.03%
+     - 53.98%
+
+``signoff run --only design,bench`` passed on each commit (18 of 18).
+Equivalence and the register match with the RTL are judged by the next
+closure run.
