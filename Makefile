@@ -155,11 +155,12 @@ $(B)/route.odb: $(B)/route.sum
 	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/route.log flow/route.tcl
 
 # post-route repair on extracted parasitics, by threshold swaps that keep every wire
-INPUTS_eco = flow/eco.tcl flow/extracted.tcl flow/load.tcl constraints/func.sdc $(B)/route.odb
+INPUTS_eco = flow/eco.tcl flow/eco_apply.tcl flow/extracted.tcl flow/load.tcl constraints/func.sdc $(B)/route.odb
 SETTINGS_eco = $(ECO_SETUP_MARGIN) $(ECO_ROUNDS)
 $(B)/eco.sum: $(B)/route.odb
 $(B)/eco.odb: $(B)/eco.sum
 	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/eco.log flow/eco.tcl
+	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/eco_apply.log flow/eco_apply.tcl
 
 # fill, final database, DEF and netlists
 FINAL := $(B)/final/$(DESIGN)

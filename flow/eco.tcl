@@ -1,6 +1,8 @@
 # Post-route repair on extracted parasitics. The kit's LVT and SLVT cells share one footprint and differ only
 # in their threshold implant, so a swap between them leaves every pin, wire and via where it is and needs no
-# routing. Setup misses in func are repaired by such swaps, and the worst hold is reported after them.
+# routing. Setup misses in func are repaired by such swaps, and the worst hold is reported after them. The
+# swaps are written out and made on the routed database in a session of its own (flow/eco_apply.tcl), because
+# a database written after extraction loses the router's patches in its DEF.
 source flow/load.tcl
 load_stage route
 source flow/extracted.tcl
@@ -66,4 +68,8 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns -max
 
-write_db [file join $::env(BUILD_DIR) eco.odb]
+set handle [open [file join $::env(BUILD_DIR) eco_swaps.txt] w]
+foreach name [lsort -unique $swapped] {
+    puts $handle [list $name [[[$block findInst $name] getMaster] getName]]
+}
+close $handle
