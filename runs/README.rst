@@ -140,6 +140,36 @@ typical-only SRAM model, so they are estimates.
      - not routed
      - 35 cells resized, 209 tie cells and 19 buffers added
      - *Uninterrupted clean pass and repair on the routed database*
+   * - ``clean-99e6a73``
+     - 99e6a73
+     - GDS and sign-off to ``macros`` in one ``make signoff``; stopped once grid and lvs had a cause
+     - -37.6 / -151.7 before the repair after routing, +11.0 / 0 after it (its extraction, SS)
+     - not separated by the stage
+     - func +2.2 (flow estimate, FF)
+     - 0
+     - 0 router markers; grid and lvs fail (tie supplies, router patches)
+     - 101 cells swapped to SLVT; 20 TIELO and 237 TIEHI split
+     - *Closure run*
+   * - ``incr-f7269cb``
+     - f7269cb (the build of ``clean-99e6a73``, stages up to routing reused by checksum)
+     - repair after routing, fill, GDS, SPEF, views, whole sign-off, own scripts
+     - +11.4 / 0 (sign-off, SS, func and capture)
+     - +11.5 / 0 (sign-off, SS, func and capture)
+     - func +2.4 and capture +2.4 at FF, +29.9 / +29.9 at SS; shift -0.1 at FF (1 endpoint), +29.9 at SS; 7,208 hold buffers
+     - 0
+     - 0 router markers; sign-off drc 3 of 3
+     - 86,493 cells, 6.1% SLVT
+     - *Closure run*
+   * - ``ci-ca1b286``
+     - ca1b286
+     - ``make ci THREADS=6`` on a clean clone with an empty HOME, beside the closure run
+     - not reported by CI
+     - not reported by CI
+     - not reported
+     - not routed
+     - not routed
+     - 10 of 10 steps in about 11 minutes
+     - *CI time*
    * - ``ci-0d09a82``
      - 0d09a82
      - detailed placement, checks, early sign-off

@@ -11,54 +11,69 @@ plus scan_clk, and three modes (func, shift, capture).
 
 ![routed a2a_seq](runs/routed.png)
 
-The picture is the routed design of run `clean-cf3b408` (signal metals M2 to
-M7): the macro row on the north edge as four pin-facing pairs, host ports
-west, network ports east, AHB south, clock and test pins at the southwest
-corner.
+The picture is the routed design of run `incr-f7269cb`, cells coloured by
+unit: the macro row on the north edge as four pin-facing pairs, the
+FIFOs east beside the network ports, the host ports west, AHB south, and
+the clock and test pins at the southwest corner.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at 91bc9d8; synthesis
-changed after freeze (9e5f7c3) so that the netlist compares with the RTL
-register by register (runs/rtl_freeze.rst: 10,775.5 um2 of standard
-cells, core 256.66 x 160.38 um at 54.03% and 1.600:1). The bench passes
-all twelve runs, with 99.18% line and 98.16% branch coverage and mutants
-at 27 of 30 and 20 of 20, all in CI. `make signoff` runs from a clean
-clone through synthesis, scan, clock trees and their balance, hold repair
-in func and shift, global and detailed routing, fill, GDS, SPEF, the
-hand-off views and the whole sign-off. Its last run, `clean-cf3b408`,
-went once without a stop from a clean clone to the end of the project's
-own scripts in 2 hours 43 minutes, and repeated every figure of
-`clean-5d3184c` (runs/routed_repair.rst, runs/clean_pass.rst). It ended
-`SIGNOFF OPEN` with 24 checks passed and gatesim, slack and electrical
-open, each miss a row in signoff/pending.
+The design is **not signed off**. The closure run `clean-99e6a73`
+(`make signoff` from a clean clone of 99e6a73, 8 threads) and its
+continuation `incr-f7269cb` (the same build carried to f7269cb, where make
+reran only the repair after routing, the final stage, the views and the
+sign-off) closed setup, slew and the scan-input hold misses of the
+earlier runs. Its sign-off ended `SIGNOFF FAIL a2a_seq (not signed off): 26 passed;
+failed: slack`, on one hold endpoint in shift at FF that misses by 0.135 ps;
+the die goals, grid, lvs, drc, electrical, gatesim (24 of 24), equiv and
+rtl pass. The project's own scripts of that run had not finished when
+this was written. The run record is runs/closure_run.rst, and
+every open item is a row in signoff/pending.
+
+Commits after f7269cb change the bench's structure (one block per run,
+the same runs), CI, the hand-off views, scripts and documents, not the
+RTL or the flow stages. CI passed on ca1b286 (10 of 10). The routed
+controller run and the view check were run on the closure database from
+the committed scripts (below).
 
 | target (the specification's) | measured | run, commit |
 |---|---|---|
-| clk_core 1.125 GHz, setup at SS with OCV, func and capture | -50.6 ps on the sign-off timer, 40 endpoints (a high-fanout net into a bank's write data); +0.5 ps at the flow's global route | `clean-cf3b408`; open |
-| clk_net 1.0 GHz, setup at SS, func and capture | not separated in the sign-off summary, whose worst setup item is clk_core's | `clean-cf3b408` |
-| hold at FF, 8 ps uncertainty, every mode | func and capture met at every corner (+5.3 ps at FF); shift -10.8 ps at SS from three `scan_in` ports; 7,384 hold buffers | `clean-cf3b408`; open in shift |
-| insertion delay at most 350 ps, skew (arrival spread without derates) at most 80 ps | met at both corners in func and capture: clk_core 323.0 and 65.7 ps at SS, clk_net 301.1 and 61.7 ps, the hclk domain 140.7 and 19.0 ps (168.3 and 20.5 ps on scan_clk in capture) | `clean-cf3b408`, `scripts/clock_targets.py` |
-| clock tree, clock slew, port skew | sign-off clocks pass, worst clock slew 50.9 ps at TT | `clean-cf3b408` |
-| port budgets 450 / 400 / 1,000 ps from the mean clock arrival | in the SDC of every mode; sign-off sdc, constrained and exceptions pass | CI and `clean-cf3b408` |
-| slew, capacitance, fanout | 2 pins over the 320 ps slew limit (380 ps); every port buffered | `clean-cf3b408`; open |
-| register-by-register match with the RTL | sign-off equiv 6 of 6 and rtl pass | `clean-cf3b408` |
-| gate-level bench on synthesized and final netlists | 23 of 24: `early,then=capture` fails on the final netlist; its check depends on the scan chain order (runs/routed_repair.rst) | `clean-cf3b408`; open |
-| SLVT at most 35% of cells | 5.1% of 86,605 cells | `clean-cf3b408`, `scripts/check_cells.py` |
-| starting utilization 54%, outline 1.6:1 | 54.03%, core 256.66 x 160.38 um (1.600:1) | runs/rtl_freeze.rst, `clean-cf3b408` |
-| clock pins at the southwest corner, pin sides, chains | floorplan and scan check, 24 of 24 items | CI, be48c26 |
-| routing M1 to M7, M8 and M9 power | signals on M2 to M7; 0 router markers, no overflow, 735,408 um | `clean-cf3b408` |
-| static IR drop at most 3% per rail | 0.97% (6.8 mV) on the workload, an estimate since each SRAM counts at 4 mW | `clean-cf3b408`, sign-off ir |
+| clk_core 1.125 GHz, setup at SS with OCV, func and capture | +11.4 ps, TNS 0, after 101 threshold swaps on extracted parasitics (-37.6 ps before them) | `incr-f7269cb` |
+| clk_net 1.0 GHz, setup at SS, func and capture | +11.5 ps, TNS 0 | `incr-f7269cb` |
+| hold with 8 ps uncertainty, every mode, SS and FF | func and capture met (worst +2.4 ps at FF, clk_net); shift met at SS (+29.9 ps) and misses by 0.135 ps at FF on one endpoint (`u_control_cdc.abort_toggle` to `u_abort_sync.u_first`); 7,208 hold buffers | `incr-f7269cb`; open |
+| insertion delay at most 350 ps, skew (arrival spread without derates) at most 80 ps | sign-off clocks 27 of 27; `scripts/clock_targets.py` not yet run on this run (on `clean-cf3b408`: clk_core 323.0 and 65.7 ps at SS, clk_net 301.1 and 61.7 ps) | `incr-f7269cb`, `clean-cf3b408` |
+| port budgets 450 / 400 / 1,000 ps from the mean clock arrival | in the SDC of every mode; sign-off sdc, constrained and exceptions pass | CI and `incr-f7269cb` |
+| slew, capacitance, fanout | sign-off electrical 19 of 19; the tie nets are split beside their loads | `incr-f7269cb` |
+| register-by-register match with the RTL | sign-off equiv 6 of 6 | `clean-99e6a73` |
+| gate-level bench on synthesized and final netlists | sign-off gatesim 24 of 24, `early,then=capture` included: the run now restores every chain before its capture (runs/routed_repair.rst) | `incr-f7269cb` |
+| SLVT at most 35% of cells | 6.1% of 86,493 standard cells (fill and taps left out) | `incr-f7269cb`, `scripts/check_cells.py` |
+| starting utilization 54%, outline 1.6:1, fixed at RTL freeze | 53.98% on the fixed die of 261.02 x 164.758 um (43,005 um2), core 1.600:1; the locked die goals pass | CI and `incr-f7269cb` |
+| clock pins at the southwest corner, pin sides, chains | floorplan and scan check, 24 of 24 items | CI on ca1b286 |
+| routing M1 to M7, M8 and M9 power | signals on M2 to M7; 0 router markers, sign-off routing 6 of 6 and drc 3 of 3 | `incr-f7269cb` |
+| static IR drop at most 3% per rail | 1.05% (7.4 mV) on the workload, 90.2 mW, estimates since each SRAM counts at 4 mW | `incr-f7269cb`, sign-off ir |
 | round turnaround at most 7 clk_core cycles | 6 cycles, register and internal probes (152 cases incl. P = 768) | bench and `tests/turnaround/run.sh`, CI |
 | egress rate 1.0 word per clk_net cycle at 16, 32, 64 B; 0.75 otherwise | 1.0 and 1.0 | bench `+test=workload`, CI |
-| about 50,000 placed cells | 86,605 routed (hold buffers included) | `clean-cf3b408`; open |
-| clock controllers: two pulses per capture, none in shift, no short pulse | pass over 3,400 swept mode switches, both capture selections, shortest pulses 444.4 ps and 500 ps with no delays; pass on the routed netlist at SS and FF, where the shortest clk_core pulse is the steady 436.9 ps low of a 7.6 ps rise-fall difference (SS) | `tests/clock_controller/run.sh`, CI; `tests/clock_controller/routed.sh` on `clean-cf3b408` |
-| scan chains shift and capture | 16 of 16 chains on the routed netlist, both capture selections | `tests/scan/run.sh`, `clean-cf3b408` |
+| about 50,000 placed cells | 86,493 routed (7,208 hold buffers included); the plan counts them by unit and class (*a2a_seq plan*, *Size*) | `incr-f7269cb` |
+| clock controllers: two pulses per capture, none in shift, no short pulse | zero delay: pass over 3,400 swept mode switches and both capture selections; routed netlist with SDF: pass at SS and FF, 500 captures with pulses exactly one period apart, but the steady low pulse of clk_core is 437.0 ps at SS against a half period of 444.45 ps (listed) | CI; `tests/clock_controller/routed.sh` on the `clean-99e6a73` database |
+| scan chains shift and capture | 16 of 16 chains traced in the final database by the views' chain list; the shift simulation of this run had not finished at writing (16 of 16 on `clean-cf3b408`) | `incr-f7269cb`, `tests/scan/run.sh` |
 | no control output unknown after reset | pass, 3 scenarios, synthesized netlist | `tests/reset_x/run.sh`, CI |
 
 Figures after placement rest on estimated parasitics, and every SRAM
 timing figure rests on the typical-only macro model, so both are
 estimates.
+
+## Hand-off views
+
+`make views` writes from the final database into `build/a2a_seq/views/`:
+the GDS, a LEF abstract, Liberty timing models at SS and FF (each corner
+in a session of its own, from constraints without the port drivers and
+loads) with early copies for hold, the netlist with and without physical
+cells, SPEF per corner, the SDC of each mode and the scan chain list.
+`make check-views` compares each Liberty view with flat timing of the
+routed block within 6 ps. On the closure database it passed at FF and
+missed at SS on one arc by 6.00 ps (`host_in_data[19]` setup, listed).
+doc/integration.rst says what each view holds and what the chip must
+provide.
 
 ## Layout of the repository
 
@@ -105,28 +120,33 @@ checksum of its inputs changes. `build/` is scratch and may be a link.
 
 Every miss stands in `signoff/pending` with its figure.
 
-- Setup misses by 50.6 ps at SS on 40 endpoints, hold in shift by 10.8 ps
-  on three `scan_in` paths, and two pins break the slew limit (D pins on
-  a tie-low net that spans the die). A repair stage on the routed
-  database (`make eco`, a trial outside the chain to the final database)
-  met setup by sizing alone (+6.0 ps on its extraction), split the tie
-  nets and met shift hold with 19 buffers, but its detailed routing
-  stops with a segmentation fault at 40 GB, so no sign-off has judged it
-  (runs/routed_repair.rst).
-- The gate-level bench run `early,then=capture` fails on the final
-  netlist (runs `clean-5d3184c` and `clean-cf3b408`). A monitor in the
-  gate-level bench showed both capture edges arriving 888 ps apart, and
-  the shift before them leaving `host_out_valid` at 0 from its chain
-  neighbours: the bench's capture check depends on the chain order, not
-  on the clocks (runs/routed_repair.rst). It stays in as a listed miss.
-- Placed cells are 86,605 against the specification's estimate of
-  50,000. The plan counts them by unit at synthesis and by class after
-  routing (*a2a_seq plan*, *Size*).
-- Three mutants survive (the host ingress lane-wrap compare, the rx FIFO
-  room constant and one phase compare in the round engine); the bars are
-  met. Review row C2's test cannot fail on the unfixed RTL in zero-delay
-  simulation, and row C3, a short acknowledge margin after a core reset,
-  is open (doc/design_review.rst). No legal test fills the rx FIFO.
+- One hold endpoint in shift misses by 0.135 ps at FF
+  (`u_control_cdc.abort_toggle` to `u_control_cdc.u_abort_sync.u_first`,
+  launched through the hclk tree and captured 174 ps later through the
+  clk_core tree, with 15 hold buffers already on it). The threshold swaps
+  after routing can only speed cells up, and every cell on the path is
+  LVT (runs/closure_run.rst).
+- The view check misses its 6 ps tolerance by 0.00 ps on one SS input arc
+  (`host_in_data[19]` setup, the view 6.00 ps optimistic), where the
+  view's scalar input arc takes the port wire as one capacitance.
+- On the routed netlist the controllers' steady low pulses are shorter
+  than half a period by the rise and fall difference of the clock paths
+  (clk_core 437.0 ps against 444.45 ps at SS); no pulse at a mode switch
+  is shorter than the steady ones (runs/controller_routed.rst).
+- 41% of the 7,208 hold buffers sit behind the two wide input ports, whose
+  first registers are clocked later than the mean arrival that the port
+  budgets count from (runs/hold_buffers.rst). The fix belongs in the
+  clock tree and is not built.
+- Review row C3, a short acknowledge margin after a core reset, is open,
+  and its bench run `+test=reset_status` does not fail on the present RTL
+  (doc/design_review.rst). Three mutants survive; two are argued
+  equivalent and one needs the rx FIFO filled, which no run does yet.
+  Ten constant flops (`u_read_sched.start_send_q` position bits) remain.
 - With 8 lanes the round-0 pairing buffer keeps two high-severity faults
   from its independent review (doc/design_review.rst, A1-1 and A1-2); the
   delivered setting is 4 lanes, which does not use it.
+
+## Release 1.0
+
+Not declared: release 1.0 follows closure, and the closure run ended
+`SIGNOFF OPEN`.
