@@ -129,9 +129,8 @@ wire.
      - 7,208
 
 Per clock figures come from ``scripts/run_figures.py`` on each run's
-sign-off folder. The project's own scripts of ``incr-f7269cb`` (after the
-sign-off step of ``flow/signoff.sh``) had not finished when this record
-was written. The routed controller run and the view check ran on the
-final database of ``clean-99e6a73``, whose cells and swaps are the same:
-the controllers passed at SS and FF, and the view check missed at SS by
-0.00 ps over its 6 ps tolerance on one arc (listed).
+sign-off folder. The project's own scripts of ``incr-f7269cb`` passed
+clock-controllers, clock-controllers-routed, reset-x, scan, turnaround,
+clock-targets (clk_core 347.6 ps insertion and 65.6 ps spread at SS),
+cells and floorplan. The view check failed at SS on one arc, 6.00 ps
+against its 6 ps tolerance (listed).

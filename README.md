@@ -26,8 +26,9 @@ sign-off) closed setup, slew and the scan-input hold misses of the
 earlier runs. Its sign-off ended `SIGNOFF FAIL a2a_seq (not signed off): 26 passed;
 failed: slack`, on one hold endpoint in shift at FF that misses by 0.135 ps;
 the die goals, grid, lvs, drc, electrical, gatesim (24 of 24), equiv and
-rtl pass. The project's own scripts of that run had not finished when
-this was written. The run record is runs/closure_run.rst, and
+rtl pass. Its own scripts passed (controllers with and without delays,
+reset, scan, turnaround, clock targets, cells, floorplan) except the view
+check, which misses its 6 ps tolerance on one SS arc. The run record is runs/closure_run.rst, and
 every open item is a row in signoff/pending.
 
 Commits after f7269cb change the bench's structure (one block per run,
@@ -41,7 +42,7 @@ the committed scripts (below).
 | clk_core 1.125 GHz, setup at SS with OCV, func and capture | +11.4 ps, TNS 0, after 101 threshold swaps on extracted parasitics (-37.6 ps before them) | `incr-f7269cb` |
 | clk_net 1.0 GHz, setup at SS, func and capture | +11.5 ps, TNS 0 | `incr-f7269cb` |
 | hold with 8 ps uncertainty, every mode, SS and FF | func and capture met (worst +2.4 ps at FF, clk_net); shift met at SS (+29.9 ps) and misses by 0.135 ps at FF on one endpoint (`u_control_cdc.abort_toggle` to `u_abort_sync.u_first`); 7,208 hold buffers | `incr-f7269cb`; open |
-| insertion delay at most 350 ps, skew (arrival spread without derates) at most 80 ps | sign-off clocks 27 of 27; `scripts/clock_targets.py` not yet run on this run (on `clean-cf3b408`: clk_core 323.0 and 65.7 ps at SS, clk_net 301.1 and 61.7 ps) | `incr-f7269cb`, `clean-cf3b408` |
+| insertion delay at most 350 ps, skew (arrival spread without derates) at most 80 ps | met in func and capture at SS and FF: clk_core 347.6 and 65.6 ps at SS, clk_net 307.4 and 47.4 ps; sign-off clocks 27 of 27 | `incr-f7269cb`, `scripts/clock_targets.py` |
 | port budgets 450 / 400 / 1,000 ps from the mean clock arrival | in the SDC of every mode; sign-off sdc, constrained and exceptions pass | CI and `incr-f7269cb` |
 | slew, capacitance, fanout | sign-off electrical 19 of 19; the tie nets are split beside their loads | `incr-f7269cb` |
 | register-by-register match with the RTL | sign-off equiv 6 of 6 | `clean-99e6a73` |
@@ -55,7 +56,7 @@ the committed scripts (below).
 | egress rate 1.0 word per clk_net cycle at 16, 32, 64 B; 0.75 otherwise | 1.0 and 1.0 | bench `+test=workload`, CI |
 | about 50,000 placed cells | 86,493 routed (7,208 hold buffers included); the plan counts them by unit and class (*a2a_seq plan*, *Size*) | `incr-f7269cb` |
 | clock controllers: two pulses per capture, none in shift, no short pulse | zero delay: pass over 3,400 swept mode switches and both capture selections; routed netlist with SDF: pass at SS and FF, 500 captures with pulses exactly one period apart, but the steady low pulse of clk_core is 437.0 ps at SS against a half period of 444.45 ps (listed) | CI; `tests/clock_controller/routed.sh` on the `clean-99e6a73` database |
-| scan chains shift and capture | 16 of 16 chains traced in the final database by the views' chain list; the shift simulation of this run had not finished at writing (16 of 16 on `clean-cf3b408`) | `incr-f7269cb`, `tests/scan/run.sh` |
+| scan chains shift and capture | 16 of 16 chains on the routed netlist, both capture selections | `tests/scan/run.sh`, `incr-f7269cb` |
 | no control output unknown after reset | pass, 3 scenarios, synthesized netlist | `tests/reset_x/run.sh`, CI |
 
 Figures after placement rest on estimated parasitics, and every SRAM
