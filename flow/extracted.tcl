@@ -1,5 +1,5 @@
-# Parasitics of the routed wires, extracted with the kit's rules and read for both corners, and the pins of
-# a net; sourced by the repair stages on the routed database.
+# Parasitics of the routed wires, extracted with the kit's rules and read for both corners; sourced by the
+# repair stage on the routed database.
 define_process_corner -ext_model_index 0 nominal
 proc read_extracted {name} {
     extract_parasitics -ext_model_file [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
@@ -9,16 +9,4 @@ proc read_extracted {name} {
         read_spef -corner $corner $spef
     }
     file delete $spef
-}
-
-# A net's pins as one sorted list, so that a moved or swapped connection shows.
-proc net_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    foreach bterm [$net getBTerms] {
-        lappend pins [$bterm getName]
-    }
-    return [lsort $pins]
 }

@@ -31,11 +31,13 @@ reset, scan, turnaround, clock targets, cells, floorplan) except the view
 check, which misses its 6 ps tolerance on one SS arc. The run record is runs/closure_run.rst, and
 every open item is a row in signoff/pending.
 
-Commits after f7269cb change the bench's structure (one block per run,
-the same runs), CI, the hand-off views, scripts and documents, not the
-RTL or the flow stages. CI passed on ca1b286 (10 of 10). The routed
-controller run and the view check were run on the closure database from
-the committed scripts (below).
+f7269cb already holds the bench with one block per run, the shorter CI,
+the hand-off views and the routed controller run, so the sign-off and the
+own scripts of `incr-f7269cb` judged them. Commits after it change
+documents and drop a procedure that no stage called from
+`flow/extracted.tcl`, which reruns the repair stage after routing with
+the same result. `.ci/run` passed on 39c0ee1 (10 of 10, about 14
+minutes, empty HOME).
 
 | target (the specification's) | measured | run, commit |
 |---|---|---|
