@@ -35,8 +35,8 @@ f7269cb already holds the bench with one block per run, the shorter CI,
 the hand-off views and the routed controller run, so the sign-off and the
 own scripts of `incr-f7269cb` judged them. Commits after it change
 documents and drop a procedure that no stage called from
-`flow/extracted.tcl`, which reruns the repair stage after routing with
-the same result. `.ci/run` passed on 39c0ee1 (10 of 10, about 14
+`flow/extracted.tcl`. That changes the checksum of the repair stage after
+routing, so make reruns it; no run was made after this change. `.ci/run` passed on 39c0ee1 (10 of 10, about 14
 minutes, empty HOME).
 
 | target (the specification's) | measured | run, commit |
