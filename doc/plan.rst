@@ -1263,6 +1263,22 @@ on extraction one corner at a time. We repair them to 15 + 26 = 41 ps
 the extra buffers cost nothing, and the other shift paths keep 15 ps so
 that the 28,000 chain hops under 41 ps get no buffers.
 
+The paths between the hclk domain and the other two get the same 41 ps
+in shift. Shift times them on one clock through two trees whose
+insertions lie 174 ps apart at FF (hclk 91 ps, clk_core 265 ps), where
+clk_core and clk_net lie within 40 ps, so an error in either tree's
+estimate lands on them whole. Run ``incr-f7269cb`` repaired them to 15 ps,
+and sign-off read the four worst of them at -0.1, +5.2, +10.4 and
++11.8 ps at FF (``u_control_cdc.abort_toggle`` to the first stage of its
+synchronizer, then the start, reset and acknowledge crossings): up to
+15 ps below the estimate, inside the 26 ps measured on the ``scan_in``
+paths. No other shift path read under 15 ps there. In func these paths are
+crossings with a datapath-only maximum delay and no hold check, so the
+buffers cost no functional slack. The flow finds each domain's registers
+by walking its tree down from the controller's output
+(``flow/shift_hold.tcl``); on the tree of run ``incr-f7269cb`` the wider
+margin took 121 more buffers on 60 endpoints.
+
 Setup keeps no margin before routing (``SETUP_MARGIN`` = 0). The
 estimate's setup error is not spread over the layers: 95% of the worst
 endpoints came within 17 ps once M2 and M3 resistance were raised 1.3

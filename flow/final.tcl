@@ -4,14 +4,8 @@ load_stage eco
 # fill, then every new cell on the supplies
 filler_placement $::env(FILL_CELLS)
 
-# global_connect passes over dont-touch cells. The tie cells that the repair stage put beside the clock
-# controllers take the controllers' names, and with them their dont-touch, after the last connection.
+# global_connect passes over dont-touch cells, so every cell is checked for its supplies after it.
 set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-    if {[$inst isDoNotTouch] && [string match TIE* [[$inst getMaster] getName]]} {
-        $inst setDoNotTouch 0
-    }
-}
 global_connect
 foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {

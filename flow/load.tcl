@@ -33,14 +33,20 @@ proc controller_nets {cells} {
     return $nets
 }
 
+# The tie cells that repair_tie_fanout puts beside the controllers take their names but are no part of them:
+# they are left out, so that global_connect, which passes over dont-touch cells, puts them on the supplies.
+proc controller_cells {} {
+    return [get_cells -filter "ref_name !~ TIE*" {u_clock_core.* u_clock_net.* u_clock_ahb.*}]
+}
+
 proc keep_clock_controllers {} {
-    set cells [get_cells {u_clock_core.* u_clock_net.* u_clock_ahb.*}]
+    set cells [controller_cells]
     set_dont_touch $cells
     set_dont_touch [controller_nets $cells]
 }
 
 proc release_clock_controllers {} {
-    set cells [get_cells {u_clock_core.* u_clock_net.* u_clock_ahb.*}]
+    set cells [controller_cells]
     unset_dont_touch $cells
     unset_dont_touch [controller_nets $cells]
 }
