@@ -81,7 +81,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=wrap +seed=1",
-      "+test=shapes",
+      "+test=shapes +then=rx_fill",
       "+test=large",
       "+test=errors",
       "+test=early +then=capture",

@@ -2499,6 +2499,43 @@ module a2a_seq_tb;
     wait_quiet();
   endtask
 
+  // Network ingress with clk_core slowed below clk_net, so that the block
+  // drains net_rx more slowly than the NIC offers it and must hold the NIC
+  // off inside messages. Every beat must still reach host_out exactly once
+  // and in place. The FIFO pointer-step assertions bound each synchronized
+  // pointer for clk_core faster than clk_net, which these segments break on
+  // purpose, so assertions are off until the nominal clock is back.
+  task automatic test_rx_fill();
+    real periods[3] = '{2.0, 1.3, 2.5};
+    int peer_list[3] = '{64, 1024, 32};
+    int byte_list[3] = '{64, 16, 64};
+    longint nominal_half = core_half_ps;
+    int longest_before = rx_held_longest;
+    int longest = 0;
+    watchdog_ns += 40000;
+    wait_quiet();
+    $assertoff;
+    for (int i = 0; i < 3; i++) begin
+      core_half_ps = longint'($rtoi(periods[i] * 500.0 + 0.5));
+      rx_held_longest = 0;
+      run_good(peer_list[i], urange(0, peer_list[i] - 1), byte_list[i]);
+      wait_quiet();
+      $display("clk_core %0.2f ns, P=%0d B=%0d: longest net_rx hold-off inside a message %0d cycles", periods[i],
+               peer_list[i], byte_list[i], rx_held_longest);
+      if (rx_held_longest == 0)
+        fail($sformatf("net_rx never held off the NIC inside a message with clk_core at %0.2f ns", periods[i]));
+      if (rx_held_longest > longest) longest = rx_held_longest;
+    end
+
+    // nominal clock again
+    core_half_ps = nominal_half;
+    repeat (16) @(posedge clk_core);
+    $asserton;
+    rx_held_longest = (longest > longest_before) ? longest : longest_before;
+    run_good(64, urange(0, 63), 64);
+    wait_quiet();
+  endtask
+
   // Scan chains as seen at the ports
   // The bench learns each chain's length and inversion from scan_in and
   // scan_out, so that a shift can load every chain with the state that it
@@ -2870,6 +2907,7 @@ module a2a_seq_tb;
       "reset_alone": return 9;
       "reset_sweep": return 10;
       "reset_status": return 11;
+      "rx_fill":     return 12;
       default:       return -1;
     endcase
   endfunction
@@ -2946,6 +2984,12 @@ module a2a_seq_tb;
     running = -1;
   end
 
+  initial forever begin : run_rx_fill
+    wait (running == 12);
+    test_rx_fill();
+    running = -1;
+  end
+
   initial begin : main
     longint release_ps;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -2988,7 +3032,7 @@ module a2a_seq_tb;
     if (running < 0) fail($sformatf("unknown test %s", test_name));
     wait (running < 0);
     if ($value$plusargs("then=%s", then_name)) begin
-      if (then_name == "capture") running = test_number(then_name);
+      if (then_name == "capture" || then_name == "rx_fill") running = test_number(then_name);
       else fail($sformatf("unknown test %s", then_name));
       wait (running < 0);
     end
