@@ -13,7 +13,8 @@ interface specification, by reading only, reported six cases, S1 to S6.
 Each was checked against the RTL, and the two that held are rows S1 and
 S3. Two faults, C1 and C2, were found later by reading the control
 crossing, and a weakness, C3, by reasoning on its timing while the tests
-for C1 and C2 were written. C3 is still open.
+for C1 and C2 were written. Working C3 through showed that it reaches no
+port (see the section below) and found C4, which does.
 
 Each covering check is named as a testbench run (``+test=...``), a model
 run or a flow run. The testbench runs and the model exist, and the
@@ -346,11 +347,31 @@ Run results are in the run records.
        ``PHASE`` or ``ROUND`` reads wrong for a moment, with no false end
        and no hang.
      - low
-     - open
-     - ``+test=reset_alone`` places a minimum-length core reset at each of
-       12 clk_core cycles after the last word (P = 8 and P = 4) and sees
-       nothing lost, repeated or stuck at the ports. Zero-delay simulation
-       cannot show the case.
+     - None at the ports. After a release the snapshot cannot change
+       before 9.45 ns, and the stale acknowledge has settled by 2.67 ns
+       (5.17 ns with one late hclk cycle), so the false match is never
+       used. The short margin stays in the crossing.
+     - ``+test=reset_alone`` and ``+test=reset_status`` (minimum-length
+       core resets in quarter clk_core steps after the last word), which
+       see nothing lost, repeated or stuck, also with every synchronizer a
+       cycle late (``tests/reset_status/sync_bit_slow.sv``,
+       ``+sync_slow=100``), and the timing argument below
+   * - C4
+     - START accepted in the last hclk cycle before the hclk side sees a
+       minimum-length core reset, while ``core_in_reset`` resolves one hclk
+       cycle late. The AHB side ends the collective with ``ERROR`` = 5,
+       but the START toggle reaches the core after its release, so the
+       core runs a collective that ``STATUS`` shows as ended. With ideal
+       synchronizers the toggle is absorbed during the reset with 2.33 ns
+       to spare, less than one hclk cycle.
+     - low
+     - open (the RTL is frozen)
+     - ``+test=reset_status``, whose last part asserts the reset 10 to
+       3.1 ns before START's accepting edge in 100 ps steps. It passes
+       with ideal synchronizers (47 STARTs held, 23 ended with
+       ``ERROR`` = 5, seeds 1 and 2) and fails with every synchronizer a
+       cycle late (``+sync_slow=100``), where STARTs met 8.0, 7.8 and
+       7.7 ns after the reset ran at the ports with ``STATUS`` = 0x500
 
 The second review's other four cases did not hold for the design. S2, a
 START toggle that a core reset alone would replay, does not occur because
@@ -372,3 +393,49 @@ round 1 on, the bandwidth figures, the FIFO depth against the pointer
 round trip and the start policy, the outline, the pin counts per side,
 the port budgets, the SRAM read path at the slow corner and the instance
 estimate, and found no fault in them.
+
+Why C3 shows at no port
+-----------------------
+
+Take a core or network reset of the minimum 10 ns whose pins rise at
+time T, with clk_core at 0.889 ns, hclk at 2.5 ns and two-flop
+synchronizers that resolve in their first cycle. The table gives the
+bounds of each event of the status crossing around the release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - time from T
+   * - request toggle cleared by the reset (first clk_core edge after the
+       pins fall)
+     - -9.11 ns or earlier
+   * - stale acknowledge rises (echo of a send made just before the reset)
+     - before +0.17 ns
+   * - stale acknowledge falls again
+     - +2.67 ns or earlier
+   * - first snapshot sent after the release (third clk_core edge)
+     - +1.78 ns or later
+   * - ``core_in_reset`` falls on the hclk side
+     - +4.28 ns or later
+   * - a held or new START leaves the hclk side
+     - +6.78 ns or later
+   * - the core's START echo bit changes, the first change of the snapshot
+     - +9.45 ns or later
+
+With ideal synchronizers the stale acknowledge comes 1.61 ns before the
+first send. One late cycle in the hclk status synchronizer moves both
+stale edges by 2.5 ns, and one in the acknowledge synchronizer adds
+0.89 ns, so the first send can then see a stale match. The core takes
+it as the reply to its first snapshot, which only lets it send again.
+It sends only a changed snapshot, and after a reset the snapshot (idle,
+no error, no end, ``ROUND`` and ``TURNAROUND`` 0, and the START echo
+bit) cannot change before +9.45 ns. By then the stale acknowledge has
+settled, with 3.4 ns to spare even with both synchronizers late. The
+core therefore waits for the real echo of its first snapshot as before,
+and the hclk side takes that snapshot once and drops it, because it is
+idle. A START whose toggle left the hclk side before that side saw the
+reset changes the echo bit during the reset, by -0.55 ns. Only when
+``core_in_reset`` resolves late can that change come after the release,
+and that is fault C4, which shows at the ports on its own.
+

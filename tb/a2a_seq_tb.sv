@@ -2291,6 +2291,81 @@ module a2a_seq_tb;
     end
   endtask
 
+  // START accepted while a minimum-length core reset crosses to the hclk
+  // side, with the reset asserted from 10 ns to 3.1 ns before the edge that
+  // ends START's data phase, in 100 ps steps. Where the AHB side
+  // has seen the reset, START is held and the collective runs after the
+  // release. Where it has not, the collective ends with ERROR = 5, and then
+  // nothing may run at the ports. The sweep must meet both outcomes.
+  task automatic start_across_reset();
+    int seq;
+    int held = 0;
+    int refused = 0;
+    longint accept_ps;
+    longint lead_ps;
+    longint t0;
+    logic [31:0] status;
+    logic [31:0] irq_status;
+    for (int step = 0; step < 70; step++) begin
+      seq = arm(8, urange(0, 7), 32, fresh_coll());
+      queue_descriptor(seq);
+      ahb_go(1'b0);
+      @(posedge hclk);
+
+      // START is called on the next edge, its transfer is driven on the one
+      // after, and its address and data phases end on the two after that
+      accept_ps = now_ps() + 4 * 2 * hclk_half_ps;
+      lead_ps = 10000 - 100 * step;
+      t0 = clear_instant(accept_ps - lead_ps, MIN_RESET_PS);
+      fork
+        begin
+          wait_until_ps(t0);
+          drive_resets(RESET_CORE, 1'b0);
+          wait_until_ps(t0 + MIN_RESET_PS);
+          drive_resets(RESET_CORE, 1'b1);
+        end
+      join_none
+      @(posedge hclk);
+      if (t0 < now_ps() - 2 * hclk_half_ps) fail("bench: the reset began before the hclk edge it was planned from");
+      start(seq, 1'b0, 1'b0);
+      if (start_edge_ps != accept_ps - 2 * hclk_half_ps)
+        fail($sformatf("bench: START's address phase ended at %0d ps, planned %0d ps", start_edge_ps,
+                       accept_ps - 2 * hclk_half_ps));
+      wait_until_ps(t0 + MIN_RESET_PS + 1000);
+      repeat (60) @(posedge hclk);
+
+      ahb_read(REG_STATUS, status);
+      if (status[0] || (status[1] && status[15:8] == 0)) begin
+        held++;
+        finish_good(seq, irq_status);
+      end else if (!status[1] && status[15:8] == ERR_RESET && status[3:2] == 0) begin
+        refused++;
+        if (hi_count != 0 || tx_in_message || tx_round != 0)
+          fail($sformatf("%s ran at the ports (%0d host_in words, net_tx round %0d) while STATUS shows %h, for a core reset asserted %0d ps before START",
+                         describe(seq), hi_count, tx_round, status, lead_ps));
+        irq_check_clear(irq_status);
+        if (!irq_status[1]) fail($sformatf("IRQ_STATUS %h after STATUS %h", irq_status, status));
+
+        // a collective that the core runs anyway is cleared by one more reset
+        t0 = clear_instant(now_ps() + 1, MIN_RESET_PS);
+        wait_until_ps(t0);
+        drive_resets(RESET_CORE, 1'b0);
+        hard_abandon();
+        wait_until_ps(t0 + MIN_RESET_PS);
+        drive_resets(RESET_CORE, 1'b1);
+        repeat (8) @(posedge hclk);
+        irq_check_clear(irq_status);
+      end else begin
+        fail($sformatf("STATUS %h after START met a core reset asserted %0d ps before it", status, lead_ps));
+        retire(seq);
+      end
+    end
+    if (held == 0 || refused == 0)
+      fail($sformatf("bench: the sweep gave %0d held and %0d refused STARTs, so it missed the crossing", held,
+                     refused));
+    $display("START across a core reset: %0d held, %0d ended with ERROR=5", held, refused);
+  endtask
+
   // Minimum-length core resets in quarter steps of a clk_core cycle over
   // the first four cycles after the last host_out word, where the core
   // sends its end snapshot. The recovery's START comes on the first hclk
@@ -2319,6 +2394,7 @@ module a2a_seq_tb;
       start(recovery, 1'b1, 1'b0);
       finish_good(recovery, irq_status);
     end
+    start_across_reset();
     wait_quiet();
   endtask
 

@@ -140,10 +140,15 @@ Every miss stands in `signoff/pending` with its figure.
   first registers are clocked later than the mean arrival that the port
   budgets count from (runs/hold_buffers.rst). The fix belongs in the
   clock tree and is not built.
-- Review row C3, a short acknowledge margin after a core reset, is open,
-  and its bench run `+test=reset_status` does not fail on the present RTL
-  (doc/design_review.rst). Three mutants survive; two are argued
-  equivalent and one needs the rx FIFO filled, which no run does yet.
+- Review row C3, a short acknowledge margin after a core reset, shows at
+  no port, because nothing changes the status snapshot while a stale
+  acknowledge can arrive. Row C4, a START that meets a minimum-length
+  core reset while `core_in_reset` resolves one hclk cycle late, runs a
+  collective that `STATUS` shows ended with error 5; `+test=reset_status`
+  fails on it with every synchronizer a cycle late and passes on the RTL
+  as it stands (doc/design_review.rst). The run `shapes,then=rx_fill`
+  slows clk_core below clk_net, with assertions off, to fill the rx FIFO.
+  Two mutants survive, both argued equivalent.
   Ten constant flops (`u_read_sched.start_send_q` position bits) remain.
 - With 8 lanes the round-0 pairing buffer keeps two high-severity faults
   from its independent review (doc/design_review.rst, A1-1 and A1-2); the
