@@ -1,8 +1,8 @@
 # Post-route repair on extracted parasitics. The kit's LVT and SLVT cells share one footprint and differ only
 # in their threshold implant, so a swap between them leaves every pin, wire and via where it is and needs no
-# routing. Setup misses in func are repaired by such swaps, and the worst hold is reported after them. The
-# swaps are written out and made on the routed database in a session of its own (flow/eco_apply.tcl), because
-# a database written after extraction loses the router's patches in its DEF.
+# routing. Setup misses in func and slew misses are repaired by such swaps, and the worst hold is reported
+# after them. The swaps are written out and made on the routed database in a session of its own
+# (flow/eco_apply.tcl), because a database written after extraction loses the router's patches in its DEF.
 source flow/load.tcl
 load_stage route
 source flow/extracted.tcl
@@ -63,6 +63,56 @@ for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
         break
     }
 }
+# Slew misses on the routed wires get the same swap, on the driver of each net over its limit.
+proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set pins {}
+    foreach line [split [sta::redirect_string_end] "\n"] {
+        if {![string match "*(VIOLATED)*" $line]} {
+            continue
+        }
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+            error "eco: unparsed slew line: $line"
+        }
+        lappend pins $name
+    }
+    return [lsort -unique $pins]
+}
+
+for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
+    set pins [slew_violators]
+    puts "eco slew round $round: [llength $pins] pins over their slew limit"
+    if {![llength $pins]} {
+        break
+    }
+    set count 0
+    foreach name $pins {
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} {
+            error "eco: no single pin $name"
+        }
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+            if {$inst eq "NULL" || [$inst isDoNotTouch] || [sta::is_clock $driver]} {
+                continue
+            }
+            set twin [fast_master [$inst getMaster]]
+            if {$twin ne ""} {
+                puts "eco slew: $name, driver [$inst getName] [[$inst getMaster] getName] to SLVT"
+                $inst swapMaster $twin
+                lappend swapped [$inst getName]
+                incr count
+            }
+        }
+    }
+    puts "eco slew round $round: $count drivers to SLVT"
+    if {!$count} {
+        break
+    }
+}
+report_check_types -max_slew -violators
+
 puts "eco: [llength [lsort -unique $swapped]] cells swapped to SLVT"
 report_worst_slack -max
 report_worst_slack -min
