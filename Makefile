@@ -206,6 +206,7 @@ $(VIEWS)/$(DESIGN)_scan_chains.rpt: $(FINAL).odb $(REPORTS)/scan_chains.rpt flow
 # the late model, with an early copy for hold beside it
 LIBERTY_VIEWS := $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib)
 $(LIBERTY_VIEWS): $(VIEWS)/$(DESIGN)_%.lib: $(FINAL).odb $(FINAL)_%.spef constraints/func.sdc flow/views.tcl
+	VIEW=slews CORNER=$* $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/views_slews_$*.log flow/views.tcl
 	VIEW=liberty CORNER=$* $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/views_liberty_$*.log flow/views.tcl
 $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%_early.lib): $(VIEWS)/$(DESIGN)_%_early.lib: $(VIEWS)/$(DESIGN)_%.lib ;
 

@@ -16,14 +16,14 @@ switch $view {
     physical {
         set corners ss
     }
-    liberty {
+    liberty - slews {
         set corners $::env(CORNER)
     }
     sdc {
         set corners {ss ff}
     }
     default {
-        error "VIEW must be physical, liberty or sdc, not $view"
+        error "VIEW must be physical, slews, liberty or sdc, not $view"
     }
 }
 define_corners {*}$corners
@@ -70,6 +70,40 @@ switch $view {
         file delete $written.tmp
     }
 
+    slews {
+        # The model's input arcs are scalar, taken at the transition that each input has when its arcs are
+        # written. Without the drivers that is an ideal edge, which made a port behind 9 fF read 6 ps
+        # optimistic. The transition that each input gets from its driver in the functional constraints is
+        # written here, for the model's session to set without the driver's delay.
+        set corner $::env(CORNER)
+        read_spef -corner $corner ${spef_stem}_$corner.spef
+        set ::clock_tree_built 1
+        read_sdc constraints/func.sdc
+        set clocks {clk_core clk_net hclk scan_clk}
+        set lines {}
+        foreach port [get_ports -filter "direction == input" *] {
+            set name [get_full_name $port]
+            set bterm [[ord::get_db_block] findBTerm $name]
+            if {$name in $clocks || ($bterm ne "NULL" && [$bterm getSigType] in {POWER GROUND})} {
+                continue
+            }
+            foreach side {max min} {
+                foreach transition {rise fall} {
+                    set slew [get_property $port slew_${side}_$transition]
+                    if {![string is double -strict $slew]} {
+                        error "$name: no $side $transition transition"
+                    }
+                    lappend lines "set_input_transition -$side -$transition [format %.3f $slew] \[get_ports {$name}\]"
+                }
+            }
+        }
+        set written [file join $::env(BUILD_DIR) liberty input_slews_$corner.sdc]
+        file mkdir [file dirname $written]
+        set handle [open $written w]
+        puts $handle [join $lines "\n"]
+        close $handle
+        puts "views: $written with [llength $lines] input transitions"
+    }
     liberty {
         set corner $::env(CORNER)
         read_spef -corner $corner ${spef_stem}_$corner.spef
@@ -106,6 +140,7 @@ switch $view {
         close $handle
         read_sdc $model_sdc
         puts "views: $model_sdc without $dropped set_driving_cell and set_load commands"
+        read_sdc [file join $::env(BUILD_DIR) liberty input_slews_$corner.sdc]
 
         set late [file join $views ${design}_$corner.lib]
         set early [file join $views ${design}_${corner}_early.lib]
