@@ -12,10 +12,13 @@ interface specification (*a2a_seq interface*), and the structure,
 floorplan and clocking in the plan (*a2a_seq plan*). These notes give
 what the NIC and the chip must provide, and which view holds what.
 
-Figures below come from run ``clean-cf3b408``, the last full run from a
-clean clone, and its sign-off. The design is not signed off (see the
-README), and every figure that rests on the typical-only SRAM model is an
-estimate.
+Figures below come from run ``clean-b5338d7`` (``make signoff`` from a
+clean clone of b5338d7, 8 threads) and its sign-off, unless they name
+another run. The design is not signed off (see the README). That run
+ended ``SIGNOFF FAIL a2a_seq (not signed off): 26 passed; failed:
+electrical``, on the slew of 18 pins at SS (up to 6 ps over the 320 ps
+limit) and 13 at FF, with setup and hold met in every mode and corner.
+Every figure that rests on the typical-only SRAM model is an estimate.
 
 Delivered views
 ---------------
@@ -81,15 +84,23 @@ corner, so that no corner's timing leaks into the other.
 The Liberty views cover func mode only. Shift and capture are timed with
 the netlist, the SPEF and their own SDC. The views carry no on-chip
 variation, so the NIC applies its own derates to the block's arcs as to
-any cell. Their input arcs are scalar, taken from an ideal edge at the
-pin, and their clock-to-output arcs are tables over the load.
+any cell. Their input arcs are scalar, and their clock-to-output arcs
+are tables over the load. Since commit e539b56 (``flow/views.tcl``) each
+input arc is written at the input transition that the input's driver in
+the functional constraints gives, without the driver's delay. Before
+that it was taken from an ideal edge at the pin.
 
 ``make check-views`` times the block at each corner in the context that
 the port budgets assume (below), once flat and once through the views,
 and compares every budget port's setup and hold slack and every clock
-tree latency. The tolerance is 6 ps. On ``clean-cf3b408`` the largest
-differences were 5.5 ps at SS on the longest west inputs, where the view
-lumps the port wire into one capacitance, and 2.2 ps at FF. The reset,
+tree latency. The tolerance is 6 ps. The views of ``clean-b5338d7`` were
+written before the change to the input transitions, and their check
+failed at SS by 6.05 ps on the setup of ``host_in_data[19]``, where the
+view took an ideal edge behind the port wire and read optimistic. At FF
+the worst difference was 4.14 ps (``host_out_data[242]`` output setup).
+With the views written at the drivers' transitions, the check on the
+database of ``incr-f7269cb`` passed at both corners, with the worst
+difference 5.24 ps at SS (``host_in_data[2]`` input hold). The reset,
 test and scan ports are not compared, because their func-mode arcs come
 from timing exceptions.
 
@@ -156,10 +167,13 @@ to them. A netlist simulation of both controllers over 3,400 swept mode
 switches gave two pulses per capture, none in shift, and shortest pulses
 of 444.4 ps (clk_core) and 500 ps (clk_net).
 
-Clock latency at each clock pin, from the routed design of
-``clean-cf3b408`` with the SDC's 5% derates (early and late arrival over
-the register and macro clock pins behind each controller, and the mean
-arrival in func mode):
+The table gives the clock latency from each clock pin with the SDC's 5%
+derates, as the early and late arrival over the register and macro clock
+pins behind each controller, and the mean arrival in func mode. The early
+and late ranges are still those of the routed design of ``clean-cf3b408``,
+because the routed database of ``clean-b5338d7`` was not timed this way.
+The mean arrivals are those that the sign-off of ``clean-b5338d7``
+measured.
 
 .. list-table::
    :header-rows: 1
@@ -175,45 +189,47 @@ arrival in func mode):
      - clk_core
      - 244.5 to 292.7
      - 283.4 to 339.1
-     - 285.8
+     - 314.2
    * - func, capture
      - SS
      - clk_net
      - 227.4 to 269.0
      - 264.4 to 316.1
-     - 268.6
+     - 281.8
    * - func
      - SS
      - hclk
      - 115.6 to 123.5
      - 135.2 to 147.7
-     - 130.2
+     - 129.5
    * - func, capture
      - FF
      - clk_core
      - 164.8 to 212.1
      - 189.8 to 247.5
-     - 197.4
+     - 221.0
    * - func, capture
      - FF
      - clk_net
      - 159.6 to 199.2
      - 184.9 to 233.1
-     - 191.7
+     - 199.2
    * - func
      - FF
      - hclk
      - 75.5 to 84.9
      - 87.8 to 101.8
-     - 86.7
+     - 85.7
 
 In capture the hclk domain runs on scan_clk. Shift latencies are not
 tabulated, because every domain then runs on the 100 MHz scan_clk. The
 Liberty views state the same trees without derates, as
-``min_clock_tree_path`` and ``max_clock_tree_path``. For a rising clock
-at the pin they give 254.5 to 319.9 ps (clk_core), 234.9 to 296.4 ps
-(clk_net) and 117.5 to 136.3 ps (hclk) at SS, and 172.2 to 234.2, 165.9
-to 219.8 and 77.5 to 94.8 ps at FF. A NIC register that exchanges data
+``min_clock_tree_path`` and ``max_clock_tree_path``, from an ideal edge
+at each clock pin. For a rising clock at the pin the views of
+``clean-b5338d7`` give 279.95 to 343.69 ps (clk_core), 255.26 to
+302.64 ps (clk_net) and 116.43 to 137.30 ps (hclk) at SS, and 197.15 to
+244.41, 179.53 to 219.91 and 76.54 to 92.67 ps at FF, the same as flat
+timing of the routed block. A NIC register that exchanges data
 with the block should be clocked close to the mean arrival above, which
 is where the port budgets are counted from.
 
@@ -223,8 +239,10 @@ Port budgets
 Every port is registered at the block edge. The input and output delay
 that the NIC may use is counted from the mean clock arrival at our
 registers. Each mode's SDC refers it to the register nearest that mean
-(``-reference_pin``), and the mean arrivals of ``clean-cf3b408`` are in
-the table above. The minimum external delay is 0.
+(``-reference_pin``), and the mean arrivals of ``clean-b5338d7`` are in
+the table above. The reference registers below are those of the SDC
+views of ``clean-cf3b408``, which were written for both corners at once.
+The minimum external delay is 0.
 
 .. list-table::
    :header-rows: 1
@@ -348,20 +366,20 @@ views step traces in the final database from ``scan_in[N]`` to
 ``scan_out[N]`` and holds to the order that the stitch stage wrote. Every
 scan cell (SDFHx1) drives only its inverted output, so the bit at each
 stage inverts, and the list gives the inversion of every flop and of each
-chain's output. A shift therefore needs 1,459 scan_clk cycles.
+chain's output. A shift therefore needs 1,468 scan_clk cycles.
 
 .. list-table::
    :header-rows: 1
 
    * - chains
      - domain
-     - flops each (``clean-cf3b408``)
+     - flops each (``clean-b5338d7``)
    * - 0 to 10
      - clk_core
-     - 1,458 or 1,459
+     - 1,468
    * - 11 to 14
      - clk_net
-     - 1,178 or 1,179
+     - 1,187 or 1,188
    * - 15
      - hclk
      - 241
@@ -385,10 +403,11 @@ pattern runs as follows.
 change, with both PLL clocks and ``hclk`` running. ``scan_capture_sel``
 is set before a capture and held. Paths between domains are not captured.
 
-Note that the gate-level bench run ``early,then=capture`` fails on the
-final netlist of ``clean-cf3b408``, because its capture check depends on
-the chain order. Scan shift and both capture selections pass on the
-routed netlist in the project's scan simulation.
+The gate-level bench run ``early,then=capture`` restores every chain
+before its capture, so its check no longer depends on the chain order,
+and it passes on the synthesized and final netlists of ``clean-b5338d7``.
+Scan shift and both capture selections pass on the routed netlist of that
+run in the project's scan simulation.
 
 Power
 -----
@@ -407,18 +426,18 @@ hold every M9 pin within the remaining 1% of the supply (6.3 mV at
 .. list-table::
    :header-rows: 1
 
-   * - figure (``clean-cf3b408``, sign-off power and ir, TT 0.7 V)
+   * - figure (``clean-b5338d7``, sign-off power and ir, TT 0.7 V)
      - value
    * - power on the workload, cells and SRAM model
-     - 56.0 mW (43.2 internal, 11.5 switching, 1.3 leakage)
+     - 58.2 mW (44.6 internal, 12.3 switching, 1.3 leakage)
    * - of which clock network
-     - 12.3 mW
+     - 13.9 mW
    * - SRAM allowance, 4 mW per macro
      - 32.0 mW
    * - total
-     - 88.0 mW
+     - 90.2 mW
    * - static IR drop, sources on the 12 M9 straps of each rail
-     - VDD 0.96% (6.75 mV), VSS 0.97% (6.81 mV)
+     - VDD 0.94% (6.59 mV), VSS 1.06% (7.40 mV)
 
 The workload is the bench's sustained run, which moves one word per
 clk_net cycle. Every SRAM counts with its model's power plus the 4 mW
