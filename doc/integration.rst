@@ -98,9 +98,10 @@ written before the change to the input transitions, and their check
 failed at SS by 6.05 ps on the setup of ``host_in_data[19]``, where the
 view took an ideal edge behind the port wire and read optimistic. At FF
 the worst difference was 4.14 ps (``host_out_data[242]`` output setup).
-With the views written at the drivers' transitions, the check on the
-database of ``incr-f7269cb`` passed at both corners, with the worst
-difference 5.24 ps at SS (``host_in_data[2]`` input hold). The reset,
+With the views written at the drivers' transitions (e539b56) and built
+on the final database of ``incr-e986e9c``, the check passed at both
+corners, with the worst difference 5.33 ps at SS and 4.14 ps at FF
+(``host_in_data[2]`` input hold and ``host_out_data[242]`` output setup). The reset,
 test and scan ports are not compared, because their func-mode arcs come
 from timing exceptions.
 
@@ -169,11 +170,13 @@ of 444.4 ps (clk_core) and 500 ps (clk_net).
 
 The table gives the clock latency from each clock pin with the SDC's 5%
 derates, as the early and late arrival over the register and macro clock
-pins behind each controller, and the mean arrival in func mode. The early
-and late ranges are still those of the routed design of ``clean-cf3b408``,
-because the routed database of ``clean-b5338d7`` was not timed this way.
-The mean arrivals are those that the sign-off of ``clean-b5338d7``
-measured.
+pins behind each controller, and the mean arrival in func mode. The
+figures come from the final database of ``incr-e986e9c``, whose clock
+trees are those of ``clean-b5338d7`` (the repair after routing swaps no
+clock cell), timed one corner at a time by ``flow/clock_figures.tcl`` as
+it stood at d09ee32, which kept the derates, with a line added for the
+mean arrival. The mean arrivals equal those that the sign-off of
+``clean-b5338d7`` measured.
 
 .. list-table::
    :header-rows: 1
@@ -187,38 +190,38 @@ measured.
    * - func, capture
      - SS
      - clk_core
-     - 244.5 to 292.7
-     - 283.4 to 339.1
+     - 268.4 to 312.0
+     - 312.4 to 363.9
      - 314.2
    * - func, capture
      - SS
      - clk_net
-     - 227.4 to 269.0
-     - 264.4 to 316.1
+     - 246.9 to 280.2
+     - 286.8 to 322.9
      - 281.8
    * - func
      - SS
      - hclk
-     - 115.6 to 123.5
-     - 135.2 to 147.7
+     - 114.8 to 126.5
+     - 135.0 to 149.1
      - 129.5
    * - func, capture
      - FF
      - clk_core
-     - 164.8 to 212.1
-     - 189.8 to 247.5
+     - 188.4 to 222.6
+     - 217.0 to 258.0
      - 221.0
    * - func, capture
      - FF
      - clk_net
-     - 159.6 to 199.2
-     - 184.9 to 233.1
+     - 172.6 to 201.0
+     - 199.4 to 233.3
      - 199.2
    * - func
      - FF
      - hclk
-     - 75.5 to 84.9
-     - 87.8 to 101.8
+     - 74.7 to 84.2
+     - 87.2 to 99.6
      - 85.7
 
 In capture the hclk domain runs on scan_clk. Shift latencies are not

@@ -1299,6 +1299,13 @@ left func hold at +5.3 ps. The stage's extraction matched sign-off's to
 0.01 ps on that run, so the 5 ps is a small guard rather than a
 correction.
 
+The same stage then swaps the driver of every net over its slew limit to
+its SLVT twin. On run ``clean-b5338d7`` that took the slew misses from 28
+pins to 7 (run ``incr-e986e9c``). The 7 left are loads of one BUFx10 with
+63 loads that is already SLVT, where the routed wire sets the edge. Such
+nets want a fanout limit in the placement repair, which the flow does not
+have yet.
+
 Port budgets
 ------------
 

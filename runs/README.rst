@@ -160,6 +160,46 @@ typical-only SRAM model, so they are estimates.
      - 0 router markers; sign-off drc 3 of 3
      - 86,493 cells, 6.1% SLVT
      - *Closure run*
+   * - ``ci-b5338d7``
+     - b5338d7
+     - ``.ci/run`` on a clean clone with an empty HOME, beside ``clean-b5338d7``
+     - not reported by CI
+     - not reported by CI
+     - not reported
+     - not routed
+     - not routed
+     - 10 of 10 steps in about 14 minutes
+     - this table
+   * - ``clean-b5338d7``
+     - b5338d7
+     - ``make signoff`` on a clean clone, 8 threads: GDS, views, whole sign-off, own scripts
+     - +13.6 / 0 (sign-off, SS, func and capture); -23.5 / -55.4 before the repair after routing
+     - +15.5 / 0
+     - +4.1 in every mode at FF; shift +28.8 at SS; 7,272 hold buffers
+     - 0
+     - 0 router markers; sign-off drc 3 of 3; slew 18 pins at SS, 13 at FF
+     - 86,548 cells, 6.1% SLVT, 45 swaps
+     - *Closure run*
+   * - ``incr-e986e9c``
+     - e986e9c (the build of ``clean-b5338d7``, stages up to routing reused by checksum)
+     - repair after routing, fill, GDS, SPEF, views, whole sign-off, own scripts
+     - +13.6 / 0
+     - +15.5 / 0
+     - as ``clean-b5338d7``
+     - 0
+     - 0 router markers; drc 3 of 3; slew 7 pins at FF
+     - 47 swaps (2 for slew)
+     - *Closure run*
+   * - ``trial-fanout32``
+     - working tree of e986e9c with a fanout limit of 32 in the placement repair
+     - placement repair to global route on the build of ``clean-b5338d7``
+     - +0.1 (global-route estimate)
+     - not separated
+     - +15.0 (estimate)
+     - not reported
+     - not routed (stopped by the memory limit)
+     - 2,037 buffers in 635 nets at the placement repair
+     - *Closure run*
    * - ``ci-ca1b286``
      - ca1b286
      - ``make ci THREADS=6`` on a clean clone with an empty HOME, beside the closure run

@@ -134,3 +134,118 @@ clock-controllers, clock-controllers-routed, reset-x, scan, turnaround,
 clock-targets (clk_core 347.6 ps insertion and 65.6 ps spread at SS),
 cells and floorplan. The view check failed at SS on one arc, 6.00 ps
 against its 6 ps tolerance (listed).
+
+Run clean-b5338d7
+-----------------
+
+``clean-b5338d7`` is ``make signoff`` on a clean clone of b5338d7 at 8
+threads. It holds two changes after ``incr-f7269cb``. The shift hold
+repair after the tree gives the paths between the hclk domain and the
+other two the 41 ps margin of the ``scan_in`` paths (the plan, *Repair
+margins*). The tie cells beside the clock controllers no longer take the
+controllers' dont-touch, so the final stage needs no special case for
+them.
+
+The wider shift margin took 121 buffers on 60 endpoints, the same count
+as on the tree of ``incr-f7269cb``. Global route read +0.4 / +15.0 ps
+after its repair. Detailed routing ended with 0 markers. On extraction,
+setup was -23.5 ps (TNS -55.4 ps), and 45 swaps to SLVT took it to
++13.6 ps, with func hold at +4.2 ps. Sign-off ended::
+
+    FAIL  electrical   13 of 19 items passed
+          fail slew/func/SS: 18 pins over; worst _097318_/A1 0.326 ns (at most 0.32)
+          fail slew/func/FF: 13 pins over; worst _107405_/C 0.3235 ns (at most 0.32)
+    PASS  slack        81 of 81 items passed
+    SIGNOFF FAIL a2a_seq (not signed off): 26 passed; failed: electrical; not applicable:
+    lock, frozen, antenna, rebuilt, levels, faults, record
+
+Hold now passes in every mode and corner. Shift at FF reads +4.1 ps, on
+the same SRAM input path as func, and the hclk crossings that missed on
+``incr-f7269cb`` no longer appear among the worst. The slew misses are on
+two nets that the placement repair buffered with one buffer each:
+``net7355`` (BUFx6f, 67 loads, SS) and ``net9647`` (BUFx10, 63 loads, FF).
+They are the kind of high-fanout repeater net that *Global-route
+estimate against extracted parasitics* found, whose routed trees give the far sinks up to
+twice the delay of the global-route tree, so a 20% slew margin at global
+route does not cover them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - incr-f7269cb
+     - clean-b5338d7
+   * - setup, clk_core / clk_net at SS (ps)
+     - +11.4 / +11.5
+     - +13.6 / +15.5
+   * - hold, func at FF (ps)
+     - +2.4
+     - +4.1
+   * - hold, shift at SS / FF (ps)
+     - +29.9 / -0.1
+     - +28.8 / +4.1
+   * - slew pins over the limit, SS / FF
+     - 0 / 0
+     - 18 / 13
+   * - hold buffers
+     - 7,208
+     - 7,272
+   * - standard cells, SLVT share
+     - 86,493, 6.1%
+     - 86,548, 6.1%
+
+Goals 6 of 6, gatesim 24 of 24, equiv 6 of 6, rtl 7 of 7, drc 3 of 3,
+lvs 7 of 7, grid 7 of 7, clocks 27 of 27. IR drop 1.06% (7.4 mV) and
+power 90.2 mW are estimates. The project's own scripts passed 8 of 10:
+the sign-off failed as above, and the view check failed at SS by 6.05 ps
+on ``host_in_data[19]`` input setup. Clock targets at SS: clk_core 346.6
+ps insertion and 64.1 ps spread, clk_net 307.5 and 47.7 ps, hclk 142.0
+and 21.2 ps.
+
+Run incr-e986e9c
+----------------
+
+``incr-e986e9c`` is the build folder of ``clean-b5338d7`` carried to
+e986e9c, whose repair after routing also swaps the driver of every net
+over its slew limit to SLVT. It also holds the bench's ``rx_fill`` run
+and the sweep of START across a core reset. Make reused every stage up to
+routing by checksum and reran the repair after routing, fill, GDS, SPEF,
+views, the whole sign-off and the own scripts at 8 threads. The stage
+log::
+
+    eco slew round 0: 28 pins over their slew limit
+    eco slew: _097317_/B, driver place7355 BUFx6f_ASAP7_75t_L to SLVT
+    eco slew: _107405_/C, driver place9647 BUFx10_ASAP7_75t_L to SLVT
+    eco slew round 1: 7 pins over their slew limit
+    eco slew round 1: 0 drivers to SLVT
+
+The SS misses went, and the FF misses on ``net9647`` fell from 323.5 to
+321.9 ps. A trial that also swapped the cells driving an SLVT driver
+(``place9648`` ahead of ``place9647``) left the 7 pins at 321.95 ps, so
+that step is not in the stage: the edge at those loads is set by the
+routed wire. No cell of the same footprint is stronger than BUFx10. The
+sign-off::
+
+    FAIL  electrical   16 of 19 items passed
+          fail slew/func/FF: 7 pins over; worst _107405_/C 0.3219 ns (at most 0.32)
+    SIGNOFF FAIL a2a_seq (not signed off): 26 passed; failed: electrical; not applicable:
+    lock, frozen, antenna, rebuilt, levels, faults, record
+
+Slack, goals, gatesim (24 of 24, with ``shapes,then=rx_fill``), bench,
+coverage and mutants (28 of 30, the rx FIFO room mutant now killed) pass,
+with the timing figures of ``clean-b5338d7``. The own scripts passed 8 of
+10 as on ``clean-b5338d7``. ``make check-views`` at e539b56 in the same
+build folder then rebuilt the views at the drivers' input transitions
+and passed at both corners, worst 5.33 ps at SS (``host_in_data[2]``
+input hold) and 4.14 ps at FF.
+
+The cause sits before routing. The placement repair buffers a
+high-fanout net with one buffer when slew and capacitance allow it, and
+the routed tree of such a net is slower than its estimate. The trial
+``trial-fanout32`` ran the build of ``clean-b5338d7`` from the placement
+repair to global route with a fanout limit of 32 in that repair. The
+repair then buffered 635 nets with 2,037 buffers, against 82 nets and
+1,111 buffers, and global route read +0.1 / +15.0 ps after its repair,
+against +0.4 / +15.0 ps. Its detailed routing was ended by the memory
+limit while the sign-off of ``incr-e986e9c`` ran beside it, so the trial
+has no extracted figure, and the limit is not in the flow.

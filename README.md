@@ -11,54 +11,57 @@ plus scan_clk, and three modes (func, shift, capture).
 
 ![routed a2a_seq](runs/routed.png)
 
-The picture is the routed design of run `incr-f7269cb`, cells coloured by
+The picture is the routed design of run `incr-e986e9c`, cells coloured by
 unit: the macro row on the north edge as four pin-facing pairs, the
 FIFOs east beside the network ports, the host ports west, AHB south, and
 the clock and test pins at the southwest corner.
 
 ## Status
 
-The design is **not signed off**. The closure run `clean-99e6a73`
-(`make signoff` from a clean clone of 99e6a73, 8 threads) and its
-continuation `incr-f7269cb` (the same build carried to f7269cb, where make
-reran only the repair after routing, the final stage, the views and the
-sign-off) closed setup, slew and the scan-input hold misses of the
-earlier runs. Its sign-off ended `SIGNOFF FAIL a2a_seq (not signed off): 26 passed;
-failed: slack`, on one hold endpoint in shift at FF that misses by 0.135 ps;
-the die goals, grid, lvs, drc, electrical, gatesim (24 of 24), equiv and
-rtl pass. Its own scripts passed (controllers with and without delays,
-reset, scan, turnaround, clock targets, cells, floorplan) except the view
-check, which misses its 6 ps tolerance on one SS arc. The run record is runs/closure_run.rst, and
-every open item is a row in signoff/pending.
+The design is **not signed off**. The closure run `clean-b5338d7`
+(`make signoff` from a clean clone of b5338d7, 8 threads) met setup and
+hold in every mode at SS and FF, and its sign-off ended
+`SIGNOFF FAIL a2a_seq (not signed off): 26 passed; failed: electrical`,
+on slew at 18 pins at SS and 13 at FF, up to 6 ps over the 320 ps limit,
+behind two placement repair buffers with 63 and 67 loads. Its
+continuation `incr-e986e9c` (the same build carried to e986e9c, where
+make reran the repair after routing, the final stage, GDS, SPEF, views,
+the whole sign-off and the own scripts) swaps the drivers of such nets to
+SLVT. Its sign-off ended the same way, with 7 pins over at FF only, the
+worst 321.9 ps, all loads of one net (listed in signoff/pending). The
+die goals, slack (81 of 81), grid, lvs, drc, gatesim (24 of 24), equiv,
+rtl, bench, coverage and mutants (28 of 30) pass. Its own scripts passed
+8 of 10. The two that failed are the sign-off and the view check, on
+views written before e539b56. Records: runs/closure_run.rst. `.ci/run`
+passed on a clean clone of b5338d7 with an empty HOME (10 of 10, about
+14 minutes).
 
-f7269cb already holds the bench with one block per run, the shorter CI,
-the hand-off views and the routed controller run, so the sign-off and the
-own scripts of `incr-f7269cb` judged them. Commits after it change
-documents and drop a procedure that no stage called from
-`flow/extracted.tcl`. That changes the checksum of the repair stage after
-routing, so make reruns it; no run was made after this change. `.ci/run` passed on 39c0ee1 (10 of 10, about 14
-minutes, empty HOME).
+The commits after e986e9c change the Liberty views (written at the input
+transitions of the functional drivers, e539b56) and documents. The views
+of e539b56, rebuilt on the database of `incr-e986e9c`, are in the view
+paragraph below. No `make signoff` was run from a clean clone of the
+present commit.
 
 | target (the specification's) | measured | run, commit |
 |---|---|---|
-| clk_core 1.125 GHz, setup at SS with OCV, func and capture | +11.4 ps, TNS 0, after 101 threshold swaps on extracted parasitics (-37.6 ps before them) | `incr-f7269cb` |
-| clk_net 1.0 GHz, setup at SS, func and capture | +11.5 ps, TNS 0 | `incr-f7269cb` |
-| hold with 8 ps uncertainty, every mode, SS and FF | func and capture met (worst +2.4 ps at FF, clk_net); shift met at SS (+29.9 ps) and misses by 0.135 ps at FF on one endpoint (`u_control_cdc.abort_toggle` to `u_abort_sync.u_first`); 7,208 hold buffers | `incr-f7269cb`; open |
-| insertion delay at most 350 ps, skew (arrival spread without derates) at most 80 ps | met in func and capture at SS and FF: clk_core 347.6 and 65.6 ps at SS, clk_net 307.4 and 47.4 ps; sign-off clocks 27 of 27 | `incr-f7269cb`, `scripts/clock_targets.py` |
-| port budgets 450 / 400 / 1,000 ps from the mean clock arrival | in the SDC of every mode; sign-off sdc, constrained and exceptions pass | CI and `incr-f7269cb` |
-| slew, capacitance, fanout | sign-off electrical 19 of 19; the tie nets are split beside their loads | `incr-f7269cb` |
-| register-by-register match with the RTL | sign-off equiv 6 of 6 | `clean-99e6a73` |
-| gate-level bench on synthesized and final netlists | sign-off gatesim 24 of 24, `early,then=capture` included: the run now restores every chain before its capture (runs/routed_repair.rst) | `incr-f7269cb` |
-| SLVT at most 35% of cells | 6.1% of 86,493 standard cells (fill and taps left out) | `incr-f7269cb`, `scripts/check_cells.py` |
-| starting utilization 54%, outline 1.6:1, fixed at RTL freeze | 53.98% on the fixed die of 261.02 x 164.758 um (43,005 um2), core 1.600:1; the locked die goals pass | CI and `incr-f7269cb` |
-| clock pins at the southwest corner, pin sides, chains | floorplan and scan check, 24 of 24 items | CI on ca1b286 |
-| routing M1 to M7, M8 and M9 power | signals on M2 to M7; 0 router markers, sign-off routing 6 of 6 and drc 3 of 3 | `incr-f7269cb` |
-| static IR drop at most 3% per rail | 1.05% (7.4 mV) on the workload, 90.2 mW, estimates since each SRAM counts at 4 mW | `incr-f7269cb`, sign-off ir |
+| clk_core 1.125 GHz, setup at SS with OCV, func and capture | +13.6 ps, TNS 0, after 45 threshold swaps on extracted parasitics (-23.5 ps before them) | `clean-b5338d7`, `incr-e986e9c` |
+| clk_net 1.0 GHz, setup at SS, func and capture | +15.5 ps, TNS 0 | `incr-e986e9c` |
+| hold with 8 ps uncertainty, every mode, SS and FF | met: worst +4.1 ps at FF in every mode (an SRAM input), shift +28.8 ps at SS; the hclk crossings in shift get a derived 41 ps margin (*a2a_seq plan*, *Repair margins*); 7,272 hold buffers | `clean-b5338d7`, `incr-e986e9c` |
+| insertion delay at most 350 ps, skew (arrival spread without derates) at most 80 ps | met in func and capture at SS and FF: clk_core 346.6 and 64.1 ps at SS, clk_net 307.5 and 47.7 ps, hclk 142.0 and 21.2 ps; sign-off clocks 27 of 27 | `incr-e986e9c`, `scripts/clock_targets.py` |
+| port budgets 450 / 400 / 1,000 ps from the mean clock arrival | in the SDC of every mode; sign-off sdc, constrained and exceptions pass | CI and `incr-e986e9c` |
+| slew, capacitance, fanout | capacitance passes; slew misses on 7 pins at FF by up to 1.9 ps, all loads of one 63-load net (listed); 28 pins before the driver swaps | `incr-e986e9c`; open |
+| register-by-register match with the RTL | sign-off equiv 6 of 6 | `incr-e986e9c` |
+| gate-level bench on synthesized and final netlists | sign-off gatesim 24 of 24, `early,then=capture` included | `incr-e986e9c` |
+| SLVT at most 35% of cells | 6.1% of 86,548 standard cells (fill and taps left out) | `clean-b5338d7`, `scripts/check_cells.py` |
+| starting utilization 54%, outline 1.6:1, fixed at RTL freeze | 53.98% on the fixed die of 261.02 x 164.758 um (43,005 um2), core 1.600:1; the locked die goals pass | CI and `incr-e986e9c` |
+| clock pins at the southwest corner, pin sides, chains | floorplan and scan check, 24 of 24 items | CI on b5338d7 and `incr-e986e9c` |
+| routing M1 to M7, M8 and M9 power | signals on M2 to M7; 0 router markers, sign-off routing 6 of 6 and drc 3 of 3 | `incr-e986e9c` |
+| static IR drop at most 3% per rail | 1.06% (7.4 mV) on the workload, 90.2 mW, estimates since each SRAM counts at 4 mW | `incr-e986e9c`, sign-off ir |
 | round turnaround at most 7 clk_core cycles | 6 cycles, register and internal probes (152 cases incl. P = 768) | bench and `tests/turnaround/run.sh`, CI |
 | egress rate 1.0 word per clk_net cycle at 16, 32, 64 B; 0.75 otherwise | 1.0 and 1.0 | bench `+test=workload`, CI |
-| about 50,000 placed cells | 86,493 routed (7,208 hold buffers included); the plan counts them by unit and class (*a2a_seq plan*, *Size*) | `incr-f7269cb` |
-| clock controllers: two pulses per capture, none in shift, no short pulse | zero delay: pass over 3,400 swept mode switches and both capture selections; routed netlist with SDF: pass at SS and FF, 500 captures with pulses exactly one period apart, but the steady low pulse of clk_core is 437.0 ps at SS against a half period of 444.45 ps (listed) | CI; `tests/clock_controller/routed.sh` on the `clean-99e6a73` database |
-| scan chains shift and capture | 16 of 16 chains on the routed netlist, both capture selections | `tests/scan/run.sh`, `incr-f7269cb` |
+| about 50,000 placed cells | 86,548 routed (7,272 hold buffers included); the plan counts them by unit and class (*a2a_seq plan*, *Size*) | `clean-b5338d7` |
+| clock controllers: two pulses per capture, none in shift, no short pulse | zero delay: pass over 3,400 swept mode switches and both capture selections; routed netlist with SDF: pass at SS and FF, 500 captures with pulses exactly one period apart, but the steady low pulse of clk_core is 437.0 ps at SS against a half period of 444.45 ps (listed) | CI; `tests/clock_controller/routed.sh`, `incr-e986e9c` |
+| scan chains shift and capture | 16 of 16 chains on the routed netlist, both capture selections | `tests/scan/run.sh`, `incr-e986e9c` |
 | no control output unknown after reset | pass, 3 scenarios, synthesized netlist | `tests/reset_x/run.sh`, CI |
 
 Figures after placement rest on estimated parasitics, and every SRAM
@@ -72,9 +75,14 @@ the GDS, a LEF abstract, Liberty timing models at SS and FF (each corner
 in a session of its own, from constraints without the port drivers and
 loads) with early copies for hold, the netlist with and without physical
 cells, SPEF per corner, the SDC of each mode and the scan chain list.
-`make check-views` compares each Liberty view with flat timing of the
-routed block within 6 ps. On the closure database it passed at FF and
-missed at SS on one arc by 6.00 ps (`host_in_data[19]` setup, listed).
+The Liberty views are written at the input transitions that the
+functional drivers give, without the drivers' delay. `make check-views`
+compares each Liberty view with flat timing of the routed block within
+6 ps. Built at e539b56 on the final database of `incr-e986e9c`, the views
+passed, worst 5.33 ps at SS (`host_in_data[2]` input hold) and 4.14 ps at
+FF. The views of `clean-b5338d7` and `incr-e986e9c`, written before
+e539b56 from an ideal input edge, missed at SS by 6.05 ps on
+`host_in_data[19]` input setup.
 doc/integration.rst says what each view holds and what the chip must
 provide.
 
@@ -123,20 +131,23 @@ checksum of its inputs changes. `build/` is scratch and may be a link.
 
 Every miss stands in `signoff/pending` with its figure.
 
-- One hold endpoint in shift misses by 0.135 ps at FF
-  (`u_control_cdc.abort_toggle` to `u_control_cdc.u_abort_sync.u_first`,
-  launched through the hclk tree and captured 174 ps later through the
-  clk_core tree, with 15 hold buffers already on it). The threshold swaps
-  after routing can only speed cells up, and every cell on the path is
-  LVT (runs/closure_run.rst).
-- The view check misses its 6 ps tolerance by 0.00 ps on one SS input arc
-  (`host_in_data[19]` setup, the view 6.00 ps optimistic), where the
-  view's scalar input arc takes the port wire as one capacitance.
+- Slew misses on 7 pins at FF by up to 1.9 ps (`incr-e986e9c`), all loads
+  of `net9647`, which the placement repair drives with one BUFx10 to 63
+  loads. Its driver is already SLVT and no stronger cell shares its
+  footprint. The cause is the routed tree of such high-fanout nets, which
+  is slower than the global-route estimate (runs/correlation.rst), and
+  the fix belongs in the placement repair as a fanout limit. The trial
+  `trial-fanout32` (the build of `clean-b5338d7` from the placement
+  repair on, with a limit of 32 loads) buffered 635 nets with 2,037
+  buffers there, against 82 nets and 1,111, and read +0.1 / +15.0 ps at
+  global route. Its routing was ended by the memory limit beside the
+  sign-off of `incr-e986e9c`, so it has no extracted figure, and the
+  limit is not in the flow.
 - On the routed netlist the controllers' steady low pulses are shorter
   than half a period by the rise and fall difference of the clock paths
   (clk_core 437.0 ps against 444.45 ps at SS); no pulse at a mode switch
   is shorter than the steady ones (runs/controller_routed.rst).
-- 41% of the 7,208 hold buffers sit behind the two wide input ports, whose
+- 41% of the hold buffers sit behind the two wide input ports, whose
   first registers are clocked later than the mean arrival that the port
   budgets count from (runs/hold_buffers.rst). The fix belongs in the
   clock tree and is not built.
@@ -144,10 +155,12 @@ Every miss stands in `signoff/pending` with its figure.
   no port, because nothing changes the status snapshot while a stale
   acknowledge can arrive. Row C4, a START that meets a minimum-length
   core reset while `core_in_reset` resolves one hclk cycle late, runs a
-  collective that `STATUS` shows ended with error 5; `+test=reset_status`
+  collective that `STATUS` shows ended with error 5. `+test=reset_status`
   fails on it with every synchronizer a cycle late and passes on the RTL
-  as it stands (doc/design_review.rst). The run `shapes,then=rx_fill`
-  slows clk_core below clk_net, with assertions off, to fill the rx FIFO.
+  with ideal synchronizers (doc/design_review.rst). C4 needs an RTL fix,
+  which is not made.
+- The run `shapes,then=rx_fill` slows clk_core below clk_net, with
+  assertions off, to fill the rx FIFO; it kills the rx FIFO room mutant.
   Two mutants survive, both argued equivalent.
   Ten constant flops (`u_read_sched.start_send_q` position bits) remain.
 - With 8 lanes the round-0 pairing buffer keeps two high-severity faults
@@ -156,5 +169,6 @@ Every miss stands in `signoff/pending` with its figure.
 
 ## Release 1.0
 
-Not declared: release 1.0 follows closure, and the closure run ended
-`SIGNOFF OPEN`.
+Not declared. Release 1.0 follows a `make signoff` with SIGNOFF PASS
+from a clean clone of its commit, and the closure run `clean-b5338d7`
+ended `SIGNOFF FAIL` on slew.
