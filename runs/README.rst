@@ -160,6 +160,16 @@ typical-only SRAM model, so they are estimates.
      - 0 router markers; sign-off drc 3 of 3
      - 86,493 cells, 6.1% SLVT
      - *Closure run*
+   * - ``ci-a38b7bd``
+     - a38b7bd
+     - ``.ci/run`` on a clean clone with an empty HOME, machine otherwise idle
+     - not reported by CI
+     - not reported by CI
+     - not reported
+     - not routed
+     - not routed
+     - 10 of 10 steps in about 11 minutes
+     - this table
    * - ``ci-b5338d7``
      - b5338d7
      - ``.ci/run`` on a clean clone with an empty HOME, beside ``clean-b5338d7``

@@ -33,8 +33,8 @@ die goals, slack (81 of 81), grid, lvs, drc, gatesim (24 of 24), equiv,
 rtl, bench, coverage and mutants (28 of 30) pass. Its own scripts passed
 8 of 10. The two that failed are the sign-off and the view check, on
 views written before e539b56. Records: runs/closure_run.rst. `.ci/run`
-passed on a clean clone of b5338d7 with an empty HOME (10 of 10, about
-14 minutes).
+passed on clean clones of b5338d7 and a38b7bd with an empty HOME (10 of
+10, about 14 and 11 minutes).
 
 The commits after e986e9c change the Liberty views (written at the input
 transitions of the functional drivers, e539b56) and documents. The views
