@@ -27,7 +27,18 @@ proc fast_master {master} {
     return [expr {$twin eq "NULL" ? "" : $twin}]
 }
 
+# one cell to its SLVT twin, if it has one
 set swapped {}
+proc swap_fast {inst} {
+    set twin [fast_master [$inst getMaster]]
+    if {$twin eq ""} {
+        return 0
+    }
+    $inst swapMaster $twin
+    lappend ::swapped [$inst getName]
+    return 1
+}
+
 for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
     set paths [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_MARGIN) \
                    -group_path_count 1000 -endpoint_path_count 1]
@@ -50,12 +61,7 @@ for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
             if {[$inst isDoNotTouch] || ([get_property $pin direction] eq "output" && [sta::is_clock $pin])} {
                 continue
             }
-            set twin [fast_master [$inst getMaster]]
-            if {$twin ne ""} {
-                $inst swapMaster $twin
-                lappend swapped [$inst getName]
-                incr count
-            }
+            incr count [swap_fast $inst]
         }
     }
     puts "eco round $round: $count cells to SLVT"
@@ -97,11 +103,9 @@ for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
             if {$inst eq "NULL" || [$inst isDoNotTouch] || [sta::is_clock $driver]} {
                 continue
             }
-            set twin [fast_master [$inst getMaster]]
-            if {$twin ne ""} {
-                puts "eco slew: $name, driver [$inst getName] [[$inst getMaster] getName] to SLVT"
-                $inst swapMaster $twin
-                lappend swapped [$inst getName]
+            set master [[$inst getMaster] getName]
+            if {[swap_fast $inst]} {
+                puts "eco slew: $name, driver [$inst getName] $master to SLVT"
                 incr count
             }
         }
