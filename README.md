@@ -33,11 +33,13 @@ die goals, slack (81 of 81), grid, lvs, drc, gatesim (24 of 24), equiv,
 rtl, bench, coverage and mutants (28 of 30) pass. Its own scripts passed
 8 of 10. The two that failed are the sign-off and the view check, on
 views written before e539b56. Records: runs/closure_run.rst. `.ci/run`
-passed on clean clones of b5338d7 and a38b7bd with an empty HOME (10 of
-10, about 14 and 11 minutes).
+passed on clean clones of b5338d7, a38b7bd and 8b1efda with an empty
+HOME (10 of 10, about 14, 11 and 11 minutes).
 
 The commits after e986e9c change the Liberty views (written at the input
-transitions of the functional drivers, e539b56) and documents. The views
+transitions of the functional drivers, e539b56), documents, and the
+repair after routing only in form (8b1efda: one swap procedure for both
+rounds, the same 47 swaps on the routed database of `clean-b5338d7`). The views
 of e539b56, rebuilt on the database of `incr-e986e9c`, are in the view
 paragraph below. No `make signoff` was run from a clean clone of the
 present commit.
