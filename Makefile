@@ -27,7 +27,7 @@ export DESIGN GRANULE_LANES CLOCK_GATE CLOCK_GATE_MIN RTL_FILES SYNTH_LIBS SYNTH
   CLOCK_RC_LAYER MACRO_CLOCK_PIN CTS_BUFFERS CTS_ROOT_BUFFER CTS_OPTIONS HOLD_MARGIN ROUTING_ADJUSTMENT ROUTE_ITERATIONS \
   BALANCE_WINDOW BALANCE_BUFFER BALANCE_STEP BALANCE_ROUNDS \
   FILL_CELLS GDS_ALLOW_EMPTY GATE_GROUP GATE_SPAN GATE_MASTER CORNER_WIDTH CONTROLLER_SIZES CORNER_CELLS CLOCK_ROOTS FREE_GATE SLEW_MARGIN \
-  ECO_SETUP_MARGIN ECO_ROUNDS SCAN_IN_HOLD_MARGIN
+  ECO_SETUP_MARGIN ECO_ROUNDS SCAN_IN_HOLD_MARGIN MAX_FANOUT
 export TMPDIR := /tmp
 
 STAGES := floorplan macros pins scan power place gates stitch legal repair detail cts grt route eco
@@ -119,7 +119,7 @@ $(B)/legal.odb: $(B)/legal.sum
 	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/legal.log flow/legal.tcl
 
 INPUTS_repair = flow/repair.tcl flow/load.tcl constraints/func.sdc $(B)/stitch.odb
-SETTINGS_repair = $(SETUP_MARGIN) $(TIE_LOW) $(TIE_HIGH)
+SETTINGS_repair = $(SETUP_MARGIN) $(TIE_LOW) $(TIE_HIGH) $(MAX_FANOUT)
 $(B)/repair.sum: $(B)/stitch.odb
 $(B)/repair.odb: $(B)/repair.sum
 	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/repair.log flow/repair.tcl

@@ -81,6 +81,9 @@ SCAN_NO_END := *.u_first
 # placement and repair
 PLACE_DENSITY := 0.62
 SETUP_MARGIN := 0
+# fanout limit of the placement repair: the routed slew misses of runs clean-b5338d7 and incr-e986e9c sat only
+# behind repair buffers with 63 and 67 loads, whose routed trees slowed the far edges past the 20% slew margin
+MAX_FANOUT := 32
 MAX_SLVT_PCT := 35
 
 # clock trees

@@ -22,6 +22,8 @@ keep_clock_controllers
 # scan_en is held by case analysis in func, so the repair would leave its 22,000 loads on one net; it is
 # buffered with the case lifted, as a plain net.
 unset_case_analysis [get_ports scan_en]
+# A fanout limit keeps each repair buffer's routed tree short enough for its far loads' slew.
+set_max_fanout $::env(MAX_FANOUT) [current_design]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
