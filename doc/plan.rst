@@ -1302,9 +1302,20 @@ correction.
 The same stage then swaps the driver of every net over its slew limit to
 its SLVT twin. On run ``clean-b5338d7`` that took the slew misses from 28
 pins to 7 (run ``incr-e986e9c``). The 7 left are loads of one BUFx10 with
-63 loads that is already SLVT, where the routed wire sets the edge. Such
-nets want a fanout limit in the placement repair, which the flow does not
-have yet.
+63 loads that is already SLVT, where the routed wire sets the edge.
+
+The placement repair therefore limits fanout to 32 (``MAX_FANOUT``).
+``scripts/fanout_slew.sh`` on the final database of run ``incr-e986e9c``
+times every buffer- or inverter-driven net with 8 or more loads, extracted
+and with the placement estimate, in func. Up to 32 loads the worst routed
+load slew was 250.0 ps at SS and 251.5 ps at FF, at least 68 ps under the
+320 ps limit; from 33 to 48 loads it was 291.9 and 303.9 ps, and above 48
+loads 313.3 and 321.9 ps, the nets that missed. Above 32 loads the routed
+slew came up to 3.2 (33 to 48) and 4.8 times (above 48) the placement
+estimate, against at most 2.8 times below, so the repair's estimate cannot
+see these nets coming; a limit of 32 keeps every net in the range whose
+routed slew stayed clear, for 926 more buffers at placement on the
+trial ``trial-fanout32`` (2,037 in 635 nets, against 1,111 in 82).
 
 Port budgets
 ------------

@@ -249,3 +249,30 @@ repair then buffered 635 nets with 2,037 buffers, against 82 nets and
 against +0.4 / +15.0 ps. Its detailed routing was ended by the memory
 limit while the sign-off of ``incr-e986e9c`` ran beside it, so the trial
 has no extracted figure, and the limit is not in the flow.
+
+Slew by fanout
+--------------
+
+``scripts/fanout_slew.sh`` on the final database of ``incr-e986e9c``
+gives, for every buffer- or inverter-driven signal net with 8 or more
+loads in func, the worst load slew with the extracted SPEF and with the
+placement estimate (the worst net of each range, and the largest ratio of
+routed to estimated slew in it)::
+
+    corner  fanout  nets  worst routed ps (net, loads, driver, placement estimate ps)  worst routed/estimate
+    ss      8-16     975   250.0 (net6410, 16, BUFx2_ASAP7_75t_L, 239.0)  1.94
+    ss      17-24    389   233.0 (net6254, 21, BUFx10_ASAP7_75t_L, 182.9)  2.37
+    ss      25-32    841   242.6 (net8992, 32, BUFx5_ASAP7_75t_L, 174.9)  1.78
+    ss      33-48    369   291.9 (net6818, 44, BUFx3_ASAP7_75t_L, 211.7)  2.10
+    ss      49+      268   313.3 (net7355, 66, BUFx6f_ASAP7_75t_SL, 136.4)  3.68
+    ff      8-16     975   214.0 (net9262, 16, BUFx5_ASAP7_75t_L, 203.0)  2.02
+    ff      17-24    389   251.5 (net6254, 21, BUFx10_ASAP7_75t_L, 195.2)  2.76
+    ff      25-32    841   234.7 (net8992, 32, BUFx5_ASAP7_75t_L, 164.1)  2.65
+    ff      33-48    369   303.9 (net7217, 46, BUFx10_ASAP7_75t_L, 125.4)  3.23
+    ff      49+      268   321.9 (net9647, 62, BUFx10_ASAP7_75t_SL, 66.7)  4.83
+
+Up to 32 loads no net came within 68 ps of the 320 ps limit. Above 32 the
+worst came within 16 ps, and above 48 the nets that missed. The loads
+are counted on the routed netlist, after the hold buffers. The placement
+repair now limits fanout to 32 (``MAX_FANOUT``, the plan, *Repair
+margins*), the limit of ``trial-fanout32``.
