@@ -20,13 +20,23 @@ buffer_ports -inputs -outputs
 keep_clock_controllers
 
 # scan_en is held by case analysis in func, so the repair would leave its 22,000 loads on one net; it is
-# buffered with the case lifted, as a plain net.
+# buffered with the case lifted, as a plain net, and without the fanout limit, which put the controllers'
+# scan_en pins at the far end of a deep tree (331 ps at SS on run clean-effd88d, 68 ps on incr-e986e9c).
 unset_case_analysis [get_ports scan_en]
-# A fanout limit keeps each repair buffer's routed tree short enough for its far loads' slew.
-set_max_fanout $::env(MAX_FANOUT) [current_design]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+
+# A fanout limit keeps each repair buffer's routed tree short enough for its far loads' slew. The case
+# analysis now holds the scan_en tree, so this pass leaves it as it is.
+set_max_fanout $::env(MAX_FANOUT) [current_design]
+repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+
+# scan_en at the controllers, for the record
+unset_case_analysis [get_ports scan_en]
+report_checks -unconstrained -from [get_ports scan_en] -to [get_pins -filter "direction == input" -of_objects [controller_cells]] \
+    -path_delay max -group_path_count 4 -endpoint_path_count 1 -format end -digits 1
+set_case_analysis 0 [get_ports scan_en]
 
 report_worst_slack -max
 report_tns -max
