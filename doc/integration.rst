@@ -12,13 +12,20 @@ interface specification (*a2a_seq interface*), and the structure,
 floorplan and clocking in the plan (*a2a_seq plan*). These notes give
 what the NIC and the chip must provide, and which view holds what.
 
-Figures below come from run ``clean-b5338d7`` (``make signoff`` from a
-clean clone of b5338d7, 8 threads) and its sign-off, unless they name
+Figures below come from run ``clean-effd88d`` (``make signoff`` from a
+clean clone of effd88d, 8 threads) and its sign-off, unless they name
 another run. The design is not signed off (see the README). That run
 ended ``SIGNOFF FAIL a2a_seq (not signed off): 26 passed; failed:
-electrical``, on the slew of 18 pins at SS (up to 6 ps over the 320 ps
-limit) and 13 at FF, with setup and hold met in every mode and corner.
-Every figure that rests on the typical-only SRAM model is an estimate.
+electrical; not applicable: lock, frozen, antenna, rebuilt, levels,
+faults, record``. Setup and hold were met in every mode and corner, and
+no pin was over the slew limit (the worst 316.1 ps at SS against 320 ps).
+The electrical check failed only because the slew miss of earlier runs
+is still listed as pending and no longer occurs. Two of the project's own
+scripts failed as well. The insertion delay of clk_core at SS is 363.9 ps
+against the specification's 350 ps (func and capture), and the simulation
+of the clock controllers on the routed netlist, at SS and FF, let
+scan_clk pulses through outside shift and lost others in shift. Every
+figure that rests on the typical-only SRAM model is an estimate.
 
 Delivered views
 ---------------
@@ -96,14 +103,13 @@ and compares every budget port's setup and hold slack and every clock
 tree latency. The tolerance is 6 ps. The views of ``clean-b5338d7`` were
 written before the change to the input transitions, and their check
 failed at SS by 6.05 ps on the setup of ``host_in_data[19]``, where the
-view took an ideal edge behind the port wire and read optimistic. At FF
-the worst difference was 4.14 ps (``host_out_data[242]`` output setup).
-With the views written at the drivers' transitions (e539b56) and built
-on the final database of ``incr-e986e9c``, the check passed at both
-corners, with the worst difference 5.33 ps at SS and 4.14 ps at FF
-(``host_in_data[2]`` input hold and ``host_out_data[242]`` output setup). The reset,
-test and scan ports are not compared, because their func-mode arcs come
-from timing exceptions.
+view took an ideal edge behind the port wire and read optimistic. The
+views of ``clean-effd88d`` are written at the drivers' transitions, and
+their check passed at both corners, with the worst difference 4.95 ps at
+SS and 3.74 ps at FF (both on the input hold of ``host_in_data[117]``).
+Every clock tree latency agreed within 0.01 ps. The reset, test and scan
+ports are not compared, because their func-mode arcs come from timing
+exceptions.
 
 What rests on the typical-only SRAM model
 -----------------------------------------
@@ -164,19 +170,19 @@ open the PLL gate for exactly two whole periods per trigger, and they
 switch between the PLL and scan_clk break-before-make on falling edges of
 each clock, which needs both clocks running. The PLL clocks should also
 be running when a reset is released, because the release is synchronized
-to them. A netlist simulation of both controllers over 3,400 swept mode
-switches gave two pulses per capture, none in shift, and shortest pulses
-of 444.4 ps (clk_core) and 500 ps (clk_net).
+to them. A zero-delay simulation of both controllers, each synthesized
+on its own, over 3,400 swept mode switches gave two pulses per capture,
+none in shift, and shortest pulses of 444.4 ps (clk_core) and 500 ps
+(clk_net).
 
 The table gives the clock latency from each clock pin with the SDC's 5%
 derates, as the early and late arrival over the register and macro clock
 pins behind each controller, and the mean arrival in func mode. The
-figures come from the final database of ``incr-e986e9c``, whose clock
-trees are those of ``clean-b5338d7`` (the repair after routing swaps no
-clock cell), timed one corner at a time by ``flow/clock_figures.tcl`` as
-it stood at d09ee32, which kept the derates, with a line added for the
-mean arrival. The mean arrivals equal those that the sign-off of
-``clean-b5338d7`` measured.
+figures come from the final database of ``clean-effd88d``, timed one
+corner at a time by ``flow/clock_figures.tcl`` as it stood at d09ee32,
+which kept the derates, with a line added for the mean arrival. Capture
+mode gives the same figures for clk_core and clk_net. The mean arrivals
+equal those that the sign-off of ``clean-effd88d`` measured.
 
 .. list-table::
    :header-rows: 1
@@ -190,38 +196,38 @@ mean arrival. The mean arrivals equal those that the sign-off of
    * - func, capture
      - SS
      - clk_core
-     - 268.4 to 312.0
-     - 312.4 to 363.9
-     - 314.2
+     - 271.2 to 327.7
+     - 315.5 to 382.1
+     - 315.4
    * - func, capture
      - SS
      - clk_net
-     - 246.9 to 280.2
-     - 286.8 to 322.9
-     - 281.8
+     - 229.3 to 280.1
+     - 264.0 to 327.3
+     - 281.9
    * - func
      - SS
      - hclk
-     - 114.8 to 126.5
-     - 135.0 to 149.1
-     - 129.5
+     - 115.5 to 127.3
+     - 136.2 to 149.9
+     - 130.3
    * - func, capture
      - FF
      - clk_core
-     - 188.4 to 222.6
-     - 217.0 to 258.0
-     - 221.0
+     - 189.8 to 239.4
+     - 218.5 to 277.7
+     - 222.5
    * - func, capture
      - FF
      - clk_net
-     - 172.6 to 201.0
-     - 199.4 to 233.3
+     - 160.6 to 203.1
+     - 184.2 to 236.3
      - 199.2
    * - func
      - FF
      - hclk
-     - 74.7 to 84.2
-     - 87.2 to 99.6
+     - 75.3 to 84.4
+     - 87.9 to 98.9
      - 85.7
 
 In capture the hclk domain runs on scan_clk. Shift latencies are not
@@ -229,9 +235,9 @@ tabulated, because every domain then runs on the 100 MHz scan_clk. The
 Liberty views state the same trees without derates, as
 ``min_clock_tree_path`` and ``max_clock_tree_path``, from an ideal edge
 at each clock pin. For a rising clock at the pin the views of
-``clean-b5338d7`` give 279.95 to 343.69 ps (clk_core), 255.26 to
-302.64 ps (clk_net) and 116.43 to 137.30 ps (hclk) at SS, and 197.15 to
-244.41, 179.53 to 219.91 and 76.54 to 92.67 ps at FF, the same as flat
+``clean-effd88d`` give 282.88 to 361.03 ps (clk_core), 236.85 to
+306.87 ps (clk_net) and 117.22 to 138.12 ps (hclk) at SS, and 198.57 to
+263.14, 166.94 to 222.81 and 77.27 to 92.06 ps at FF, the same as flat
 timing of the routed block. A NIC register that exchanges data
 with the block should be clocked close to the mean arrival above, which
 is where the port budgets are counted from.
@@ -242,9 +248,9 @@ Port budgets
 Every port is registered at the block edge. The input and output delay
 that the NIC may use is counted from the mean clock arrival at our
 registers. Each mode's SDC refers it to the register nearest that mean
-(``-reference_pin``), and the mean arrivals of ``clean-b5338d7`` are in
+(``-reference_pin``), and the mean arrivals of ``clean-effd88d`` are in
 the table above. The reference registers below are those of the SDC
-views of ``clean-cf3b408``, which were written for both corners at once.
+views of the same run, which were written for both corners at once.
 The minimum external delay is 0.
 
 .. list-table::
@@ -261,31 +267,31 @@ The minimum external delay is 0.
      - clk_net
      - 450 ps
      - func, capture
-     - ``u_rx_fifo.entry_word[3278]``
+     - ``u_rx_fifo.entry_word[3061]``
    * - ``host_*``
      - west
      - clk_core
      - 400 ps
      - func, capture
-     - ``u_read_xbar.buf_data_q[1][504]``
+     - ``u_host_ingress.total_less_word[7]``
    * - ``ahb_*``
      - south
      - hclk
      - 1.0 ns
      - func
-     - ``u_ahb_regs.rank_q[8]``
+     - ``u_ahb_regs.rank_q[5]``
    * - ``ahb_*``
      - south
      - scan_clk
      - 1.0 ns
      - capture
-     - ``ahb_hrdata[14]``
+     - ``u_ahb_regs.accepted_block_bytes[8]``
    * - every port
      - all
      - scan_clk
      - 2.5 ns
      - shift
-     - ``txf_wr_data[179]``
+     - ``txf_wr_data[133]``
 
 Inputs are assumed to be driven by a BUFx4_ASAP7_75t_L, and every output
 to drive at most 6 fF (25 um of M4 and one D pin). A longer connection
@@ -376,7 +382,7 @@ chain's output. A shift therefore needs 1,468 scan_clk cycles.
 
    * - chains
      - domain
-     - flops each (``clean-b5338d7``)
+     - flops each (``clean-effd88d``)
    * - 0 to 10
      - clk_core
      - 1,468
@@ -408,7 +414,7 @@ is set before a capture and held. Paths between domains are not captured.
 
 The gate-level bench run ``early,then=capture`` restores every chain
 before its capture, so its check no longer depends on the chain order,
-and it passes on the synthesized and final netlists of ``clean-b5338d7``.
+and it passes on the synthesized and final netlists of ``clean-effd88d``.
 Scan shift and both capture selections pass on the routed netlist of that
 run in the project's scan simulation.
 
@@ -429,18 +435,18 @@ hold every M9 pin within the remaining 1% of the supply (6.3 mV at
 .. list-table::
    :header-rows: 1
 
-   * - figure (``clean-b5338d7``, sign-off power and ir, TT 0.7 V)
+   * - figure (``clean-effd88d``, sign-off power and ir, TT 0.7 V)
      - value
    * - power on the workload, cells and SRAM model
-     - 58.2 mW (44.6 internal, 12.3 switching, 1.3 leakage)
+     - 58.4 mW (44.8 internal, 12.4 switching, 1.3 leakage)
    * - of which clock network
-     - 13.9 mW
+     - 14.0 mW
    * - SRAM allowance, 4 mW per macro
      - 32.0 mW
    * - total
-     - 90.2 mW
+     - 90.4 mW
    * - static IR drop, sources on the 12 M9 straps of each rail
-     - VDD 0.94% (6.59 mV), VSS 1.06% (7.40 mV)
+     - VDD 1.13% (7.93 mV), VSS 1.10% (7.71 mV)
 
 The workload is the bench's sustained run, which moves one word per
 clk_net cycle. Every SRAM counts with its model's power plus the 4 mW
