@@ -276,3 +276,97 @@ worst came within 16 ps, and above 48 the nets that missed. The loads
 are counted on the routed netlist, after the hold buffers. The placement
 repair now limits fanout to 32 (``MAX_FANOUT``, the plan, *Repair
 margins*), the limit of ``trial-fanout32``.
+
+Run clean-effd88d
+-----------------
+
+``clean-effd88d`` is ``make signoff`` on a clean clone of effd88d at 8
+threads, the first run with the fanout limit in the placement repair.
+The repair there buffered 635 nets with 2,037 buffers, as on
+``trial-fanout32``. Global route read +0.1 / +15.0 ps with no overflow,
+and detailed routing ended with 0 markers. On extraction, setup was
+-26.9 ps (TNS -160.7 ps), and 102 swaps to SLVT took it to +5.3 ps. The
+slew round found 9 pins over the limit, all behind one scan_en buffer
+(``fanout12804``), and one swap cleared them::
+
+    eco round 0: 19 setup endpoints under 5 ps
+    eco round 0: 102 cells to SLVT
+    eco slew round 0: 9 pins over their slew limit
+    eco slew: _122401__group5/SE, driver fanout12804 BUFx2_ASAP7_75t_L to SLVT
+    eco slew round 1: 0 pins over their slew limit
+
+Sign-off found no pin over the slew limit (the worst 316.1 ps at SS),
+and every other check passed, so the only failure left was the pending
+row of the old slew miss::
+
+    FAIL  electrical   19 of 20 items passed
+          fail pending/slew/*: nothing fails under the pending row a2a_seq:electrical:slew/*: remove the row
+    SIGNOFF FAIL a2a_seq (not signed off): 26 passed; failed: electrical; not applicable:
+    lock, frozen, antenna, rebuilt, levels, faults, record
+
+The row was removed in 36cb123, and ``clean-36cb123`` (below) is the
+clean run of that commit.
+
+Two of the project's own scripts failed on this run, and both trace to
+the fanout limit.
+
+*Routed controller simulation.* ``tests/clock_controller/routed.sh``
+reported 68 errors at SS and 38 at FF: scan_clk pulses outside shift,
+lost scan_clk rises and wrong chain outputs, with the first capture
+pulse up to 8.2 ns after the trigger, against about 3.2 ns before. The
+limit also applied to scan_en, which is buffered with its case analysis
+lifted. Its controller pins ended at the far end of a deep tree. Timed
+without constraints from the port at SS, scan_en reached
+``u_clock_core.u_scan_trigger`` in 331.1 ps on the routed database,
+against 68.1 ps at the worst controller pin of ``incr-e986e9c``. With the
+placement estimate on the repaired database it was 415.4 ps against
+90.4 ps. The controllers sample scan_en against scan_clk, and the
+simulation sweeps that phase, so a late scan_en moves some switches by
+half a scan_clk period.
+
+*Clock insertion.* ``scripts/clock_targets.py`` read clk_core at SS at
+363.9 ps latest arrival against the specification's 350 ps, with the
+spread at 78.5 ps of 80. The latest sinks are the 16 flops of
+``u_read_xbar.buf_data_q[0]`` behind the clock gate ``_122422__group18``,
+which the balance stage had padded with one delay cell because the
+placement estimate put it early. The tree step's own estimate was the
+same as on ``clean-b5338d7`` (worst derated source latency 349.3 ps
+against 349.1 ps), so the difference arises in routing, on a tree whose
+latest arrival was already 346.6 ps on ``incr-e986e9c``. The routed tree
+rides on the target within the estimate's error, and a fix needs margin
+at the tree or balance step. It is not made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - incr-e986e9c
+     - clean-effd88d
+   * - placement repair buffers (nets)
+     - 1,111 (82)
+     - 2,037 (635)
+   * - setup, clk_core / clk_net at SS (ps)
+     - +13.6 / +15.5
+     - +5.3 / +16.7
+   * - hold, func at FF; shift at SS (ps)
+     - +4.1; +28.8
+     - +5.2; +30.7
+   * - slew pins over the limit, SS / FF
+     - 0 / 7
+     - 0 / 0
+   * - hold buffers
+     - 7,272
+     - 7,830
+   * - standard cells, SLVT share
+     - 86,548, 6.1%
+     - 88,057, 6.1%
+   * - clk_core insertion and spread at SS (ps)
+     - 346.6, 64.1
+     - 363.9, 78.5
+   * - scan_en at the controllers, routed, SS (ps)
+     - 68.1
+     - 331.1
+
+Goals, gatesim 24 of 24, equiv 6 of 6, mutants 28 of 30, drc, lvs and
+grid pass. IR drop 1.13% and power 90.4 mW are estimates. The view
+check passed, worst 4.95 ps at SS and 3.74 ps at FF.

@@ -11,59 +11,61 @@ plus scan_clk, and three modes (func, shift, capture).
 
 ![routed a2a_seq](runs/routed.png)
 
-The picture is the routed design of run `incr-e986e9c`, cells coloured by
+The picture is the routed design of run `clean-36cb123`, cells coloured by
 unit: the macro row on the north edge as four pin-facing pairs, the
 FIFOs east beside the network ports, the host ports west, AHB south, and
 the clock and test pins at the southwest corner.
 
 ## Status
 
-The design is **not signed off**. The closure run `clean-b5338d7`
-(`make signoff` from a clean clone of b5338d7, 8 threads) met setup and
-hold in every mode at SS and FF, and its sign-off ended
-`SIGNOFF FAIL a2a_seq (not signed off): 26 passed; failed: electrical`,
-on slew at 18 pins at SS and 13 at FF, up to 6 ps over the 320 ps limit,
-behind two placement repair buffers with 63 and 67 loads. Its
-continuation `incr-e986e9c` (the same build carried to e986e9c, where
-make reran the repair after routing, the final stage, GDS, SPEF, views,
-the whole sign-off and the own scripts) swaps the drivers of such nets to
-SLVT. Its sign-off ended the same way, with 7 pins over at FF only, the
-worst 321.9 ps, all loads of one net (listed in signoff/pending). The
-die goals, slack (81 of 81), grid, lvs, drc, gatesim (24 of 24), equiv,
-rtl, bench, coverage and mutants (28 of 30) pass. Its own scripts passed
-8 of 10. The two that failed are the sign-off and the view check, on
-views written before e539b56. Records: runs/closure_run.rst. `.ci/run`
-passed on clean clones of b5338d7, a38b7bd and 8b1efda with an empty
-HOME (10 of 10, about 14, 11 and 11 minutes).
+The sign-off passes, but two of the project's own scripts fail, so the
+block is not closed and release 1.0 is not declared. The run
+`clean-36cb123` (`make signoff` from a clean clone of 36cb123, 8 threads)
+ended `SIGNOFF_VERDICT_LINE`. It is the
+first run with a fanout limit of 32 in the placement repair, which took
+the slew misses of `incr-e986e9c` to none (the worst 316.1 ps at SS
+against 320 ps). Setup and hold are met in every mode at SS and FF.
+Records: runs/closure_run.rst.
 
-The commits after e986e9c change the Liberty views (written at the input
-transitions of the functional drivers, e539b56), documents, and the
-repair after routing only in form (8b1efda: one swap procedure for both
-rounds, the same 47 swaps on the routed database of `clean-b5338d7`). The views
-of e539b56, rebuilt on the database of `incr-e986e9c`, are in the view
-paragraph below. No `make signoff` was run from a clean clone of the
-present commit.
+The two own scripts that fail are regressions of the fanout limit:
+
+- The controllers' simulation on the routed netlist fails at SS and FF
+  (68 and 38 errors), because the limit also rebuilt the scan_en tree,
+  and scan_en now reaches the controllers 331 ps after the port instead
+  of 68 ps. The present commit (210758e) buffers scan_en before the limit
+  applies. In the trial `trial-scan-en` that brought scan_en at the
+  controllers back to the figures of `incr-e986e9c` on the repaired
+  database; TRIAL_SENTENCE
+- clk_core's latest clock arrival at SS is 363.9 ps against the
+  specification's 350 ps (the spread is 78.5 ps of 80). One gated branch
+  of 16 flops, padded by the balance stage, came out latest after
+  routing, where the tree step's estimate was the same as on
+  `clean-b5338d7` (346.6 ps routed). The tree needs margin against its
+  routed latency; no fix is made.
+
+No `make signoff` was run from a clean clone of the present commit,
+whose placement repair differs from 36cb123.
 
 | target (the specification's) | measured | run, commit |
 |---|---|---|
-| clk_core 1.125 GHz, setup at SS with OCV, func and capture | +13.6 ps, TNS 0, after 45 threshold swaps on extracted parasitics (-23.5 ps before them) | `clean-b5338d7`, `incr-e986e9c` |
-| clk_net 1.0 GHz, setup at SS, func and capture | +15.5 ps, TNS 0 | `incr-e986e9c` |
-| hold with 8 ps uncertainty, every mode, SS and FF | met: worst +4.1 ps at FF in every mode (an SRAM input), shift +28.8 ps at SS; the hclk crossings in shift get a derived 41 ps margin (*a2a_seq plan*, *Repair margins*); 7,272 hold buffers | `clean-b5338d7`, `incr-e986e9c` |
-| insertion delay at most 350 ps, skew (arrival spread without derates) at most 80 ps | met in func and capture at SS and FF: clk_core 346.6 and 64.1 ps at SS, clk_net 307.5 and 47.7 ps, hclk 142.0 and 21.2 ps; sign-off clocks 27 of 27 | `incr-e986e9c`, `scripts/clock_targets.py` |
-| port budgets 450 / 400 / 1,000 ps from the mean clock arrival | in the SDC of every mode; sign-off sdc, constrained and exceptions pass | CI and `incr-e986e9c` |
-| slew, capacitance, fanout | capacitance passes; slew misses on 7 pins at FF by up to 1.9 ps, all loads of one 63-load net (listed); 28 pins before the driver swaps | `incr-e986e9c`; open |
-| register-by-register match with the RTL | sign-off equiv 6 of 6 | `incr-e986e9c` |
-| gate-level bench on synthesized and final netlists | sign-off gatesim 24 of 24, `early,then=capture` included | `incr-e986e9c` |
-| SLVT at most 35% of cells | 6.1% of 86,548 standard cells (fill and taps left out) | `clean-b5338d7`, `scripts/check_cells.py` |
-| starting utilization 54%, outline 1.6:1, fixed at RTL freeze | 53.98% on the fixed die of 261.02 x 164.758 um (43,005 um2), core 1.600:1; the locked die goals pass | CI and `incr-e986e9c` |
-| clock pins at the southwest corner, pin sides, chains | floorplan and scan check, 24 of 24 items | CI on b5338d7 and `incr-e986e9c` |
-| routing M1 to M7, M8 and M9 power | signals on M2 to M7; 0 router markers, sign-off routing 6 of 6 and drc 3 of 3 | `incr-e986e9c` |
-| static IR drop at most 3% per rail | 1.06% (7.4 mV) on the workload, 90.2 mW, estimates since each SRAM counts at 4 mW | `incr-e986e9c`, sign-off ir |
+| clk_core 1.125 GHz, setup at SS with OCV, func and capture | +5.3 ps, TNS 0, after 102 threshold swaps on extracted parasitics (-26.9 ps before them) | `clean-36cb123` |
+| clk_net 1.0 GHz, setup at SS, func and capture | +16.7 ps, TNS 0 | `clean-36cb123` |
+| hold with 8 ps uncertainty, every mode, SS and FF | met: worst +5.2 ps at FF in every mode, shift +30.7 ps at SS; the hclk crossings in shift get a derived 41 ps margin (*a2a_seq plan*, *Repair margins*); 7,830 hold buffers | `clean-36cb123` |
+| insertion delay at most 350 ps, skew (arrival spread without derates) at most 80 ps | **missed** for clk_core at SS in func and capture: 363.9 ps insertion and 78.5 ps spread; clk_net 311.7 and 70.3 ps, hclk 142.8 and 21.2 ps; FF within both; sign-off clocks 27 of 27 (listed) | `clean-36cb123`, `scripts/clock_targets.py` |
+| port budgets 450 / 400 / 1,000 ps from the mean clock arrival | in the SDC of every mode; sign-off sdc, constrained and exceptions pass | CI and `clean-36cb123` |
+| slew, capacitance, fanout | met: no pin over the slew limit (worst 316.1 ps at SS against 320 ps) after a fanout limit of 32 in the placement repair; capacitance passes | `clean-36cb123` |
+| register-by-register match with the RTL | sign-off equiv 6 of 6 | `clean-36cb123` |
+| gate-level bench on synthesized and final netlists | sign-off gatesim 24 of 24, `early,then=capture` included | `clean-36cb123` |
+| SLVT at most 35% of cells | 6.1% of 88,057 standard cells (fill and taps left out) | `clean-36cb123`, `scripts/check_cells.py` |
+| starting utilization 54%, outline 1.6:1, fixed at RTL freeze | 53.98% on the fixed die of 261.02 x 164.758 um (43,005 um2), core 1.600:1; the locked die goals pass | CI and `clean-36cb123` |
+| clock pins at the southwest corner, pin sides, chains | floorplan and scan check, 24 of 24 items | CI and `clean-36cb123` |
+| routing M1 to M7, M8 and M9 power | signals on M2 to M7; 0 router markers, sign-off routing 6 of 6 and drc 3 of 3 | `clean-36cb123` |
+| static IR drop at most 3% per rail | 1.13% (7.9 mV) on the workload, 90.4 mW, estimates since each SRAM counts at 4 mW | `clean-36cb123`, sign-off ir |
 | round turnaround at most 7 clk_core cycles | 6 cycles, register and internal probes (152 cases incl. P = 768) | bench and `tests/turnaround/run.sh`, CI |
 | egress rate 1.0 word per clk_net cycle at 16, 32, 64 B; 0.75 otherwise | 1.0 and 1.0 | bench `+test=workload`, CI |
-| about 50,000 placed cells | 86,548 routed (7,272 hold buffers included); the plan counts them by unit and class (*a2a_seq plan*, *Size*) | `clean-b5338d7` |
-| clock controllers: two pulses per capture, none in shift, no short pulse | zero delay: pass over 3,400 swept mode switches and both capture selections; routed netlist with SDF: pass at SS and FF, 500 captures with pulses exactly one period apart, but the steady low pulse of clk_core is 437.0 ps at SS against a half period of 444.45 ps (listed) | CI; `tests/clock_controller/routed.sh`, `incr-e986e9c` |
-| scan chains shift and capture | 16 of 16 chains on the routed netlist, both capture selections | `tests/scan/run.sh`, `incr-e986e9c` |
+| about 50,000 placed cells | 88,057 routed (7,830 hold buffers included); the plan counts them by unit and class (*a2a_seq plan*, *Size*, on `clean-b5338d7`) | `clean-36cb123` |
+| clock controllers: two pulses per capture, none in shift, no short pulse | zero delay: pass over 3,400 swept mode switches and both capture selections; routed netlist with SDF: **fails** at SS and FF (68 and 38 errors) with scan_en 331 ps late at the controllers (listed; fix in 210758e, not yet run to the routed netlist) | CI; `tests/clock_controller/routed.sh`, `clean-36cb123` |
+| scan chains shift and capture | 16 of 16 chains on the routed netlist, both capture selections | `tests/scan/run.sh`, `clean-36cb123` |
 | no control output unknown after reset | pass, 3 scenarios, synthesized netlist | `tests/reset_x/run.sh`, CI |
 
 Figures after placement rest on estimated parasitics, and every SRAM
@@ -80,11 +82,8 @@ cells, SPEF per corner, the SDC of each mode and the scan chain list.
 The Liberty views are written at the input transitions that the
 functional drivers give, without the drivers' delay. `make check-views`
 compares each Liberty view with flat timing of the routed block within
-6 ps. Built at e539b56 on the final database of `incr-e986e9c`, the views
-passed, worst 5.33 ps at SS (`host_in_data[2]` input hold) and 4.14 ps at
-FF. The views of `clean-b5338d7` and `incr-e986e9c`, written before
-e539b56 from an ideal input edge, missed at SS by 6.05 ps on
-`host_in_data[19]` input setup.
+6 ps. On `clean-36cb123` the views passed, worst 4.95 ps at SS and
+3.74 ps at FF (`host_in_data[117]` input hold).
 doc/integration.rst says what each view holds and what the chip must
 provide.
 
@@ -133,18 +132,12 @@ checksum of its inputs changes. `build/` is scratch and may be a link.
 
 Every miss stands in `signoff/pending` with its figure.
 
-- Slew misses on 7 pins at FF by up to 1.9 ps (`incr-e986e9c`), all loads
-  of `net9647`, which the placement repair drives with one BUFx10 to 63
-  loads. Its driver is already SLVT and no stronger cell shares its
-  footprint. The cause is the routed tree of such high-fanout nets, which
-  is slower than the global-route estimate (runs/correlation.rst), and
-  the fix belongs in the placement repair as a fanout limit. The trial
-  `trial-fanout32` (the build of `clean-b5338d7` from the placement
-  repair on, with a limit of 32 loads) buffered 635 nets with 2,037
-  buffers there, against 82 nets and 1,111, and read +0.1 / +15.0 ps at
-  global route. Its routing was ended by the memory limit beside the
-  sign-off of `incr-e986e9c`, so it has no extracted figure, and the
-  limit is not in the flow.
+- The routed controller simulation fails on `clean-36cb123` because the
+  fanout limit rebuilt the scan_en tree (above). The fix is committed
+  (210758e) and has not yet been carried through routing in a clean run.
+- clk_core's latest clock arrival at SS is 363.9 ps, over the 350 ps
+  target, on one branch that came out later after routing than the tree
+  step estimated (above). No fix is made.
 - On the routed netlist the controllers' steady low pulses are shorter
   than half a period by the rise and fall difference of the clock paths
   (clk_core 437.0 ps against 444.45 ps at SS); no pulse at a mode switch
@@ -160,7 +153,7 @@ Every miss stands in `signoff/pending` with its figure.
   collective that `STATUS` shows ended with error 5. `+test=reset_status`
   fails on it with every synchronizer a cycle late and passes on the RTL
   with ideal synchronizers (doc/design_review.rst). C4 needs an RTL fix,
-  which is not made.
+  which is not in the design.
 - The run `shapes,then=rx_fill` slows clk_core below clk_net, with
   assertions off, to fill the rx FIFO; it kills the rx FIFO room mutant.
   Two mutants survive, both argued equivalent.
@@ -171,6 +164,7 @@ Every miss stands in `signoff/pending` with its figure.
 
 ## Release 1.0
 
-Not declared. Release 1.0 follows a `make signoff` with SIGNOFF PASS
-from a clean clone of its commit, and the closure run `clean-b5338d7`
-ended `SIGNOFF FAIL` on slew.
+Not declared. `clean-36cb123` gave SIGNOFF PASS from a clean clone of
+its commit, but the routed controller simulation and the clock insertion
+target fail, and release 1.0 waits for a clean run that passes both.
+`signoff run signoff/a2a_seq.toml --release` was not run for that reason.
