@@ -139,8 +139,10 @@ set_false_path -hold -from [get_cells u_rx_fifo.entry_word*] -to [get_clocks clk
 
 # hclk domain, on scan_clk, to clk_core
 set command_syncs [get_pins {u_control_cdc.u_start_sync.u_first/D u_control_cdc.u_abort_sync.u_first/D
-    u_control_cdc.u_hclk_reset_sync.u_first/D u_control_cdc.u_ack_sync.u_first/D}]
-# Start, abort, hclk reset and status acknowledge into two-flop synchronizers: one clk_core period.
+    u_control_cdc.u_hclk_reset_sync.u_first/D u_control_cdc.u_ack_sync.u_first/D
+    u_control_cdc.u_core_reset_echo.u_first/D}]
+# Start, abort, hclk reset, status acknowledge and core reset echo into two-flop synchronizers: one clk_core
+# period.
 set_max_delay 888.8 -ignore_clock_latency -from [get_clocks scan_clk] -to $command_syncs
 # The synchronizers stand in for the hold check.
 set_false_path -hold -from [get_clocks scan_clk] -to $command_syncs

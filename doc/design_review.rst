@@ -14,7 +14,8 @@ Each was checked against the RTL, and the two that held are rows S1 and
 S3. Two faults, C1 and C2, were found later by reading the control
 crossing, and a weakness, C3, by reasoning on its timing while the tests
 for C1 and C2 were written. Working C3 through showed that it reaches no
-port (see the section below) and found C4, which does.
+port (see the sections below) and found C4, which did and is fixed in the
+crossing.
 
 Each covering check is named as a testbench run (``+test=...``), a model
 run or a flow run. The testbench runs and the model exist, and the
@@ -350,7 +351,10 @@ Run results are in the run records.
      - None at the ports. After a release the snapshot cannot change
        before 9.45 ns, and the stale acknowledge has settled by 2.67 ns
        (5.17 ns with one late hclk cycle), so the false match is never
-       used. The short margin stays in the crossing.
+       used. The one exception since the C4 fix is the START echo bit of
+       a START that the reset ended, and a snapshot sent on the false
+       match then differs only in that bit, with no end in either. The
+       short margin stays in the crossing.
      - ``+test=reset_alone`` and ``+test=reset_status`` (minimum-length
        core resets in quarter clk_core steps after the last word), which
        see nothing lost, repeated or stuck, also with every synchronizer a
@@ -365,13 +369,23 @@ Run results are in the run records.
        synchronizers the toggle is absorbed during the reset with 2.33 ns
        to spare, less than one hclk cycle.
      - low
-     - open (the RTL is frozen)
-     - ``+test=reset_status``, whose last part asserts the reset 10 to
-       3.1 ns before START's accepting edge in 100 ps steps. It passes
-       with ideal synchronizers (47 STARTs held, 23 ended with
-       ``ERROR`` = 5, seeds 1 and 2) and fails with every synchronizer a
-       cycle late (``+sync_slow=100``), where STARTs met 8.0, 7.8 and
-       7.7 ns after the reset ran at the ports with ``STATUS`` = 0x500
+     - Fixed. The core takes ``core_in_reset`` back through a synchronizer
+       of its own with no reset (``u_core_reset_echo``) and ignores a
+       START toggle edge while that echo is high. A START that the hclk
+       side ends with ``ERROR`` = 5 is then absorbed, and a held START
+       arrives at least 2.5 ns after the echo clears, for every
+       resolution of the synchronizers (see the section below).
+     - ``tests/reset_status/run.sh``, which runs ``+test=reset_status``
+       with ideal synchronizers and with late ones. Its last part asserts
+       the reset 10 to 3.1 ns before START's accepting edge in 100 ps
+       steps. Before the fix it passed with ideal synchronizers (47 STARTs
+       held, 23 ended with ``ERROR`` = 5, seeds 1 and 2) and failed with
+       every synchronizer a cycle late (``+sync_slow=100``, seeds 1 and
+       2), where STARTs met 8.0, 7.8 and 7.7 ns after the reset ran at
+       the ports with ``STATUS`` = 0x500. The script also runs all but
+       one synchronizer late, and a random draw per change in the control
+       crossing alone (``+sync_slow=50``, seeds 1 to 6). Of its 13 runs,
+       6 failed before the fix and all 13 pass after it
 
 The second review's other four cases did not hold for the design. S2, a
 START toggle that a core reset alone would replay, does not occur because
@@ -421,7 +435,7 @@ bounds of each event of the status crossing around the release.
    * - a held or new START leaves the hclk side
      - +6.78 ns or later
    * - the core's START echo bit changes, the first change of the snapshot
-     - +9.45 ns or later
+     - +9.45 ns or later (for a START that the reset ended, see below)
 
 With ideal synchronizers the stale acknowledge comes 1.61 ns before the
 first send. One late cycle in the hclk status synchronizer moves both
@@ -437,5 +451,107 @@ and the hclk side takes that snapshot once and drops it, because it is
 idle. A START whose toggle left the hclk side before that side saw the
 reset changes the echo bit during the reset, by -0.55 ns. Only when
 ``core_in_reset`` resolves late can that change come after the release,
-and that is fault C4, which shows at the ports on its own.
+by +2.83 ns. That was fault C4, and the core now absorbs such a START
+(next section). Its echo bit still changes, so a stale acknowledge can
+let the core send a second snapshot before the hclk side has taken the
+first. The two differ only in the echo bit, and both are idle with no end
+and no error. Whichever the hclk side takes, or a mix of the two, changes
+nothing in the AHB registers, because they ignore an idle snapshot and
+end a collective only on the end bit.
+
+Why a START that a core reset ended never runs
+----------------------------------------------
+
+The hclk side ends a START with ``ERROR`` = 5 when it sees
+``core_in_reset`` while BUSY, and no START leaves while it sees that
+level. The latest START that it ends therefore leaves on the hclk edge on
+which ``core_in_reset`` rises. Before the fix the core dropped a START
+toggle edge only while its own reset lasted, and with late synchronizers
+that START reached the core after the release. The core now also ignores
+START edges while ``core_reset_echo``, its copy of ``core_in_reset``, is
+high.
+
+The table takes the same minimum-length reset as above, with its pins
+rising at T. The late column has every synchronizer resolve one cycle
+late. The run column is the case that failed before the fix
+(``+sync_slow=100``, seed 1, reset asserted 8.0 ns before START's
+accepting edge), after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - ideal
+     - late
+     - run
+   * - ``core_in_reset`` rises, and the latest START that the hclk side
+       ends leaves
+     - by -4.11 ns
+     - by -1.61 ns
+     - -2.00 ns
+   * - ``core_reset_echo`` rises
+     - by -2.33 ns
+     - by +1.06 ns
+     - +0.57 ns
+   * - the core leaves reset (second clk_core edge after T)
+     - +0.89 to +1.78 ns
+     - +0.89 to +1.78 ns
+     - +1.46 ns
+   * - that START would raise ``start_pulse``
+     - by -0.55 ns
+     - by +2.83 ns
+     - +2.35 ns, ignored
+   * - ``core_in_reset`` falls
+     - +4.28 ns or later
+     - +6.78 ns or later
+     - +8.00 ns
+   * - ``core_reset_echo`` falls
+     - +5.17 ns or later
+     - +8.56 ns or later
+     - +10.34 ns
+   * - a held START leaves the hclk side, one hclk cycle after
+       ``core_in_reset`` falls
+     - +6.78 ns or later
+     - +9.28 ns or later
+     - none held
+
+Each synchronizer can resolve in its first or its second cycle,
+independently of the others, and three cases cover every START.
+
+- A START that leaves on the edge on which ``core_in_reset`` rises. Its
+  toggle and ``core_in_reset`` change on the same hclk edge, and we take
+  both to reach the first stages of their synchronizers before the same
+  clk_core edge. The toggle then passes one more flop (``start_late``)
+  than the echo, so the echo is high on the edge that would raise
+  ``start_pulse``, even when the START synchronizer resolves a cycle
+  before the echo synchronizer. The echo stays high until +5.17 ns at the
+  earliest, long after that edge.
+- A START that leaves one hclk cycle or more before that edge. It would
+  raise ``start_pulse`` at most 4.44 ns after it leaves, which is by
+  +0.33 ns with late synchronizers, while the core stays in reset until
+  +0.89 ns at least. It is absorbed in the reset as before the fix, or it
+  arrives before the reset, and the reset then ends the collective that
+  it began.
+- A held or new START. It leaves at least one hclk cycle after
+  ``core_in_reset`` falls and needs more than 2.67 ns to raise
+  ``start_pulse``. The echo falls at most 2.67 ns after ``core_in_reset``,
+  so the START arrives at least 2.5 ns after the echo has cleared.
+
+The margin of the first case is that one flop. The two crossings are
+each bounded to 888.8 ps, and if their routed delays differed by enough
+to put them on different clk_core edges, a late resolution of the echo
+on top of that would let the START through. The routed delays of these
+two paths have not been compared.
+
+The echo follows ``core_in_reset``, which ``hresetn`` clears, so it never
+holds START off for longer than the hclk side sees the core in reset. A
+longer core reset only adds margin to the second case. With the fix the
+sweep gives 21 held and 49 ended STARTs with every synchronizer late,
+and the same with the START or the echo synchronizer alone resolving in
+its first cycle (20 held and 50 ended with the START synchronizer
+early). With only the hclk side's core reset synchronizer early it gives
+48 held and 22 ended, close to the ideal 47 and 23. A random draw per
+change in the control crossing alone passes at seeds 1 to 6, where the
+RTL before the fix failed at seeds 2, 3 and 5 (STARTs met 7.9, 8.3 and
+7.6 ns after the reset ran at the ports).
 

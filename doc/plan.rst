@@ -836,8 +836,11 @@ its port flop with the asynchronously cleared output of its domain's
 synchronizer, so the port refuses transfers from the moment a reset is
 asserted. ``control_cdc`` passes a "core in reset" level to the hclk side
 and an "hclk in reset" level to the core, where it aborts the collective
-with error 5. In test modes the synchronizers pass the reset pins
-directly.
+with error 5. The core also takes the hclk side's "core in reset" level
+back through a synchronizer of its own and ignores START while it is
+high. A START that left the hclk side before that side saw a core reset
+is ended there with error 5, and its toggle can reach the core after the
+release. In test modes the synchronizers pass the reset pins directly.
 
 Datapath flops have no reset and control flops a synchronous one. A reset
 pulse of any length holds each synchronizer's output low for the pulse
@@ -921,7 +924,7 @@ one period of its destination clock.
      - hclk
      - toggle, qualified data, level
      - 2.5 ns
-   * - hclk reset level
+   * - hclk reset level, core reset level returned
      - hclk
      - clk_core
      - level

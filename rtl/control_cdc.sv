@@ -5,6 +5,8 @@
 // next one is sent only after the hclk side has echoed the request. Each
 // side also tells the other that it is in reset, and the toggle receivers
 // keep tracking through their own reset so that no edge appears at release.
+// The core also takes back the hclk side's view of its reset, and ignores
+// START until that view has cleared.
 module control_cdc (
   input  logic        hclk,
   input  logic        hrst_n,
@@ -66,6 +68,7 @@ module control_cdc (
   logic                   abort_seen;
   logic                   abort_edge;
   logic                   core_resetting;
+  logic                   core_reset_echo;
   logic                   busy_before;
   logic                   ended;
   logic                   ended_now;
@@ -168,6 +171,18 @@ module control_cdc (
     .q     (hclk_in_reset)
   );
 
+  // A START that left the hclk side before it saw the core reset has been
+  // ended there with ERROR = 5, and its toggle can arrive after the release.
+  // The echo holds START off until the hclk side has seen the release. It has
+  // no reset, because a clear by the core reset would open that window for two
+  // cycles after the release.
+  sync_bit u_core_reset_echo (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (core_in_reset),
+    .q     (core_reset_echo)
+  );
+
   always_ff @(posedge clk) begin
     start_late <= start_synced;
     start_seen <= start_late;
@@ -175,7 +190,7 @@ module control_cdc (
     abort_seen <= abort_late;
   end
 
-  assign start_edge = (start_late ^ start_seen) & rst_n & ~hclk_in_reset;
+  assign start_edge = (start_late ^ start_seen) & rst_n & ~hclk_in_reset & ~core_reset_echo;
   assign abort_edge = (abort_late ^ abort_seen) & rst_n & ~hclk_in_reset;
 
   always_ff @(posedge clk) begin

@@ -111,3 +111,32 @@ core as fixed dimensions rather than from each synthesis.
 ``signoff run --only design,bench`` passed on each commit (18 of 18).
 Equivalence and the register match with the RTL are judged by the next
 closure run.
+
+A third change after freeze fixes review row C4 of the design review, a
+START that a minimum-length core reset ended with error 5 but that the
+core still ran when ``core_in_reset`` resolved a cycle late. Its reason
+is the failing run ``tests/reset_status/run.sh`` (6 of 13 runs failed on
+the RTL before it, 13 of 13 pass after it). ``control_cdc`` gains one
+two-flop ``sync_bit`` (``u_core_reset_echo``) and one term in
+``start_edge``. ``make synth`` on the RTL before and after it gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - cells, macros included
+     - 75,278
+     - 74,341
+   * - chip area
+     - 21,990.2 um2
+     - 21,940.3 um2
+   * - flops
+     - 21,140
+     - 21,142
+
+The two flops are the new synchronizer, and the rest of the difference is
+ABC mapping the changed netlist differently. The change was not laid
+out, so the utilization on the fixed outline (53.86% from this area) is
+an estimate.

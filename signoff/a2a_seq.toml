@@ -98,6 +98,11 @@ from = ["u_control_cdc.core_resetting", "u_control_cdc.hclk_resetting"]
 reason = "each side's in-reset level crosses into a two-flop sync_bit, and a reset lasts at least four hclk periods, so the level is seen"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_control_cdc.u_core_reset_sync.u_second"]
+reason = "core_in_reset, the hclk side's view of the core reset, returns to clk_core through a two-flop sync_bit, which holds START off until that view has cleared"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_tx_fifo.entry_word*", "u_rx_fifo.entry_word*"]
 reason = "an entry is written once and read only after its write pointer has passed the reader's synchronizer, so the read select follows the synchronized Gray pointer"

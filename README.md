@@ -41,8 +41,10 @@ transitions of the functional drivers, e539b56), documents, and the
 repair after routing only in form (8b1efda: one swap procedure for both
 rounds, the same 47 swaps on the routed database of `clean-b5338d7`). The views
 of e539b56, rebuilt on the database of `incr-e986e9c`, are in the view
-paragraph below. No `make signoff` was run from a clean clone of the
-present commit.
+paragraph below. The fix of review row C4 then adds one synchronizer
+(two flops) to `control_cdc`, so the RTL no longer matches the netlists
+and layout of those runs. No `make signoff` was run from a clean clone of
+the present commit.
 
 | target (the specification's) | measured | run, commit |
 |---|---|---|
@@ -154,13 +156,17 @@ Every miss stands in `signoff/pending` with its figure.
   budgets count from (runs/hold_buffers.rst). The fix belongs in the
   clock tree and is not built.
 - Review row C3, a short acknowledge margin after a core reset, shows at
-  no port, because nothing changes the status snapshot while a stale
-  acknowledge can arrive. Row C4, a START that meets a minimum-length
-  core reset while `core_in_reset` resolves one hclk cycle late, runs a
-  collective that `STATUS` shows ended with error 5. `+test=reset_status`
-  fails on it with every synchronizer a cycle late and passes on the RTL
-  with ideal synchronizers (doc/design_review.rst). C4 needs an RTL fix,
-  which is not made.
+  no port, because nothing but an idle snapshot's START echo bit changes
+  while a stale acknowledge can arrive. Row C4, a START that met a
+  minimum-length core reset while `core_in_reset` resolved one hclk cycle
+  late and then ran a collective that `STATUS` showed ended with error 5,
+  is fixed in `control_cdc`: the core ignores START while its own copy of
+  `core_in_reset` is high. `tests/reset_status/run.sh` runs
+  `+test=reset_status` with ideal and with late synchronizers. It failed
+  6 of its 13 runs before the fix and passes 13 of 13 after it, but it is
+  not in design.json or CI (doc/design_review.rst). The fix came after
+  the closure runs and was only synthesized, so no layout or netlist
+  check has seen it.
 - The run `shapes,then=rx_fill` slows clk_core below clk_net, with
   assertions off, to fill the rx FIFO; it kills the rx FIFO room mutant.
   Two mutants survive, both argued equivalent.
