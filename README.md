@@ -32,7 +32,7 @@ The two own scripts that fail are regressions of the fanout limit:
 - The controllers' simulation on the routed netlist fails at SS and FF
   (68 and 38 errors), because the limit also rebuilt the scan_en tree,
   and scan_en now reaches the controllers 331 ps after the port instead
-  of 68 ps. The present commit (210758e) buffers scan_en before the limit
+  of 68 ps. Commit 210758e buffers scan_en before the limit
   applies. In the trial `trial-scan-en` that brought scan_en at the
   controllers back to the figures of `incr-e986e9c` on the repaired
   database; TRIAL_SENTENCE
@@ -44,7 +44,9 @@ The two own scripts that fail are regressions of the fanout limit:
   routed latency; no fix is made.
 
 No `make signoff` was run from a clean clone of the present commit,
-whose placement repair differs from 36cb123.
+whose placement repair differs from 36cb123, and whose RTL adds the fix of
+review row C4 (one two-flop synchronizer in `control_cdc`), so the RTL no
+longer matches the netlists and layout of the runs above.
 
 | target (the specification's) | measured | run, commit |
 |---|---|---|
@@ -147,13 +149,17 @@ Every miss stands in `signoff/pending` with its figure.
   budgets count from (runs/hold_buffers.rst). The fix belongs in the
   clock tree and is not built.
 - Review row C3, a short acknowledge margin after a core reset, shows at
-  no port, because nothing changes the status snapshot while a stale
-  acknowledge can arrive. Row C4, a START that meets a minimum-length
-  core reset while `core_in_reset` resolves one hclk cycle late, runs a
-  collective that `STATUS` shows ended with error 5. `+test=reset_status`
-  fails on it with every synchronizer a cycle late and passes on the RTL
-  with ideal synchronizers (doc/design_review.rst). C4 needs an RTL fix,
-  which is not in the design.
+  no port, because nothing but an idle snapshot's START echo bit changes
+  while a stale acknowledge can arrive. Row C4, a START that met a
+  minimum-length core reset while `core_in_reset` resolved one hclk cycle
+  late and then ran a collective that `STATUS` showed ended with error 5,
+  is fixed in `control_cdc`: the core ignores START while its own copy of
+  `core_in_reset` is high. `tests/reset_status/run.sh` runs
+  `+test=reset_status` with ideal and with late synchronizers. It failed
+  6 of its 13 runs before the fix and passes 13 of 13 after it, but it is
+  not in design.json or CI (doc/design_review.rst). The fix came after
+  the closure runs and was only synthesized, so no layout or netlist
+  check has seen it.
 - The run `shapes,then=rx_fill` slows clk_core below clk_net, with
   assertions off, to fill the rx FIFO; it kills the rx FIFO room mutant.
   Two mutants survive, both argued equivalent.
