@@ -23,12 +23,13 @@ step() {
 order+=(signoff-bench)
 step signoff-bench signoff run signoff/a2a_seq.toml --only lock,design,bench,coverage,mutants -j "$threads" &
 
-order+=(lanes-8 model-tests clock-controllers turnaround)
+order+=(lanes-8 model-tests clock-controllers turnaround reset-status)
 {
     step lanes-8 bash tests/lanes/run.sh 8
     step model-tests /usr/bin/python3 -m pytest -q tests/test_a2a_model.py
     step clock-controllers bash tests/clock_controller/run.sh
     step turnaround bash tests/turnaround/run.sh
+    step reset-status bash tests/reset_status/run.sh build/reset_status
 } &
 
 # The flow stops at the legalized stitched placement. The checks of that database then run together, each

@@ -114,7 +114,7 @@ where it lies.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench sign-off (lock, design, bench, coverage, mutants), reference model tests, 8-lane bench, controller netlist simulation, turnaround script, flow to the stitched placement legalized as it stands (`make legal`), checks in every mode, four-state reset simulation, early sign-off, floorplan and scan check on that database; the three groups run side by side; closes with `N passed, N failed` |
+| `make ci` | the test command: bench sign-off (lock, design, bench, coverage, mutants), reference model tests, 8-lane bench, controller netlist simulation, turnaround script, the reset_status run with ideal and late synchronizers, flow to the stitched placement legalized as it stands (`make legal`), checks in every mode, four-state reset simulation, early sign-off, floorplan and scan check on that database; the three groups run side by side; closes with `N passed, N failed` |
 | `make detail` | synthesis, floorplan, macros, pins, scan flops, power grid, global placement, clock gates, scan chains, repair and detailed placement into `build/a2a_seq/` |
 | `make final`, `make gds` | clock trees, hold repair, global and detailed routing, the repair on the routed database, fill, the final database, DEF and netlists, and the GDS |
 | `make eco` | repair on the routed database, in the chain to the final database: extraction with the kit's rules, then LVT cells on setup paths under 5 ps swapped to their SLVT twins, which keep every pin and wire (the plan, *Repair margins*) |
@@ -156,8 +156,9 @@ Every miss stands in `signoff/pending` with its figure.
   is fixed in `control_cdc`: the core ignores START while its own copy of
   `core_in_reset` is high. `tests/reset_status/run.sh` runs
   `+test=reset_status` with ideal and with late synchronizers. It failed
-  6 of its 13 runs before the fix and passes 13 of 13 after it, but it is
-  not in design.json or CI (doc/design_review.rst). The fix came after
+  6 of its 13 runs before the fix and passes 13 of 13 after it. It is not
+  in design.json, which holds the bench's twelve runs, so CI runs it
+  (doc/design_review.rst). The fix came after
   the closure runs and was only synthesized, so no layout or netlist
   check has seen it.
 - The run `shapes,then=rx_fill` slows clk_core below clk_net, with
