@@ -210,6 +210,46 @@ typical-only SRAM model, so they are estimates.
      - not routed (stopped by the memory limit)
      - 2,037 buffers in 635 nets at the placement repair
      - *Closure run*
+   * - ``clean-effd88d``
+     - effd88d
+     - ``make signoff`` on a clean clone, 8 threads: GDS, views, whole sign-off, own scripts
+     - +5.3 / 0 (sign-off, SS, func and capture); -26.9 / -160.7 before the repair after routing
+     - +16.7 / 0
+     - +5.2 in every mode at FF; shift +30.7 at SS; 7,830 hold buffers
+     - 0
+     - 0 router markers; drc 3 of 3; no slew miss; electrical failed on the stale slew row
+     - 88,057 cells, 6.1% SLVT, 103 swaps (1 for slew); own scripts 7 of 10
+     - *Closure run*
+   * - ``clean-36cb123``
+     - 36cb123
+     - ``make signoff`` on a clean clone, 8 threads: GDS, views, whole sign-off, own scripts
+     - RUN10_SETUP_CORE
+     - RUN10_SETUP_NET
+     - RUN10_HOLD
+     - 0
+     - RUN10_ROUTE
+     - RUN10_CELLS
+     - *Closure run*
+   * - ``trial-scan-en``
+     - working tree of 36cb123 with the placement repair of 210758e (one comment line differs)
+     - placement repair to the final database on the build of ``clean-b5338d7``, 4 threads
+     - TRIAL_SETUP
+     - not separated
+     - TRIAL_HOLD
+     - TRIAL_OVERFLOW
+     - TRIAL_ROUTE
+     - TRIAL_CELLS
+     - *Closure run*
+   * - ``ci-e7f8435``
+     - e7f8435
+     - ``.ci/run`` on a clean clone with an empty HOME, beside the routing of ``clean-36cb123``
+     - not reported by CI
+     - not reported by CI
+     - not reported
+     - not routed
+     - not routed
+     - 11 of 11 steps in about 14 minutes
+     - this table
    * - ``ci-ca1b286``
      - ca1b286
      - ``make ci THREADS=6`` on a clean clone with an empty HOME, beside the closure run

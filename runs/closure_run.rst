@@ -370,3 +370,30 @@ at the tree or balance step. It is not made.
 Goals, gatesim 24 of 24, equiv 6 of 6, mutants 28 of 30, drc, lvs and
 grid pass. IR drop 1.13% and power 90.4 mW are estimates. The view
 check passed, worst 4.95 ps at SS and 3.74 ps at FF.
+
+Trial trial-scan-en
+-------------------
+
+``trial-scan-en`` ran the placement repair of 210758e, which buffers
+scan_en in a pass of its own before the fanout limit applies, from the
+stitched placement of ``clean-b5338d7`` through the clock tree stages at
+4 threads. Its copy of ``flow/repair.tcl`` differed from the commit in
+one comment line. The first pass buffered 82 nets with 1,111 buffers,
+as the repair of ``incr-e986e9c`` did, and the second buffered 553
+fanout violations with 903 buffers. The repair stage's report of scan_en
+at the controllers, with the placement estimate::
+
+    u_clock_net.u_scan_enable/D (DFFASRHQNx1_ASAP7_75t_L)    INF   90.4    INF (MET)
+    u_clock_core.u_scan_trigger/D (DFFASRHQNx1_ASAP7_75t_L)    INF   86.2    INF (MET)
+    u_clock_net.u_scan_trigger/D (DFFASRHQNx1_ASAP7_75t_L)    INF   81.5    INF (MET)
+    u_clock_core.u_scan_enable/D (DFFASRHQNx1_ASAP7_75t_L)    INF   55.3    INF (MET)
+
+These equal the figures of the repaired database of ``incr-e986e9c``
+to 0.1 ps, against 386.0 to 415.4 ps on ``clean-effd88d``. The tree
+stages then read setup +1.0 ps and hold +12.6 ps after the func hold
+repair, with 6,078 func hold buffers (5,920 on ``clean-b5338d7``, 6,296
+on ``clean-effd88d``) and the same worst derated tree latency as
+``clean-b5338d7`` (349.1 ps). The trial was stopped before global
+routing, so that its detailed routing would not share the memory with
+``clean-36cb123``, and the routed controller simulation has not been
+run on this repair.

@@ -59,7 +59,7 @@ longer matches the netlists and layout of the runs above.
 | register-by-register match with the RTL | sign-off equiv 6 of 6 | `clean-36cb123` |
 | gate-level bench on synthesized and final netlists | sign-off gatesim 24 of 24, `early,then=capture` included | `clean-36cb123` |
 | SLVT at most 35% of cells | 6.1% of 88,057 standard cells (fill and taps left out) | `clean-36cb123`, `scripts/check_cells.py` |
-| starting utilization 54%, outline 1.6:1, fixed at RTL freeze | 53.98% on the fixed die of 261.02 x 164.758 um (43,005 um2), core 1.600:1; the locked die goals pass | CI and `clean-36cb123` |
+| starting utilization 54%, outline 1.6:1, fixed at RTL freeze | 53.98% on the fixed die of 261.02 x 164.758 um (43,005 um2), core 1.600:1; the locked die goals pass; 53.86% with the C4 fix (CI on e7f8435) | `clean-36cb123`, `ci-e7f8435` |
 | clock pins at the southwest corner, pin sides, chains | floorplan and scan check, 24 of 24 items | CI and `clean-36cb123` |
 | routing M1 to M7, M8 and M9 power | signals on M2 to M7; 0 router markers, sign-off routing 6 of 6 and drc 3 of 3 | `clean-36cb123` |
 | static IR drop at most 3% per rail | 1.13% (7.9 mV) on the workload, 90.4 mW, estimates since each SRAM counts at 4 mW | `clean-36cb123`, sign-off ir |
