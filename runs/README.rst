@@ -232,13 +232,13 @@ typical-only SRAM model, so they are estimates.
      - *Closure run*
    * - ``trial-scan-en``
      - working tree of 36cb123 with the placement repair of 210758e (one comment line differs)
-     - placement repair to the final database on the build of ``clean-b5338d7``, 4 threads
-     - TRIAL_SETUP
+     - placement repair to the clock tree stages on the build of ``clean-b5338d7``, 4 threads
+     - +1.0 (estimate after the tree)
      - not separated
-     - TRIAL_HOLD
-     - TRIAL_OVERFLOW
-     - TRIAL_ROUTE
-     - TRIAL_CELLS
+     - +12.6 (estimate); 6,078 func hold buffers
+     - not routed
+     - not routed
+     - 1,111 and 903 buffers in the two repair passes; scan_en at the controllers 55.3 to 90.4 ps
      - *Closure run*
    * - ``ci-e7f8435``
      - e7f8435

@@ -35,7 +35,9 @@ The two own scripts that fail are regressions of the fanout limit:
   of 68 ps. Commit 210758e buffers scan_en before the limit
   applies. In the trial `trial-scan-en` that brought scan_en at the
   controllers back to the figures of `incr-e986e9c` on the repaired
-  database; TRIAL_SENTENCE
+  database (55.3 to 90.4 ps with the placement estimate, against up to
+  415.4 ps). The trial was not routed, so the routed controller
+  simulation has not yet been run on that repair.
 - clk_core's latest clock arrival at SS is 363.9 ps against the
   specification's 350 ps (the spread is 78.5 ps of 80). One gated branch
   of 16 flops, padded by the balance stage, came out latest after
