@@ -332,9 +332,39 @@ which the balance stage had padded with one delay cell because the
 placement estimate put it early. The tree step's own estimate was the
 same as on ``clean-b5338d7`` (worst derated source latency 349.3 ps
 against 349.1 ps), so the difference arises in routing, on a tree whose
-latest arrival was already 346.6 ps on ``incr-e986e9c``. The routed tree
-rides on the target within the estimate's error, and a fix needs margin
-at the tree or balance step. It is not made.
+latest arrival was already 346.6 ps on ``incr-e986e9c``.
+
+The latest rise arrival at the loads of each of the 1,139 clk_core gates
+at SS, without derates, with the placement estimate on the balanced
+tree (what the balance step sees) and with the extracted SPEF on the
+final database, gives the error of the estimate branch by branch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - routed less estimate, mean
+     - 99th percentile
+     - worst
+     - latest, estimate / routed
+   * - ``incr-e986e9c``
+     - -2.1 ps
+     - +15.0 ps
+     - +16.3 ps
+     - 356.2 / 346.6 ps
+   * - ``clean-effd88d``
+     - -1.4 ps
+     - +27.5 ps
+     - +29.0 ps
+     - 357.1 / 363.9 ps
+
+On ``clean-effd88d`` the gates that came out latest (``_122422__group18``,
+``_122407__group3``, ``_122426__group16`` and others near x = 80 to
+90 um, y = 40 to 63 um) were estimated at 333.5 to 335.3 ps and routed
+27 to 29 ps later. The estimate is unbiased on average but misses single
+branches by up to 29 ps either way, and the tree has no margin for that.
+The fix belongs in the clock wire estimate or in a margin at the balance
+step, and needs a run from the tree stage. It is not made.
 
 .. list-table::
    :header-rows: 1
