@@ -337,7 +337,8 @@ latest arrival was already 346.6 ps on ``incr-e986e9c``.
 The latest rise arrival at the loads of each of the 1,139 clk_core gates
 at SS, without derates, with the placement estimate on the balanced
 tree (what the balance step sees) and with the extracted SPEF on the
-final database, gives the error of the estimate branch by branch:
+final database (``scripts/clock_estimate.sh``), gives the error of the
+estimate branch by branch:
 
 .. list-table::
    :header-rows: 1
