@@ -1320,6 +1320,14 @@ see these nets coming; a limit of 32 keeps every net in the range whose
 routed slew stayed clear, for 926 more buffers at placement on the
 trial ``trial-fanout32`` (2,037 in 635 nets, against 1,111 in 82).
 
+The limit does not apply to scan_en. The repair buffers scan_en with its
+case analysis lifted, and under the limit its 22,000 loads became a deep
+tree that put the clock controllers' scan_en pins 331 ps behind the port
+on run ``clean-effd88d`` (68 ps on ``incr-e986e9c``), which broke the
+controllers' routed simulation. scan_en is therefore buffered in a first
+pass without the limit, and the second pass, with the case analysis
+back, leaves its tree alone.
+
 Port budgets
 ------------
 
