@@ -320,9 +320,14 @@ without constraints from the port at SS, scan_en reached
 ``u_clock_core.u_scan_trigger`` in 331.1 ps on the routed database,
 against 68.1 ps at the worst controller pin of ``incr-e986e9c``. With the
 placement estimate on the repaired database it was 415.4 ps against
-90.4 ps. The controllers sample scan_en against scan_clk, and the
-simulation sweeps that phase, so a late scan_en moves some switches by
-half a scan_clk period.
+90.4 ps. The interface lets the tester change scan_en anywhere in the
+first half of a scan_clk period, and the simulation moves it up to 25 ps
+before scan_clk falls. The controllers' scan_clk reaches them about
+74 ps after the port, so a scan_en that takes much longer than that is
+taken half a scan_clk period late. This margin is small on every run:
+on ``incr-e986e9c`` scan_en came 68.1 ps after the port against 73.8 ps
+for the scan_clk rise, and no check holds the two together except the
+routed simulation.
 
 *Clock insertion.* ``scripts/clock_targets.py`` read clk_core at SS at
 363.9 ps latest arrival against the specification's 350 ps, with the
