@@ -139,6 +139,10 @@ Every miss stands in `signoff/pending` with its figure.
 - The routed controller simulation fails on `clean-36cb123` because the
   fanout limit rebuilt the scan_en tree (above). The fix is committed
   (210758e) and has not yet been carried through routing in a clean run.
+  The margin is small even then: the interface lets scan_en change until
+  the middle of a scan_clk period, and on `incr-e986e9c` scan_en reached
+  the controllers 68.1 ps after the port against 73.8 ps for scan_clk.
+  Only the routed simulation holds the two together.
 - clk_core's latest clock arrival at SS is 363.9 ps, over the 350 ps
   target, on one branch that came out later after routing than the tree
   step estimated (above). No fix is made.
