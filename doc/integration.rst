@@ -14,18 +14,19 @@ what the NIC and the chip must provide, and which view holds what.
 
 Figures below come from run ``clean-effd88d`` (``make signoff`` from a
 clean clone of effd88d, 8 threads) and its sign-off, unless they name
-another run. The design is not signed off (see the README). That run
-ended ``SIGNOFF FAIL a2a_seq (not signed off): 26 passed; failed:
-electrical; not applicable: lock, frozen, antenna, rebuilt, levels,
-faults, record``. Setup and hold were met in every mode and corner, and
-no pin was over the slew limit (the worst 316.1 ps at SS against 320 ps).
-The electrical check failed only because the slew miss of earlier runs
-is still listed as pending and no longer occurs. Two of the project's own
-scripts failed as well. The insertion delay of clk_core at SS is 363.9 ps
-against the specification's 350 ps (func and capture), and the simulation
-of the clock controllers on the routed netlist, at SS and FF, let
-scan_clk pulses through outside shift and lost others in shift. Every
-figure that rests on the typical-only SRAM model is an estimate.
+another run. Run ``clean-36cb123``, a clean run of the commit that drops
+the stale slew row from the pending list, built the same netlist and
+parasitics and ended ``SIGNOFF PASS a2a_seq: 27 passed; not applicable:
+lock, frozen, antenna, rebuilt, levels, faults, record``. Setup and hold
+were met in every mode and corner, and no pin was over the slew limit
+(the worst 316.1 ps at SS against 320 ps). The block is not yet released
+(see the README), because two of the project's own scripts fail on that
+layout. The insertion delay of clk_core at SS is 363.9 ps against the
+specification's 350 ps (func and capture), and the simulation of the
+clock controllers on the routed netlist, at SS and FF, let scan_clk
+pulses through outside shift and lost others in shift, because scan_en
+reached the controllers late. Every figure that rests on the
+typical-only SRAM model is an estimate.
 
 Delivered views
 ---------------

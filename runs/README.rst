@@ -223,12 +223,12 @@ typical-only SRAM model, so they are estimates.
    * - ``clean-36cb123``
      - 36cb123
      - ``make signoff`` on a clean clone, 8 threads: GDS, views, whole sign-off, own scripts
-     - RUN10_SETUP_CORE
-     - RUN10_SETUP_NET
-     - RUN10_HOLD
+     - +5.3 / 0 (sign-off, SS, func and capture); -26.9 / -160.7 before the repair after routing
+     - +16.7 / 0
+     - +5.2 in every mode at FF; shift +30.7 at SS; 7,830 hold buffers
      - 0
-     - RUN10_ROUTE
-     - RUN10_CELLS
+     - 0 router markers; drc 3 of 3; no slew miss; SIGNOFF PASS
+     - 88,057 cells, 6.1% SLVT, 103 swaps; layout equal to ``clean-effd88d``; own scripts 8 of 10
      - *Closure run*
    * - ``trial-scan-en``
      - working tree of 36cb123 with the placement repair of 210758e (one comment line differs)

@@ -407,6 +407,29 @@ Goals, gatesim 24 of 24, equiv 6 of 6, mutants 28 of 30, drc, lvs and
 grid pass. IR drop 1.13% and power 90.4 mW are estimates. The view
 check passed, worst 4.95 ps at SS and 3.74 ps at FF.
 
+Run clean-36cb123
+-----------------
+
+``clean-36cb123`` is ``make signoff`` on a clean clone of 36cb123 at 8
+threads. The commit differs from effd88d only in documents, the slew
+analysis script and the pending list, so make built the same design:
+the final netlist has the same checksum (md5 a97f2bd8ea47), and the
+SPEF files differ only in their date line. The stage logs repeat those
+of ``clean-effd88d`` line for line (-26.9 ps extracted, 102 setup swaps,
+one slew swap, +5.3 ps). The sign-off::
+
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        81 of 81 items passed
+    SIGNOFF PASS a2a_seq: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels,
+    faults, record
+
+Lock is not applicable because the run's clone has no copy of the
+locked limits beside it to compare; ``signoff lock`` in the working
+repository passes. The own scripts passed 8 of 10, with the two
+misses of ``clean-effd88d`` unchanged: the routed controller simulation
+(68 errors at SS, 38 at FF) and clk_core insertion at SS (363.9 ps).
+The figures of this run are in runs/signoff.csv. The run took 2 h 59 min.
+
 Trial trial-scan-en
 -------------------
 

@@ -21,11 +21,16 @@ the clock and test pins at the southwest corner.
 The sign-off passes, but two of the project's own scripts fail, so the
 block is not closed and release 1.0 is not declared. The run
 `clean-36cb123` (`make signoff` from a clean clone of 36cb123, 8 threads)
-ended `SIGNOFF_VERDICT_LINE`. It is the
-first run with a fanout limit of 32 in the placement repair, which took
-the slew misses of `incr-e986e9c` to none (the worst 316.1 ps at SS
-against 320 ps). Setup and hold are met in every mode at SS and FF.
-Records: runs/closure_run.rst.
+ended `SIGNOFF PASS a2a_seq: 27 passed; not applicable: lock, frozen,
+antenna, rebuilt, levels, faults, record`. Its netlist and extracted
+parasitics equal those of `clean-effd88d`, the first run with a fanout
+limit of 32 in the placement repair, which took the slew misses of
+`incr-e986e9c` to none (the worst 316.1 ps at SS against 320 ps). That
+run failed only on the slew row that was still pending, which 36cb123
+removes. Setup and hold are met in every mode at SS and FF. Records:
+runs/closure_run.rst. `.ci/run` passed on a clean clone of e7f8435 with
+an empty HOME (11 of 11 in about 14 minutes); the later commits change
+documents and analysis scripts only.
 
 The two own scripts that fail are regressions of the fanout limit:
 
