@@ -44,11 +44,12 @@ The two own scripts that fail are regressions of the fanout limit:
   415.4 ps). The trial was not routed, so the routed controller
   simulation has not yet been run on that repair.
 - clk_core's latest clock arrival at SS is 363.9 ps against the
-  specification's 350 ps (the spread is 78.5 ps of 80). One gated branch
-  of 16 flops, padded by the balance stage, came out latest after
-  routing, where the tree step's estimate was the same as on
-  `clean-b5338d7` (346.6 ps routed). The tree needs margin against its
-  routed latency; no fix is made.
+  specification's 350 ps (the spread is 78.5 ps of 80). A few gated
+  branches, one of them padded by the balance stage, came out 27 to 29 ps
+  later after routing than the placement estimate of the balanced tree,
+  against at most 16.3 ps on `incr-e986e9c` (346.6 ps routed there;
+  `scripts/clock_estimate.sh`). The tree needs margin against that
+  error; no fix is made.
 
 No `make signoff` was run from a clean clone of the present commit,
 whose placement repair differs from 36cb123, and whose RTL adds the fix of
