@@ -250,6 +250,16 @@ typical-only SRAM model, so they are estimates.
      - not routed
      - 11 of 11 steps in about 14 minutes
      - this table
+   * - ``ci-5f4b12e``
+     - 5f4b12e
+     - ``.ci/run`` on a clean clone with an empty HOME, machine otherwise idle
+     - not reported by CI
+     - not reported by CI
+     - not reported
+     - not routed
+     - not routed
+     - 11 of 11 steps in 746 s; the group with the 8-lane bench and reset_status is the longest
+     - this table
    * - ``ci-ca1b286``
      - ca1b286
      - ``make ci THREADS=6`` on a clean clone with an empty HOME, beside the closure run

@@ -28,9 +28,10 @@ limit of 32 in the placement repair, which took the slew misses of
 `incr-e986e9c` to none (the worst 316.1 ps at SS against 320 ps). That
 run failed only on the slew row that was still pending, which 36cb123
 removes. Setup and hold are met in every mode at SS and FF. Records:
-runs/closure_run.rst. `.ci/run` passed on a clean clone of e7f8435 with
-an empty HOME (11 of 11 in about 14 minutes); the later commits change
-documents and analysis scripts only.
+runs/closure_run.rst. `.ci/run` passed on clean clones of e7f8435 and
+5f4b12e with an empty HOME (11 of 11, in about 14 minutes beside a
+routing run and 12.5 minutes alone, where the reset_status step now sets
+the length); the commits after 5f4b12e change the README only.
 
 The two own scripts that fail are regressions of the fanout limit:
 
