@@ -31,7 +31,8 @@ removes. Setup and hold are met in every mode at SS and FF. Records:
 runs/closure_run.rst. `.ci/run` passed on clean clones of e7f8435 and
 5f4b12e with an empty HOME (11 of 11, in about 14 minutes beside a
 routing run and 12.5 minutes alone, where the reset_status step now sets
-the length); the commits after 5f4b12e change the README only.
+the length); the commits after 5f4b12e change the README and the run
+table only.
 
 The two own scripts that fail are regressions of the fanout limit:
 
