@@ -92,7 +92,12 @@ MACRO_CLOCK_PIN := clk
 CTS_BUFFERS := BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_SL
 CTS_OPTIONS := -sink_clustering_enable -repair_clock_nets -distance_between_buffers 50
-BALANCE_WINDOW := 40
+# Gates whose latest flop is earlier than the domain's latest by more than the window get delay cells. At 40 ps
+# the routed clk_core spread at SS was 81.5 ps on run incr-d1277f8, over the specification's 80, and its earliest
+# sink sat behind a gate with three flops; 25 ps raised the earliest gate by 13 ps in the placement estimate
+# (trial-balance-25, runs/closure_run.rst), and it also delays the write-data flops ahead of the macros, whose
+# late macro clock left the routed hold at the write-data pins under 1 ps.
+BALANCE_WINDOW := 25
 BALANCE_BUFFER := BUFx2_ASAP7_75t_SL
 BALANCE_STEP := 12
 BALANCE_ROUNDS := 5
