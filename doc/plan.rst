@@ -1189,7 +1189,12 @@ at its pin. A gate's delay follows its load, so the builder's balance of
 the gate pins leaves the flops behind lightly loaded gates early. The
 balance step (``flow/balance.tcl``) therefore puts BUFx2 delay cells
 (about 12 ps each) ahead of every gate whose flops see the clock more than
-40 ps before the latest in their domain, in up to five rounds.
+25 ps before the latest in their domain, in up to five rounds. The window
+was 40 ps until the routed clk_core spread of run ``incr-d1277f8`` came to
+81.5 ps, whose earliest sink sat behind a gate of three flops. At 25 ps the
+step puts 666 delay cells in place of 212 and raises the earliest clk_core
+gate from 295.3 to 308.4 ps in the placement estimate, with the latest
+unchanged at 338.9 ps (run record *Trial trial-balance-25*).
 
 The first plan had a trunk for each fast domain on M6 and M7, from the
 corner to taps at the load centroids, because clk_core's loads reach
