@@ -1271,8 +1271,11 @@ its clock layers to those nets only, so ``MIN_CLOCK_LAYER`` = M6 does it.
 On the tree of ``clean-d8380c2`` the global-route estimate of clk_core's
 latest gate at SS fell from 373.2 to 345.1 ps with it, and the median
 from 332.2 to 301.9 ps, with no overflow (run record
-*Trial trial-clock-m6*). It has not been carried through detailed
-routing yet.
+*Trial trial-clock-m6*). With both that and the 25 ps balance window,
+run ``clean-536a157`` routed clk_core to 331.0 ps of insertion and
+74.3 ps of spread at SS, and clk_net to 279.5 and 38.7 ps, so both
+targets are met again, with 19.0 and 5.7 ps to spare for clk_core (run
+record *Run clean-536a157*).
 
 Flops are LVT. SLVT is used only where a path needs it, within the limit
 of 35% of cells.
@@ -1288,6 +1291,10 @@ Hold keeps 15 ps everywhere (``HOLD_MARGIN``). On register paths the
 global-route estimate came within 10.4 ps of extraction for 95% of the
 worst endpoints at FF, and with 15 ps sign-off read func hold +5.3 ps at
 FF, so the margin held every register path with about 5 ps to spare.
+Run ``clean-536a157`` kept +1.5 ps at FF, at the SRAM write-data pin
+``wd_in[124]`` of ``gen_bank[2]``. The macro model is typical-only, so
+that figure is an estimate, and the margin is nearly spent at the macro
+pins.
 
 The ``scan_in`` paths in shift read 25.8 ps worse at sign-off (-10.8 ps at
 SS) than at the flow's last estimate (+15.0 ps). Their delays count from

@@ -290,6 +290,16 @@ typical-only SRAM model, so they are estimates.
      - 0 router markers after six iterations
      - routed controller simulation PASS at SS and FF; clk_core 344.2 ps insertion, 81.5 ps spread at SS (spread misses by 1.5 ps)
      - *Closure run*
+   * - ``clean-536a157``
+     - 536a157
+     - ``make signoff`` on a clean clone, 8 threads: GDS, views, whole sign-off, own scripts, 2 h 15 min
+     - +6.1 / 0 (sign-off, SS, func and capture); -30.33 / -84.64 before 150 swaps on extracted parasitics
+     - +12.7 / 0
+     - +1.5 at FF in func and capture (SRAM write data, typical-only model) and in shift; 7,583 hold buffers
+     - 0
+     - 0 router markers after nine iterations; drc 3 of 3; SIGNOFF PASS
+     - 14,120 (sign-off); 86,599 cells, 5.8% SLVT; clk_core 331.0 ps insertion and 74.3 ps spread at SS; own scripts 10 of 10
+     - *Closure run*
    * - ``ci-7d3de57``
      - 7d3de57
      - ``.ci/run`` on a clean clone with an empty HOME, machine otherwise idle

@@ -745,4 +745,133 @@ estimate of each clk_core gate's latest arrival at SS, without derates:
 The latest gate does not move, and the spread of the gates narrows by
 13 ps. With the 81.5 ps of ``incr-d1277f8`` that would be enough only
 if the routed sinks follow the estimate, which they did not to within
-that much on earlier runs. It has not been routed or committed.
+that much on earlier runs. 536a157 then set the window to 25 ps, and
+run ``clean-536a157`` (below) routed it.
+
+Run clean-536a157
+-----------------
+
+``clean-536a157`` is ``make signoff`` on a clean clone of 536a157 at 8
+threads, the first clean run that carries the scan_en repair of
+210758e, the fix of review row C4, the tree nets on M6 and M7 (907a677)
+and the 25 ps balance window together. It took 2 h 15 min, of which
+detailed routing 49 min at a peak of 33.1 GB, and the sign-off 37 min.
+
+The balance step put 666 delay cells ahead of 1,459 gates, as in
+``trial-balance-25``. After the tree the flow read -0.02 ps setup and
++9.64 ps hold, with 5,931 func hold buffers; the shift stage added
+1,302 and global route 350, for 7,583 in all. Global route read +0.13
+ps setup and +15.00 ps hold after its repair, with no overflow.
+Detailed routing went from 33,462 violations after its first iteration
+to 0 after the ninth.
+The extracted setup of -30.33 ps (TNS -84.64) became +6.09 ps after
+150 swaps to SLVT, and the flow's two-corner session read +1.54 ps of
+hold. The sign-off::
+
+    PASS  slack        81 of 81 items passed, 762 s
+    PASS  clocks       27 of 27 items passed, 2210 s
+    PASS  gatesim      24 of 24 items passed, 1926 s
+    PASS  equiv        6 of 6 items passed, 199 s
+    PASS  crossings    20 of 20 items passed, 124 s
+    SIGNOFF PASS a2a_seq: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Setup and hold per clock, mode and sign-off corner, in ps, from the
+sign-off's timing tables by ``scripts/run_figures.py`` (TT and the
+unclocked group left out)::
+
+    mode     corner clock      setup WNS        TNS   hold WNS
+    func     SS     clk_core         6.1        0.0       29.6
+    func     SS     clk_net         12.7        0.0       38.2
+    func     SS     hclk           954.9        0.0       35.5
+    func     SS     scan_clk       812.2        0.0       41.0
+    func     FF     clk_core       221.4        0.0        1.5
+    func     FF     clk_net        253.6        0.0       13.5
+    func     FF     hclk          1168.7        0.0       13.9
+    func     FF     scan_clk       848.2        0.0       16.9
+    shift    SS     clk_core       283.4        0.0       52.4
+    shift    SS     clk_net        328.6        0.0       41.6
+    shift    SS     hclk          1120.0        0.0       69.9
+    shift    SS     scan_clk      4808.6        0.0       29.6
+    shift    FF     clk_core       350.6        0.0       24.0
+    shift    FF     clk_net        399.4        0.0       17.9
+    shift    FF     hclk          1168.7        0.0       32.8
+    shift    FF     scan_clk      4891.0        0.0        1.5
+    capture  SS     clk_core         6.1        0.0       29.6
+    capture  SS     clk_net         12.7        0.0       38.2
+    capture  SS     hclk          1120.0        0.0       69.9
+    capture  SS     scan_clk      2348.0        0.0       28.9
+    capture  FF     clk_core       221.4        0.0        1.5
+    capture  FF     clk_net        310.5        0.0       13.5
+    capture  FF     hclk          1168.7        0.0       32.8
+    capture  FF     scan_clk      2419.9        0.0        9.5
+    hold buffers 7583
+
+The own scripts passed 10 of 10. ``scripts/clock_targets.py`` passes
+every domain::
+
+    func     ss     clk_core clk_core   16160      8    256.7    331.0   74.3   32.7-39.5  pass
+    func     ss     clk_net  clk_net     4753      0    240.8    279.5   38.7   36.2-43.0  pass
+    func     ff     clk_core clk_core   16160      8    171.7    233.5   61.8   17.0-20.4  pass
+
+and the routed controller simulation passes at both corners::
+
+    clk_core: shortest high 451.7 low 437.2 ps, 19615 scan_clk rises checked, 500 captures with pulses 888.9 to 888.9 ps apart
+    CLOCK_CONTROLLER_ROUTED PASS (ss, ff)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (ps)
+     - clean-36cb123
+     - incr-d1277f8
+     - clean-536a157
+   * - clk_core setup, SS (sign-off)
+     - +5.3
+     - +7.82 (flow)
+     - +6.1
+   * - clk_net setup, SS (sign-off)
+     - +16.7
+     - not separated
+     - +12.7
+   * - worst hold, FF (sign-off)
+     - +5.2
+     - -0.65 (flow)
+     - +1.5
+   * - clk_core insertion / spread, SS
+     - 363.9 / 78.5
+     - 344.2 / 81.5
+     - 331.0 / 74.3
+   * - clk_net insertion / spread, SS
+     - 311.7 / 70.3
+     - 304.7 / 52.9
+     - 279.5 / 38.7
+   * - hold buffers
+     - 7,830
+     - not counted
+     - 7,583
+   * - routed cells (taps, fill and decap left out), SLVT share
+     - 88,057, 6.1%
+     - not counted
+     - 86,599, 5.8%
+   * - scan_en at the controllers, SS, after the port
+     - 331.1
+     - 36.4 to 64.1
+     - 13.8 to 64.0
+
+The latest clk_core sink is ``sd_data[505]`` and the earliest
+``u_tx_fifo.entry_word[1127]``. The routed latest fell 13 ps from
+``incr-d1277f8`` with the tree nets on M6 and M7, less than the 28 ps
+that the global-route estimate gave. The earliest sink came 5.9 ps
+earlier too, so the spread narrowed by 7.2 ps rather than by the 13 ps
+that the window gave the gates in the placement estimate. Both clock
+targets pass, with 19.0 and 5.7 ps to spare.
+
+The worst hold of the run is +1.5 ps at FF, at the SRAM write-data pin
+``wd_in[124]`` of ``gen_bank[2]`` half 0 (runs/worst_paths.rst). That
+figure rests on the typical-only macro model with its 10% derate, so it
+is an estimate, and the margin is thin. scan_en still reaches one
+controller flop (``u_scan_trigger``) 7.6 ps after scan_clk reaches the
+controllers, which the routed simulation covers and no static check
+holds. The controllers' steady low pulse is 437.2 ps at SS against half
+a period of 444.45 ps, as before. The sign-off's lock check is not
+applicable in the run's clone, which has no locked limits beside it.
