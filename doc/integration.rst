@@ -12,21 +12,18 @@ interface specification (*a2a_seq interface*), and the structure,
 floorplan and clocking in the plan (*a2a_seq plan*). These notes give
 what the NIC and the chip must provide, and which view holds what.
 
-Figures below come from run ``clean-effd88d`` (``make signoff`` from a
-clean clone of effd88d, 8 threads) and its sign-off, unless they name
-another run. Run ``clean-36cb123``, a clean run of the commit that drops
-the stale slew row from the pending list, built the same netlist and
-parasitics and ended ``SIGNOFF PASS a2a_seq: 27 passed; not applicable:
-lock, frozen, antenna, rebuilt, levels, faults, record``. Setup and hold
-were met in every mode and corner, and no pin was over the slew limit
-(the worst 316.1 ps at SS against 320 ps). The block is not yet released
-(see the README), because two of the project's own scripts fail on that
-layout. The insertion delay of clk_core at SS is 363.9 ps against the
-specification's 350 ps (func and capture), and the simulation of the
-clock controllers on the routed netlist, at SS and FF, let scan_clk
-pulses through outside shift and lost others in shift, because scan_en
-reached the controllers late. Every figure that rests on the
-typical-only SRAM model is an estimate.
+Figures below come from run ``clean-536a157`` (``make signoff`` from a
+clean clone of 536a157, 8 threads) and its sign-off, unless they name
+another run. The sign-off of that run ended
+``SIGNOFF PASS a2a_seq: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record``.
+Setup and hold were met in every mode and corner, and no pin was over the
+slew limit (the worst 300.4 ps at SS against 320 ps). All ten of the
+project's own scripts passed on the same layout, among them the
+simulation of the clock controllers on the routed netlist at SS and FF
+and the clock targets, where clk_core's latest arrival at SS, without
+derates, is 331.0 ps against the specification's 350 ps, with 74.3 ps of
+spread against 80 ps. The README gives the release status. Every figure
+that rests on the typical-only SRAM model is an estimate.
 
 Delivered views
 ---------------
@@ -105,12 +102,12 @@ tree latency. The tolerance is 6 ps. The views of ``clean-b5338d7`` were
 written before the change to the input transitions, and their check
 failed at SS by 6.05 ps on the setup of ``host_in_data[19]``, where the
 view took an ideal edge behind the port wire and read optimistic. The
-views of ``clean-effd88d`` are written at the drivers' transitions, and
-their check passed at both corners, with the worst difference 4.95 ps at
-SS and 3.74 ps at FF (both on the input hold of ``host_in_data[117]``).
-Every clock tree latency agreed within 0.01 ps. The reset, test and scan
-ports are not compared, because their func-mode arcs come from timing
-exceptions.
+views of ``clean-536a157`` are written at the drivers' transitions, and
+their check passed at both corners, with the worst difference 4.69 ps at
+SS (input hold of ``host_in_data[82]``) and 4.07 ps at FF (output setup
+of ``host_out_data[246]``). Every clock tree latency agreed within
+0.01 ps. The reset, test and scan ports are not compared, because their
+func-mode arcs come from timing exceptions.
 
 What rests on the typical-only SRAM model
 -----------------------------------------
@@ -179,11 +176,11 @@ none in shift, and shortest pulses of 444.4 ps (clk_core) and 500 ps
 The table gives the clock latency from each clock pin with the SDC's 5%
 derates, as the early and late arrival over the register and macro clock
 pins behind each controller, and the mean arrival in func mode. The
-figures come from the final database of ``clean-effd88d``, timed one
+figures come from the final database of ``clean-536a157``, timed one
 corner at a time by ``flow/clock_figures.tcl`` as it stood at d09ee32,
 which kept the derates, with a line added for the mean arrival. Capture
 mode gives the same figures for clk_core and clk_net. The mean arrivals
-equal those that the sign-off of ``clean-effd88d`` measured.
+equal those that the sign-off of ``clean-536a157`` measured.
 
 .. list-table::
    :header-rows: 1
@@ -197,51 +194,58 @@ equal those that the sign-off of ``clean-effd88d`` measured.
    * - func, capture
      - SS
      - clk_core
-     - 271.2 to 327.7
-     - 315.5 to 382.1
-     - 315.4
+     - 243.9 to 298.4
+     - 283.6 to 347.5
+     - 284.7
    * - func, capture
      - SS
      - clk_net
-     - 229.3 to 280.1
-     - 264.0 to 327.3
-     - 281.9
+     - 228.8 to 252.8
+     - 264.8 to 293.5
+     - 257.7
    * - func
      - SS
      - hclk
-     - 115.5 to 127.3
-     - 136.2 to 149.9
-     - 130.3
+     - 114.8 to 123.4
+     - 135.5 to 145.2
+     - 127.6
    * - func, capture
      - FF
      - clk_core
-     - 189.8 to 239.4
-     - 218.5 to 277.7
-     - 222.5
+     - 163.1 to 211.6
+     - 187.7 to 245.2
+     - 193.5
    * - func, capture
      - FF
      - clk_net
-     - 160.6 to 203.1
-     - 184.2 to 236.3
-     - 199.2
+     - 153.8 to 169.8
+     - 176.8 to 196.1
+     - 174.0
    * - func
      - FF
      - hclk
-     - 75.3 to 84.4
-     - 87.9 to 98.9
-     - 85.7
+     - 73.9 to 80.6
+     - 86.2 to 94.2
+     - 82.5
 
 In capture the hclk domain runs on scan_clk. Shift latencies are not
 tabulated, because every domain then runs on the 100 MHz scan_clk. The
 Liberty views state the same trees without derates, as
 ``min_clock_tree_path`` and ``max_clock_tree_path``, from an ideal edge
 at each clock pin. For a rising clock at the pin the views of
-``clean-effd88d`` give 282.88 to 361.03 ps (clk_core), 236.85 to
-306.87 ps (clk_net) and 117.22 to 138.12 ps (hclk) at SS, and 198.57 to
-263.14, 166.94 to 222.81 and 77.27 to 92.06 ps at FF, the same as flat
-timing of the routed block. A NIC register that exchanges data
+``clean-536a157`` give 253.98 to 327.95 ps (clk_core), 236.51 to
+274.91 ps (clk_net) and 116.54 to 133.64 ps (hclk) at SS, and 170.43 to
+232.11, 159.88 to 184.62 and 75.80 to 87.58 ps at FF, within 0.01 ps of
+flat timing of the routed block. A NIC register that exchanges data
 with the block should be clocked close to the mean arrival above, which
 is where the port budgets are counted from.
+
+The flow gives the trees' own nets (join gate to clock gates) M6 and M7
+as their routing layers, and the nets from the gates to the flops are
+routed like any signal on M2 to M7. The global router still puts some
+tree nets lower, so in ``clean-536a157`` two thirds of the tree nets'
+wire lies on M6 and M7. This matters only if the block is ever routed
+again, since the LEF abstract carries no wiring.
 
 Port budgets
 ------------
@@ -249,7 +253,7 @@ Port budgets
 Every port is registered at the block edge. The input and output delay
 that the NIC may use is counted from the mean clock arrival at our
 registers. Each mode's SDC refers it to the register nearest that mean
-(``-reference_pin``), and the mean arrivals of ``clean-effd88d`` are in
+(``-reference_pin``), and the mean arrivals of ``clean-536a157`` are in
 the table above. The reference registers below are those of the SDC
 views of the same run, which were written for both corners at once.
 The minimum external delay is 0.
@@ -268,31 +272,31 @@ The minimum external delay is 0.
      - clk_net
      - 450 ps
      - func, capture
-     - ``u_rx_fifo.entry_word[3061]``
+     - ``u_rx_fifo.entry_word[3711]``
    * - ``host_*``
      - west
      - clk_core
      - 400 ps
      - func, capture
-     - ``u_host_ingress.total_less_word[7]``
+     - ``u_write_xbar.cq_data[0][138]``
    * - ``ahb_*``
      - south
      - hclk
      - 1.0 ns
      - func
-     - ``u_ahb_regs.rank_q[5]``
+     - ``u_ahb_regs.coll_id_q[15]``
    * - ``ahb_*``
      - south
      - scan_clk
      - 1.0 ns
      - capture
-     - ``u_ahb_regs.accepted_block_bytes[8]``
+     - ``u_ahb_regs.accepted_coll_id[10]``
    * - every port
      - all
      - scan_clk
      - 2.5 ns
      - shift
-     - ``txf_wr_data[133]``
+     - ``txf_wr_data[139]``
 
 Inputs are assumed to be driven by a BUFx4_ASAP7_75t_L, and every output
 to drive at most 6 fF (25 um of M4 and one D pin). A longer connection
@@ -376,17 +380,17 @@ views step traces in the final database from ``scan_in[N]`` to
 ``scan_out[N]`` and holds to the order that the stitch stage wrote. Every
 scan cell (SDFHx1) drives only its inverted output, so the bit at each
 stage inverts, and the list gives the inversion of every flop and of each
-chain's output. A shift therefore needs 1,468 scan_clk cycles.
+chain's output. A shift therefore needs 1,469 scan_clk cycles.
 
 .. list-table::
    :header-rows: 1
 
    * - chains
      - domain
-     - flops each (``clean-effd88d``)
+     - flops each (``clean-536a157``)
    * - 0 to 10
      - clk_core
-     - 1,468
+     - 1,468 or 1,469
    * - 11 to 14
      - clk_net
      - 1,187 or 1,188
@@ -415,7 +419,7 @@ is set before a capture and held. Paths between domains are not captured.
 
 The gate-level bench run ``early,then=capture`` restores every chain
 before its capture, so its check no longer depends on the chain order,
-and it passes on the synthesized and final netlists of ``clean-effd88d``.
+and it passes on the synthesized and final netlists of ``clean-536a157``.
 Scan shift and both capture selections pass on the routed netlist of that
 run in the project's scan simulation.
 
@@ -436,23 +440,24 @@ hold every M9 pin within the remaining 1% of the supply (6.3 mV at
 .. list-table::
    :header-rows: 1
 
-   * - figure (``clean-effd88d``, sign-off power and ir, TT 0.7 V)
+   * - figure (``clean-536a157``, sign-off power and ir, TT 0.7 V)
      - value
    * - power on the workload, cells and SRAM model
-     - 58.4 mW (44.8 internal, 12.4 switching, 1.3 leakage)
+     - 57.5 mW (44.0 internal, 12.2 switching, 1.3 leakage)
    * - of which clock network
-     - 14.0 mW
+     - 13.0 mW
    * - SRAM allowance, 4 mW per macro
      - 32.0 mW
    * - total
-     - 90.4 mW
+     - 89.5 mW
    * - static IR drop, sources on the 12 M9 straps of each rail
-     - VDD 1.13% (7.93 mV), VSS 1.10% (7.71 mV)
+     - VDD 1.10% (7.70 mV), VSS 0.99% (6.95 mV)
 
 The workload is the bench's sustained run, which moves one word per
 clk_net cycle. Every SRAM counts with its model's power plus the 4 mW
 that the specification assumes, about 7.2 mW each. All of these figures
-rest on the typical-only SRAM model and are estimates.
+are estimates, because the 4 mW per SRAM is an assumption and the SRAM
+model is typical-only.
 
 Network ports
 -------------
