@@ -1179,9 +1179,13 @@ The tree builder (``flow/cts.tcl``) works on the three controller outputs
 alone, with every gate as a sink of equal weight. It uses SLVT BUFx4,
 BUFx8 and BUFx12f buffers under a BUFx16f root, with sink clustering and
 a buffer at least every 50 um, and estimates clock wires at M5's
-resistance. The global router keeps the trees' own nets, from the join
-gates to the clock gates, on M6 and M7, while the nets from the gates to
-the flops take M2 and M3 like any signal, so M5 lies between the two.
+resistance. The global router is given M6 and M7 for the trees' own
+nets, from the join gates to the clock gates, while the nets from the
+gates to the flops take M2 to M4 like any signal. On run
+``clean-536a157`` two thirds of the trees' own wire (6,320 of 9,405 um)
+lay on M6 and M7, and 14 of the 81 tree nets longer than 20 um ran mostly
+below M6, with their global-route guides already there. We have not
+found why those nets left the layers they were given.
 The buffers that
 the builder puts on the port nets ahead of the controllers are removed,
 since the controllers sit beside the pins, and scan_clk gets one buffer

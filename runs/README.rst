@@ -300,6 +300,16 @@ typical-only SRAM model, so they are estimates.
      - 0 router markers after nine iterations; drc 3 of 3; SIGNOFF PASS
      - 14,120 (sign-off); 86,599 cells, 5.8% SLVT; clk_core 331.0 ps insertion and 74.3 ps spread at SS; own scripts 10 of 10
      - *Closure run*
+   * - ``release-536a157``
+     - 536a157 (build), 04fda01 (record and pending list)
+     - ``signoff run signoff/a2a_seq.toml --release`` on the build of ``clean-536a157``, 8 cores, 36 min
+     - +6.1 / 0
+     - +12.7 / 0
+     - +1.5
+     - 0
+     - drc 3 of 3
+     - record 19 of 19; SIGNOFF PASS, 28 passed
+     - *Closure run*
    * - ``ci-7d3de57``
      - 7d3de57
      - ``.ci/run`` on a clean clone with an empty HOME, machine otherwise idle

@@ -866,6 +866,17 @@ earlier too, so the spread narrowed by 7.2 ps rather than by the 13 ps
 that the window gave the gates in the placement estimate. Both clock
 targets pass, with 19.0 and 5.7 ps to spare.
 
+The layers held only in part. Counted on the final database (clock nets
+none of whose sinks is a flop or a macro taken as the trees' own nets),
+6,320 of their 9,405 um of wire lie on M6 and M7. Of the 81 such nets
+longer than 20 um, 14 run mostly below M6, for example
+``clknet_5_7_0_core_clk`` (20 leaf buffers, 148.5 um, all on M4 and M5),
+whose global-route guide is already on M4 and M5. A global route of the
+run's tree database with the grt stage's settings (4 threads, scratch
+script) gave the five lowest of these nets the same guides before and
+after the repair's incremental route, so the first global route put
+them there. The cause inside the router has not been found.
+
 The worst hold of the run is +1.5 ps at FF, at the SRAM write-data pin
 ``wd_in[124]`` of ``gen_bank[2]`` half 0 (runs/worst_paths.rst). That
 figure rests on the typical-only macro model with its 10% derate, so it
@@ -875,3 +886,13 @@ controllers, which the routed simulation covers and no static check
 holds. The controllers' steady low pulse is 437.2 ps at SS against half
 a period of 444.45 ps, as before. The sign-off's lock check is not
 applicable in the run's clone, which has no locked limits beside it.
+
+``release-536a157`` ran ``signoff run signoff/a2a_seq.toml --release``
+on the build of ``clean-536a157``, in its clone brought to 04fda01,
+which adds runs/signoff.csv from the run and drops the three pending
+rows that the run closed. It took 36 min on 8 cores::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS a2a_seq: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+``signoff lock`` in the working repository passes.

@@ -11,79 +11,49 @@ plus scan_clk, and three modes (func, shift, capture).
 
 ![routed a2a_seq](runs/routed.png)
 
-The picture is the routed design of run `clean-36cb123`, cells coloured by
+The picture is the routed design of run `clean-536a157`, cells coloured by
 unit: the macro row on the north edge as four pin-facing pairs, the
 FIFOs east beside the network ports, the host ports west, AHB south, and
 the clock and test pins at the southwest corner.
 
 ## Status
 
-The last signed-off layout is run `clean-36cb123` (`make signoff` from a
-clean clone of 36cb123, 8 threads), which ended `SIGNOFF PASS a2a_seq: 27
-passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults,
-record`. Setup and hold were met in every mode at SS and FF, and no pin was
-over the slew limit (runs/worst_paths.rst gives the worst setup and hold
-path of each mode and corner). Two of the project's own scripts failed on it, so the
-block is not closed and release 1.0 is not declared:
+Run `clean-536a157` (`make signoff` from a clean clone of 536a157, 8
+threads, 2 h 15 min) ended `SIGNOFF PASS a2a_seq: 27 passed; not
+applicable: lock, frozen, antenna, rebuilt, levels, faults, record`, and
+the project's own scripts passed 10 of 10. Setup and hold were met in
+every mode at SS and FF, no pin was over the slew limit, and both clock
+tree targets were met (runs/closure_run.rst, *Run clean-536a157*;
+runs/worst_paths.rst gives the worst setup and hold path of each mode
+and corner). Release 1.0 rests on that run (below).
 
-- The controllers' simulation on the routed netlist failed at SS and FF
-  (68 and 38 errors), because the fanout limit of the placement repair
-  also rebuilt the scan_en tree and scan_en reached the controllers
-  331 ps after the port instead of 68 ps.
-- clk_core's latest clock arrival at SS was 363.9 ps against the
-  specification's 350 ps (the spread 78.5 ps of 80).
-
-The present commit differs from that layout in three ways:
-
-- The placement repair buffers scan_en before its fanout limit applies
-  (210758e). In the clean run `clean-d8380c2` the repair put scan_en at
-  the controllers at 61.5 to 92.4 ps (placement estimate), as on the runs
-  before the limit.
-- The RTL fixes review row C4 (`control_cdc` ignores START while its own
-  copy of `core_in_reset` is high). The bench and CI cover it; no
-  netlist-level sign-off has seen it yet.
-- The clock trees' own nets are routed on M6 and M7 (907a677). On the
-  present placement this took the global-route estimate of clk_core's
-  latest gate from 373.2 to 345.1 ps (`trial-clock-m6`). It has not been
-  detail-routed.
-
-The run `incr-d1277f8` routed the first two of these (the build of
-`clean-d8380c2` continued from global route at d1277f8, with the tree
-on M4 to M7, and no sign-off). On it the routed controller simulation
-passes at SS and FF, and clk_core reaches 344.2 ps at SS, inside the
-350 ps limit, but its spread is 81.5 ps against 80. The M6 and M7
-layers move the whole tree earlier in the global-route estimate and do
-not narrow it, so the spread still needs a tighter balance step.
-
-An earlier attempt at the insertion delay, a non-default rule of twice
-the width on the tree nets, stopped the detailed router of
-`clean-d8380c2` at 401 violations after ten iterations, because the kit
-allows no such width on M4 to M7, and was withdrawn (d1277f8). Records:
-runs/closure_run.rst. `.ci/run` passed 11 of 11 on clean clones of
-fe2f04c, 2e5a469, 6bf391f and 7d3de57 with an empty HOME (932 and 964 s
-beside routing runs, 687 and 670 s alone); the commits after 7d3de57
-change records only.
+That run was the first clean one to carry, together, the scan_en repair
+of the placement stage, the fix of review row C4, M6 and M7 as the
+layers of the clock trees' own nets and the balance step's 25 ps window. The last two
+took clk_core from 363.9 ps of insertion at SS on `clean-36cb123` to
+331.0 ps, with 74.3 ps of spread. The scan_en repair brought the routed
+controller simulation back to a pass at SS and FF.
 
 | target (the specification's) | measured | run, commit |
 |---|---|---|
-| clk_core 1.125 GHz, setup at SS with OCV, func and capture | +5.3 ps, TNS 0, after 102 threshold swaps on extracted parasitics (-26.9 ps before them) | `clean-36cb123` |
-| clk_net 1.0 GHz, setup at SS, func and capture | +16.7 ps, TNS 0 | `clean-36cb123` |
-| hold with 8 ps uncertainty, every mode, SS and FF | met: worst +5.2 ps at FF in every mode, shift +30.7 ps at SS; the hclk crossings in shift get a derived 41 ps margin (*a2a_seq plan*, *Repair margins*); 7,830 hold buffers | `clean-36cb123` |
-| insertion delay at most 350 ps, skew (arrival spread without derates) at most 80 ps | **missed** for clk_core at SS in func and capture: 363.9 ps insertion and 78.5 ps spread; clk_net 311.7 and 70.3 ps, hclk 142.8 and 21.2 ps; FF within both; sign-off clocks 27 of 27 (listed). On `incr-d1277f8` (no sign-off): clk_core 344.2 ps and **81.5 ps** spread at SS | `clean-36cb123`, `incr-d1277f8`, `scripts/clock_targets.py` |
-| port budgets 450 / 400 / 1,000 ps from the mean clock arrival | in the SDC of every mode; sign-off sdc, constrained and exceptions pass | CI and `clean-36cb123` |
-| slew, capacitance, fanout | met: no pin over the slew limit (worst 316.1 ps at SS against 320 ps) after a fanout limit of 32 in the placement repair; capacitance passes | `clean-36cb123` |
-| register-by-register match with the RTL | sign-off equiv 6 of 6 | `clean-36cb123` |
-| gate-level bench on synthesized and final netlists | sign-off gatesim 24 of 24, `early,then=capture` included | `clean-36cb123` |
-| SLVT at most 35% of cells | 6.1% of 88,057 standard cells (fill and taps left out) | `clean-36cb123`, `scripts/check_cells.py` |
-| starting utilization 54%, outline 1.6:1, fixed at RTL freeze | 53.98% on the fixed die of 261.02 x 164.758 um (43,005 um2), core 1.600:1; the locked die goals pass; 53.86% with the C4 fix (CI on e7f8435) | `clean-36cb123`, `ci-e7f8435` |
-| clock pins at the southwest corner, pin sides, chains | floorplan and scan check, 24 of 24 items | CI and `clean-36cb123` |
-| routing M1 to M7, M8 and M9 power | signals on M2 to M7; 0 router markers, sign-off routing 6 of 6 and drc 3 of 3 | `clean-36cb123` |
-| static IR drop at most 3% per rail | 1.13% (7.9 mV) on the workload, 90.4 mW, estimates since each SRAM counts at 4 mW | `clean-36cb123`, sign-off ir |
+| clk_core 1.125 GHz, setup at SS with OCV, func and capture | +6.1 ps, TNS 0, after 150 threshold swaps on extracted parasitics (-30.3 ps before them) | `clean-536a157` |
+| clk_net 1.0 GHz, setup at SS, func and capture | +12.7 ps, TNS 0 | `clean-536a157` |
+| hold with 8 ps uncertainty, every mode, SS and FF | met: worst +1.5 ps at FF in every mode, at an SRAM write-data pin on the typical-only macro model (an estimate); at SS +28.9 ps; the hclk crossings in shift get a derived 41 ps margin (*a2a_seq plan*, *Repair margins*); 7,583 hold buffers | `clean-536a157` |
+| insertion delay at most 350 ps, skew (arrival spread without derates) at most 80 ps | met: clk_core 331.0 ps insertion and 74.3 ps spread at SS in func and capture, clk_net 279.5 and 38.7 ps, hclk 138.2 and 17.4 ps; FF within both; sign-off clocks 27 of 27 | `clean-536a157`, `scripts/clock_targets.py` |
+| port budgets 450 / 400 / 1,000 ps from the mean clock arrival | in the SDC of every mode; sign-off sdc, constrained and exceptions pass | CI and `clean-536a157` |
+| slew, capacitance, fanout | met: no pin over the slew limit (worst 300.4 ps at SS against 320 ps) with a fanout limit of 32 in the placement repair; capacitance passes | `clean-536a157` |
+| register-by-register match with the RTL | sign-off equiv 6 of 6 | `clean-536a157` |
+| gate-level bench on synthesized and final netlists | sign-off gatesim 24 of 24, `early,then=capture` included | `clean-536a157` |
+| SLVT at most 35% of cells | 5.8% of 86,599 standard cells (fill, decap and taps left out) | `clean-536a157`, `scripts/check_cells.py` |
+| starting utilization 54%, outline 1.6:1, fixed at RTL freeze | 53.86% on the fixed die of 261.02 x 164.758 um (43,005 um2), core 1.600:1; the locked die goals pass | `clean-536a157` |
+| clock pins at the southwest corner, pin sides, chains | floorplan and scan check, 24 of 24 items | CI and `clean-536a157` |
+| routing M1 to M7, M8 and M9 power | signals on M2 to M7, the trees' own nets given M6 and M7 (two thirds of their wire lies there); 0 router markers, sign-off routing 6 of 6 and drc 3 of 3 | `clean-536a157` |
+| static IR drop at most 3% per rail | 1.10% (7.7 mV) on the workload, 89.5 mW, estimates since each SRAM counts at 4 mW | `clean-536a157`, sign-off ir |
 | round turnaround at most 7 clk_core cycles | 6 cycles, register and internal probes (152 cases incl. P = 768) | bench and `tests/turnaround/run.sh`, CI |
 | egress rate 1.0 word per clk_net cycle at 16, 32, 64 B; 0.75 otherwise | 1.0 and 1.0 | bench `+test=workload`, CI |
-| about 50,000 placed cells | 88,057 routed (7,830 hold buffers included); the plan counts them by unit and class (*a2a_seq plan*, *Size*, on `clean-b5338d7`) | `clean-36cb123` |
-| clock controllers: two pulses per capture, none in shift, no short pulse | zero delay: pass over 3,400 swept mode switches and both capture selections; routed netlist with SDF: **fails** at SS and FF (68 and 38 errors) with scan_en 331 ps late at the controllers (listed); with the fix of 210758e it passes at SS and FF on `incr-d1277f8`, which had no sign-off | CI; `tests/clock_controller/routed.sh`, `clean-36cb123`, `incr-d1277f8` |
-| scan chains shift and capture | 16 of 16 chains on the routed netlist, both capture selections | `tests/scan/run.sh`, `clean-36cb123` |
+| about 50,000 placed cells | 86,599 routed (7,583 hold buffers included); the plan counts them by unit and class (*a2a_seq plan*, *Size*, on `clean-b5338d7`) | `clean-536a157` |
+| clock controllers: two pulses per capture, none in shift, no short pulse | zero delay: pass over 3,400 swept mode switches and both capture selections; routed netlist with SDF: pass at SS and FF, with the steady low pulse 437.2 ps at SS against half a period of 444.45 ps (listed) | CI; `tests/clock_controller/routed.sh`, `clean-536a157` |
+| scan chains shift and capture | 16 of 16 chains on the routed netlist, both capture selections | `tests/scan/run.sh`, `clean-536a157` |
 | no control output unknown after reset | pass, 3 scenarios, synthesized netlist | `tests/reset_x/run.sh`, CI |
 
 Figures after placement rest on estimated parasitics, and every SRAM
@@ -100,8 +70,9 @@ cells, SPEF per corner, the SDC of each mode and the scan chain list.
 The Liberty views are written at the input transitions that the
 functional drivers give, without the drivers' delay. `make check-views`
 compares each Liberty view with flat timing of the routed block within
-6 ps. On `clean-36cb123` the views passed, worst 4.95 ps at SS and
-3.74 ps at FF (`host_in_data[117]` input hold).
+6 ps. On `clean-536a157` the views passed, worst 4.69 ps at SS
+(`host_in_data[82]` input hold) and 4.07 ps at FF (`host_out_data[246]`
+output setup).
 doc/integration.rst says what each view holds and what the chip must
 provide.
 
@@ -136,7 +107,7 @@ where it lies.
 | `make eco` | repair on the routed database, in the chain to the final database: extraction with the kit's rules, then LVT cells on setup paths under 5 ps swapped to their SLVT twins, which keep every pin and wire (the plan, *Repair margins*) |
 | `make spef`, `make views` | SPEF per corner, and the hand-off views (LEF, late and early Liberty at SS and FF, netlists, SDC per mode, GDS, SPEF, scan chain list) in `build/a2a_seq/views/` (doc/integration.rst) |
 | `make check-views` | each Liberty view against flat timing of the routed block at its corner, within 6 ps; also a step of `flow/signoff.sh` |
-| `make signoff` | everything to GDS, SPEF, the hand-off views and the routed picture, then `signoff run signoff/a2a_seq.toml --record` and the project's own scripts (`flow/signoff.sh`); outside CI, about three hours on 8 threads |
+| `make signoff` | everything to GDS, SPEF, the hand-off views and the routed picture, then `signoff run signoff/a2a_seq.toml --record` and the project's own scripts (`flow/signoff.sh`); outside CI, 2 h 15 min on 8 threads (`clean-536a157`) |
 | `make report` | timing at SS and FF in func and capture |
 | `make checks`, `make early`, `make floorplan-check` | constraint, placement and grid checks, early sign-off, floorplan targets, on `detail.odb` or with `PLACED_STAGE=legal` on `legal.odb` |
 | `make clock-controller-routed` | the controllers and the hclk mux cut from the final netlist, simulated with OpenSTA's SDF at SS and FF (also in `make signoff`; `ROUTED_BUILD=` names another build folder) |
@@ -150,25 +121,19 @@ checksum of its inputs changes. `build/` is scratch and may be a link.
 
 Every miss stands in `signoff/pending` with its figure.
 
-- The routed controller simulation failed on `clean-36cb123` because the
-  fanout limit rebuilt the scan_en tree (above). The fix (210758e) passes
-  it on `incr-d1277f8`; no clean run with a sign-off has carried it yet.
-  The margin is small even then: the interface lets scan_en change until
-  the middle of a scan_clk period, and on `incr-e986e9c` scan_en reached
-  the controllers 68.1 ps after the port against 73.8 ps for scan_clk,
-  and on `incr-d1277f8` up to 64.1 ps against 56.5 ps. Only the routed
-  simulation holds the two together.
-- clk_core's latest clock arrival at SS was 363.9 ps on `clean-36cb123`,
-  over the 350 ps target, and 344.2 ps with an 81.5 ps spread on
-  `incr-d1277f8`. The wide rule failed in routing; the M6 and M7 tree
-  nets of 907a677 are judged at global route only (above).
-- On `incr-d1277f8` two SRAM write-data pins read -0.7 and -0.3 ps of
-  hold at FF in the flow's timing, which rests on the typical-only macro
-  model; no sign-off has judged that layout.
 - On the routed netlist the controllers' steady low pulses are shorter
   than half a period by the rise and fall difference of the clock paths
-  (clk_core 437.0 ps against 444.45 ps at SS); no pulse at a mode switch
-  is shorter than the steady ones (runs/controller_routed.rst).
+  (clk_core 437.2 ps against 444.45 ps at SS on `clean-536a157`); no
+  pulse at a mode switch is shorter than the steady ones
+  (runs/controller_routed.rst).
+- The worst hold of `clean-536a157` is +1.5 ps at FF, at an SRAM
+  write-data pin whose macro clock routed later than its estimate. It
+  rests on the typical-only macro model, so the margin there is an
+  estimate and thin.
+- scan_en reaches the controllers 13.8 to 64.0 ps after the port on
+  `clean-536a157`, against 56.4 ps for scan_clk. The interface lets
+  scan_en change until the middle of a scan_clk period, and only the
+  routed simulation holds the two together; no static check does.
 - 41% of the hold buffers sit behind the two wide input ports, whose
   first registers are clocked later than the mean arrival that the port
   budgets count from (runs/hold_buffers.rst). The fix belongs in the
@@ -183,10 +148,8 @@ Every miss stands in `signoff/pending` with its figure.
   `+test=reset_status` with ideal and with late synchronizers. It failed
   6 of its 13 runs before the fix and passes 13 of 13 after it. It is not
   in design.json, which holds the bench's twelve runs, so CI runs it
-  (doc/design_review.rst). The fix came after
-  `clean-36cb123`. It was placed and routed in runs without a sign-off,
-  so no netlist check (equivalence, gate-level bench, crossings) has
-  seen it.
+  (doc/design_review.rst). Equivalence, the gate-level bench and the
+  crossing check saw the fix on `clean-536a157`.
 - The run `shapes,then=rx_fill` slows clk_core below clk_net, with
   assertions off, to fill the rx FIFO; it kills the rx FIFO room mutant.
   Two mutants survive, both argued equivalent.
@@ -197,8 +160,27 @@ Every miss stands in `signoff/pending` with its figure.
 
 ## Release 1.0
 
-Not declared. `clean-36cb123` gave SIGNOFF PASS from a clean clone of its
-commit, but the routed controller simulation and the clock insertion
-target failed on it, and the present commit, which holds the fixes of
-both, has no clean run yet. `signoff run signoff/a2a_seq.toml --release`
-was not run for that reason.
+Release 1.0 is the design of commit 536a157, as built by run
+`clean-536a157` (`make signoff` from a clean clone of 536a157 at 8
+threads). Its sign-off ended `SIGNOFF PASS a2a_seq: 27 passed; not
+applicable: lock, frozen, antenna, rebuilt, levels, faults, record`, and
+the project's own scripts passed 10 of 10.
+
+`signoff run signoff/a2a_seq.toml --release` on the same build, with
+runs/signoff.csv from that run and the pending list without the three
+rows that it closed (commit 04fda01), ended `SIGNOFF PASS a2a_seq: 28
+passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults`,
+with the record check at 19 of 19 (`release-536a157`). Lock is not
+applicable in a clone, which has no locked limits beside it, and
+`signoff lock` in the working repository passes. The commits after
+536a157 change documents, records and the pending list only, none of
+which make reads to build the design.
+
+These items stay in `signoff/pending`:
+
+| item | figure |
+|---|---|
+| `controller_pulse_width` | the controllers' steady low pulse on the routed netlist is 437.2 ps at SS against half a period of 444.45 ps (clk_net 493.3 against 500); no pulse at a mode switch is shorter |
+| `mutant_lane_wrap` | host ingress mutant 0 survives, argued equivalent, not proved within the sign-off's minute |
+| `mutant_round_index` | round engine mutant 28 survives, argued equivalent |
+| `reset_status` | the bench run `+test=reset_status` is not in design.json, so the sign-off's bench does not run it; CI runs it 13 times, all passing |
