@@ -873,8 +873,8 @@ longer than 20 um, 14 run mostly below M6, for example
 ``clknet_5_7_0_core_clk`` (20 leaf buffers, 148.5 um, all on M4 and M5),
 whose global-route guide is already on M4 and M5. A global route of the
 run's tree database with the grt stage's settings (4 threads, scratch
-script) gave the five lowest of these nets the same guides before and
-after the repair's incremental route, so the first global route put
+script) gave four of the lowest of these nets, and one on M6 and M7,
+the same guides before and after the repair's incremental route, so the first global route put
 them there. The cause inside the router has not been found.
 
 The worst hold of the run is +1.5 ps at FF, at the SRAM write-data pin
