@@ -310,6 +310,16 @@ typical-only SRAM model, so they are estimates.
      - drc 3 of 3
      - record 19 of 19; SIGNOFF PASS, 28 passed
      - *Closure run*
+   * - ``ci-63ee719``
+     - 63ee719
+     - ``.ci/run`` on a clean clone with an empty HOME, machine otherwise idle
+     - not reported by CI
+     - not reported by CI
+     - not reported
+     - not routed
+     - not routed
+     - 11 of 11 steps in 573 s
+     - this table
    * - ``ci-7d3de57``
      - 7d3de57
      - ``.ci/run`` on a clean clone with an empty HOME, machine otherwise idle

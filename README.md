@@ -34,6 +34,9 @@ took clk_core from 363.9 ps of insertion at SS on `clean-36cb123` to
 331.0 ps, with 74.3 ps of spread. The scan_en repair brought the routed
 controller simulation back to a pass at SS and FF.
 
+`.ci/run` passed 11 of 11 in 573 s on a clean clone of 63ee719 with an
+empty HOME; the commits after it change records only.
+
 | target (the specification's) | measured | run, commit |
 |---|---|---|
 | clk_core 1.125 GHz, setup at SS with OCV, func and capture | +6.1 ps, TNS 0, after 150 threshold swaps on extracted parasitics (-30.3 ps before them) | `clean-536a157` |
