@@ -1271,7 +1271,9 @@ could not converge (run record *Run clean-d8380c2*), and the rule was
 withdrawn. A legal rule would take five times the width at 72 nm
 spacing. The cheaper way is to keep the tree nets on M6 and M7, whose
 resistance is about 60% of that of M4 and M5. The global router applies
-its clock layers to those nets only, so ``MIN_CLOCK_LAYER`` = M6 does it.
+its clock layers to those nets only, so ``MIN_CLOCK_LAYER`` = M6 asks for
+it, though the router kept to it for only two thirds of their wire (see
+above).
 On the tree of ``clean-d8380c2`` the global-route estimate of clk_core's
 latest gate at SS fell from 373.2 to 345.1 ps with it, and the median
 from 332.2 to 301.9 ps, with no overflow (run record

@@ -35,7 +35,7 @@ took clk_core from 363.9 ps of insertion at SS on `clean-36cb123` to
 controller simulation back to a pass at SS and FF.
 
 `.ci/run` passed 11 of 11 in 573 s on a clean clone of 63ee719 with an
-empty HOME; the commits after it change records only.
+empty HOME; the commits after it change records and documents only.
 
 | target (the specification's) | measured | run, commit |
 |---|---|---|
@@ -130,7 +130,7 @@ Every miss stands in `signoff/pending` with its figure.
   pulse at a mode switch is shorter than the steady ones
   (runs/controller_routed.rst).
 - The worst hold of `clean-536a157` is +1.5 ps at FF, at an SRAM
-  write-data pin whose macro clock routed later than its estimate. It
+  write-data pin (`gen_bank[2]`, `wd_in[124]`). It
   rests on the typical-only macro model, so the margin there is an
   estimate and thin.
 - scan_en reaches the controllers 13.8 to 64.0 ps after the port on
