@@ -122,7 +122,7 @@ checksum of its inputs changes. `build/` is scratch and may be a link.
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure.
+Every miss stands in `tb/pending` with its figure.
 
 - On the routed netlist the controllers' steady low pulses are shorter
   than half a period by the rise and fall difference of the clock paths
@@ -179,7 +179,7 @@ applicable in a clone, which has no locked limits beside it, and
 536a157 change documents, records and the pending list only, none of
 which make reads to build the design.
 
-These items stay in `signoff/pending`:
+These items stay in `tb/pending`:
 
 | item | figure |
 |---|---|
