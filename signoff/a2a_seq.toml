@@ -1,6 +1,19 @@
 include = "signoff/a2a_seq.limits.toml"
 design = "design.json"
 
+# release 1.1 targets, beside the specification's limits
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.020
+
+[[goal]]
+figure = "setup_slack_capture_SS_ns"
+min = 0.020
+
+[[goal]]
+figure = "power_mw"
+max = 89.45
+
 [files]
 synth = "build/a2a_seq/synth/a2a_seq.v"
 odb = "build/a2a_seq/final/a2a_seq.odb"
