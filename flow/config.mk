@@ -80,7 +80,10 @@ SCAN_NO_END := *.u_first
 
 # placement and repair
 PLACE_DENSITY := 0.62
-SETUP_MARGIN := 0
+# Setup margin of every repair before routing. With none, release 1.0 lost 30 ps from global route to
+# extraction (+0.1 to -30.3 ps) and needed 150 threshold swaps; 60 ps left +53 ps at global route on run
+# trial-margin-60 for 0.1% more area (runs/closure_run.rst).
+SETUP_MARGIN := 60
 # fanout limit of the placement repair: the routed slew misses of runs clean-b5338d7 and incr-e986e9c sat only
 # behind repair buffers with 63 and 67 loads, whose routed trees slowed the far edges past the 20% slew margin
 MAX_FANOUT := 32
@@ -116,7 +119,7 @@ MAX_ROUTING_LAYER := M7
 MIN_CLOCK_LAYER := M6
 
 # post-route threshold swaps: setup margin (ps) and rounds
-ECO_SETUP_MARGIN := 5
+ECO_SETUP_MARGIN := 25
 ECO_ROUNDS := 4
 
 # fill and stream
