@@ -117,9 +117,15 @@ use. The SDC derates its arcs by 10% each way in place of 5%. No port arc
 of the Liberty views passes through an SRAM, since every port is
 registered, but every internal path through the SRAMs (the 218 ps read
 access into the crossbars, and address and write data into the macros)
-and the SRAMs' own power rest on it. The block's setup slack, its power
-and its IR drop are therefore estimates, and so is the timing that the
-Liberty views imply inside the block.
+and the SRAMs' own power rest on it. The block's power and IR drop are
+therefore estimates, and so are the slack of every path that starts or
+ends at a macro pin and the timing that the Liberty views imply inside
+the block. In the sign-off's endpoint tables of ``clean-536a157`` those
+paths kept at least +458.8 ps of setup at SS and +5.1 ps of hold at FF
+(``wd_in[71]`` of ``gen_bank[2]`` half 1). The block's worst setup
+(+6.1 ps at SS) and worst hold (+1.5 ps at FF, a scan hop from the
+``gen_bank[2]`` write-data register ``wdata[124]`` to the ``gen_bank[1]``
+register ``wdata[96]``) run between flops and use no macro arc.
 
 Clocks
 ------

@@ -1297,10 +1297,14 @@ Hold keeps 15 ps everywhere (``HOLD_MARGIN``). On register paths the
 global-route estimate came within 10.4 ps of extraction for 95% of the
 worst endpoints at FF, and with 15 ps sign-off read func hold +5.3 ps at
 FF, so the margin held every register path with about 5 ps to spare.
-Run ``clean-536a157`` kept +1.5 ps at FF, at the SRAM write-data pin
-``wd_in[124]`` of ``gen_bank[2]``. The macro model is typical-only, so
-that figure is an estimate, and the margin is nearly spent at the macro
-pins.
+Run ``clean-536a157`` kept +1.5 ps at FF in every mode, on a scan hop
+between two bank write-data registers (``gen_bank[2]`` ``wdata[124]``
+QN to ``gen_bank[1]`` ``wdata[96]`` SI). The hop has no cell between
+the two flops, and the capture clock arrives 42.4 ps after the launch
+clock. That path is flop to flop
+and rests on no macro model. The closest hold at a macro pin in the same
+reports is +5.1 ps (``wd_in[71]`` of ``gen_bank[2]`` half 1), which is
+an estimate because the macro model is typical-only.
 
 The ``scan_in`` paths in shift read 25.8 ps worse at sign-off (-10.8 ps at
 SS) than at the flow's last estimate (+15.0 ps). Their delays count from

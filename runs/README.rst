@@ -295,7 +295,7 @@ typical-only SRAM model, so they are estimates.
      - ``make signoff`` on a clean clone, 8 threads: GDS, views, whole sign-off, own scripts, 2 h 15 min
      - +6.1 / 0 (sign-off, SS, func and capture); -30.33 / -84.64 before 150 swaps on extracted parasitics
      - +12.7 / 0
-     - +1.5 at FF in func and capture (SRAM write data, typical-only model) and in shift; 7,583 hold buffers
+     - +1.5 at FF in func and capture (SRAM write data, typical-only model) and in shift; 7,583 hold buffers. Corrected on a later reading of the sign-off reports: the +1.5 ps path is a scan hop between two write-data registers, flop to flop, and the closest hold at an SRAM pin is +5.1 ps
      - 0
      - 0 router markers after nine iterations; drc 3 of 3; SIGNOFF PASS
      - 14,120 (sign-off); 86,599 cells, 5.8% SLVT; clk_core 331.0 ps insertion and 74.3 ps spread at SS; own scripts 10 of 10

@@ -887,6 +887,14 @@ holds. The controllers' steady low pulse is 437.2 ps at SS against half
 a period of 444.45 ps, as before. The sign-off's lock check is not
 applicable in the run's clone, which has no locked limits beside it.
 
+Correction, from a later reading of the same sign-off reports: the path
+of +1.5 ps (func, shift and capture at FF) is a scan hop from the QN of
+the write-data register ``gen_bank[2]`` ``wdata[124]`` to the SI of
+``gen_bank[1]`` ``wdata[96]``, with no cell between them and the capture
+clock 42.4 ps after the launch clock in func. It is flop to flop and
+uses no macro model. The closest hold at an SRAM pin is +5.1 ps, at
+``wd_in[71]`` of ``gen_bank[2]`` half 1, and that one is an estimate.
+
 ``release-536a157`` ran ``signoff run signoff/a2a_seq.toml --release``
 on the build of ``clean-536a157``, in its clone brought to 04fda01,
 which adds runs/signoff.csv from the run and drops the three pending

@@ -41,7 +41,7 @@ empty HOME; the commits after it change records and documents only.
 |---|---|---|
 | clk_core 1.125 GHz, setup at SS with OCV, func and capture | +6.1 ps, TNS 0, after 150 threshold swaps on extracted parasitics (-30.3 ps before them) | `clean-536a157` |
 | clk_net 1.0 GHz, setup at SS, func and capture | +12.7 ps, TNS 0 | `clean-536a157` |
-| hold with 8 ps uncertainty, every mode, SS and FF | met: worst +1.5 ps at FF in every mode, at an SRAM write-data pin on the typical-only macro model (an estimate); at SS +28.9 ps; the hclk crossings in shift get a derived 41 ps margin (*a2a_seq plan*, *Repair margins*); 7,583 hold buffers | `clean-536a157` |
+| hold with 8 ps uncertainty, every mode, SS and FF | met: worst +1.5 ps at FF in every mode, on a scan hop between two bank write-data registers whose clocks arrive 42 ps apart (flop to flop, no macro model on the path); at an SRAM pin +5.1 ps at FF (`wd_in[71]`, typical-only model, an estimate); at SS +28.9 ps; the hclk crossings in shift get a derived 41 ps margin (*a2a_seq plan*, *Repair margins*); 7,583 hold buffers | `clean-536a157` |
 | insertion delay at most 350 ps, skew (arrival spread without derates) at most 80 ps | met: clk_core 331.0 ps insertion and 74.3 ps spread at SS in func and capture, clk_net 279.5 and 38.7 ps, hclk 138.2 and 17.4 ps; FF within both; sign-off clocks 27 of 27 | `clean-536a157`, `scripts/clock_targets.py` |
 | port budgets 450 / 400 / 1,000 ps from the mean clock arrival | in the SDC of every mode; sign-off sdc, constrained and exceptions pass | CI and `clean-536a157` |
 | slew, capacitance, fanout | met: no pin over the slew limit (worst 300.4 ps at SS against 320 ps) with a fanout limit of 32 in the placement repair; capacitance passes | `clean-536a157` |
@@ -129,10 +129,15 @@ Every miss stands in `tb/pending` with its figure.
   (clk_core 437.2 ps against 444.45 ps at SS on `clean-536a157`); no
   pulse at a mode switch is shorter than the steady ones
   (runs/controller_routed.rst).
-- The worst hold of `clean-536a157` is +1.5 ps at FF, at an SRAM
-  write-data pin (`gen_bank[2]`, `wd_in[124]`). It
-  rests on the typical-only macro model, so the margin there is an
-  estimate and thin.
+- The worst hold of `clean-536a157` is +1.5 ps at FF in every mode, on
+  a scan hop from the QN of one bank write-data register to the SI of
+  the next in its chain (`gen_bank[2]` `wdata[124]` to `gen_bank[1]`
+  `wdata[96]`). The capture clock arrives 42.4 ps after the launch clock
+  (45.1 ps in shift), and the hop is a bare wire. The path is flop to
+  flop and uses no macro model. The thinnest hold at an SRAM pin is
+  +5.1 ps (`wd_in[71]` of `gen_bank[2]` half 1), an estimate on the
+  typical-only model. Both figures are from that run's sign-off hold
+  reports at FF, and runs/worst_paths.rst gives the hop in full.
 - scan_en reaches the controllers 13.8 to 64.0 ps after the port on
   `clean-536a157`, against 56.4 ps for scan_clk. The interface lets
   scan_en change until the middle of a scan_clk period, and only the
@@ -167,7 +172,8 @@ Release 1.0 is the design of commit 536a157, as built by run
 `clean-536a157` (`make signoff` from a clean clone of 536a157 at 8
 threads). Its sign-off ended `SIGNOFF PASS a2a_seq: 27 passed; not
 applicable: lock, frozen, antenna, rebuilt, levels, faults, record`, and
-the project's own scripts passed 10 of 10.
+the project's own scripts passed 10 of 10. To rebuild it, check out
+commit 536a157 and run `make signoff`.
 
 `signoff run signoff/a2a_seq.toml --release` on the same build, with
 runs/signoff.csv from that run and the pending list without the three
