@@ -88,7 +88,7 @@
       "+test=turnaround",
       "+test=reset_alone",
       "+test=reset_sweep +seed=1 +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=reset_sweep +seed=2"
+      "+test=reset_status +seed=1"
     ]
   },
   "spec": "doc/interface.rst",
