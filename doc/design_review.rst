@@ -385,7 +385,8 @@ Run results are in the run records.
        the ports with ``STATUS`` = 0x500. The script also runs all but
        one synchronizer late, and a random draw per change in the control
        crossing alone (``+sync_slow=50``, seeds 1 to 6). Of its 13 runs,
-       6 failed before the fix and all 13 pass after it
+       6 failed before the fix and all 13 pass after it. The sign-off's
+       bench runs ``+test=reset_status +seed=1`` with ideal synchronizers
 
 The second review's other four cases did not hold for the design. S2, a
 START toggle that a core reset alone would replay, does not occur because

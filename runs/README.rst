@@ -310,6 +310,16 @@ typical-only SRAM model, so they are estimates.
      - drc 3 of 3
      - record 19 of 19; SIGNOFF PASS, 28 passed
      - *Closure run*
+   * - ``bench-reset-status``
+     - 79a72b0 (run on the same design.json before the commit)
+     - ``signoff run signoff/a2a_seq.toml --only design,bench,coverage,mutants -j 2`` on the RTL, 15 min
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - design 14 of 14, bench 18 of 18, coverage and mutants as on ``clean-536a157``; the 12 runs took 9.06 s
+     - this table (notes below)
    * - ``ci-63ee719``
      - 63ee719
      - ``.ci/run`` on a clean clone with an empty HOME, machine otherwise idle
@@ -462,3 +472,52 @@ scan check).
 groups side by side and the flow stopped at the legalized stitched
 placement: 10 of 10 steps passed in 15.4 minutes on a loaded machine,
 against 97 minutes for the same steps one at a time (*CI time*).
+
+``bench-reset-status`` put ``+test=reset_status`` under the sign-off.
+With both of its ideal seeds added to the twelve bench runs, the bench
+passed all 14 runs, but the design check failed::
+
+    fail bench/runs: 14 runs (at most 12)
+
+The two seeds gave the same outcome (47 STARTs held, 23 ended with
+``ERROR`` = 5, 19,784 cycles), since the seed only draws the ranks, so
+one run carries the test. ``+test=reset_status +seed=1`` took the place
+of ``+test=reset_sweep +seed=2``, which caught no mutant first in the
+sign-off of ``clean-536a157``, and tests/reset_status/run.sh now runs that
+draw in CI instead. With twelve runs::
+
+    PASS  design       14 of 14 items passed, 5 s
+    PASS  bench        18 of 18 items passed, 532 s
+    PASS  coverage     3 of 3 items passed, 535 s
+    PASS  mutants      2 of 2 items passed, 922 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``clean-536a157`` sign-off
+     - ``bench-reset-status``
+   * - bench runs, all passing
+     - 12
+     - 12
+   * - simulation time of all runs (s), against 40
+     - 9.21
+     - 9.06
+   * - ``reset_status`` run (s)
+     - not run
+     - 0.36
+   * - lines, branches covered (%)
+     - 99.189, 98.208
+     - 99.189, 98.208, the same uncovered list
+   * - mutants caught, all and control
+     - 28 of 30, 20 of 20
+     - 28 of 30, 20 of 20, the same 54 drawn with the same verdicts
+
+Four mutants that ``reset_alone`` caught first are now caught first by
+``turnaround``, because the runs are tried in another order. The
+``reset_status`` run caught none first. tests/reset_status/run.sh passed
+14 of 14 (its 13 ``reset_status`` runs and the ``reset_sweep`` draw,
+0.96 s), in 8 min at 2 build jobs instead of its 4. The gate-level bench
+with the new run list and CI at 14 threads were not run. The bench's
+runs got 0.15 s shorter and CI's script one run of about 1 s longer, so
+CI's time should stay near the 573 s of ``ci-63ee719``.

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# The reset_status bench run with ideal synchronizers and with late ones (Verilator).
+# The reset_status bench run with ideal synchronizers and with late ones, and one reset_sweep draw (Verilator).
 # Usage: tests/reset_status/run.sh [output folder]
 set -u
 
@@ -44,18 +44,24 @@ for seed in 1 2 3 4 5 6; do
   runs+=("late seed=$seed sync_slow=50 sync_scope=u_control_cdc")
 done
 
+# The reset_sweep draw whose place in design.json went to reset_status,
+# because sign-off takes at most twelve bench runs.
+runs+=("ideal test=reset_sweep seed=2")
+
 passed=0
 failed=0
 for run in "${runs[@]}"; do
   read -r build words <<< "$run"
-  args="+test=reset_status"
+  args=""
+  [[ " $words" == *" test="* ]] || args="+test=reset_status"
   for word in $words; do args="$args +$word"; done
   log=$out/$(echo "$run" | tr ' =' '_-').log
   timeout 300 "$out/$build/Va2a_seq_tb" $args +period_ns=0.8889 > "$log" 2>&1
   result=$(grep -v '^- ' "$log" | tail -1)
   if [ "$result" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
     passed=$((passed + 1))
-    echo "pass  $run  ($(grep -m 1 'START across' "$log"))"
+    note=$(grep -m 1 'START across' "$log")
+    echo "pass  $run${note:+  ($note)}"
   else
     failed=$((failed + 1))
     echo "FAIL  $run  ($log)"

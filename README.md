@@ -35,7 +35,10 @@ took clk_core from 363.9 ps of insertion at SS on `clean-36cb123` to
 controller simulation back to a pass at SS and FF.
 
 `.ci/run` passed 11 of 11 in 573 s on a clean clone of 63ee719 with an
-empty HOME; the commits after it change records and documents only.
+empty HOME. The commits after it change records and documents, and
+also the bench's run list and CI's reset_status script. Those two have
+passed the bench sign-off and the script alone (`bench-reset-status`,
+runs/README.rst), but no whole CI run yet.
 
 | target (the specification's) | measured | run, commit |
 |---|---|---|
@@ -104,7 +107,7 @@ where it lies.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench sign-off (lock, design, bench, coverage, mutants), reference model tests, 8-lane bench, controller netlist simulation, turnaround script, the reset_status run with ideal and late synchronizers, flow to the stitched placement legalized as it stands (`make legal`), checks in every mode, four-state reset simulation, early sign-off, floorplan and scan check on that database; the three groups run side by side; closes with `N passed, N failed` |
+| `make ci` | the test command: bench sign-off (lock, design, bench, coverage, mutants), reference model tests, 8-lane bench, controller netlist simulation, turnaround script, the reset_status runs with ideal and late synchronizers and one reset_sweep draw, flow to the stitched placement legalized as it stands (`make legal`), checks in every mode, four-state reset simulation, early sign-off, floorplan and scan check on that database; the three groups run side by side; closes with `N passed, N failed` |
 | `make detail` | synthesis, floorplan, macros, pins, scan flops, power grid, global placement, clock gates, scan chains, repair and detailed placement into `build/a2a_seq/` |
 | `make final`, `make gds` | clock trees, hold repair, global and detailed routing, the repair on the routed database, fill, the final database, DEF and netlists, and the GDS |
 | `make eco` | repair on the routed database, in the chain to the final database: extraction with the kit's rules, then LVT cells on setup paths under 5 ps swapped to their SLVT twins, which keep every pin and wire (the plan, *Repair margins*) |
@@ -153,11 +156,14 @@ Every miss stands in `tb/pending` with its figure.
   late and then ran a collective that `STATUS` showed ended with error 5,
   is fixed in `control_cdc`: the core ignores START while its own copy of
   `core_in_reset` is high. `tests/reset_status/run.sh` runs
-  `+test=reset_status` with ideal and with late synchronizers. It failed
-  6 of its 13 runs before the fix and passes 13 of 13 after it. It is not
-  in design.json, which holds the bench's twelve runs, so CI runs it
-  (doc/design_review.rst). Equivalence, the gate-level bench and the
-  crossing check saw the fix on `clean-536a157`.
+  `+test=reset_status` in CI with ideal and with late synchronizers. It
+  failed 6 of its 13 runs before the fix and passes 13 of 13 after it
+  (doc/design_review.rst). With ideal synchronizers the run is also one
+  of the sign-off's twelve bench runs (`+test=reset_status +seed=1`), so
+  the sign-off's bench, coverage and mutants include it. It took the
+  place of the second `reset_sweep` draw, which the script now runs in
+  CI. Equivalence, the gate-level bench and the crossing check saw the
+  fix on `clean-536a157`.
 - The run `shapes,then=rx_fill` slows clk_core below clk_net, with
   assertions off, to fill the rx FIFO; it kills the rx FIFO room mutant.
   Two mutants survive, both argued equivalent.
@@ -182,10 +188,11 @@ passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults`,
 with the record check at 19 of 19 (`release-536a157`). Lock is not
 applicable in a clone, which has no locked limits beside it, and
 `signoff lock` in the working repository passes. The commits after
-536a157 change documents, records and the pending list only, none of
-which make reads to build the design.
+536a157 change documents, records, the pending list, the bench's run
+list and CI's reset_status script only, none of which make reads to
+build the design.
 
-These items stay in `tb/pending`:
+These items stood in `tb/pending` at the release:
 
 | item | figure |
 |---|---|
@@ -193,3 +200,7 @@ These items stay in `tb/pending`:
 | `mutant_lane_wrap` | host ingress mutant 0 survives, argued equivalent, not proved within the sign-off's minute |
 | `mutant_round_index` | round engine mutant 28 survives, argued equivalent |
 | `reset_status` | the bench run `+test=reset_status` is not in design.json, so the sign-off's bench does not run it; CI runs it 13 times, all passing |
+
+The `reset_status` row has been closed since, because the sign-off's
+bench now runs `+test=reset_status +seed=1` (`bench-reset-status`,
+runs/README.rst).
