@@ -35,13 +35,16 @@ took clk_core from 363.9 ps of insertion at SS on `clean-36cb123` to
 controller simulation back to a pass at SS and FF.
 
 `.ci/run` passed 11 of 11 in 573 s on a clean clone of 63ee719 with an
-empty HOME; the commits after it change records and documents only.
+empty HOME. The commits after it change records and documents, and
+also the bench's run list and CI's reset_status script. Those two have
+passed the bench sign-off and the script alone (`bench-reset-status`,
+runs/README.rst), but no whole CI run yet.
 
 | target (the specification's) | measured | run, commit |
 |---|---|---|
 | clk_core 1.125 GHz, setup at SS with OCV, func and capture | +6.1 ps, TNS 0, after 150 threshold swaps on extracted parasitics (-30.3 ps before them) | `clean-536a157` |
 | clk_net 1.0 GHz, setup at SS, func and capture | +12.7 ps, TNS 0 | `clean-536a157` |
-| hold with 8 ps uncertainty, every mode, SS and FF | met: worst +1.5 ps at FF in every mode, at an SRAM write-data pin on the typical-only macro model (an estimate); at SS +28.9 ps; the hclk crossings in shift get a derived 41 ps margin (*a2a_seq plan*, *Repair margins*); 7,583 hold buffers | `clean-536a157` |
+| hold with 8 ps uncertainty, every mode, SS and FF | met: worst +1.5 ps at FF in every mode, on a scan hop between two bank write-data registers whose clocks arrive 42 ps apart (flop to flop, no macro model on the path); at an SRAM pin +5.1 ps at FF (`wd_in[71]`, typical-only model, an estimate); at SS +28.9 ps; the hclk crossings in shift get a derived 41 ps margin (*a2a_seq plan*, *Repair margins*); 7,583 hold buffers | `clean-536a157` |
 | insertion delay at most 350 ps, skew (arrival spread without derates) at most 80 ps | met: clk_core 331.0 ps insertion and 74.3 ps spread at SS in func and capture, clk_net 279.5 and 38.7 ps, hclk 138.2 and 17.4 ps; FF within both; sign-off clocks 27 of 27 | `clean-536a157`, `scripts/clock_targets.py` |
 | port budgets 450 / 400 / 1,000 ps from the mean clock arrival | in the SDC of every mode; sign-off sdc, constrained and exceptions pass | CI and `clean-536a157` |
 | slew, capacitance, fanout | met: no pin over the slew limit (worst 300.4 ps at SS against 320 ps) with a fanout limit of 32 in the placement repair; capacitance passes | `clean-536a157` |
@@ -104,7 +107,7 @@ where it lies.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench sign-off (lock, design, bench, coverage, mutants), reference model tests, 8-lane bench, controller netlist simulation, turnaround script, the reset_status run with ideal and late synchronizers, flow to the stitched placement legalized as it stands (`make legal`), checks in every mode, four-state reset simulation, early sign-off, floorplan and scan check on that database; the three groups run side by side; closes with `N passed, N failed` |
+| `make ci` | the test command: bench sign-off (lock, design, bench, coverage, mutants), reference model tests, 8-lane bench, controller netlist simulation, turnaround script, the reset_status runs with ideal and late synchronizers and one reset_sweep draw, flow to the stitched placement legalized as it stands (`make legal`), checks in every mode, four-state reset simulation, early sign-off, floorplan and scan check on that database; the three groups run side by side; closes with `N passed, N failed` |
 | `make detail` | synthesis, floorplan, macros, pins, scan flops, power grid, global placement, clock gates, scan chains, repair and detailed placement into `build/a2a_seq/` |
 | `make final`, `make gds` | clock trees, hold repair, global and detailed routing, the repair on the routed database, fill, the final database, DEF and netlists, and the GDS |
 | `make eco` | repair on the routed database, in the chain to the final database: extraction with the kit's rules, then LVT cells on setup paths under 5 ps swapped to their SLVT twins, which keep every pin and wire (the plan, *Repair margins*) |
@@ -129,10 +132,15 @@ Every miss stands in `tb/pending` with its figure.
   (clk_core 437.2 ps against 444.45 ps at SS on `clean-536a157`); no
   pulse at a mode switch is shorter than the steady ones
   (runs/controller_routed.rst).
-- The worst hold of `clean-536a157` is +1.5 ps at FF, at an SRAM
-  write-data pin (`gen_bank[2]`, `wd_in[124]`). It
-  rests on the typical-only macro model, so the margin there is an
-  estimate and thin.
+- The worst hold of `clean-536a157` is +1.5 ps at FF in every mode, on
+  a scan hop from the QN of one bank write-data register to the SI of
+  the next in its chain (`gen_bank[2]` `wdata[124]` to `gen_bank[1]`
+  `wdata[96]`). The capture clock arrives 42.4 ps after the launch clock
+  (45.1 ps in shift), and the hop is a bare wire. The path is flop to
+  flop and uses no macro model. The thinnest hold at an SRAM pin is
+  +5.1 ps (`wd_in[71]` of `gen_bank[2]` half 1), an estimate on the
+  typical-only model. Both figures are from that run's sign-off hold
+  reports at FF, and runs/worst_paths.rst gives the hop in full.
 - scan_en reaches the controllers 13.8 to 64.0 ps after the port on
   `clean-536a157`, against 56.4 ps for scan_clk. The interface lets
   scan_en change until the middle of a scan_clk period, and only the
@@ -148,11 +156,14 @@ Every miss stands in `tb/pending` with its figure.
   late and then ran a collective that `STATUS` showed ended with error 5,
   is fixed in `control_cdc`: the core ignores START while its own copy of
   `core_in_reset` is high. `tests/reset_status/run.sh` runs
-  `+test=reset_status` with ideal and with late synchronizers. It failed
-  6 of its 13 runs before the fix and passes 13 of 13 after it. It is not
-  in design.json, which holds the bench's twelve runs, so CI runs it
-  (doc/design_review.rst). Equivalence, the gate-level bench and the
-  crossing check saw the fix on `clean-536a157`.
+  `+test=reset_status` in CI with ideal and with late synchronizers. It
+  failed 6 of its 13 runs before the fix and passes 13 of 13 after it
+  (doc/design_review.rst). With ideal synchronizers the run is also one
+  of the sign-off's twelve bench runs (`+test=reset_status +seed=1`), so
+  the sign-off's bench, coverage and mutants include it. It took the
+  place of the second `reset_sweep` draw, which the script now runs in
+  CI. Equivalence, the gate-level bench and the crossing check saw the
+  fix on `clean-536a157`.
 - The run `shapes,then=rx_fill` slows clk_core below clk_net, with
   assertions off, to fill the rx FIFO; it kills the rx FIFO room mutant.
   Two mutants survive, both argued equivalent.
@@ -167,7 +178,8 @@ Release 1.0 is the design of commit 536a157, as built by run
 `clean-536a157` (`make signoff` from a clean clone of 536a157 at 8
 threads). Its sign-off ended `SIGNOFF PASS a2a_seq: 27 passed; not
 applicable: lock, frozen, antenna, rebuilt, levels, faults, record`, and
-the project's own scripts passed 10 of 10.
+the project's own scripts passed 10 of 10. To rebuild it, check out
+commit 536a157 and run `make signoff`.
 
 `signoff run signoff/a2a_seq.toml --release` on the same build, with
 runs/signoff.csv from that run and the pending list without the three
@@ -176,10 +188,11 @@ passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults`,
 with the record check at 19 of 19 (`release-536a157`). Lock is not
 applicable in a clone, which has no locked limits beside it, and
 `signoff lock` in the working repository passes. The commits after
-536a157 change documents, records and the pending list only, none of
-which make reads to build the design.
+536a157 change documents, records, the pending list, the bench's run
+list and CI's reset_status script only, none of which make reads to
+build the design.
 
-These items stay in `tb/pending`:
+These items stood in `tb/pending` at the release:
 
 | item | figure |
 |---|---|
@@ -187,3 +200,7 @@ These items stay in `tb/pending`:
 | `mutant_lane_wrap` | host ingress mutant 0 survives, argued equivalent, not proved within the sign-off's minute |
 | `mutant_round_index` | round engine mutant 28 survives, argued equivalent |
 | `reset_status` | the bench run `+test=reset_status` is not in design.json, so the sign-off's bench does not run it; CI runs it 13 times, all passing |
+
+The `reset_status` row has been closed since, because the sign-off's
+bench now runs `+test=reset_status +seed=1` (`bench-reset-status`,
+runs/README.rst).
