@@ -9,7 +9,7 @@ estimate_parasitics -placement
 # Arrivals are read for the functional clock edges alone, so each controller's scan side is held off
 # and its PLL side held open here, or the enable registers' paths would count as late clock arrivals.
 foreach prefix $::env(CLOCK_ROOTS) {
-    foreach {pin value} {u_gate_scan/B 0 u_gate_pll/B 1 u_gate1/B 0 u_gate0/B 1} {
+    foreach {pin value} {u_gate_scan/A 0 u_gate_pll/A 1 u_gate1/A 0 u_gate0/A 1} {
         set found [get_pins -quiet $prefix.$pin]
         if {[llength $found]} {
             set_case_analysis $value $found

@@ -86,8 +86,9 @@ for gate in gates:
             created += 1
         place_near([target], *group_centre(group))
 
-# The controllers' output gates drive the tree roots, and at the kit's smallest drive they alone took 57 ps
-# of the insertion delay. Same function, larger cells, resized before the corner is packed.
+# The controllers' output stages drive the tree roots, and at the kit's smallest drive they alone took 57 ps
+# of the insertion delay. Their sizes are chosen so that the rise and fall differences of the inverting
+# stages cancel at SS and FF, and they are set before the corner is packed.
 for prefix in os.environ["CLOCK_ROOTS"].split():
     for entry in os.environ["CONTROLLER_SIZES"].split():
         name, size = entry.split(":")
@@ -111,7 +112,7 @@ moved = 0
 for prefix in prefixes:
     # the clock path cells first, side by side
     members = sorted((inst for inst in block.getInsts() if inst.getName().startswith(prefix + ".")),
-                     key=lambda inst: (not inst.getName().split(".")[-1].startswith(("u_gate", "u_join")),
+                     key=lambda inst: (not inst.getName().split(".")[-1].startswith(("u_gate", "u_merge", "u_drive", "u_join")),
                                        inst.getName()))
     if not members:
         raise SystemExit(f"clock_gates: no cells under {prefix}")

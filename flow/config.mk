@@ -69,8 +69,8 @@ GATE_MASTER := ICGx5_ASAP7_75t_SL
 CORNER_WIDTH := 12
 FREE_GATE := AND2x6_ASAP7_75t_SL A B Y
 CLOCK_ROOTS := u_clock_core u_clock_net u_clock_ahb
-CONTROLLER_SIZES := u_join:OR2x6_ASAP7_75t_SL u_gate_pll:AND2x4_ASAP7_75t_SL u_gate_scan:AND2x4_ASAP7_75t_SL \
-  u_gate0:AND2x4_ASAP7_75t_SL u_gate1:AND2x4_ASAP7_75t_SL
+CONTROLLER_SIZES := u_gate_pll:NAND2x2_ASAP7_75t_L u_gate_scan:NAND2x2_ASAP7_75t_L u_gate0:NAND2x2_ASAP7_75t_L \
+  u_gate1:NAND2x2_ASAP7_75t_L u_merge:NAND2x2_ASAP7_75t_SL u_drive:INVx4_ASAP7_75t_SL u_join:INVx8_ASAP7_75t_SL
 CORNER_CELLS := u_clock_core u_clock_net u_clock_ahb u_reset_core u_reset_net u_reset_ahb
 
 # scan chains, stitched by placement

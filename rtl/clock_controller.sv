@@ -39,8 +39,10 @@ module clock_controller #(
   logic scan_shifting;
   logic scan_trigger;
 
-  logic pll_gated;
-  logic scan_gated;
+  logic pll_gated_n;
+  logic scan_gated_n;
+  logic clk_merged;
+  logic clk_merged_n;
 
   // Falling-edge clocks
   INVx1_ASAP7_75t_L u_pll_inv (
@@ -189,22 +191,38 @@ module clock_controller #(
     .QN     (scan_trigger)
   );
 
-  // Gates
-  AND2x2_ASAP7_75t_L u_gate_pll (
-    .A (pll_clk),
-    .B (pll_enable),
-    .Y (pll_gated)
+  // Gates and join
+  // AND2 into OR2 rose faster than it fell in both cells, which cut every
+  // low pulse short (controller_pulse_width). Inverting stages in pairs
+  // cancel each other's rise and fall difference instead. The clocks enter
+  // the gates on B and the PLL side enters the merge on B, the inputs whose
+  // differences cancel best at both corners. The last inverter keeps the
+  // name u_join, by which the flow finds the tree root.
+  NAND2x2_ASAP7_75t_L u_gate_pll (
+    .A (pll_enable),
+    .B (pll_clk),
+    .Y (pll_gated_n)
   );
 
-  AND2x2_ASAP7_75t_L u_gate_scan (
-    .A (scan_clk),
-    .B (scan_enable),
-    .Y (scan_gated)
+  NAND2x2_ASAP7_75t_L u_gate_scan (
+    .A (scan_enable),
+    .B (scan_clk),
+    .Y (scan_gated_n)
   );
 
-  OR2x2_ASAP7_75t_L u_join (
-    .A (pll_gated),
-    .B (scan_gated),
+  NAND2x2_ASAP7_75t_L u_merge (
+    .A (scan_gated_n),
+    .B (pll_gated_n),
+    .Y (clk_merged)
+  );
+
+  INVx4_ASAP7_75t_L u_drive (
+    .A (clk_merged),
+    .Y (clk_merged_n)
+  );
+
+  INVx8_ASAP7_75t_L u_join (
+    .A (clk_merged_n),
     .Y (clk_out)
   );
 

@@ -17,8 +17,10 @@ module clock_mux (
   logic arm1;
   logic enable0;
   logic enable1;
-  logic gated0;
-  logic gated1;
+  logic gated0_n;
+  logic gated1_n;
+  logic clk_merged;
+  logic clk_merged_n;
 
   // Falling-edge clocks
   INVx1_ASAP7_75t_L u_clk0_inv (
@@ -65,22 +67,35 @@ module clock_mux (
     .QN     (enable1)
   );
 
-  // Gates
-  AND2x2_ASAP7_75t_L u_gate0 (
-    .A (clk0),
-    .B (enable0),
-    .Y (gated0)
+  // Gates and join
+  // Inverting stages in pairs, so that their rise and fall differences
+  // cancel (controller_pulse_width). The pins are used as in the clock
+  // controller, and the last inverter keeps the name u_join.
+  NAND2x2_ASAP7_75t_L u_gate0 (
+    .A (enable0),
+    .B (clk0),
+    .Y (gated0_n)
   );
 
-  AND2x2_ASAP7_75t_L u_gate1 (
-    .A (clk1),
-    .B (enable1),
-    .Y (gated1)
+  NAND2x2_ASAP7_75t_L u_gate1 (
+    .A (enable1),
+    .B (clk1),
+    .Y (gated1_n)
   );
 
-  OR2x2_ASAP7_75t_L u_join (
-    .A (gated0),
-    .B (gated1),
+  NAND2x2_ASAP7_75t_L u_merge (
+    .A (gated1_n),
+    .B (gated0_n),
+    .Y (clk_merged)
+  );
+
+  INVx4_ASAP7_75t_L u_drive (
+    .A (clk_merged),
+    .Y (clk_merged_n)
+  );
+
+  INVx8_ASAP7_75t_L u_join (
+    .A (clk_merged_n),
     .Y (clk_out)
   );
 

@@ -9,7 +9,7 @@ read_sdc constraints/func.sdc
 if {$::env(SPEF) ne ""} { read_spef $::env(SPEF) } else { estimate_parasitics -placement }
 unset_timing_derate
 foreach prefix {u_clock_core u_clock_net u_clock_ahb} {
-    foreach {pin value} {u_gate_scan/B 0 u_gate_pll/B 1 u_gate1/B 0 u_gate0/B 1} {
+    foreach {pin value} {u_gate_scan/A 0 u_gate_pll/A 1 u_gate1/A 0 u_gate0/A 1} {
         set found [get_pins -quiet $prefix.$pin]
         if {[llength $found]} { set_case_analysis $value $found }
     }
