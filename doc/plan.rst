@@ -772,6 +772,14 @@ edge of its own clock, and the gate enables change only while their clock
 is low. No pulse is then shorter than half a period, whatever the instant
 of the mode change.
 
+The gates and their join are built from inverting cells in pairs: a NAND2
+gate on each side with the clock on its B input, a NAND2 merge that takes
+the PLL side on B, and two inverters, the last of which (``u_join``)
+drives the tree. Each inverting stage rises and falls at different
+speeds, and in pairs these differences cancel, so a steady pulse keeps
+close to half a period. An AND2 into an OR2 would add them instead, since
+both rise faster than they fall.
+
 .. list-table::
    :header-rows: 1
 
@@ -816,11 +824,10 @@ inputs back to the ports, with the delays that OpenSTA writes as SDF from
 the routed database and each corner's SPEF, once at SS and once at FF.
 There the own and scan paths have delays, so the bench takes each path's
 delay from its first pulses and tells a scan pulse from an own pulse by
-it. The rise and fall delays of a path differ by a few picoseconds, which
-makes every steady pulse that much wider or narrower than half a period
-(clk_core at SS, 452.0 ps high and 436.9 ps low). Pulse widths are
-therefore judged against half a period less that steady change, which
-still catches a pulse cut short by a switch.
+it. The rise and fall delays of a path still differ by a picosecond or
+so, which makes every steady pulse that much wider or narrower than half a
+period. Pulse widths are therefore judged against half a period less that
+steady change, which still catches a pulse cut short by a switch.
 
 Resets
 ~~~~~~
@@ -1162,9 +1169,9 @@ clock and meets with 101.7 ps of slack.
 Every domain's tree starts at its controller in the southwest corner.
 After global placement the gates stage (``flow/clock_gates.py``) packs the
 controllers and the reset synchronizers into the corner beside the clock
-pins, where detailed placement keeps them, and sizes the controllers'
-output gates up (OR2x6 and AND2x4, SLVT). It then splits each clock gate
-from synthesis into ICGx5 copies that clock at most 24 flops within a
+pins, where detailed placement keeps them, and sets the sizes of the
+controllers' output stages (``CONTROLLER_SIZES``). It then splits each
+clock gate from synthesis into ICGx5 copies that clock at most 24 flops within a
 40 um span, placed at the centre of their group. Every free flop group,
 each macro and each domain's reset synchronizers get an always-enabled
 gate of their own (an AND2x6 with one input tied high, since the timer

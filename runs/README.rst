@@ -410,6 +410,16 @@ typical-only SRAM model, so they are estimates.
      - not routed
      - synthesis of 9e5f7c3
      - *CI time*
+   * - ``controller-estimate``
+     - cb5af3c
+     - scratch copy of the ``clean-536a157`` final database with the new controller output stage, routed controller simulation
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - release 1.0 plus 6 cells
+     - *Controller output stage*
 
 ``ci-ab64e86`` is ``.ci/run`` on a clean clone with an empty HOME: 7 of 8
 steps passed in about 11 minutes. ``signoff run --early`` on the placed

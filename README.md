@@ -128,7 +128,12 @@ Every miss stands in `tb/pending` with its figure.
   than half a period by the rise and fall difference of the clock paths
   (clk_core 437.2 ps against 444.45 ps at SS on `clean-536a157`); no
   pulse at a mode switch is shorter than the steady ones
-  (runs/controller_routed.rst).
+  (runs/controller_routed.rst). The output stage has since been rebuilt
+  from inverting pairs, and an estimate on a scratch copy of that
+  database puts high and low within 1.5 ps of each other at SS and FF
+  (runs/controller_output_stage.rst). Both can reach half a period only
+  when rise and fall are exactly equal, so the literal bound stays missed
+  by up to 0.75 ps until a routed run shows otherwise.
 - The worst hold of `clean-536a157` is +1.5 ps at FF, at an SRAM
   write-data pin (`gen_bank[2]`, `wd_in[124]`). It
   rests on the typical-only macro model, so the margin there is an
