@@ -137,6 +137,22 @@ clk_core and 10.3 ps on clk_net, and the scan path 13 ps longer. On
 ``clean-536a157`` clk_core had 331.0 ps of insertion against 350 ps, so
 the next routed run must show the new figure.
 
-Not checked here: placement and routing of the new cells (the gates stage
-packs them into the corner, and their wires will differ from those
-assumed), the clock trees below the controllers, and sign-off timing.
+Checks on the new RTL
+---------------------
+
+``tests/clock_controller/run.sh`` passed at seeds 1 and 2 (3,400 mode
+switches and 400 resets, every phase bin hit). ``make gates`` placed the
+new cells with the others, 61 corner cells against 55, each controller's
+stage in one row within 3 um, with the masters of ``CONTROLLER_SIZES``.
+Sign-off crossings, equiv and rtl were run on the synthesized netlist,
+with the floorplan database of that netlist standing in as the final one:
+equiv passed 6 of 6 and rtl 7 of 7 (30 of 65,648 points on random cycles
+only). Crossings passed 21 of 22 and failed on 1,426 unlisted shift-mode
+crossings from the reset pins and ``scan_capture_sel``. The unchanged RTL
+under the same procedure failed the same way, with an identical crossings
+table, so the failure does not come from this change. We take it to come
+from checking a netlist before scan insertion, which was not verified.
+
+Not checked here: routing of the new cells (their wires will differ from
+those assumed), the clock trees below the controllers, and sign-off
+timing.
