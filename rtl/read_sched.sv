@@ -36,6 +36,7 @@ module read_sched
   localparam int LANE_BITS = (GRANULE_LANES == 8) ? 3 : 2;
   localparam logic [12:0] ROW_GRAN = 13'(GRANULE_LANES);
   localparam logic [1:0] CREDITS = 2'(READ_CREDITS);
+  localparam int SUM_BITS = LANE_BITS + 1;
 
   typedef struct packed {
     logic        active;
@@ -45,9 +46,13 @@ module read_sched
     logic [LANE_BITS-1:0] low;
     logic [LANE_BITS:0]   high;
     logic [12:0] next;
-    logic [11:0] pos;
-    logic        fate;
   } send_ptr_t;
+
+  // Lane 0 of a run shorter than a row: its place in the run and the run's fate
+  typedef struct packed {
+    logic [LANE_BITS-1:0] pos;
+    logic                 fate;
+  } short_ptr_t;
 
   typedef struct packed {
     logic        active;
@@ -89,28 +94,33 @@ module read_sched
     return result;
   endfunction
 
-  // Lane 0 run position one row further on, runs shorter than a row
-  function automatic logic [12:0] short_step(
-    input logic [11:0] pos,
-    input logic        fate,
+  // Lane 0 run position one row further on, runs shorter than a row.
+  // Such a run is under L granules, so pos stays below L and the remainder
+  // of a row below L / 2.
+  function automatic short_ptr_t short_step(
+    input short_ptr_t  ptr,
     input logic [11:0] run_len
   );
-    logic [11:0] remainder;
-    logic        odd_runs;
-    logic [11:0] moved;
-    remainder = 12'd0;
+    short_ptr_t          result;
+    logic [SUM_BITS-1:0] remainder;
+    logic                odd_runs;
+    logic [SUM_BITS-1:0] moved;
+    remainder = '0;
     odd_runs = 1'b0;
-    for (int r = 1; r < 8; r++) begin
+    for (int r = 1; r < L; r++) begin
       if (run_len[2:0] == 3'(r)) begin
-        remainder = 12'(L % r);
+        remainder = SUM_BITS'(L % r);
         odd_runs = 1'((L / r) % 2);
       end
     end
-    moved = pos + remainder;
-    if (moved >= run_len) begin
-      return {fate ^ odd_runs ^ 1'b1, moved - run_len};
+    moved = {1'b0, ptr.pos} + remainder;
+    result.fate = ptr.fate ^ odd_runs;
+    result.pos = LANE_BITS'(moved);
+    if (12'(moved) >= run_len) begin
+      result.fate = !result.fate;
+      result.pos = LANE_BITS'(moved - SUM_BITS'(run_len));
     end
-    return {fate ^ odd_runs, moved};
+    return result;
   endfunction
 
   // Lane fates of a row of a sent run at least a row long
@@ -170,14 +180,10 @@ module read_sched
     input logic [9:0]  last_row
   );
     send_ptr_t   result;
-    logic [12:0] moved;
     result = ptr;
     if (linear) begin
       result.active = (ptr.row != last_row);
       result.row = ptr.row + 10'd1;
-      moved = short_step(ptr.pos, ptr.fate, run_len);
-      result.fate = moved[12];
-      result.pos = moved[11:0];
     end else if ((ptr.row == ptr.last) || (ptr.row == last_row)) begin
       result = send_load(ptr, ptr.next, run_len, total);
     end else begin
@@ -215,10 +221,13 @@ module read_sched
   logic [L-1:0]  start_valid_q;
   logic [L-1:0]  start_fate_q;
   send_ptr_t     start_send_q;
+  logic [LANE_BITS-2:0] start_short_pos_q;
+  logic          start_short_fate_q;
 
   // Running round
   shape_t        shape_q;
   send_ptr_t     send_q;
+  short_ptr_t    short_q;
   keep_ptr_t     keep_q;
   logic          prefer_keep_q;
   logic [1:0]    credit_q;
@@ -232,6 +241,8 @@ module read_sched
   logic [L-1:0]  issue_valid;
   logic [L-1:0]  issue_fate;
   send_ptr_t     send_after;
+  short_ptr_t    short_after;
+  short_ptr_t    start_short;
   keep_ptr_t     keep_after;
   shape_t        next_shape;
   send_ptr_t     next_send;
@@ -273,12 +284,17 @@ module read_sched
 
   // Next round, second stage: the first read and the send pointer after it
   assign first_run_fate = run_fates(first_send_q.row, first_send_q.first, first_send_q.last, first_send_q.low, first_send_q.high);
+  assign start_short = first_shape_q.linear ? short_step('0, first_run_q) : '0;
 
+  // A row from position 0 leaves lane 0 at L mod run_len, which is below L / 2,
+  // so the start position register is one bit narrower than the pointer.
   always_ff @(posedge clk) begin
     start_row_q <= 8'(first_send_q.row);
     start_valid_q <= row_valid(first_send_q.row, first_shape_q.last_row, first_shape_q.tail);
     start_fate_q <= first_shape_q.linear ? short_fates(3'd0, 1'b0, first_run_q[2:0]) : first_run_fate;
     start_send_q <= send_step(first_send_q, first_run_q, first_total_q, first_shape_q.linear, first_shape_q.last_row);
+    start_short_pos_q <= start_short.pos[LANE_BITS-2:0];
+    start_short_fate_q <= start_short.fate;
   end
 
   // Pointer choice: rows of the two pointers alternate, the send pointer first
@@ -291,9 +307,10 @@ module read_sched
   assign issue_row = take_keep ? keep_q.row : send_q.row;
   assign issue_valid = row_valid(issue_row, shape_q.last_row, shape_q.tail);
   assign send_run_fate = run_fates(send_q.row, send_q.first, send_q.last, send_q.low, send_q.high);
-  assign issue_fate = take_keep ? '0 : (shape_q.linear ? short_fates(send_q.pos[2:0], send_q.fate, params.run_len[2:0]) : send_run_fate);
+  assign issue_fate = take_keep ? '0 : (shape_q.linear ? short_fates(3'(short_q.pos), short_q.fate, params.run_len[2:0]) : send_run_fate);
 
   assign send_after = send_step(send_q, params.run_len, params.total, shape_q.linear, shape_q.last_row);
+  assign short_after = shape_q.linear ? short_step(short_q, params.run_len) : short_q;
 
   always_comb begin
     keep_after = keep_q;
@@ -337,13 +354,15 @@ module read_sched
   always_ff @(posedge clk) begin
     if (begin_round) begin
       shape_q <= first_shape_q;
-      {send_q.row, send_q.first, send_q.last, send_q.low, send_q.high, send_q.next, send_q.pos, send_q.fate} <=
-        {start_send_q.row, start_send_q.first, start_send_q.last, start_send_q.low, start_send_q.high, start_send_q.next, start_send_q.pos, start_send_q.fate};
+      {send_q.row, send_q.first, send_q.last, send_q.low, send_q.high, send_q.next} <=
+        {start_send_q.row, start_send_q.first, start_send_q.last, start_send_q.low, start_send_q.high, start_send_q.next};
+      short_q <= {1'b0, start_short_pos_q, start_short_fate_q};
       {keep_q.row, keep_q.last, keep_q.next} <= {first_keep_q.row, first_keep_q.last, first_keep_q.next};
     end else begin
       if (issue && !take_keep) begin
-        {send_q.row, send_q.first, send_q.last, send_q.low, send_q.high, send_q.next, send_q.pos, send_q.fate} <=
-          {send_after.row, send_after.first, send_after.last, send_after.low, send_after.high, send_after.next, send_after.pos, send_after.fate};
+        {send_q.row, send_q.first, send_q.last, send_q.low, send_q.high, send_q.next} <=
+          {send_after.row, send_after.first, send_after.last, send_after.low, send_after.high, send_after.next};
+        short_q <= short_after;
       end
       {keep_q.row, keep_q.last, keep_q.next} <= {keep_after.row, keep_after.last, keep_after.next};
     end
