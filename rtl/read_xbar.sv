@@ -47,6 +47,10 @@ module read_xbar
   logic [L-1:0]  buf_valid_q [DEPTH];
   logic [L-1:0]  buf_fate_q [DEPTH];
   logic [7:0]    buf_row_q [DEPTH];
+  logic [511:0]  read_data [4];
+  logic [L-1:0]  read_valid [4];
+  logic [L-1:0]  read_fate [4];
+  logic [7:0]    read_row [4];
   logic [1:0]    head_q;
   logic [1:0]    tail_q;
   logic [1:0]    count_q;
@@ -79,12 +83,24 @@ module read_xbar
   assign buffered = (count_q != 2'd0);
   assign present = buffered || md_en;
 
+  // The buffer has DEPTH rows behind a two-bit pointer. Its reads go through
+  // a copy with a row for every pointer value, in which the values past the
+  // last row repeat the last row, so that no multiplexer input is undriven.
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      read_data[e] = buf_data_q[(e < DEPTH) ? e : DEPTH - 1];
+      read_valid[e] = buf_valid_q[(e < DEPTH) ? e : DEPTH - 1];
+      read_fate[e] = buf_fate_q[(e < DEPTH) ? e : DEPTH - 1];
+      read_row[e] = buf_row_q[(e < DEPTH) ? e : DEPTH - 1];
+    end
+  end
+
   // Oldest row first
   always_comb begin
     if (buffered) begin
-      row_valid = buf_valid_q[head_q];
-      row_fate = buf_fate_q[head_q];
-      row_number = buf_row_q[head_q];
+      row_valid = read_valid[head_q];
+      row_fate = read_fate[head_q];
+      row_number = read_row[head_q];
     end else begin
       row_valid = md_valid;
       row_fate = md_fate;
@@ -109,7 +125,7 @@ module read_xbar
       .q   ({bank_head, bank_buffered})
     );
 
-    assign bank_data = bank_buffered ? buf_data_q[bank_head][b*128 +: 128] : rd_data[b*128 +: 128];
+    assign bank_data = bank_buffered ? read_data[bank_head][b*128 +: 128] : rd_data[b*128 +: 128];
     assign row_data[b*128 +: 128] = bank_data;
   end
 
