@@ -140,3 +140,68 @@ The two flops are the new synchronizer, and the rest of the difference is
 ABC mapping the changed netlist differently. The change was not laid
 out, so the utilization on the fixed outline (53.86% from this area) is
 an estimate.
+
+Two more changes after freeze come from the synthesis of release 1.0
+itself, and neither changes what the block does at four or eight lanes.
+
+- The ten ``u_read_sched.start_send_q`` position bits named above have a
+  constant D at four lanes. We counted them as 1020416 did: flops with a
+  tie cell on D in the synthesized netlist, then the netlist's own
+  constant propagation (``opt_expr -full`` and ``opt_dff -sat`` over the
+  kit's Liberty functions), which names exactly those ten. The lane 0
+  position of a run shorter than a row is below the run length and so
+  below the lane count. It is now a register of its own with as many bits
+  as a lane index, and its start value, which is below half the lane
+  count, is registered one bit narrower.
+- The read crossbar's row buffer holds three rows behind a two-bit
+  pointer, and synthesis logged 2,064 warnings that the fourth input of
+  its read multiplexers "is used but has no driver". Its reads now go
+  through a four-row copy in which the unused pointer value reads the
+  last row, which is the logic that synthesis had already made of it.
+
+``make synth`` before and after both changes gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - cells, macros included
+     - 74,341
+     - 75,039
+   * - chip area
+     - 21,940.3 um2
+     - 21,960.6 um2
+   * - flops
+     - 21,142
+     - 21,121
+   * - flops with a constant D, reset synchronizers aside
+     - 10
+     - 0
+   * - "is used but has no driver" in the synthesis log
+     - 2,064
+     - 0
+
+Mapped alone to generic gates, the read scheduler falls from 2,004 to
+1,866 cells and the read crossbar stays at 6,290, so the growth in cells
+is again ABC mapping the changed netlist differently. The three reset
+synchronizer first stages keep their D tied high by design. The changes
+were not laid out, so the utilization of 53.90% that the floorplan stage
+gives for the new netlist is an estimate.
+
+The bench passed on the new RTL (``signoff run --only design,bench``, 14
+and 18 items, with the cycle and turnaround figures of release 1.0), and
+so did coverage (the same ten points left as before) and mutants (29 of 30
+and 20 of 20 caught, the survivor being the host ingress wrap mutant that
+is already listed as pending), the 4-lane and 8-lane runs of
+``tests/lanes/run.sh`` (8 of 8 each), ``tests/turnaround/run.sh`` (worst 6
+cycles), ``tests/reset_status/run.sh`` (13 of 13) and
+``tests/reset_x/run.sh`` on the new synthesized netlist. Sign-off's rtl
+check, run on the synthesized netlist read into the floorplan database in
+place of a final one, proved it equal to the RTL (7 of 7, with 30 of
+65,562 points resting on random cycles, none of them in the two changed
+modules). Structure and crossings fail on such a database, since it has no
+scan chains, and they fail in the same way on release 1.0's synthesized
+netlist, with the same crossings listed. The gate-level bench and the
+checks of a final netlist wait for a layout.
