@@ -172,7 +172,10 @@ Every miss stands in `tb/pending` with its figure.
 - The run `shapes,then=rx_fill` slows clk_core below clk_net, with
   assertions off, to fill the rx FIFO; it kills the rx FIFO room mutant.
   Two mutants survive, both argued equivalent.
-  Ten constant flops (`u_read_sched.start_send_q` position bits) remain.
+  The ten constant flops of release 1.0 (`u_read_sched.start_send_q`
+  position bits) are gone, and the synthesized netlist has no flop with a
+  constant D apart from the reset synchronizers' first stages
+  (runs/rtl_freeze.rst).
 - With 8 lanes the round-0 pairing buffer keeps two high-severity faults
   from its independent review (doc/design_review.rst, A1-1 and A1-2); the
   delivered setting is 4 lanes, which does not use it.
