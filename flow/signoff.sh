@@ -32,6 +32,8 @@ step clock-targets python3 scripts/clock_targets.py --jobs 4
 step cells openroad -python -exit -no_init scripts/check_cells.py "$final.odb"
 step floorplan openroad -python -exit -no_init scripts/check_floorplan.py "$build"
 step views python3 scripts/check_views.py --views "$build/views" --work "$build/check_views" --threads 4
+step power-classes python3 scripts/power_classes.py --odb "$final.odb" --synth "$build/synth/a2a_seq.v" \
+    --work "$build/power_classes" --threads 4
 
 printf '%s\n' "${results[@]}"
 echo "$passed passed, $failed failed"
