@@ -118,6 +118,10 @@ MIN_CLOCK_LAYER := M6
 # post-route threshold swaps: setup margin (ps) and rounds
 ECO_SETUP_MARGIN := 5
 ECO_ROUNDS := 4
+# SLVT to LVT recovery after them: setup slack kept at SS (ps), batch sizes in cells
+ECO_RECOVERY_MARGIN := 30
+ECO_RECOVERY_BATCH := 400
+ECO_RECOVERY_MIN_BATCH := 25
 
 # fill and stream
 FILL_KINDS := FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10

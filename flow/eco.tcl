@@ -122,8 +122,137 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns -max
 
+# Threshold recovery
+# SLVT cells whose worst setup path keeps ECO_RECOVERY_MARGIN go back to LVT, widest slack first, in batches.
+# Registers and clock gates keep their threshold, because their clock pins are loads of the balanced trees.
+proc slow_master {master} {
+    set name [$master getName]
+    if {![string match *_ASAP7_75t_SL $name]} {
+        return ""
+    }
+    set twin [[ord::get_db] findMaster [string range $name 0 end-2]L]
+    return [expr {$twin eq "NULL" ? "" : $twin}]
+}
+
+proc cell_slack {cell} {
+    set worst 1e30
+    foreach pin [get_pins -of_objects $cell] {
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack] && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+proc worst_slack {min_max} {
+    return [sta::time_sta_ui [sta::worst_slack_cmd $min_max]]
+}
+
+proc violations {} {
+    return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+set margin $::env(ECO_RECOVERY_MARGIN)
+set candidates {}
+foreach cell [get_cells -quiet -filter "ref_name =~ *_ASAP7_75t_SL" *] {
+    set name [string map {\\ {}} [get_full_name $cell]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst isDoNotTouch] || $name in $swapped || [slow_master [$inst getMaster]] eq ""} {
+        continue
+    }
+    set clocked 0
+    foreach pin [get_pins -of_objects $cell] {
+        set clocked [expr {$clocked || [sta::is_clock $pin]}]
+    }
+    if {$clocked} {
+        continue
+    }
+    set slack [cell_slack $cell]
+    if {$slack >= $margin} {
+        lappend candidates [list $slack $name $cell]
+    }
+}
+set candidates [lsort -real -decreasing -index 0 $candidates]
+puts "eco recovery: [llength $candidates] SLVT cells with setup slack of at least $margin ps"
+
+# A batch is undone when one of its cells ends under the margin, when the worst setup or hold slack falls below
+# its value before recovery (setup only where that is under the margin), or when slew or capacitance misses
+# grow. An undone batch is tried again in halves, down to ECO_RECOVERY_MIN_BATCH cells.
+set setup_floor [expr {min([worst_slack max], $margin)}]
+set hold_floor [worst_slack min]
+set misses [violations]
+set recovered {}
+set queue {}
+for {set start 0} {$start < [llength $candidates]} {incr start $::env(ECO_RECOVERY_BATCH)} {
+    lappend queue [lrange $candidates $start [expr {$start + $::env(ECO_RECOVERY_BATCH) - 1}]]
+}
+set trials 0
+while {[llength $queue]} {
+    set batch [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set changed {}
+    foreach item $batch {
+        lassign $item slack name cell
+        if {[cell_slack $cell] < $margin} {
+            continue
+        }
+        set inst [$block findInst $name]
+        set master [$inst getMaster]
+        $inst swapMaster [slow_master $master]
+        lappend changed $name $master $cell
+    }
+    if {![llength $changed]} {
+        continue
+    }
+    incr trials
+    set worst 1e30
+    foreach {name master cell} $changed {
+        set worst [expr {min($worst, [cell_slack $cell])}]
+    }
+    set setup [worst_slack max]
+    set hold [worst_slack min]
+    set now [violations]
+    set count [expr {[llength $changed] / 3}]
+    set figures [format "worst cell %.2f, setup %.2f, hold %.2f, slew and capacitance misses %s" \
+                     $worst $setup $hold $now]
+    if {$worst >= $margin && $setup >= $setup_floor && $hold >= $hold_floor
+        && [lindex $now 0] <= [lindex $misses 0] && [lindex $now 1] <= [lindex $misses 1]} {
+        foreach {name master cell} $changed {
+            lappend recovered $name
+        }
+        puts "eco recovery: $count cells to LVT kept ($figures)"
+        continue
+    }
+    foreach {name master cell} $changed {
+        [$block findInst $name] swapMaster $master
+    }
+    puts "eco recovery: $count cells to LVT undone ($figures)"
+
+    # Once, on extracted parasitics, an undone single swap left the worst setup slack at -920 ps in the
+    # session, although a fresh session timed the kept swaps as before. Recovery stops there, and
+    # flow/eco_apply.tcl times the result afresh.
+    if {[worst_slack max] < $setup_floor || [worst_slack min] < $hold_floor} {
+        puts "eco recovery: timing not restored after the undo (setup [worst_slack max], hold [worst_slack min]), stopped"
+        break
+    }
+    if {[llength $batch] >= 2 * $::env(ECO_RECOVERY_MIN_BATCH)} {
+        set half [expr {[llength $batch] / 2}]
+        set queue [linsert $queue 0 [lrange $batch 0 [expr {$half - 1}]] [lrange $batch $half end]]
+    }
+}
+puts "eco recovery: [llength $recovered] cells back to LVT in $trials batches"
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_check_types -max_slew -max_capacitance -violators
+
+set handle [open [file join $::env(BUILD_DIR) eco_floors.txt] w]
+puts $handle [list $setup_floor $hold_floor]
+close $handle
+
 set handle [open [file join $::env(BUILD_DIR) eco_swaps.txt] w]
-foreach name [lsort -unique $swapped] {
+foreach name [lsort -unique [concat $swapped $recovered]] {
     puts $handle [list $name [[[$block findInst $name] getMaster] getName]]
 }
 close $handle

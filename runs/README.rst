@@ -310,6 +310,16 @@ typical-only SRAM model, so they are estimates.
      - drc 3 of 3
      - record 19 of 19; SIGNOFF PASS, 28 passed
      - *Closure run*
+   * - ``eco-recovery-536a157``
+     - this row's commit, on the build of ``clean-536a157``
+     - ``make eco`` and ``make final`` with SLVT to LVT recovery at a 30 ps margin, 4 threads
+     - +6.09 worst setup (func, SS, ECO parasitics), as before
+     - not split by clock
+     - +1.54 (func, ECO parasitics), as before
+     - not rerouted
+     - not run
+     - 86,599 cells, 3.7% SLVT (5.8% before); power 89.395 mW against 89.453, an estimate on the SPEF and activity of ``clean-536a157``
+     - *Power by class and threshold recovery*
    * - ``ci-63ee719``
      - 63ee719
      - ``.ci/run`` on a clean clone with an empty HOME, machine otherwise idle

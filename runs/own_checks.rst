@@ -78,3 +78,10 @@ input, kept outside the repository, and seen to fail.
    * - ``scripts/check_floorplan.py`` (scan chains)
      - settings naming every flop a synchronizer first stage
      - all 16 chain ends reported, exit 1
+   * - ``scripts/power_classes.py`` (power by class)
+     - a configuration giving each SRAM 4.5 mW instead of 4.0; a missing
+       sign-off folder; the ECO database of ``clean-536a157`` in place of
+       its final database
+     - "classes give 93.4532 mW, sign-off gave 89.4532 mW", exit 1; the
+       missing ``power/power.tcl`` named, exit 1; the database refused,
+       exit 1
