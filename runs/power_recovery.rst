@@ -171,6 +171,13 @@ function, but the figures are estimates until sign-off measures them.
      - +1.54
      - +1.54
 
+We also timed the ECO database of ``clean-536a157`` and the new one in
+shift and capture, each in a fresh session with its own extraction (SS
+and FF, the worst of both). The figures are identical before and after:
+shift setup +283.40 ps and hold +6.33 ps, capture setup +6.09 ps and hold
++1.54 ps, with no slew or capacitance miss. These are the ECO's
+parasitics, not sign-off's.
+
 The gain is 0.058 mW, most of it in the crossbars. The remaining 3,240
 SLVT cells are mostly clock-network cells (at least 2,272), the 150 setup
 swaps, 9 dont-touch controller cells and data cells under the 30 ps
@@ -188,6 +195,6 @@ stage now stops recovery when an undo does not restore setup and hold,
 and ``flow/eco_apply.tcl`` times the result in its own session and fails
 under the floors, so that such a state cannot reach the database.
 
-Not run: sign-off on the swapped database (timing in shift and capture,
-every corner, slew and IR drop), and power from a sign-off run of its
-own.
+Not run: sign-off on the swapped database (timing on sign-off's own
+parasitics at every corner, the electrical checks, IR drop, LVS), and
+power from a sign-off run of its own.
