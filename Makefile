@@ -32,7 +32,7 @@ export TMPDIR := /tmp
 
 STAGES := floorplan macros pins scan power place gates stitch legal repair detail cts grt route eco
 
-.PHONY: all synth $(STAGES) final gds spef views check-views routed-picture stitch-netlist signoff clock-controller-routed report checks early floorplan-check picture ci clean FORCE
+.PHONY: all synth $(STAGES) final gds spef views check-views routed-picture stitch-netlist signoff clock-controller-routed report checks early floorplan-check scan-data-check picture ci clean FORCE
 all: report
 
 synth: $(B)/synth/$(DESIGN).v
@@ -266,6 +266,10 @@ early: $(B)/$(PLACED_STAGE).odb
 
 floorplan-check: $(B)/$(PLACED_STAGE).odb
 	$(OPENROAD) -python -exit -no_init scripts/check_floorplan.py $(B)
+
+# Shift sets hold to the scan flops' D false, which rests on SE being scan_en and on SI alone setting the state.
+scan-data-check: $(B)/$(PLACED_STAGE).odb
+	$(OPENROAD) -python -exit -no_init scripts/check_scan_data.py $< $(SS_LIBS) $(FF_LIBS)
 
 picture: $(B)/detail.png
 $(B)/detail.png: $(B)/detail.odb flow/picture_shapes.py flow/picture.py

@@ -70,6 +70,24 @@ set_input_delay {*}$scan_arrival -min 0 $functional_inputs
 set_output_delay {*}$scan_arrival -max 2500 $functional_outputs
 set_output_delay {*}$scan_arrival -min 0 $functional_outputs
 
+# scan flop data pins
+# The kit's scan flops check hold at D without a condition on SE, beside the checks that need SE low, so
+# shift would repair paths into D that it never captures. With SE at 1 those flops take SI alone, and every
+# SE is on scan_en (scripts/check_scan_data.py proves both on the netlist and the Liberty), so hold to D is
+# set false in shift. Setup stays, so that every D remains a constrained endpoint. The D pins that the
+# functional inputs reach keep their hold check, because every port is timed both ways.
+set port_loads [dict create]
+foreach pin [get_fanout -from $functional_inputs -endpoints_only] {
+    dict set port_loads [get_full_name $pin] 1
+}
+set inner_data {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "name == D"] {
+    if {![dict exists $port_loads [get_full_name $pin]]} {
+        lappend inner_data $pin
+    }
+}
+set_false_path -hold -to $inner_data
+
 # clock controllers
 set pll_syncs [get_pins {u_clock_core.u_pll_trigger1/D u_clock_core.u_pll_scan_closed1/D}]
 # The capture trigger and the closed scan gate reach the PLL side through two falling-edge flops: one

@@ -34,7 +34,7 @@ order+=(lanes-8 model-tests clock-controllers turnaround reset-status)
 
 # The flow stops at the legalized stitched placement. The checks of that database then run together, each
 # told not to remake it, so that no two of them refresh the stage checksums at once.
-order+=(flow checks reset-x early floorplan)
+order+=(flow checks reset-x early floorplan scan-data)
 placed=(PLACED_STAGE=legal -o build/a2a_seq/legal.odb)
 {
     step flow make legal THREADS="$threads"
@@ -42,6 +42,7 @@ placed=(PLACED_STAGE=legal -o build/a2a_seq/legal.odb)
     step reset-x bash tests/reset_x/run.sh build/a2a_seq/synth/a2a_seq.v &
     step early make early "${placed[@]}" &
     step floorplan make floorplan-check "${placed[@]}" &
+    step scan-data make scan-data-check "${placed[@]}" &
     wait
 } &
 wait
