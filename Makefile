@@ -32,7 +32,7 @@ export TMPDIR := /tmp
 
 STAGES := floorplan macros pins scan power place gates stitch legal repair detail cts grt route eco
 
-.PHONY: all synth $(STAGES) final gds spef views check-views routed-picture stitch-netlist signoff clock-controller-routed report checks early floorplan-check scan-data-check picture ci clean FORCE
+.PHONY: all synth $(STAGES) final gds spef views check-views routed-picture stitch-netlist signoff clock-controller-routed report checks early floorplan-check scan-data-check scan-en-check picture ci clean FORCE
 all: report
 
 synth: $(B)/synth/$(DESIGN).v
@@ -233,6 +233,10 @@ $(FINAL).png: $(FINAL).gds $(B)/synth/$(DESIGN).v flow/picture_routed.py scripts
 ROUTED_BUILD ?= $(B)
 clock-controller-routed:
 	bash tests/clock_controller/routed.sh $(ROUTED_BUILD)
+
+# scan_en against scan_clk at the controllers, on the final database with its SPEF at SS and FF
+scan-en-check:
+	$(PYTHON) scripts/check_scan_en.py --build $(ROUTED_BUILD) --threads $(THREADS)
 
 # the whole sign-off and the project's own scripts, outside CI
 signoff: $(FINAL).gds $(FINAL)_ss.spef $(FINAL)_ff.spef $(B)/synth/$(DESIGN).v views routed-picture

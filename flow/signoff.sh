@@ -32,6 +32,7 @@ step clock-targets python3 scripts/clock_targets.py --jobs 4
 step cells openroad -python -exit -no_init scripts/check_cells.py "$final.odb"
 step floorplan openroad -python -exit -no_init scripts/check_floorplan.py "$build"
 step scan-data openroad -python -exit -no_init scripts/check_scan_data.py "$final.odb" ${SS_LIBS:-} ${FF_LIBS:-}
+step scan-en python3 scripts/check_scan_en.py --build "$build" --threads 4
 step views python3 scripts/check_views.py --views "$build/views" --work "$build/check_views" --threads 4
 
 printf '%s\n' "${results[@]}"

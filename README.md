@@ -112,8 +112,9 @@ where it lies.
 | `make check-views` | each Liberty view against flat timing of the routed block at its corner, within 6 ps; also a step of `flow/signoff.sh` |
 | `make signoff` | everything to GDS, SPEF, the hand-off views and the routed picture, then `signoff run signoff/a2a_seq.toml --record` and the project's own scripts (`flow/signoff.sh`); outside CI, 2 h 15 min on 8 threads (`clean-536a157`) |
 | `make report` | timing at SS and FF in func and capture |
-| `make checks`, `make early`, `make floorplan-check` | constraint, placement and grid checks, early sign-off, floorplan targets, on `detail.odb` or with `PLACED_STAGE=legal` on `legal.odb` |
+| `make checks`, `make early`, `make floorplan-check`, `make scan-data-check` | constraint, placement and grid checks, early sign-off, floorplan targets, and the proof behind the shift SDC's hold exception on the scan flops' D pins, on `detail.odb` or with `PLACED_STAGE=legal` on `legal.odb` |
 | `make clock-controller-routed` | the controllers and the hclk mux cut from the final netlist, simulated with OpenSTA's SDF at SS and FF (also in `make signoff`; `ROUTED_BUILD=` names another build folder) |
+| `make scan-en-check` | scan_en against scan_clk at the controllers' scan-side flops, timed on the final database with each corner's SPEF at SS and FF (also in `make signoff`; `ROUTED_BUILD=` names another build folder) |
 | `make picture` | the layout picture |
 | `make model` | the Murphi protocol model (outside CI, about 4 minutes) |
 
@@ -135,8 +136,14 @@ Every miss stands in `tb/pending` with its figure.
   estimate and thin.
 - scan_en reaches the controllers 13.8 to 64.0 ps after the port on
   `clean-536a157`, against 56.4 ps for scan_clk. The interface lets
-  scan_en change until the middle of a scan_clk period, and only the
-  routed simulation holds the two together; no static check does.
+  scan_en change anywhere in the first half of a scan_clk period.
+  `scripts/check_scan_en.py` now times that rule on the final database,
+  and on `clean-536a157` it fails at SS and FF: a change just after the
+  rise reaches `u_clock_core.u_scan_shifting` 33.1 ps too early (hold, SS,
+  5% OCV), and a change just before the fall reaches
+  `u_clock_core.u_scan_enable` 24.1 ps too late (setup, SS). The routed
+  simulation passes because it keeps every change at least 25 ps inside
+  both edges and has no OCV (`scan_en_controllers` in `tb/pending`).
 - 41% of the hold buffers sit behind the two wide input ports, whose
   first registers are clocked later than the mean arrival that the port
   budgets count from (runs/hold_buffers.rst). The fix belongs in the
