@@ -804,6 +804,18 @@ its clock through the reset. The hclk domain goes through a ``clock_mux``
 of the same break-before-make kind, which selects scan_clk whenever
 ``test_mode`` is 1.
 
+The tester may move ``scan_en`` anywhere between a scan_clk rise and the
+fall after it (*a2a_seq interface*, *Test modes*). A change just before the
+fall must reach ``u_scan_enable`` before that same fall reaches it, so that
+the scan gate closes ahead of the trigger rise. A change just after the rise
+must reach ``u_scan_shifting`` and ``u_scan_trigger`` after that rise does.
+If ``u_scan_shifting`` alone takes a falling ``scan_en`` one rise early, the
+trigger flop never sees shifting and scan_en low together, and the capture
+is lost. ``scripts/check_scan_en.py`` times these three flops of both
+controllers on the final database with each corner's SPEF and 5% OCV, with
+scan_en launched at the rise for hold and at the fall for setup, and
+``make signoff`` runs it (``make scan-en-check`` alone).
+
 A netlist simulation of both controllers is a deliverable. It sweeps the
 switch instant across a full period of both clocks for every mode change,
 shifts random data through all chains before each capture, and measures
@@ -870,6 +882,24 @@ invert at every stage, and the scan shift simulation must expect that. The
 kit's default don't-use list excludes ``SDF*`` and ``ICG*``, so the flow
 removes those two patterns from it. Clock gates take ``scan_en`` on their
 test pin.
+
+The SDFH cells check hold at D twice in the kit's Liberty: once under
+conditions that need SE low, and once without a condition. With
+``scan_en`` held at 1 the timer still checks D in shift, although a flop
+with SE high takes SI alone, so the shift repair buffered paths that shift
+never captures (1,143 of its 1,302 buffers on ``clean-536a157``). The
+shift SDC therefore sets hold false to the D pin of every SDF cell, except
+the D pins that the functional inputs reach, because sign-off times every
+port for hold as well as setup. Setup to D stays, so that D remains a
+constrained endpoint. On the tree of ``clean-536a157`` the shift repair
+then took 392 buffers (runs/shift_data_hold.rst).
+
+The cut rests on two facts, which ``scripts/check_scan_data.py`` proves on
+the database and on every Liberty file that the flow reads: every SDF
+cell's SE reaches the ``scan_en`` port through buffers alone, and the
+next-state function of each SDF master in use does not depend on D while
+SE is 1. CI runs it on the legalized placement, and ``make signoff`` on
+the final database.
 
 There are sixteen chains. Each lies within one clock domain, is ordered by
 placement, and never ends on the first stage of a synchronizer, so
@@ -1326,6 +1356,10 @@ buffers cost no functional slack. The flow finds each domain's registers
 by walking its tree down from the controller's output
 (``flow/shift_hold.tcl``); on the tree of run ``incr-f7269cb`` the wider
 margin took 121 more buffers on 60 endpoints.
+Those paths all end at D pins, which the shift SDC has since cut for
+hold (*Scan*), so in shift the wider margin now acts on the ``scan_in``
+paths and on the few hold paths left between the domains, such as clock
+gate enables.
 
 Setup keeps no margin before routing (``SETUP_MARGIN`` = 0). The
 estimate's setup error is not spread over the layers: 95% of the worst
