@@ -27,7 +27,7 @@ pin, which left 162 buffers, but the early sign-off then failed
 
 so the 696 D pins behind the input ports keep their hold check. A second
 version wrote the cut as ``-from [all_registers]``, and OpenSTA did not
-finish reading the SDC in the shift step within 12 minutes, so the port
+reach the shift step's first report in 12 minutes (the step was stopped), so the port
 loads are found once with ``get_fanout`` and left out of the ``-to`` list
 (20,446 of 21,142 D pins are cut). ``scripts/check_scan_data.py`` proves
 what the cut rests on (the plan, *Scan*).
