@@ -32,7 +32,7 @@ export TMPDIR := /tmp
 
 STAGES := floorplan macros pins scan power place gates stitch legal repair detail cts grt route eco
 
-.PHONY: all synth $(STAGES) final gds spef views check-views routed-picture stitch-netlist signoff clock-controller-routed report checks early floorplan-check picture ci clean FORCE
+.PHONY: all synth $(STAGES) final gds spef views check-views routed-picture stitch-netlist signoff clock-controller-routed report checks early floorplan-check scan-data-check scan-en-check picture ci clean FORCE
 all: report
 
 synth: $(B)/synth/$(DESIGN).v
@@ -234,6 +234,10 @@ ROUTED_BUILD ?= $(B)
 clock-controller-routed:
 	bash tests/clock_controller/routed.sh $(ROUTED_BUILD)
 
+# scan_en against scan_clk at the controllers, on the final database with its SPEF at SS and FF
+scan-en-check:
+	$(PYTHON) scripts/check_scan_en.py --build $(ROUTED_BUILD) --threads $(THREADS)
+
 # the whole sign-off and the project's own scripts, outside CI
 signoff: $(FINAL).gds $(FINAL)_ss.spef $(FINAL)_ff.spef $(B)/synth/$(DESIGN).v views routed-picture
 	bash flow/signoff.sh
@@ -266,6 +270,10 @@ early: $(B)/$(PLACED_STAGE).odb
 
 floorplan-check: $(B)/$(PLACED_STAGE).odb
 	$(OPENROAD) -python -exit -no_init scripts/check_floorplan.py $(B)
+
+# Shift sets hold to the scan flops' D false, which rests on SE being scan_en and on SI alone setting the state.
+scan-data-check: $(B)/$(PLACED_STAGE).odb
+	$(OPENROAD) -python -exit -no_init scripts/check_scan_data.py $< $(SS_LIBS) $(FF_LIBS)
 
 picture: $(B)/detail.png
 $(B)/detail.png: $(B)/detail.odb flow/picture_shapes.py flow/picture.py
