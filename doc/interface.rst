@@ -513,8 +513,9 @@ the reset pins must stay high through shift and capture. The tester must
 also keep to these rules, which the clock controllers need to switch
 without a short pulse:
 
-- ``scan_en`` changes only in the first half of a ``scan_clk`` period, and
-  stays low for at least 3 ``scan_clk`` rises in each capture.
+- ``scan_en`` changes only in the first half of a ``scan_clk`` period, at
+  least 100 ps after the rise and 100 ps before the fall, and stays low
+  for at least 3 ``scan_clk`` rises in each capture.
 - ``test_mode`` stays stable for at least 4 ``scan_clk`` periods after
   each change, and both PLL clocks and ``hclk`` run while modes change.
 - The ``scan_clk`` rise that follows the fall of ``scan_en`` triggers the
