@@ -70,7 +70,7 @@ module write_xbar
   localparam int TRB = $clog2(TAIL_ROWS);
   localparam int HRB = $clog2(HEAD_ROWS);
   localparam int LANE_BITS = $clog2(WORD_G + 1);
-  localparam int SLICES = 4;
+  localparam int SLICES = 8;
   localparam int SW = 128 / SLICES;
 
   // Round constants
@@ -516,31 +516,55 @@ module write_xbar
     end
 
     // Write data select, one register copy per slice
-    // One head and one queue flag drove all 128 data multiplexers of the
-    // bank and needed a chain of five buffers after placement. Each
-    // 32-bit slice now has its own copy of the queue heads and of the
-    // arrival queue's not-empty flag.
+    // Binary queue heads fed about 128 gates per copy through a chain of
+    // five buffers. Each 16-bit slice now takes one-hot picks of the heads
+    // from flops of its own, so every pick drives one gate per data bit.
+    logic [AQ_DEPTH-1:0] arr_pick_next;
+    logic [CQ_DEPTH-1:0] copy_pick_next;
+
+    for (genvar e = 0; e < AQ_DEPTH; e++) begin : g_arr_pick
+      assign arr_pick_next[e] = aq_head_next == AP'(e);
+    end
+
+    for (genvar e = 0; e < CQ_DEPTH; e++) begin : g_copy_pick
+      assign copy_pick_next[e] = cq_head_next == CP'(e);
+    end
+
     for (genvar s = 0; s < SLICES; s++) begin : g_slice
-      logic [AP-1:0] slice_aq_head;
-      logic [CP-1:0] slice_cq_head;
-      logic          slice_arr_sel;
-      logic [SW-1:0] slice_data;
+      logic [AQ_DEPTH-1:0] slice_arr_pick;
+      logic [CQ_DEPTH-1:0] slice_copy_pick;
+      logic                slice_arr_sel;
+      logic [SW-1:0]       slice_arr_data;
+      logic [SW-1:0]       slice_copy_data;
+      logic [SW-1:0]       slice_data;
 
       register_copy #(
-        .WIDTH (AP + CP + 1)
+        .WIDTH (AQ_DEPTH + CQ_DEPTH + 1),
+        .DRIVE (2)
       ) u_select (
         .clk (clk),
-        .d   ({aq_head_next, cq_head_next, aq_count_next != 3'd0}),
-        .q   ({slice_aq_head, slice_cq_head, slice_arr_sel})
+        .d   ({arr_pick_next, copy_pick_next, aq_count_next != 3'd0}),
+        .q   ({slice_arr_pick, slice_copy_pick, slice_arr_sel})
       );
 
       always_comb begin
+        slice_arr_data = '0;
+        for (int e = 0; e < AQ_DEPTH; e++) begin
+          slice_arr_data = slice_arr_data | ({SW{slice_arr_pick[e]}} & aq_data[b][e][s*SW +: SW]);
+        end
+        slice_copy_data = '0;
+        for (int e = 0; e < CQ_DEPTH; e++) begin
+          slice_copy_data = slice_copy_data | ({SW{slice_copy_pick[e]}} & cq_data[b][e][s*SW +: SW]);
+        end
+      end
+
+      always_comb begin
         if (slice_arr_sel) begin
-          slice_data = aq_data[b][slice_aq_head][s*SW +: SW];
+          slice_data = slice_arr_data;
         end else if (pair_sel[b]) begin
           slice_data = pair_data[b][s*SW +: SW];
         end else begin
-          slice_data = cq_data[b][slice_cq_head][s*SW +: SW];
+          slice_data = slice_copy_data;
         end
       end
 

@@ -22,6 +22,18 @@ module DFFHQNx1_ASAP7_75t_L (output wire QN, input wire CLK, input wire D);
   assign QN = ~state;
 endmodule
 
+module DFFHQNx2_ASAP7_75t_L (output wire QN, input wire CLK, input wire D);
+  logic state;
+  always @(posedge CLK) state <= D;
+  assign QN = ~state;
+endmodule
+
+module DFFHQNx3_ASAP7_75t_L (output wire QN, input wire CLK, input wire D);
+  logic state;
+  always @(posedge CLK) state <= D;
+  assign QN = ~state;
+endmodule
+
 module ICGx1_ASAP7_75t_L (output wire GCLK, input wire CLK, input wire ENA, input wire SE);
   logic enable;
   always_latch if (!CLK) enable = ENA | SE;
