@@ -300,6 +300,16 @@ typical-only SRAM model, so they are estimates.
      - 0 router markers after nine iterations; drc 3 of 3; SIGNOFF PASS
      - 14,120 (sign-off); 86,599 cells, 5.8% SLVT; clk_core 331.0 ps insertion and 74.3 ps spread at SS; own scripts 10 of 10
      - *Closure run*
+   * - ``grt-b041601``
+     - b041601
+     - ``make grt THREADS=4`` from a copy of the ``clean-536a157`` build: global route
+     - +0.12 after repair (estimate); -85.1 / -8,597 before it
+     - +1.7 / 0 (reloaded grt.odb, estimate)
+     - not routed; 7,052 hold buffers through global route
+     - not routed
+     - not routed
+     - 25,498 after global route
+     - *Write crossbar select distribution*
    * - ``release-536a157``
      - 536a157 (build), 04fda01 (record and pending list)
      - ``signoff run signoff/a2a_seq.toml --release`` on the build of ``clean-536a157``, 8 cores, 36 min
