@@ -91,6 +91,6 @@ registers sit behind ICG copies, and their clocks arrive earlier.
 Not run: detailed routing, extraction and the swap stage, so the extracted
 setup before the swaps and the sign-off figures of the new netlist are not
 known. Equivalence was not run, because it needs the final netlist. The
-RTL bench passed 18 of 18 (``signoff run signoff/a2a_seq.toml --only
-bench``), and the 8-lane bench passed 8 of 8 (``tests/lanes/run.sh 8``) on
-the folded variant only.
+RTL bench passed 18 of 18 on both versions (``signoff run
+signoff/a2a_seq.toml --only bench``), and the 8-lane bench passed 8 of 8
+on both (``tests/lanes/run.sh 8``).
