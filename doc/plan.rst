@@ -1031,15 +1031,19 @@ clock controllers and the reset synchronizers sit at the southwest corner
 beside the clock pins.
 
 Wide read multiplexers take their select from register copies, so that no
-single flop drives a whole word across the band. In ``write_xbar`` each
-bank's copy and arrival queue heads and its arrival-queue flag have a copy
-for every 32-bit slice of the write word, in ``read_xbar`` the row buffer's
+single flop drives a whole word across the band. In ``write_xbar`` every
+16-bit slice of a bank's write word registers one-hot picks of the copy
+and arrival queue heads and the arrival-queue flag on DFFHQNx2, so each
+pick drives one gate per data bit. In ``read_xbar`` the row buffer's
 head and its buffered flag have one copy per bank, and each async FIFO has
 a copy of its read pointer for every 32-bit slice. The copies are kit flops
 in ``register_copy``, because synthesis would merge equal registers back
 into one. With one register each, the routed design of run clean-cf3b408
 missed setup by 50.6 ps at SS, with five placement buffers between
-``u_write_xbar.cq_head[1][0]`` and the bank 1 write-data register.
+``u_write_xbar.cq_head[1][0]`` and the bank 1 write-data register. With binary
+heads copied per 32-bit slice, each copy still fed about 128 gates, and
+release 1.0's worst setup path crossed five BUFx2 behind one of them
+(*Write crossbar select distribution*).
 
 Pins
 ~~~~
