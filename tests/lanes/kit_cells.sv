@@ -44,6 +44,18 @@ module INVx1_ASAP7_75t_L (output wire Y, input wire A);
   assign Y = ~A;
 endmodule
 
+module INVx4_ASAP7_75t_L (output wire Y, input wire A);
+  assign Y = ~A;
+endmodule
+
+module INVx8_ASAP7_75t_L (output wire Y, input wire A);
+  assign Y = ~A;
+endmodule
+
+module NAND2x2_ASAP7_75t_L (output wire Y, input wire A, input wire B);
+  assign Y = ~(A & B);
+endmodule
+
 module OR2x2_ASAP7_75t_L (output wire Y, input wire A, input wire B);
   assign Y = A | B;
 endmodule
