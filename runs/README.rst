@@ -450,6 +450,16 @@ typical-only SRAM model, so they are estimates.
      - not routed
      - release 1.0 plus 6 cells
      - *Controller output stage*
+   * - ``trial-port-branch``
+     - side branch off c3f3ded, not merged
+     - tree stage and global route of the ``clean-536a157`` build, 4 threads
+     - +0.28 / 0 worst of both clocks after the global-route repair (-89.66 before it), not split by clock
+     - see clk_core
+     - +15.00 at the global-route estimate; 7,982 hold buffers
+     - 0
+     - not routed
+     - 25,560 (global route, ``report_design_area``)
+     - *Trial trial-port-branch*
 
 ``ci-ab64e86`` is ``.ci/run`` on a clean clone with an empty HOME: 7 of 8
 steps passed in about 11 minutes. ``signoff run --early`` on the placed
