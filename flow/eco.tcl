@@ -30,6 +30,10 @@ proc fast_master {master} {
 # one cell to its SLVT twin, if it has one
 set swapped {}
 proc swap_fast {inst} {
+    # registers keep their threshold, since their clock pins load the balanced trees
+    if {[[$inst getMaster] isSequential]} {
+        return 0
+    }
     set twin [fast_master [$inst getMaster]]
     if {$twin eq ""} {
         return 0
@@ -53,7 +57,7 @@ for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
             if {[get_property $pin is_port]} {
                 continue
             }
-            set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
             if {$inst eq "NULL"} {
                 continue
             }
@@ -99,7 +103,7 @@ for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
             error "eco: no single pin $name"
         }
         foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-            set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
             if {$inst eq "NULL" || [$inst isDoNotTouch] || [sta::is_clock $driver]} {
                 continue
             }
@@ -156,8 +160,8 @@ proc violations {} {
 set margin $::env(ECO_RECOVERY_MARGIN)
 set candidates {}
 foreach cell [get_cells -quiet -filter "ref_name =~ *_ASAP7_75t_SL" *] {
-    set name [string map {\\ {}} [get_full_name $cell]]
-    set inst [$block findInst $name]
+    set inst [sta::sta_to_db_inst $cell]
+    set name [$inst getName]
     if {$inst eq "NULL" || [$inst isDoNotTouch] || $name in $swapped || [slow_master [$inst getMaster]] eq ""} {
         continue
     }
