@@ -30,6 +30,7 @@ step scan bash tests/scan/run.sh "$final.v" "$build/reports/scan_chains.rpt"
 step turnaround bash tests/turnaround/run.sh
 step clock-targets python3 scripts/clock_targets.py --jobs 4
 step cells openroad -python -exit -no_init scripts/check_cells.py "$final.odb"
+step hold-buffers openroad -python -exit -no_init scripts/hold_classes.py "$final.odb" --max 3800
 step floorplan openroad -python -exit -no_init scripts/check_floorplan.py "$build"
 step scan-data openroad -python -exit -no_init scripts/check_scan_data.py "$final.odb" ${SS_LIBS:-} ${FF_LIBS:-}
 step scan-en python3 scripts/check_scan_en.py --build "$build" --threads 4

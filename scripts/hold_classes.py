@@ -1,4 +1,4 @@
-# Hold buffers of a routed database grouped by launch and capture register (openroad -python -exit THIS ODB)
+# Hold buffers of a routed database grouped by launch and capture register (openroad -python -exit THIS ODB [--max N])
 import collections
 import re
 import sys
@@ -102,8 +102,15 @@ def captures(inst, seen):
     return found
 
 
+arguments = sys.argv[1:]
+limit = None
+if "--max" in arguments:
+    index = arguments.index("--max")
+    limit = int(arguments[index + 1])
+    del arguments[index:index + 2]
+
 db = odb.dbDatabase.create()
-odb.read_db(db, sys.argv[1])
+odb.read_db(db, arguments[0])
 block = db.getChip().getBlock()
 holds = [inst for inst in block.getInsts() if is_hold(inst)]
 if not holds:
@@ -127,3 +134,9 @@ print(f"{len(holds)} hold buffers")
 print(f"{'buffers':>8}  launch -> capture")
 for (start, end), count in classes.most_common(40):
     print(f"{count:8.0f}  {start} -> {end}")
+
+# the release target on the count
+if limit is not None:
+    verdict = "PASS" if len(holds) <= limit else "FAIL"
+    print(f"HOLD BUFFERS {verdict}: {len(holds)} against at most {limit}")
+    sys.exit(0 if verdict == "PASS" else 1)
