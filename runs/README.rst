@@ -460,6 +460,36 @@ typical-only SRAM model, so they are estimates.
      - not routed
      - 25,560 (global route, ``report_design_area``)
      - *Trial trial-port-branch*
+   * - ``trial-margin-40``
+     - c3f3ded with ``SETUP_MARGIN=40``
+     - placement repair to global route of the ``clean-536a157`` build, 3 threads
+     - +31.5 / 0 worst of both clocks after the global-route repair (-24.0 before it)
+     - see clk_core
+     - +13.6 at the global-route estimate
+     - 0
+     - not routed
+     - 25,561 (global route)
+     - *Release 1.1 runs*
+   * - ``trial-margin-60``
+     - c3f3ded with ``SETUP_MARGIN=60``
+     - placement repair to global route of the ``clean-536a157`` build, 3 threads
+     - +53.0 / 0 worst of both clocks after the global-route repair (-6.9 before it)
+     - see clk_core
+     - +15.0 at the global-route estimate
+     - 0
+     - not routed
+     - 25,546 (global route)
+     - *Release 1.1 runs*
+   * - ``eco-lookup-536a157``
+     - aeeb415's flow/eco.tcl on the routed database of ``clean-536a157``
+     - swap stage only, 4 threads
+     - -30.33 before the swaps, +28.08 after 892 (ECO extraction, worst of both clocks)
+     - see clk_core
+     - +1.54 (ECO extraction)
+     - not rerouted
+     - not run
+     - not measured; 1,850 cells back to LVT
+     - *Release 1.1 runs*
 
 ``ci-ab64e86`` is ``.ci/run`` on a clean clone with an empty HOME: 7 of 8
 steps passed in about 11 minutes. ``signoff run --early`` on the placed

@@ -62,3 +62,31 @@ A third trial with ``MAX_FANOUT`` 16 beside the 40 ps margin stopped in
 the placement repair with RSZ-3006: the reset net into the clock
 controllers has a load that the flow marks dont_touch, and the tighter
 fanout limit asked for a buffer before it. It was not pursued.
+
+Threshold swaps after routing
+-----------------------------
+
+The swap stage (``flow/eco.tcl``) found each cell on a failing path with
+``findInst`` on the timer's name of the cell. The timer gives a name such
+as ``u_write_xbar.aq_data[0][166]$_DFFE_PP_`` where the database holds
+``u_write_xbar.aq_data\[0\]\[166\]$_DFFE_PP_``, so every cell with
+brackets in its name came back NULL and was skipped without a word. Only
+the anonymous cells of synthesis were ever swapped. The stage now maps
+the timer's cell to the database through ``sta::sta_to_db_inst``, and it
+leaves registers at their threshold, as the old lookup did in effect.
+
+Run ``eco-lookup-536a157`` reran only the swap stage on the routed
+database of ``clean-536a157`` (4 threads, with the 25 ps swap margin and
+the SLVT to LVT recovery of runs/power_recovery.rst). From
+``logs/eco.log`` and ``logs/eco_apply.log``::
+
+    worst slack max -30.33
+    eco round 0: 441 setup endpoints under 25 ps
+    eco round 0: 892 cells to SLVT
+    eco round 1: 0 setup endpoints under 25 ps
+    worst slack max 28.08
+    eco recovery: 1850 cells back to LVT in 22 batches
+    eco: worst setup 28.08 ps (floor 28.08), worst hold 1.54 ps (floor 1.54)
+
+Release 1.0 reached +6.09 ps with 150 swaps at a 5 ps margin. These are
+the stage's own figures on its extraction, not sign-off's.
