@@ -1376,25 +1376,30 @@ hold (*Scan*), so in shift the wider margin now acts on the ``scan_in``
 paths and on the few hold paths left between the domains, such as clock
 gate enables.
 
-Setup keeps no margin before routing (``SETUP_MARGIN`` = 0). The
-estimate's setup error is not spread over the layers: 95% of the worst
-endpoints came within 17 ps once M2 and M3 resistance were raised 1.3
-times, but the worst stayed 39 ps optimistic, on repeater trees with up to
-67 sinks whose routed shape gives the far sink twice the Elmore delay of
-the global route. A margin of 40 ps at global route would buffer every
-path for the few that miss. Instead the register copies of the wide
-selects shorten those trees, and the repair after routing (below) takes
-what remains on extracted parasitics.
+Setup keeps 60 ps before routing (``SETUP_MARGIN``). Release 1.0 kept
+none, and each repair then stopped at zero slack, so every later stage
+took its share back: run ``clean-536a157`` went from +0.1 ps at global
+route to -30.3 ps on extracted parasitics, and 150 threshold swaps
+closed it. The paths that fell short sat behind repair buffers (BUFx2 at
+fanout 32, 150 to 220 ps slews), which a repair with margin resizes. On
+the trials ``trial-margin-40`` and ``trial-margin-60``, rebuilt from that
+run's stitched placement, the global-route slack after repair rose to
++31.5 and +53.0 ps for less than 0.2% more cell area (runs/release_1_1.rst).
+Since routing took about 30 ps from release 1.0, 60 ps leaves about
+20 ps on extraction.
 
-The repair after routing swaps LVT cells on setup paths under 5 ps
-(``ECO_SETUP_MARGIN``) to their SLVT twins, for at most four rounds. The
-kit's two flavors share every footprint and pin shape and differ only in
-the threshold implant, so a swap moves no wire and needs no routing, and
-the extraction that judged it still holds. On the routed database of run
-``clean-cf3b408`` it took setup from -50.6 to +0.2 ps with 247 swaps and
-left func hold at +5.3 ps. The stage's extraction matched sign-off's to
-0.01 ps on that run, so the 5 ps is a small guard rather than a
-correction.
+The repair after routing swaps LVT cells on setup paths under 25 ps
+(``ECO_SETUP_MARGIN``) to their SLVT twins, for at most four rounds, and
+then moves SLVT cells with at least 30 ps of slack back to LVT
+(runs/power_recovery.rst). The kit's two flavors share every footprint
+and pin shape and differ only in the threshold implant, so a swap moves
+no wire and needs no routing, and the extraction that judged it still
+holds. Registers keep their threshold. Up to release 1.0 the stage looked
+cells up by the timer's name, which misses every cell with brackets in
+its name, so only anonymous cells were swapped. On the routed database
+of ``clean-536a157`` the fixed lookup took setup from -30.3 to +28.1 ps
+with 892 swaps (``eco-lookup-536a157``), where release 1.0 reached
++6.1 ps with 150.
 
 The same stage then swaps the driver of every net over its slew limit to
 its SLVT twin. On run ``clean-b5338d7`` that took the slew misses from 28
