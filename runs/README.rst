@@ -340,6 +340,16 @@ typical-only SRAM model, so they are estimates.
      - not run
      - 86,599 cells, 3.7% SLVT (5.8% before); power 89.395 mW against 89.453, an estimate on the SPEF and activity of ``clean-536a157``
      - *Power by class and threshold recovery*
+   * - ``ci-fd4d76f``
+     - fd4d76f
+     - ``.ci/run`` on a clean clone with an empty HOME, beside the synthesis and placement of ``clean-fd4d76f`` at 8 threads
+     - not reported by CI
+     - not reported by CI
+     - not reported
+     - not routed
+     - not routed
+     - 12 of 12 steps in 610 s
+     - this table
    * - ``ci-63ee719``
      - 63ee719
      - ``.ci/run`` on a clean clone with an empty HOME, machine otherwise idle
@@ -591,3 +601,12 @@ Four mutants that ``reset_alone`` caught first are now caught first by
 with the new run list and CI at 14 threads were not run. The bench's
 runs got 0.15 s shorter and CI's script one run of about 1 s longer, so
 CI's time should stay near the 573 s of ``ci-63ee719``.
+
+``ci-fd4d76f`` ran ``.ci/run`` on the merged release 1.1 sources, with
+the shift-mode scan data check as a twelfth step. All 12 steps passed in
+610 s: the bench sign-off (design 14 of 14, bench 18 of 18, coverage and
+mutants), the 8-lane bench, the reference model tests, the controller
+simulation, turnaround, reset_status with its 14 runs, the flow to the
+legalized stitched placement with its checks in every mode, the
+four-state reset simulation, the early sign-off, the floorplan and scan
+check, and the scan data proof on the placed database.
