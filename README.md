@@ -87,13 +87,13 @@ provide.
 | folder | contents |
 |---|---|
 | `rtl/` | the design, one module per file; top `a2a_seq` |
-| `tb/` | the self-checking top-level bench and the corrected SRAM simulation model |
+| `tb/` | the self-checking top-level bench, the corrected SRAM simulation model and the open items (`tb/pending`), all three under the bench lock |
 | `model/` | reference model in Python and the Murphi model of the round protocol |
 | `tests/` | reference model tests, the 8-lane bench build, and the project's own scripts: clock controller netlist simulation, four-state reset simulation, scan shift and capture simulation, turnaround from internal probes |
 | `constraints/` | SDC for the modes func, shift and capture |
 | `flow/` | Yosys and OpenROAD stages and their settings (`flow/config.mk`) |
-| `scripts/` | the floorplan, scan, cell-mix and clock tree target checks |
-| `signoff/` | sign-off configuration, the specification's locked limits, the open items |
+| `scripts/` | the own checks: floorplan, scan data proof, cell mix, hold-buffer count, clock tree targets, scan_en timing, Liberty views, power by class |
+| `signoff/` | sign-off configuration with the release goals, and the specification's locked limits |
 | `doc/` | the specification (`plan.rst`), the interface (`interface.rst`), integration notes, the review table and the protocol model notes |
 | `runs/` | the run table, run records and the layout picture |
 
@@ -110,7 +110,7 @@ where it lies.
 | `make ci` | the test command: bench sign-off (lock, design, bench, coverage, mutants), reference model tests, 8-lane bench, controller netlist simulation, turnaround script, the reset_status runs with ideal and late synchronizers and one reset_sweep draw, flow to the stitched placement legalized as it stands (`make legal`), checks in every mode, four-state reset simulation, early sign-off, floorplan and scan check on that database; the three groups run side by side; closes with `N passed, N failed` |
 | `make detail` | synthesis, floorplan, macros, pins, scan flops, power grid, global placement, clock gates, scan chains, repair and detailed placement into `build/a2a_seq/` |
 | `make final`, `make gds` | clock trees, hold repair, global and detailed routing, the repair on the routed database, fill, the final database, DEF and netlists, and the GDS |
-| `make eco` | repair on the routed database, in the chain to the final database: extraction with the kit's rules, then LVT cells on setup paths under 5 ps swapped to their SLVT twins, which keep every pin and wire (the plan, *Repair margins*) |
+| `make eco` | repair on the routed database, in the chain to the final database: extraction with the kit's rules, then LVT cells on setup paths under 25 ps swapped to their SLVT twins, which keep every pin and wire, and SLVT cells with at least 30 ps of slack moved back to LVT (the plan, *Repair margins*) |
 | `make spef`, `make views` | SPEF per corner, and the hand-off views (LEF, late and early Liberty at SS and FF, netlists, SDC per mode, GDS, SPEF, scan chain list) in `build/a2a_seq/views/` (doc/integration.rst) |
 | `make check-views` | each Liberty view against flat timing of the routed block at its corner, within 6 ps; also a step of `flow/signoff.sh` |
 | `make signoff` | everything to GDS, SPEF, the hand-off views and the routed picture, then `signoff run signoff/a2a_seq.toml --record` and the project's own scripts (`flow/signoff.sh`); outside CI, 2 h 15 min on 8 threads (`clean-536a157`) |
