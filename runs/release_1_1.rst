@@ -90,3 +90,79 @@ the SLVT to LVT recovery of runs/power_recovery.rst). From
 
 Release 1.0 reached +6.09 ps with 150 swaps at a 5 ps margin. These are
 the stage's own figures on its extraction, not sign-off's.
+
+Run clean-fd4d76f
+-----------------
+
+``make signoff THREADS=8`` on a clean clone of fd4d76f, which carries
+every change of this release: the 60 ps setup margin, the swap stage's
+lookup fix and Vt recovery, the one-hot write select copies, the shift
+exception on the scan flops' D pins, the controllers' inverting output
+stage, the read scheduler and read crossbar changes, and the new own
+scripts. It took 3 h 9 min (01:20 to 04:29), with ``.ci/run`` run beside
+it for the first ten minutes. Detailed routing took 56 min at a peak of
+33.4 GB and went from 27,694 violations to 0 in eight iterations
+(27,694, 5,448, 4,184, 323, 34, 1, 1, 0).
+
+From the stage logs::
+
+    repair.log       worst slack max 53.00
+    cts_repair.log   worst slack max -12.17   (after the tree)
+                     Inserted 6571 hold buffers.
+                     worst slack max 46.73
+    shift_hold.log   Inserted 185 hold buffers.  Inserted 17 hold buffers.
+    grt.log          worst slack max -25.48   (before repair)
+                     Inserted 854 hold buffers.
+                     worst slack max 46.42
+    eco.log          worst slack max 14.86    (extracted, before the swaps)
+                     eco round 0: 8 cells to SLVT
+                     eco recovery: 2700 cells back to LVT in 77 batches
+    eco_apply.log    eco: worst setup 30.29 ps (floor 29.90), worst hold 2.60 ps (floor 2.60)
+
+Sign-off::
+
+    FAIL  goals        8 of 9 items passed, 0 s
+            fail power_mw: 89.69 (at most 89.45)
+    SIGNOFF FAIL a2a_seq (not signed off): 26 passed; failed: goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Own scripts, 10 of 14::
+
+    FAIL clock-targets   func ss clk_core 16299 sinks, earliest 259.3, latest 344.8, spread 85.5 > 80
+    FAIL hold-buffers    HOLD BUFFERS FAIL: 7627 against at most 3800
+    FAIL views           check_views: FAIL, 61 differences over 6.0 ps or missing (worst 7.11 ps, host_in_data[19] setup at SS)
+    PASS scan-en         SCAN_EN PASS, scan_en changing 100 ps or more inside the half period (0 failed)
+    PASS power-classes   power_classes: 89.6901 mW, sign-off gave 89.6901 mW
+
+Setup met its release target with room: +30.8 ps on clk_core and
++35.6 ps on clk_net at SS in func and capture, and +14.9 ps on the swap
+stage's extraction before any swap (the target was 0). The worst setup
+path now runs from ``u_write_xbar.cq_head[1][1]`` to
+``copies_issued``; the select copies are no longer near it
+(runs/worst_paths.rst).
+
+The shift exception did what the tree-database trial showed (1,302 to
+202 shift buffers), but the tree stage's func repair rose by 640 and the
+global-route repair by 504, so the total rose by 44. The host and
+network port classes on this tree (1,783 and 1,369) are larger than on
+release 1.0's (1,526 and 1,291); the tree itself differs, since
+placement changed with the RTL, and the cause was not isolated. The
+global-route repair's hold buffers follow the setup margin, as
+``trial-margin-60`` showed (532 there).
+
+clk_core's spread rose from 74.3 to 85.5 ps at SS. Its latest sink is
+now an SRAM clock pin at 344.8 ps (release 1.0: ``sd_data[505]`` at
+331.0 ps), its earliest a bank address register at 259.3 ps. The
+controllers' new output stage adds about 9 ps to every sink alike, so it
+does not explain the spread by itself. It was not analyzed further in
+this session.
+
+Power rose by 0.24 mW. By class (``scripts/power_classes.py``, sign-off's
+inputs) the crossbars rose from 4.02 to 4.40 mW, the clock tree from
+12.99 to 13.17 mW and the hold buffers from 0.75 to 0.84 mW, and the
+rest fell from 11.50 to 11.13 mW. The recovery of 2,700 SLVT cells acts
+on leakage, which is 1.25 mW in all and mostly the macros'.
+
+The routed controller run passed at SS and FF. clk_core's own path rose
+in 51.3 ps and fell in 50.5 ps at SS, so the steady pulses were 443.6 ps
+high and 445.3 ps low (444.2 and 444.7 ps at FF), within the 2 ps
+target, against 451.7 and 437.2 ps on release 1.0.
