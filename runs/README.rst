@@ -340,6 +340,16 @@ typical-only SRAM model, so they are estimates.
      - not run
      - 86,599 cells, 3.7% SLVT (5.8% before); power 89.395 mW against 89.453, an estimate on the SPEF and activity of ``clean-536a157``
      - *Power by class and threshold recovery*
+   * - ``clean-fd4d76f``
+     - fd4d76f
+     - ``make signoff THREADS=8`` on a clean clone, 3 h 9 min; route 56 min, peak 33.4 GB
+     - +30.8 / 0
+     - +35.6 / 0
+     - +2.6
+     - 0
+     - 0 router markers after eight iterations; drc 3 of 3; SIGNOFF FAIL on the power goal (89.69 mW against at most 89.45)
+     - 14,153 (sign-off); 86,852 cells, 7,627 hold buffers; clk_core 344.8 ps insertion and 85.5 ps spread at SS (missed); own scripts 10 of 14
+     - *Release 1.1 runs*
    * - ``ci-fd4d76f``
      - fd4d76f
      - ``.ci/run`` on a clean clone with an empty HOME, beside the synthesis and placement of ``clean-fd4d76f`` at 8 threads
