@@ -350,6 +350,16 @@ typical-only SRAM model, so they are estimates.
      - 0 router markers after eight iterations; drc 3 of 3; SIGNOFF FAIL on the power goal (89.69 mW against at most 89.45)
      - 14,153 (sign-off); 86,852 cells, 7,627 hold buffers; clk_core 344.8 ps insertion and 85.5 ps spread at SS (missed); own scripts 10 of 14
      - *Release 1.1 runs*
+   * - ``ci-b749ca1``
+     - b749ca1
+     - ``.ci/run`` on a clean clone with an empty HOME, beside the ``--release`` run of ``clean-fd4d76f``
+     - not reported by CI
+     - not reported by CI
+     - not reported
+     - not routed
+     - not routed
+     - 12 of 12 steps in 680 s
+     - this table
    * - ``ci-fd4d76f``
      - fd4d76f
      - ``.ci/run`` on a clean clone with an empty HOME, beside the synthesis and placement of ``clean-fd4d76f`` at 8 threads

@@ -31,8 +31,9 @@ and the hold-buffer count stayed at 7,627 against the release target of
 3,800. Each miss stands in `tb/pending` with its figure, and the
 *Release 1.1* section below gives the figures before and after.
 
-`.ci/run` passed 12 of 12 in 610 s on a clean clone of fd4d76f with an
-empty HOME (`ci-fd4d76f`, runs/README.rst).
+`.ci/run` passed 12 of 12 in 680 s on a clean clone of b749ca1 with an
+empty HOME (`ci-b749ca1`, runs/README.rst), with the pending list of the
+run; the commits after it change the README and run records only.
 
 | target (the specification's) | measured on `clean-fd4d76f` unless named | run, commit |
 |---|---|---|
