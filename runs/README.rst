@@ -350,6 +350,16 @@ typical-only SRAM model, so they are estimates.
      - 0 router markers after eight iterations; drc 3 of 3; SIGNOFF FAIL on the power goal (89.69 mW against at most 89.45)
      - 14,153 (sign-off); 86,852 cells, 7,627 hold buffers; clk_core 344.8 ps insertion and 85.5 ps spread at SS (missed); own scripts 10 of 14
      - *Release 1.1 runs*
+   * - ``release-fd4d76f``
+     - fd4d76f (build), 9113e44 (record and pending list)
+     - ``signoff run signoff/a2a_seq.toml --release`` on the build of ``clean-fd4d76f``, 8 cores, 41 min
+     - +30.8 / 0
+     - +35.6 / 0
+     - +2.6
+     - 0
+     - drc 3 of 3
+     - record 19 of 19; SIGNOFF FAIL, 27 passed, failed: goals (power_mw 89.69 against at most 89.45)
+     - *Release 1.1 runs*
    * - ``ci-b749ca1``
      - b749ca1
      - ``.ci/run`` on a clean clone with an empty HOME, beside the ``--release`` run of ``clean-fd4d76f``

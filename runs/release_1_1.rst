@@ -166,3 +166,17 @@ The routed controller run passed at SS and FF. clk_core's own path rose
 in 51.3 ps and fell in 50.5 ps at SS, so the steady pulses were 443.6 ps
 high and 445.3 ps low (444.2 and 444.7 ps at FF), within the 2 ps
 target, against 451.7 and 437.2 ps on release 1.0.
+
+``release-fd4d76f`` ran ``signoff run signoff/a2a_seq.toml --release -j 8
+--out`` to a folder of its own on the build of ``clean-fd4d76f``, in its
+clone brought to 9113e44 (runs/signoff.csv from the run and the power
+goal's pending row), beside the run's own scripts and ``ci-b749ca1``. It
+took 41 min::
+
+    FAIL  goals        8 of 9 items passed, 0 s
+            fail power_mw: 89.69 (at most 89.45) [open: ...]
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF FAIL a2a_seq (not signed off): 27 passed; failed: goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+A release takes no open item, so the pending row does not carry the
+power goal there. Every other check passed, the record check included.

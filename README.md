@@ -278,5 +278,7 @@ logs:
 Power, the SRAM figures and the macro-pin hold are estimates, since the
 macro model is typical-only and each SRAM counts at 4 mW.
 
-`signoff run signoff/a2a_seq.toml --release` on that build is recorded
-in runs/release_1_1.rst. With the power goal open it cannot pass.
+`signoff run signoff/a2a_seq.toml --release` on that build
+(`release-fd4d76f`, 41 min) ended `SIGNOFF FAIL a2a_seq (not signed off):
+27 passed; failed: goals`, with the record check at 19 of 19. A release
+takes no open item, so the power goal fails there.
