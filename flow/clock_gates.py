@@ -14,7 +14,8 @@ if master is None:
 
 
 def centre(iterm):
-    box = iterm.getInst().getBBox()
+    # a macro's gate goes beside its clock pin, not over the macro
+    box = iterm.getBBox() if iterm.getInst().getMaster().isBlock() else iterm.getInst().getBBox()
     return ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
 
 

@@ -559,6 +559,7 @@ module a2a_seq #(
     ) u_bank_pair (
       .clk(core_clk),
       .rst_n(core_rst_n),
+      .scan_en(scan_en),
       .rd_en(bank_rd_en),
       .rd_half(bank_rd_half),
       .rd_row(bank_rd_row),

@@ -12,6 +12,7 @@ module bank_pair #(
 ) (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
 
   input  logic          rd_en,
   input  logic          rd_half,
@@ -61,12 +62,13 @@ module bank_pair #(
     end
 
     sram_256x128 u_sram (
-      .clk   (clk),
-      .ce    (ce_q[h]),
-      .we    (we_q[h]),
-      .addr  (addr_q[h]),
-      .wdata (wdata_q),
-      .rdata (rdata[h])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (ce_q[h]),
+      .we      (we_q[h]),
+      .addr    (addr_q[h]),
+      .wdata   (wdata_q),
+      .rdata   (rdata[h])
     );
   end
 
