@@ -27,7 +27,7 @@ export DESIGN GRANULE_LANES CLOCK_GATE CLOCK_GATE_MIN RTL_FILES SYNTH_LIBS SYNTH
   CLOCK_RC_LAYER MACRO_CLOCK_PIN CTS_BUFFERS CTS_ROOT_BUFFER CTS_OPTIONS HOLD_MARGIN ROUTING_ADJUSTMENT ROUTE_ITERATIONS \
   BALANCE_WINDOW BALANCE_BUFFER BALANCE_STEP BALANCE_ROUNDS \
   FILL_CELLS GDS_ALLOW_EMPTY GATE_GROUP GATE_SPAN GATE_MASTER CORNER_WIDTH CONTROLLER_SIZES CORNER_CELLS CLOCK_ROOTS FREE_GATE SLEW_MARGIN \
-  ECO_SETUP_MARGIN ECO_ROUNDS ECO_RECOVERY_MARGIN ECO_RECOVERY_BATCH ECO_RECOVERY_MIN_BATCH SCAN_IN_HOLD_MARGIN MAX_FANOUT
+  ECO_CLOCK_SPREAD ECO_CLOCK_ROUNDS ECO_CLOCK_HOLD ECO_SETUP_MARGIN ECO_ROUNDS ECO_RECOVERY_MARGIN ECO_RECOVERY_BATCH ECO_RECOVERY_MIN_BATCH SCAN_IN_HOLD_MARGIN MAX_FANOUT
 export TMPDIR := /tmp
 
 STAGES := floorplan macros pins scan power place gates stitch legal repair detail cts grt route eco
@@ -155,10 +155,11 @@ $(B)/route.odb: $(B)/route.sum
 	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/route.log flow/route.tcl
 
 # post-route repair on extracted parasitics, by threshold swaps that keep every wire
-INPUTS_eco = flow/eco.tcl flow/eco_apply.tcl flow/extracted.tcl flow/load.tcl constraints/func.sdc $(B)/route.odb
-SETTINGS_eco = $(ECO_SETUP_MARGIN) $(ECO_ROUNDS) $(ECO_RECOVERY_MARGIN) $(ECO_RECOVERY_BATCH) $(ECO_RECOVERY_MIN_BATCH)
+INPUTS_eco = flow/eco_clock.tcl flow/clock_paths.tcl flow/eco.tcl flow/eco_apply.tcl flow/extracted.tcl flow/load.tcl constraints/func.sdc $(B)/route.odb
+SETTINGS_eco = $(ECO_CLOCK_SPREAD) $(ECO_CLOCK_ROUNDS) $(ECO_CLOCK_HOLD) $(FREE_GATE) $(ECO_SETUP_MARGIN) $(ECO_ROUNDS) $(ECO_RECOVERY_MARGIN) $(ECO_RECOVERY_BATCH) $(ECO_RECOVERY_MIN_BATCH)
 $(B)/eco.sum: $(B)/route.odb
 $(B)/eco.odb: $(B)/eco.sum
+	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/eco_clock.log flow/eco_clock.tcl
 	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/eco.log flow/eco.tcl
 	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/eco_apply.log flow/eco_apply.tcl
 

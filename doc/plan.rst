@@ -1206,15 +1206,23 @@ controllers and the reset synchronizers into the corner beside the clock
 pins, where detailed placement keeps them, and sets the sizes of the
 controllers' output stages (``CONTROLLER_SIZES``). It then splits each
 clock gate from synthesis into ICGx5 copies that clock at most 24 flops within a
-40 um span, placed at the centre of their group. Every free flop group,
-each macro and each domain's reset synchronizers get an always-enabled
-gate of their own (an AND2x6 with one input tied high, since the timer
-passes no edge through an ICG held open). Every branch therefore carries
-exactly one gate level. Each macro's clock pin hangs on its own gate
-beside the pin rather than on a separate macro tree. The Liberty model
-gives the macro no clock insertion, so a separate tree would balance the
-macro as an ordinary sink, and its 50 ps setup and hold would then see the
-skew between two trees.
+40 um span, placed at the centre of their group. Every free flop group
+and each domain's reset synchronizers get an always-enabled gate of their
+own (an AND2x6 with one input tied high, since the timer passes no edge
+through an ICG held open). Every branch therefore carries exactly one
+gate level.
+
+Each macro's clock pin hangs on its own gate beside the pin rather than
+on a separate macro tree. The Liberty model gives the macro no clock
+insertion, so a separate tree would balance the macro as an ordinary
+sink, and its 50 ps setup and hold would then see the skew between two
+trees. The gate is an ICG in the SRAM wrapper, enabled by the registered
+chip enable (``ce_q``) and forced open by ``scan_en``. The macro's model
+charges its clock energy (1.345 pJ) on every edge of its clock pin,
+enabled or not, while the chip enables are high only about half the time
+on the workload, so the gate stops the clock of an idle macro. The macro
+ignores an edge with its chip enable low, so no access changes. In shift
+every macro is still clocked.
 
 The tree builder (``flow/cts.tcl``) works on the three controller outputs
 alone, with every gate as a sink of equal weight. It uses SLVT BUFx4,

@@ -126,8 +126,9 @@ for prefix in prefixes:
         x += width
         moved += 1
 
-# Free flops and the macros get always-enabled gates of their own, so that every branch carries exactly one
-# gate level and the tree builder balances gates against gates.
+# Free flops get always-enabled gates of their own, so that every branch carries exactly one gate level and the
+# tree builder balances gates against gates. Each macro has its own enable gate from the RTL, and only a macro
+# whose gate was dropped above for a tied enable comes back on the root and gets a free gate here.
 tie_master = db.findMaster(os.environ["TIE_HIGH"].split()[0])
 tie_pin = os.environ["TIE_HIGH"].split()[1]
 free_master = db.findMaster(os.environ["FREE_GATE"].split()[0])

@@ -99,8 +99,9 @@ CTS_OPTIONS := -sink_clustering_enable -repair_clock_nets -distance_between_buff
 # the routed clk_core spread at SS was 81.5 ps on run incr-d1277f8, over the specification's 80, and its earliest
 # sink sat behind a gate with three flops; 25 ps raised the earliest gate by 13 ps in the placement estimate
 # (trial-balance-25, runs/closure_run.rst), and it also delays the write-data flops ahead of the macros, whose
-# late macro clock left the routed hold at the write-data pins under 1 ps.
-BALANCE_WINDOW := 25
+# late macro clock left the routed hold at the write-data pins under 1 ps. At 25 the routed spread was 85.5 ps on
+# run clean-fd4d76f, with single branches up to 30 ps off the estimate, so the window is 18.
+BALANCE_WINDOW := 18
 BALANCE_BUFFER := BUFx2_ASAP7_75t_SL
 BALANCE_STEP := 12
 BALANCE_ROUNDS := 5
@@ -117,6 +118,12 @@ MAX_ROUTING_LAYER := M7
 # The global router applies the clock layers to the trees' own nets only (join gate to clock gates), and
 # M6 and M7 have about 60% of M4's and M5's resistance. The gate-to-flop nets stay on the signal layers.
 MIN_CLOCK_LAYER := M6
+
+# post-route clock spread repair: spread aimed at (ps, the specification allows 80), rounds, and the hold
+# slack (ps) that a swapped gate's flops must keep
+ECO_CLOCK_SPREAD := 74
+ECO_CLOCK_ROUNDS := 3
+ECO_CLOCK_HOLD := 5
 
 # post-route threshold swaps: setup margin (ps) and rounds
 ECO_SETUP_MARGIN := 25

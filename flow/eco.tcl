@@ -16,6 +16,71 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns -max
 
+# Clock spread swaps from flow/eco_clock.tcl
+# A later clock at a gate takes hold slack from the paths into its flops, so a swap whose flops would keep
+# less than ECO_CLOCK_HOLD at either corner is undone.
+proc clocked_registers {inst} {
+    set found {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] ne "OUTPUT" || [set net [$iterm getNet]] eq "NULL"} {
+            continue
+        }
+        foreach load [$net getITerms] {
+            if {[$load getIoType] ne "INPUT"} {
+                continue
+            }
+            set next [$load getInst]
+            if {[[$next getMaster] isSequential] || [[$next getMaster] isBlock]} {
+                lappend found $next
+            } else {
+                lappend found {*}[clocked_registers $next]
+            }
+        }
+    }
+    return $found
+}
+
+proc register_hold {insts} {
+    set worst 1e30
+    foreach inst $insts {
+        foreach pin [get_pins -of_objects [sta::db_inst_to_sta $inst] -filter "direction == input"] {
+            if {[sta::is_clock $pin]} {
+                continue
+            }
+            set slack [get_property $pin slack_min]
+            if {[string is double -strict $slack] && $slack < $worst} {
+                set worst $slack
+            }
+        }
+    }
+    return $worst
+}
+
+set clock_swapped {}
+set handle [open [file join $::env(BUILD_DIR) eco_clock_swaps.txt]]
+set clock_swaps [split [string trim [read $handle]] "\n"]
+close $handle
+foreach line $clock_swaps {
+    lassign $line name master_name
+    set inst [$block findInst $name]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL"} {
+        error "eco clock swap $line names no cell or master"
+    }
+    set before [$inst getMaster]
+    $inst swapMaster $master
+    set hold [register_hold [clocked_registers $inst]]
+    if {$hold < $::env(ECO_CLOCK_HOLD)} {
+        $inst swapMaster $before
+        puts [format "eco clock: %s undone, hold %.2f ps at its flops" $name $hold]
+        continue
+    }
+    lappend clock_swapped $name
+}
+puts "eco clock: [llength $clock_swapped] of [llength $clock_swaps] clock cells to LVT kept"
+report_worst_slack -max
+report_worst_slack -min
+
 # repair_timing's own threshold swap calls the global router on every swap, and that crashes without a
 # global route in the session, so the swaps are made here through the database.
 proc fast_master {master} {
@@ -256,7 +321,7 @@ puts $handle [list $setup_floor $hold_floor]
 close $handle
 
 set handle [open [file join $::env(BUILD_DIR) eco_swaps.txt] w]
-foreach name [lsort -unique [concat $swapped $recovered]] {
+foreach name [lsort -unique [concat $clock_swapped $swapped $recovered]] {
     puts $handle [list $name [[[$block findInst $name] getMaster] getName]]
 }
 close $handle

@@ -5,7 +5,7 @@ proc read_extracted {name} {
     extract_parasitics -ext_model_file [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
     set spef [file join $::env(BUILD_DIR) $name.spef]
     write_spef $spef
-    foreach corner {ss ff} {
+    foreach corner $::corners {
         read_spef -corner $corner $spef
     }
     file delete $spef

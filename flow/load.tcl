@@ -2,12 +2,15 @@
 # The kit's SIMPLE libraries time a few arcs from outputs, which STA reports for every cell.
 suppress_message STA 1212
 
-define_corners ss ff
-foreach lib [concat $::env(SS_LIBS) $::env(MACRO_LIBS)] {
-    read_liberty -corner ss $lib
+# A session may load the slow corner alone by setting ::corners first.
+if {![info exists ::corners]} {
+    set ::corners {ss ff}
 }
-foreach lib [concat $::env(FF_LIBS) $::env(MACRO_LIBS)] {
-    read_liberty -corner ff $lib
+define_corners {*}$::corners
+foreach corner $::corners {
+    foreach lib [concat $::env([string toupper $corner]_LIBS) $::env(MACRO_LIBS)] {
+        read_liberty -corner $corner $lib
+    }
 }
 
 proc load_stage {name} {
