@@ -19,18 +19,13 @@ report_tns -max
 # Clock spread swaps from flow/eco_clock.tcl
 # A later clock at a gate takes hold slack from the paths into its flops, so a swap whose flops would keep
 # less than ECO_CLOCK_HOLD at either corner is undone.
-proc clocked_registers {inst} {
+proc clocked_registers {cell} {
     set found {}
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getIoType] ne "OUTPUT" || [set net [$iterm getNet]] eq "NULL"} {
-            continue
-        }
-        foreach load [$net getITerms] {
-            if {[$load getIoType] ne "INPUT"} {
-                continue
-            }
-            set next [$load getInst]
-            if {[[$next getMaster] isSequential] || [[$next getMaster] isBlock]} {
+    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+        foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+            set next [get_cells -of_objects $load]
+            set master [[sta::sta_to_db_inst $next] getMaster]
+            if {[$master isSequential] || [$master isBlock]} {
                 lappend found $next
             } else {
                 lappend found {*}[clocked_registers $next]
@@ -40,10 +35,10 @@ proc clocked_registers {inst} {
     return $found
 }
 
-proc register_hold {insts} {
+proc register_hold {cells} {
     set worst 1e30
-    foreach inst $insts {
-        foreach pin [get_pins -of_objects [sta::db_inst_to_sta $inst] -filter "direction == input"] {
+    foreach cell $cells {
+        foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
             if {[sta::is_clock $pin]} {
                 continue
             }
@@ -54,6 +49,12 @@ proc register_hold {insts} {
         }
     }
     return $worst
+}
+
+# the swaps name database cells, and the timer's names of bracketed cells differ from those
+set timer_cell [dict create]
+foreach cell [get_cells *] {
+    dict set timer_cell [[sta::sta_to_db_inst $cell] getName] $cell
 }
 
 set clock_swapped {}
@@ -69,7 +70,7 @@ foreach line $clock_swaps {
     }
     set before [$inst getMaster]
     $inst swapMaster $master
-    set hold [register_hold [clocked_registers $inst]]
+    set hold [register_hold [clocked_registers [dict get $timer_cell $name]]]
     if {$hold < $::env(ECO_CLOCK_HOLD)} {
         $inst swapMaster $before
         puts [format "eco clock: %s undone, hold %.2f ps at its flops" $name $hold]
@@ -77,6 +78,24 @@ foreach line $clock_swaps {
     }
     lappend clock_swapped $name
 }
+
+# After swaps in the clock network the incremental update left the worst setup slack at -5448 ps on
+# clean-fd4d76f's routed tree, while report_checks found none under +14.9 ps, so the delays are computed
+# afresh and every kept swap is checked again.
+sta::delays_invalid
+set kept {}
+foreach name $clock_swapped {
+    set hold [register_hold [clocked_registers [dict get $timer_cell $name]]]
+    if {$hold < $::env(ECO_CLOCK_HOLD)} {
+        set inst [$block findInst $name]
+        $inst swapMaster [[ord::get_db] findMaster [string range [[$inst getMaster] getName] 0 end-1]SL]
+        puts [format "eco clock: %s undone on the full update, hold %.2f ps at its flops" $name $hold]
+        continue
+    }
+    lappend kept $name
+}
+set clock_swapped $kept
+sta::delays_invalid
 puts "eco clock: [llength $clock_swapped] of [llength $clock_swaps] clock cells to LVT kept"
 report_worst_slack -max
 report_worst_slack -min
