@@ -106,6 +106,9 @@ BALANCE_BUFFER := BUFx2_ASAP7_75t_SL
 BALANCE_STEP := 12
 BALANCE_ROUNDS := 5
 HOLD_MARGIN := 15
+# The kit's delay cells, which the platform's dont-use list bars with every other xp cell, are freed for the
+# hold repairs alone: one HB4xp67 delays about as much as two and a half BUFx2 (28.6 against 11.0 ps at FF, lightly loaded).
+HOLD_CELLS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 # hold margin of the scan_in paths in shift: HOLD_MARGIN and the 26 ps that sign-off read below the estimate
 SCAN_IN_HOLD_MARGIN := 41
 

@@ -13,6 +13,7 @@ estimate_parasitics -placement
 
 # Chain hops between neighbouring flops on different leaves need hold buffers in shift.
 report_worst_slack -min
+unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
