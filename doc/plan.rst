@@ -1355,6 +1355,15 @@ and rests on no macro model. The closest hold at a macro pin in the same
 reports is +5.1 ps (``wd_in[71]`` of ``gen_bank[2]`` half 1), which is
 an estimate because the macro model is typical-only.
 
+The hold repairs may use the kit's delay cells HB1xp67 to HB4xp67 in
+LVT (``HOLD_CELLS``), which the platform's dont-use list bars with every
+other ``xp`` cell. Every other repair keeps that list. An HB4xp67 delays
+28.6 ps at FF against 11.0 ps for a BUFx2, in 0.102 against 0.073 um2,
+so the chains of six or seven BUFx2 in front of the wide input ports'
+first registers become two or three delay cells. On the same tree the
+tree stage's func repair inserted 2,758 cells in place of 6,232 (run
+record *Delay cells for the hold repairs*).
+
 The ``scan_in`` paths in shift read 25.8 ps worse at sign-off (-10.8 ps at
 SS) than at the flow's last estimate (+15.0 ps). Their delays count from
 the mean clock arrival that the SDC takes when it is read, and that mean
