@@ -15,7 +15,9 @@ S3. Two faults, C1 and C2, were found later by reading the control
 crossing, and a weakness, C3, by reasoning on its timing while the tests
 for C1 and C2 were written. Working C3 through showed that it reaches no
 port (see the sections below) and found C4, which did and is fixed in the
-crossing.
+crossing. A later change, A5, gates each macro's clock with its
+registered chip enable. It went to a reviewer in the same way, with the
+RTL and the gates stage of the flow, and its rows are A5-1 to A5-3.
 
 Each covering check is named as a testbench run (``+test=...``), a model
 run or a flow run. The testbench runs and the model exist, and the
@@ -266,6 +268,40 @@ Run results are in the run records.
        narrowed statement of the bound is gone from the interface
        specification.
      - as S3
+   * - A5-1
+     - The plan and the gates stage still said that every macro hangs on
+       an always-enabled AND2x6. With the ICG in the SRAM wrapper a
+       macro's clock pin is no longer on a tree root, so the gates
+       stage's report lists eight free gates fewer without a reason.
+     - low
+     - Fixed. The plan's *Clock trees* and the gates stage's comment
+       describe the enable gate, and the free gate remains only for a
+       macro whose gate was dropped for a tied enable.
+     - ``clock_gates.rpt`` of the next full run (115 gates from
+       synthesis, 191 always-enabled gates)
+   * - A5-2
+     - A mutant that holds the new gate's enable or test enable at 1
+       clocks the macro on every edge. The macro ignores an edge with
+       its chip enable low, so no port can tell, and no test can catch
+       it.
+     - low
+     - None in the design. Sign-off replaces a mutant that a proof
+       shows changes no output, which covers such an enable. The draw
+       of the CI run on commit bb1303f did not hit these pins, and its
+       mutants passed.
+     - sign-off mutants
+   * - A5-3
+     - Outside the change: the interface lets ``scan_en`` change 100 ps
+       after a ``scan_clk`` rise, and no mode times ``scan_en`` to the
+       scan flops' SE pins. A flop whose SE changes before that rise
+       reaches its clock pin (clk_core insertion is about 345 ps) may
+       capture D in place of SI on the last shift pulse.
+     - low
+     - Fixed in the interface: ``scan_en`` changes at least 1 ns after
+       the rise, which leaves over 600 ps after the latest flop's edge.
+       The controllers' scan-side flops, which need 100 ps, are timed by
+       ``scripts/check_scan_en.py``.
+     - not timed per flop (a tester rule)
    * - S1
      - A core or network reset in mid-message, P = 1,024, 16 B, round 0,
        after 100 of 256 data beats. The NIC is not reset and cannot see

@@ -419,7 +419,8 @@ pattern runs as follows.
 3. Raise ``scan_en``, again in the first half of a period, and shift out.
 
 ``scan_en`` may change only in the first half of a scan_clk period, at
-least 100 ps after the rise and 100 ps before the fall.
+least 1 ns after the rise, which by then has reached every scan flop,
+and 100 ps before the fall.
 ``test_mode`` must stay stable for at least 4 scan_clk periods after each
 change, with both PLL clocks and ``hclk`` running. ``scan_capture_sel``
 is set before a capture and held. Paths between domains are not captured.

@@ -58,8 +58,8 @@ def main():
     parser.add_argument("--build", default=os.environ.get("BUILD_DIR", "build/a2a_seq"))
     parser.add_argument("--work", default=None)
     parser.add_argument("--threads", type=int, default=2)
-    # The interface keeps every scan_en change 100 ps inside both edges of the half period. At 0 ps, release
-    # 1.0 missed by up to 33 ps, so OCV alone needs a window.
+    # The controllers need every scan_en change 100 ps inside both edges of the half period, which the interface's
+    # wider rule includes. At 0 ps, release 1.0 missed by up to 33 ps, so OCV alone needs a window.
     parser.add_argument("--window", type=float, default=100.0,
                         help="ps that the tester keeps a scan_en change inside both edges of the half period")
     arguments = parser.parse_args()
