@@ -1242,7 +1242,8 @@ at its pin. A gate's delay follows its load, so the builder's balance of
 the gate pins leaves the flops behind lightly loaded gates early. The
 balance step (``flow/balance.tcl``) therefore puts BUFx2 delay cells
 (about 12 ps each) ahead of every gate whose flops see the clock more than
-25 ps before the latest in their domain, in up to five rounds. The window
+18 ps (the window, ``BALANCE_WINDOW``) and half a step before the latest
+in their domain, in up to five rounds. The window
 was 40 ps until the routed clk_core spread of run ``incr-d1277f8`` came to
 81.5 ps, whose earliest sink sat behind a gate of three flops. At 25 ps the
 step puts 666 delay cells in place of 212 and raises the earliest clk_core
@@ -1331,6 +1332,19 @@ run ``clean-536a157`` routed clk_core to 331.0 ps of insertion and
 74.3 ps of spread at SS, and clk_net to 279.5 and 38.7 ps, so both
 targets are met again, with 19.0 and 5.7 ps to spare for clk_core (run
 record *Run clean-536a157*).
+
+The window of 25 ps then left clk_core at 85.5 ps of spread on run
+``clean-fd4d76f``, whose latest sinks were two macro clock pins behind a
+leaf stage of 90 ps. With a window of 18 ps (1,311 delay cells in place
+of 686) and the macros' enable gates, run ``clean-c811015`` routed
+clk_core to 336.7 ps of insertion and 73.8 ps of spread at SS, and
+clk_net to 285.4 and 47.4 ps. As a last step on the routed database the
+swap stage moves gates on branches more than 74 ps ahead of the latest
+sink from SLVT to LVT, about 4.5 ps each, and their drivers where no
+other gate is near the latest (``flow/eco_clock.tcl``). On
+``clean-fd4d76f``'s routed tree that took the spread from 85.5 to
+80.2 ps, and on ``clean-c811015`` no branch needed it (run record
+*Clock spread repair on the routed tree*).
 
 Flops are LVT. SLVT is used only where a path needs it, within the limit
 of 35% of cells.

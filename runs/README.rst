@@ -360,6 +360,56 @@ typical-only SRAM model, so they are estimates.
      - drc 3 of 3
      - record 19 of 19; SIGNOFF FAIL, 27 passed, failed: goals (power_mw 89.69 against at most 89.45)
      - *Release 1.1 runs*
+   * - ``trial-eco-clock``
+     - 6fbf461 scripts on the route database of ``clean-fd4d76f``
+     - ``flow/eco_clock.tcl``, then the clock part of ``flow/eco.tcl``, 4 threads, 2 min and 5 min
+     - +14.9 / 0 (extracted, before and after)
+     - not reported
+     - +2.6 before, +4.5 after
+     - routed
+     - routed
+     - clk_core spread at SS 85.5 to 80.2 ps with 402 clock cells to LVT
+     - *Clock spread repair on the routed tree*
+   * - ``trial-hold-cells``
+     - c811015 settings on the detailed placement of 6fbf461
+     - ``make grt THREADS=4``, beside the tree stage of 6fbf461 at 8 threads
+     - +60.1 (estimate after the global-route repairs)
+     - included
+     - +15.0 (estimate)
+     - 0
+     - not routed
+     - 3,186 hold buffers, all HB4xp67, where BUFx2 alone took 6,232 at the tree stage
+     - *Delay cells for the hold repairs*
+   * - ``ci-bb1303f``
+     - bb1303f
+     - ``.ci/run`` on a clean clone with an empty HOME, beside ``trial-eco-clock`` at 4 threads
+     - not reported by CI
+     - not reported by CI
+     - not reported
+     - not routed
+     - not routed
+     - 12 of 12 steps in 671 s, with the macro enable gates
+     - this table
+   * - ``clean-c811015``
+     - c811015 (build), 2535d86 before the swap stage (pending list, documents)
+     - ``make signoff THREADS=8`` on a clean clone, 3 h 19 min; route 57 min, peak 33.1 GB
+     - +29.4 / 0
+     - +44.5 / 0
+     - +6.3
+     - 0
+     - 0 router markers after eight iterations; drc 3 of 3; SIGNOFF PASS, 27 passed
+     - 13,966 (sign-off); 83,061 cells, 3,186 hold buffers; 77.77 mW; clk_core 336.7 ps insertion and 73.8 ps spread at SS; own scripts 14 of 14
+     - *Release 1.1 runs*
+   * - ``ci-2535d86``
+     - 2535d86
+     - ``.ci/run`` on a clean clone with an empty HOME, beside the swap stage of ``clean-c811015``
+     - not reported by CI
+     - not reported by CI
+     - not reported
+     - not routed
+     - not routed
+     - 12 of 12 steps in 646 s
+     - this table
    * - ``ci-b749ca1``
      - b749ca1
      - ``.ci/run`` on a clean clone with an empty HOME, beside the ``--release`` run of ``clean-fd4d76f``

@@ -180,3 +180,74 @@ took 41 min::
 
 A release takes no open item, so the pending row does not carry the
 power goal there. Every other check passed, the record check included.
+
+Run clean-c811015
+-----------------
+
+``make signoff THREADS=8`` on a clean clone of c811015 (06:12 to 09:31,
+3 h 19 min). Beside the earlier changes it carries the macro enable
+gates (doc/plan.rst, *Clock trees*), the delay cells for the hold repairs
+(*Delay cells for the hold repairs*), the clock spread swaps of the swap
+stage and the balance window of 18 ps (*Clock spread repair on the
+routed tree*). Before the swap stage began, the clone was brought to
+2535d86, which changes only the pending list (the power goal's row
+goes), documents, run records and one comment of
+``scripts/check_scan_en.py``, so no stage's input changed. Detailed
+routing took 57 min at a peak of 33.1 GB and went from 34,330
+violations to 0 in eight iterations (34,330, 5,331, 3,917, 281, 22, 6,
+6, 0).
+
+From the stage logs::
+
+    repair.log       worst slack max 51.30
+    balance.log      balance: 1311 delay cells ahead of 1447 gates
+    cts_repair.log   worst slack max -2.47    (after the tree)
+                     Inserted 2758 hold buffers.
+                     worst slack max 59.41
+    shift_hold.log   Inserted 231 hold buffers.  Inserted 2 hold buffers.
+    grt.log          worst slack max -45.77   (before repair)
+                     Inserted 195 hold buffers.
+                     worst slack max 60.09
+    eco_clock.log    eco clock before: clk_core from 262.95 to 336.72 ps, spread 73.76 ps
+                     eco clock: 0 clock cells to LVT
+    eco.log          worst slack max 29.22    (extracted, before the swaps)
+                     eco round 0: 0 setup endpoints under 25 ps
+                     eco recovery: 2750 cells back to LVT in 73 batches
+    eco_apply.log    eco: worst setup 29.43 ps (floor 29.22), worst hold 6.28 ps (floor 6.28)
+
+Sign-off and own scripts::
+
+    PASS  slack        81 of 81 items passed, 874 s
+    PASS  power        5 of 5 items passed, 1405 s
+    PASS  goals        9 of 9 items passed, 0 s
+    SIGNOFF PASS a2a_seq: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    func     ss     clk_core clk_core   16299      8    262.9    336.7   73.8   34.0-41.1  pass
+    PASS: 0 misses over 4 sessions
+    HOLD BUFFERS PASS: 3186 against at most 3800
+      output setup  worst difference  +4.51 ps at host_out_data[194]     (views, SS)
+      output setup  worst difference  +2.51 ps at host_out_data[194]     (views, FF)
+    SCAN_EN PASS, scan_en changing 100 ps or more inside the half period (0 failed)
+    power_classes: 77.7726 mW, sign-off gave 77.7726 mW
+    14 passed, 0 failed
+
+The routed clk_core tree came out at 73.8 ps of spread at SS, under the
+swap stage's aim of 74 ps, so that stage swapped no clock cell, and the
+figure belongs to the balance window and the new macro gates together.
+The two were not tried apart. The latest sink is now a write-crossbar
+data register (``u_write_xbar.aq_data[1][249]`` at 336.7 ps), and the
+macro pins no longer lead.
+
+Power fell from 89.69 to 77.77 mW (``scripts/power_classes.py``, TT,
+workload activity). The macros' own figure fell from 25.36 to 12.75 mW,
+as their clocks now stop while their chip enables are low (0.54 of the
+time in half 0, 0.42 in half 1). The clock tree rose from 13.17 to
+14.33 mW with 625 more balance cells, and the hold buffers fell from
+0.84 to 0.17 mW. Both macro figures rest on the typical-only model and
+are estimates.
+
+All 3,186 hold buffers are HB4xp67 and routed with the rest. The worst
+hold is +6.3 ps at FF in every mode, on a scan hop between two bank
+write-data registers again (``gen_bank[3]`` ``wdata[84]`` to
+``gen_bank[2]`` ``wdata[88]``). The routed controller run gave clk_core
+steady pulses of 443.7 ps high and 445.2 ps low at SS and 444.3 and
+444.6 ps at FF.
