@@ -245,8 +245,39 @@ time in half 0, 0.42 in half 1). The clock tree rose from 13.17 to
 0.84 to 0.17 mW. Both macro figures rest on the typical-only model and
 are estimates.
 
-All 3,186 hold buffers are HB4xp67 and routed with the rest. The worst
-hold is +6.3 ps at FF in every mode, on a scan hop between two bank
+All 3,186 hold buffers are HB4xp67 and routed with the rest. By class
+(``scripts/hold_classes.py``), the two wide input ports now take two
+delay cells a bit:
+
+.. list-table:: hold buffers by launch and capture
+   :header-rows: 1
+
+   * - class
+     - clean-fd4d76f
+     - clean-c811015
+   * - port ``host_in_data`` to ``u_host_ingress.in_data`` D
+     - 1,783
+     - 512
+   * - port ``net_rx_data`` to ``rxf_wr_data`` D
+     - 1,435
+     - 511
+   * - ``net_tx_data`` to port ``net_tx_data``
+     - 13 or fewer (not among the 40 largest)
+     - 170
+   * - ``u_read_xbar.buf_data_q`` scan hops (SI)
+     - 158
+     - 163
+   * - ``u_tx_fifo.entry_word`` scan hops (SI)
+     - 115
+     - 99
+   * - total
+     - 7,627
+     - 3,186
+
+The 170 delay cells between the ``net_tx_data`` registers and their
+ports are new on this tree. Their cause was not analyzed.
+
+The worst hold is +6.3 ps at FF in every mode, on a scan hop between two bank
 write-data registers again (``gen_bank[3]`` ``wdata[84]`` to
 ``gen_bank[2]`` ``wdata[88]``). The routed controller run gave clk_core
 steady pulses of 443.7 ps high and 445.2 ps low at SS and 444.3 and
