@@ -34,7 +34,7 @@ the pending list, the README and run records only.
 |---|---|---|
 | clk_core 1.125 GHz, setup at SS with OCV, func and capture | +29.4 ps, TNS 0; +29.2 ps on the swap stage's extraction, where no swap was needed | `clean-c811015` |
 | clk_net 1.0 GHz, setup at SS, func and capture | +44.5 ps, TNS 0 | `clean-c811015` |
-| hold with 8 ps uncertainty, every mode, SS and FF | met: worst +6.3 ps at FF in every mode, on a scan hop between two bank write-data registers (`gen_bank[3]` `wdata[84]` to `gen_bank[2]` `wdata[88]`); at SS +28.7 ps; 3,186 hold buffers | `clean-c811015` |
+| hold with 8 ps uncertainty, every mode, SS and FF | met: worst +6.3 ps at FF in every mode, on a scan hop between two bank write-data registers (`gen_bank[3]` `wdata[84]` to `gen_bank[2]` `wdata[88]`); at an SRAM pin +13.2 ps at FF (`addr_in[7]` of `gen_bank[1]` half 0, in our own session with the flow's FF SPEF and the func SDC, typical-only model, an estimate); at SS +28.7 ps; 3,186 hold buffers | `clean-c811015` |
 | insertion delay at most 350 ps, skew (arrival spread without derates) at most 80 ps | met: clk_core 336.7 ps and 73.8 ps at SS in func and capture (55.2 ps at FF); clk_net 285.4 and 47.4 ps, hclk 140.9 and 25.9 ps; sign-off clocks 27 of 27 | `clean-c811015`, `scripts/clock_targets.py` |
 | port budgets 450 / 400 / 1,000 ps from the mean clock arrival | in the SDC of every mode; sign-off sdc, constrained and exceptions pass | CI and `clean-c811015` |
 | slew, capacitance, fanout | met: worst slew 315.5 ps at SS against 320 ps; sign-off electrical 19 of 19 | `clean-c811015` |
