@@ -400,6 +400,26 @@ typical-only SRAM model, so they are estimates.
      - 0 router markers after eight iterations; drc 3 of 3; SIGNOFF PASS, 27 passed
      - 13,966 (sign-off); 83,061 cells, 3,186 hold buffers; 77.77 mW; clk_core 336.7 ps insertion and 73.8 ps spread at SS; own scripts 14 of 14
      - *Release 1.1 runs*
+   * - ``release-c811015``
+     - c811015 (build), 2535d86 (record and pending list)
+     - ``signoff run signoff/a2a_seq.toml --release -j 8`` on the build of ``clean-c811015``, 53 min
+     - +29.4 / 0
+     - +44.5 / 0
+     - +6.3
+     - 0
+     - drc 3 of 3
+     - record 19 of 19; SIGNOFF PASS, 28 passed
+     - *Release 1.1 runs*
+   * - ``ci-e3789ea``
+     - e3789ea
+     - ``.ci/run`` on a clean clone with an empty HOME, beside ``release-c811015``
+     - not reported by CI
+     - not reported by CI
+     - not reported
+     - not routed
+     - not routed
+     - 12 of 12 steps in 724 s
+     - this table
    * - ``ci-2535d86``
      - 2535d86
      - ``.ci/run`` on a clean clone with an empty HOME, beside the swap stage of ``clean-c811015``

@@ -282,3 +282,13 @@ write-data registers again (``gen_bank[3]`` ``wdata[84]`` to
 ``gen_bank[2]`` ``wdata[88]``). The routed controller run gave clk_core
 steady pulses of 443.7 ps high and 445.2 ps low at SS and 444.3 and
 444.6 ps at FF.
+
+``release-c811015`` ran ``signoff run signoff/a2a_seq.toml --release -j 8
+--out`` to a folder of its own on the build of ``clean-c811015``, in its
+clone at 2535d86 with runs/signoff.csv from the run, beside the run's
+own scripts and ``ci-e3789ea``. It took 53 min::
+
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS a2a_seq: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+

@@ -23,12 +23,14 @@ clean clone of c811015 at 8 threads, 3 h 19 min) ended `SIGNOFF PASS
 a2a_seq: 27 passed; not applicable: lock, frozen, antenna, rebuilt,
 levels, faults, record`, with the release goals included, and the
 project's own scripts passed 14 of 14. `signoff run --release` on that
-build ended as given in the *Release 1.1* section below. Release 1.0
+build ended `SIGNOFF PASS a2a_seq: 28 passed; not applicable: lock,
+frozen, antenna, rebuilt, levels, faults`, with the record check at 19
+of 19 (`release-c811015`). Release 1.0
 (commit 536a157) stays buildable from its own checkout.
 
-`.ci/run` passed 12 of 12 in 646 s on a clean clone of 2535d86 with an
-empty HOME (`ci-2535d86`, runs/README.rst). The commits after it change
-the pending list, the README and run records only.
+`.ci/run` passed 12 of 12 in 724 s on a clean clone of e3789ea with an
+empty HOME, beside the release run (`ci-e3789ea`, runs/README.rst). The
+commits after it change the README and run records only.
 
 | target (the specification's) | measured on `clean-c811015` unless named | run, commit |
 |---|---|---|
@@ -277,3 +279,11 @@ clock tree's rose by 1.16 mW with 625 more balance cells.
 `clean-fd4d76f` (`release-fd4d76f`, 41 min) ended `SIGNOFF FAIL a2a_seq (not signed off):
 27 passed; failed: goals`, with the record check at 19 of 19. A release
 takes no open item, so the power goal fails there.
+
+`signoff run signoff/a2a_seq.toml --release` on the build of
+`clean-c811015` (`release-c811015`, 53 min, with runs/signoff.csv from
+that run) ended `SIGNOFF PASS a2a_seq: 28 passed; not applicable: lock,
+frozen, antenna, rebuilt, levels, faults`, with the record check at 19
+of 19. Lock is not applicable in a clone, which has no locked limits
+beside it, and `signoff lock` in the working repository passes. Release
+1.1 is that build.
