@@ -193,8 +193,11 @@ $(FINAL)_ss.spef $(FINAL)_ff.spef &: $(FINAL).odb flow/extract.tcl
 VIEWS := $(B)/views
 VIEW_CORNERS := ss ff
 VIEW_MODES := func shift capture
-VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v _pg.v _scan_chains.rpt $(VIEW_CORNERS:%=_%.lib) $(VIEW_CORNERS:%=_%_early.lib) \
-  $(VIEW_CORNERS:%=_%.spef) $(VIEW_MODES:%=_%.sdc))
+# Liberty views are named $(DESIGN)_CORNER.lib in func and $(DESIGN)_MODE_CORNER.lib in the test modes.
+liberty_stem = $(VIEWS)/$(DESIGN)_$(if $(filter func,$(1)),,$(1)_)$(2)
+LIBERTY_VIEWS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call liberty_stem,$(mode),$(corner))))
+VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v _pg.v _scan_chains.rpt $(VIEW_CORNERS:%=_%.spef) $(VIEW_MODES:%=_%.sdc)) \
+  $(LIBERTY_VIEWS:%=%.lib) $(LIBERTY_VIEWS:%=%_early.lib)
 views: $(VIEW_FILES)
 
 $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_pg.v &: $(FINAL).odb flow/views.tcl
@@ -204,12 +207,14 @@ $(REPORTS)/scan_chains.rpt: $(B)/stitch.odb
 $(VIEWS)/$(DESIGN)_scan_chains.rpt: $(FINAL).odb $(REPORTS)/scan_chains.rpt flow/views_scan.py
 	$(OPENROAD) -python -exit -no_init -log $(LOGS)/views_scan.log flow/views_scan.py
 
-# the late model, with an early copy for hold beside it
-LIBERTY_VIEWS := $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib)
-$(LIBERTY_VIEWS): $(VIEWS)/$(DESIGN)_%.lib: $(FINAL).odb $(FINAL)_%.spef constraints/func.sdc flow/views.tcl
-	VIEW=slews CORNER=$* $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/views_slews_$*.log flow/views.tcl
-	VIEW=liberty CORNER=$* $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/views_liberty_$*.log flow/views.tcl
-$(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%_early.lib): $(VIEWS)/$(DESIGN)_%_early.lib: $(VIEWS)/$(DESIGN)_%.lib ;
+# the late model of each mode and corner, with an early copy for hold beside it
+define liberty_view
+$(call liberty_stem,$(1),$(2)).lib: $(FINAL).odb $(FINAL)_$(2).spef constraints/$(1).sdc flow/views.tcl
+	VIEW=slews MODE=$(1) CORNER=$(2) $$(OPENROAD) -exit -no_init -threads $$(THREADS) -log $$(LOGS)/views_slews_$(1)_$(2).log flow/views.tcl
+	VIEW=liberty MODE=$(1) CORNER=$(2) $$(OPENROAD) -exit -no_init -threads $$(THREADS) -log $$(LOGS)/views_liberty_$(1)_$(2).log flow/views.tcl
+$(call liberty_stem,$(1),$(2))_early.lib: $(call liberty_stem,$(1),$(2)).lib ;
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call liberty_view,$(mode),$(corner)))))
 
 $(VIEWS)/$(DESIGN)_%.sdc: $(FINAL).odb $(FINAL)_ss.spef $(FINAL)_ff.spef constraints/%.sdc flow/views.tcl
 	VIEW=sdc MODE=$* $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/views_sdc_$*.log flow/views.tcl
@@ -221,7 +226,7 @@ $(VIEWS)/$(DESIGN)_%.spef: $(FINAL)_%.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
-# each Liberty view against flat timing of the routed block at its corner
+# each Liberty view against flat timing of the routed block in its mode and at its corner
 check-views: $(VIEW_FILES)
 	$(PYTHON) scripts/check_views.py --views $(VIEWS) --work $(B)/check_views --threads $(THREADS)
 

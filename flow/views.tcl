@@ -1,4 +1,4 @@
-# Hand-off views of the routed design: VIEW=physical, VIEW=liberty with CORNER, or VIEW=sdc with MODE
+# Hand-off views of the routed design: VIEW=physical, VIEW=slews or liberty with MODE and CORNER, or VIEW=sdc with MODE
 # The kit's SIMPLE libraries time a few arcs from outputs, which STA reports for every cell.
 suppress_message STA 1212
 
@@ -73,18 +73,19 @@ switch $view {
     slews {
         # The model's input arcs are scalar, taken at the transition that each input has when its arcs are
         # written. Without the drivers that is an ideal edge, which made a port behind 9 fF read 6 ps
-        # optimistic. The transition that each input gets from its driver in the functional constraints is
-        # written here, for the model's session to set without the driver's delay.
+        # optimistic. The transition that each input gets from its driver in the mode's constraints is
+        # written here, for the model's session to set without the driver's delay. The clock pins get their
+        # BUFx8's transition too, which sets the latency inside every arc.
         set corner $::env(CORNER)
+        set mode $::env(MODE)
         read_spef -corner $corner ${spef_stem}_$corner.spef
         set ::clock_tree_built 1
-        read_sdc constraints/func.sdc
-        set clocks {clk_core clk_net hclk scan_clk}
+        read_sdc constraints/$mode.sdc
         set lines {}
         foreach port [get_ports -filter "direction == input" *] {
             set name [get_full_name $port]
             set bterm [[ord::get_db_block] findBTerm $name]
-            if {$name in $clocks || ($bterm ne "NULL" && [$bterm getSigType] in {POWER GROUND})} {
+            if {$bterm ne "NULL" && [$bterm getSigType] in {POWER GROUND}} {
                 continue
             }
             foreach side {max min} {
@@ -97,7 +98,7 @@ switch $view {
                 }
             }
         }
-        set written [file join $::env(BUILD_DIR) liberty input_slews_$corner.sdc]
+        set written [file join $::env(BUILD_DIR) liberty input_slews_${mode}_$corner.sdc]
         file mkdir [file dirname $written]
         set handle [open $written w]
         puts $handle [join $lines "\n"]
@@ -106,17 +107,18 @@ switch $view {
     }
     liberty {
         set corner $::env(CORNER)
+        set mode $::env(MODE)
         read_spef -corner $corner ${spef_stem}_$corner.spef
         set ::clock_tree_built 1
 
         # write_timing_model counts a port's driving cell into every arc from it. It also counts an output's
         # set_load into the clock-to-output under its load table, because the SDC's mean-arrival search has
         # already reduced the SPEF with that load. The top adds both again, so the model is written from a
-        # copy of the functional constraints without set_driving_cell and set_load.
+        # copy of the mode's constraints without set_driving_cell and set_load.
         set kept ""
         set dropped 0
         set command ""
-        set source [open constraints/func.sdc]
+        set source [open constraints/$mode.sdc]
         foreach line [split [read $source] "\n"] {
             append command $line "\n"
             if {[string index $line end] eq "\\" || ![info complete $command]} {
@@ -131,41 +133,22 @@ switch $view {
         }
         close $source
         if {$dropped == 0 || [regexp {set_driving_cell|set_load} $kept]} {
-            error "constraints/func.sdc: $dropped drivers and loads removed, and one is left inside another command"
+            error "constraints/$mode.sdc: $dropped drivers and loads removed, and one is left inside another command"
         }
-        set model_sdc [file join $::env(BUILD_DIR) liberty func_unloaded_$corner.sdc]
+        set model_sdc [file join $::env(BUILD_DIR) liberty ${mode}_unloaded_$corner.sdc]
         file mkdir [file dirname $model_sdc]
         set handle [open $model_sdc w]
         puts -nonewline $handle $kept
         close $handle
         read_sdc $model_sdc
         puts "views: $model_sdc without $dropped set_driving_cell and set_load commands"
-        read_sdc [file join $::env(BUILD_DIR) liberty input_slews_$corner.sdc]
+        read_sdc [file join $::env(BUILD_DIR) liberty input_slews_${mode}_$corner.sdc]
 
-        set late [file join $views ${design}_$corner.lib]
-        set early [file join $views ${design}_${corner}_early.lib]
-        write_timing_model -library_name ${design}_$corner -cell_name $design $late.tmp
-
-        # The model's clock-to-output is the latest arrival, which hides hold misses at the top. An early
-        # copy shifts each output's tables to its earliest arrival, for read_liberty -min. Outputs without a
-        # hold path (scan_out in this mode) keep the late values.
-        unset_timing_derate
-        suppress_message STA 1010
-        set shifts {}
-        foreach port [get_ports -filter "direction == output" *] {
-            foreach transition {rise fall} {
-                set arrivals {}
-                foreach side {max min} {
-                    set ends [find_timing_paths -path_delay $side -${transition}_to $port -group_path_count 1]
-                    if {[llength $ends]} {
-                        lappend arrivals [sta::time_sta_ui [[[lindex $ends 0] path] arrival]]
-                    }
-                }
-                if {[llength $arrivals] == 2} {
-                    dict set shifts [get_full_name $port] $transition [expr {[lindex $arrivals 1] - [lindex $arrivals 0]}]
-                }
-            }
-        }
+        # The functional views carry no mode in their names.
+        set stem [expr {$mode eq "func" ? $design : "${design}_$mode"}]
+        set late [file join $views ${stem}_$corner.lib]
+        set early [file join $views ${stem}_${corner}_early.lib]
+        write_timing_model -library_name ${stem}_$corner -cell_name $design $late.tmp
 
         # The model lists the supply terminals as signal inputs. They become pg_pins at the library's voltage,
         # so that a top netlist without supplies matches the cell.
@@ -196,16 +179,79 @@ switch $view {
         puts -nonewline $handle $text
         close $handle
 
-        # early copy, line by line: each clock-to-output table of a pin moves by its own rise or fall shift
+        # The model's clock-to-output is the latest arrival, which hides hold misses at the top. An early
+        # copy shifts each clock-to-output table to the earliest arrival from the same clock edge, for
+        # read_liberty -min. The search starts at that edge, because in the test modes the reset pins also
+        # reach some outputs through the synchronizers, and their late path would otherwise set the shift.
+        # Outputs without a hold path (scan_out in func and capture) keep the late values.
+        set edges {}
+        set pin ""
+        set related ""
+        foreach line [split $text "\n"] {
+            if {[regexp {^    pin\("([^"]+)"\)} $line -> pin]} {
+            } elseif {[regexp {^        related_pin : "([^"]+)";} $line -> related]} {
+            } elseif {[regexp {^        timing_type : (rising|falling)_edge;} $line -> edge]} {
+                dict lappend edges $pin [list $related [string map {rising rise falling fall} $edge]]
+            }
+        }
+        unset_timing_derate
+        suppress_message STA 1010
+        set shifts {}
+        dict for {name arcs} $edges {
+            set port [get_ports $name]
+            foreach arc $arcs {
+                lassign $arc related edge
+                set clock [get_clocks -quiet $related]
+                if {$clock eq ""} {
+                    error "$late: the clock-to-output of $name is related to $related, which is no clock"
+                }
+                foreach transition {rise fall} {
+                    set arrivals {}
+                    foreach side {max min} {
+                        set ends [find_timing_paths -path_delay $side -${edge}_from $clock -${transition}_to $port \
+                            -group_path_count 1]
+                        if {[llength $ends]} {
+                            lappend arrivals [sta::time_sta_ui [[[lindex $ends 0] path] arrival]]
+                        }
+                    }
+                    if {[llength $arrivals] == 2} {
+                        dict set shifts $name $related $edge $transition [expr {[lindex $arrivals 1] - [lindex $arrivals 0]}]
+                    }
+                }
+            }
+        }
+
+        # The model gives each input the largest capacitance of its net, with which the top times setup. Hold
+        # in the flat block sees the smallest, which the early copy takes.
+        set smallest {}
+        foreach port [get_ports -filter "direction == input" *] {
+            set name [get_full_name $port]
+            sta::redirect_string_begin
+            report_net -digits 4 $name
+            if {[regexp {\n\s*Total capacitance: ([0-9.]+)(-[0-9.]+)?\n} [sta::redirect_string_end] -> low]} {
+                dict set smallest $name $low
+            }
+        }
+
+        # early copy, line by line: each clock-to-output table moves by the shift of its own clock edge and
+        # output transition, and each input takes its smallest capacitance
         set lines {}
         set pin ""
+        set related ""
         set type ""
         set table ""
         set shifted 0
+        set lowered 0
         foreach line [split $text "\n"] {
             if {[regexp {^library \(([^)]*)\)} $line -> name]} {
                 set line "library (${name}_early) \{"
             } elseif {[regexp {^    pin\("([^"]+)"\)} $line -> pin]} {
+            } elseif {[regexp {^    bus\(} $line]} {
+                set pin ""
+            } elseif {[dict exists $smallest $pin] && [regexp {^(      capacitance : )[0-9.]+;$} $line -> head]} {
+                set line "$head[format %.4f [dict get $smallest $pin]];"
+                incr lowered
+            } elseif {[regexp {^        related_pin : "([^"]+)";} $line -> related]} {
             } elseif {[regexp {^        timing_type : (\w+);} $line -> type]} {
             } elseif {[regexp {^        cell_(rise|fall)\(} $line -> table]} {
                 if {$type ni {rising_edge falling_edge}} {
@@ -213,21 +259,24 @@ switch $view {
                 }
             } elseif {[regexp {^        (rise|fall)_transition\(} $line]} {
                 set table ""
-            } elseif {$table ne "" && [dict exists $shifts $pin $table]
-                    && [regexp {^(\s*values\(")([^"]*)("\);)$} $line -> head numbers tail]} {
-                set moved {}
-                foreach number [split $numbers ,] {
-                    lappend moved [format %.5f [expr {[string trim $number] + [dict get $shifts $pin $table]}]]
+            } elseif {$table ne "" && [regexp {^(\s*values\(")([^"]*)("\);)$} $line -> head numbers tail]} {
+                set key [list $pin $related [string map {rising_edge rise falling_edge fall} $type] $table]
+                if {[dict exists $shifts {*}$key]} {
+                    set moved {}
+                    foreach number [split $numbers ,] {
+                        lappend moved [format %.5f [expr {[string trim $number] + [dict get $shifts {*}$key]}]]
+                    }
+                    set line $head[join $moved ,]$tail
+                    incr shifted
                 }
-                set line $head[join $moved ,]$tail
                 set table ""
-                incr shifted
             }
             lappend lines $line
         }
         set handle [open $early w]
         puts -nonewline $handle [join $lines "\n"]
         close $handle
-        puts "views: $early with $shifted clock-to-output tables moved to the earliest arrival"
+        puts "views: $early with $shifted clock-to-output tables moved to the earliest arrival and $lowered input\
+            capacitances lowered"
     }
 }
