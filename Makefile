@@ -27,7 +27,8 @@ export DESIGN GRANULE_LANES CLOCK_GATE CLOCK_GATE_MIN RTL_FILES SYNTH_LIBS SYNTH
   CLOCK_RC_LAYER MACRO_CLOCK_PIN CTS_BUFFERS CTS_ROOT_BUFFER CTS_OPTIONS HOLD_MARGIN HOLD_CELLS ROUTING_ADJUSTMENT ROUTE_ITERATIONS \
   BALANCE_WINDOW BALANCE_BUFFER BALANCE_STEP BALANCE_ROUNDS \
   FILL_CELLS GDS_ALLOW_EMPTY GATE_GROUP GATE_SPAN GATE_MASTER CORNER_WIDTH CONTROLLER_SIZES CORNER_CELLS CLOCK_ROOTS FREE_GATE SLEW_MARGIN \
-  ECO_CLOCK_SPREAD ECO_CLOCK_ROUNDS ECO_CLOCK_HOLD ECO_SETUP_MARGIN ECO_ROUNDS ECO_RECOVERY_MARGIN ECO_RECOVERY_BATCH ECO_RECOVERY_MIN_BATCH SCAN_IN_HOLD_MARGIN MAX_FANOUT
+  ECO_CLOCK_SPREAD ECO_CLOCK_ROUNDS ECO_CLOCK_HOLD ECO_SETUP_MARGIN ECO_ROUNDS ECO_RECOVERY_MARGIN ECO_RECOVERY_BATCH ECO_RECOVERY_MIN_BATCH SCAN_IN_HOLD_MARGIN MAX_FANOUT \
+  SCAN_ENABLE_TREE SCAN_ENABLE_TRUNK
 export TMPDIR := /tmp
 
 STAGES := floorplan macros pins scan power place gates stitch legal repair detail cts grt route eco
@@ -100,11 +101,12 @@ $(B)/gates.odb: $(B)/gates.sum
 	$(OPENROAD) -python -exit -no_init -log $(LOGS)/gates.log flow/clock_gates.py
 
 # scan chains by placement
-INPUTS_stitch = flow/stitch.py $(B)/gates.odb
-SETTINGS_stitch = $(SCAN_CHAINS) $(SCAN_BAND) $(SCAN_NO_END) $(MIN_BUFFER)
+INPUTS_stitch = flow/stitch.py flow/scan_enable.py $(B)/gates.odb
+SETTINGS_stitch = $(SCAN_CHAINS) $(SCAN_BAND) $(SCAN_NO_END) $(MIN_BUFFER) $(SCAN_ENABLE_TREE) $(SCAN_ENABLE_TRUNK)
 $(B)/stitch.sum: $(B)/gates.odb
 $(B)/stitch.odb: $(B)/stitch.sum
 	$(OPENROAD) -python -exit -no_init -log $(LOGS)/stitch.log flow/stitch.py
+	$(OPENROAD) -python -exit -no_init -log $(LOGS)/scan_enable.log flow/scan_enable.py
 
 stitch-netlist: $(B)/stitch/$(DESIGN).v
 $(B)/stitch/$(DESIGN).v: $(B)/stitch.odb flow/netlist.tcl

@@ -32,8 +32,6 @@ set_sense -type clock -stop_propagation -clocks [get_clocks {clk_core clk_net hc
 # mode
 # Test mode: the controllers pass scan_clk and the reset synchronizers pass the pins.
 set_case_analysis 1 [get_ports test_mode]
-# Shift: every scan flop takes SI and the clock gates are open.
-set_case_analysis 1 [get_ports scan_en]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -59,6 +57,15 @@ set_input_delay {*}$scan_arrival -max 2500 [get_ports {scan_in[*]}]
 set_input_delay {*}$scan_arrival -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$scan_arrival -max 2500 [get_ports {scan_out[*]}]
 set_output_delay {*}$scan_arrival -min 0 [get_ports {scan_out[*]}]
+
+# scan enable
+# The tester moves scan_en from 1.0 to 4.9 ns after a scan_clk rise at the pins, and the SE pins, the clock
+# gates' SE pins and the controllers' scan flops are timed against that window. It is referenced at the pin
+# rather than at the mean arrival as the other tester inputs are, because the controllers sample scan_en at
+# the fall at the root of the trees: from the mean arrival, the 4.9 ns edge would come 340 ps after that fall
+# (release 1.1's routed design, SS).
+set_input_delay -clock scan_clk -max 4900 [get_ports scan_en]
+set_input_delay -clock scan_clk -min 1000 [get_ports scan_en]
 
 # functional ports, on scan_clk
 # The tester drives and strobes every port once a scan_clk period, and masks the functional outputs while

@@ -77,6 +77,11 @@ CORNER_CELLS := u_clock_core u_clock_net u_clock_ahb u_reset_core u_reset_net u_
 SCAN_CHAINS := 16
 SCAN_BAND := 5.4
 SCAN_NO_END := *.u_first
+# scan_en tree by placement: leaf buffers of at most 16 SE pins, then 10, 8 and 8 a buffer up to one top
+# buffer, and a trunk of repeaters at most 60 um apart from the southwest pin to it (doc/plan.rst, *Scan
+# enable distribution*)
+SCAN_ENABLE_TREE := BUFx6f_ASAP7_75t_L 16 BUFx8_ASAP7_75t_L 10 BUFx12f_ASAP7_75t_L 8 BUFx16f_ASAP7_75t_L 8
+SCAN_ENABLE_TRUNK := BUFx16f_ASAP7_75t_L 60
 
 # placement and repair
 PLACE_DENSITY := 0.62

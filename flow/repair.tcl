@@ -19,9 +19,8 @@ buffer_ports -inputs -outputs
 # The controllers are kept only after the port buffers, which must also reach the reset pins that feed them.
 keep_clock_controllers
 
-# scan_en is held by case analysis in func, so the repair would leave its 22,000 loads on one net; it is
-# buffered with the case lifted, as a plain net, and without the fanout limit, which put the controllers'
-# scan_en pins at the far end of a deep tree (331 ps at SS on run clean-effd88d, 68 ps on incr-e986e9c).
+# scan_en has its own tree from the stitch stage. The case is lifted for the first pass all the same, so that
+# a slew or capacitance miss on that tree is seen and repaired, without the fanout limit.
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]

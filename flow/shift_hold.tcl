@@ -5,10 +5,6 @@ read_sdc constraints/shift.sdc
 keep_clock_controllers
 set_dont_use $::env(DONT_USE)
 set_wire_rc -clock -layer $::env(CLOCK_RC_LAYER)
-
-# OpenSTA passes no clock through an ICG whose SE is held at 1, so the gates are timed as open here.
-suppress_message STA 1521
-set_case_analysis 0 [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "name == SE"]
 estimate_parasitics -placement
 
 # Chain hops between neighbouring flops on different leaves need hold buffers in shift.

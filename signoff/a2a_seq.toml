@@ -41,6 +41,13 @@ modes = ["capture"]
 input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 
+# The tester moves scan_en 1.0 to 4.9 ns after a scan_clk rise (a2a_seq interface, Test modes). The shift SDC
+# counts the window from the rise at the pin, where the controllers sample it.
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [1.0, 4.9]
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]
