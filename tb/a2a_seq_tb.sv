@@ -519,6 +519,54 @@ module a2a_seq_tb;
     rdata = aq_rdata[0];
   endtask
 
+  // Slave outputs 10 ps before each scan_clk rise, for transfers in test mode
+  logic        scan_readyout_seen = 1'b0;
+  logic        scan_resp_seen = 1'b0;
+  logic [31:0] scan_rdata_seen = '0;
+  logic        scan_irq_seen = 1'b0;
+
+  always @(negedge scan_clk) begin
+    #4.99;
+    scan_readyout_seen = ahb_hreadyout;
+    scan_resp_seen = ahb_hresp;
+    scan_rdata_seen = ahb_hrdata;
+    scan_irq_seen = ahb_irq;
+  end
+
+  // The queued transfers back to back on scan_clk, which clocks the AHB
+  // logic in test mode. No reset can meet them there, so every transfer
+  // must complete in its own cycle with an OKAY response.
+  task automatic ahb_scan_go();
+    int count = aq_count;
+    aq_count = 0;
+    @(posedge scan_clk);
+    for (int i = 0; i <= count; i++) begin
+      if (i < count) begin
+        ahb_sel_q = aq_sel[i];
+        ahb_addr_q = aq_addr[i];
+        ahb_trans_q = aq_trans[i];
+        ahb_write_q = aq_write[i];
+        ahb_size_q = aq_size[i];
+      end else begin
+        ahb_sel_q = 1'b0;
+        ahb_addr_q = '0;
+        ahb_trans_q = 2'b00;
+        ahb_write_q = 1'b0;
+        ahb_size_q = 3'd2;
+      end
+      if (i > 0) ahb_wdata_q = aq_wdata[i - 1];
+      @(posedge scan_clk);
+      if (scan_readyout_seen !== 1'b1 || scan_resp_seen !== 1'b0)
+        fail($sformatf("ahb_hreadyout=%0d ahb_hresp=%0d at a scan_clk rise in test mode", scan_readyout_seen,
+                       scan_resp_seen));
+      if (i > 0) begin
+        aq_rdata[i - 1] = scan_rdata_seen;
+        aq_irq[i - 1] = scan_irq_seen;
+        aq_done_ps[i - 1] = now_ps();
+      end
+    end
+  endtask
+
   // one failure line per stretch of bad cycles
   bit ahb_was_bad = 1'b0;
 
@@ -2525,15 +2573,87 @@ module a2a_seq_tb;
     wait_quiet();
   endtask
 
+  // Descriptor registers and their writable bits
+  localparam int DESCRIPTOR_REGS = 4;
+  localparam logic [11:0] DESCRIPTOR_ADDR [DESCRIPTOR_REGS] = '{REG_PEERS, REG_RANK, REG_BLOCK_BYTES, REG_COLL_ID};
+  localparam logic [31:0] DESCRIPTOR_MASK [DESCRIPTOR_REGS] = '{32'h7FF, 32'h3FF, 32'h3FFF, 32'hFFFF};
+
+  // Descriptor writes while BUSY change the registers and not the running
+  // collective. The values come from mix32, so that the run's $urandom
+  // draws stay as they were.
+  task automatic descriptor_fill(int seq, int salt, output logic [31:0] held[DESCRIPTOR_REGS]);
+    for (int i = 0; i < DESCRIPTOR_REGS; i++) begin
+      held[i] = mix32(d_coll[seq % SLOTS], salt, i, 32'h5CA7) & DESCRIPTOR_MASK[i];
+      aq_push(DESCRIPTOR_ADDR[i], 1'b1, held[i]);
+    end
+    ahb_go(1'b0);
+  endtask
+
+  task automatic descriptor_expect(string when, logic [31:0] held[DESCRIPTOR_REGS], int first);
+    for (int i = 0; i < DESCRIPTOR_REGS; i++)
+      if (aq_rdata[first + i] !== held[i])
+        fail($sformatf("register %03h reads %h %s, expected %h", DESCRIPTOR_ADDR[i], aq_rdata[first + i], when,
+                       held[i]));
+  endtask
+
+  // Register access in capture mode, where the hclk domain takes every
+  // scan_clk rise. What was written on hclk must read back, new values
+  // written in one capture must read back in the next, and STATUS must show
+  // the held collective still running. A domain that takes no scan_clk
+  // pulse keeps returning the last read data of func mode.
+  task automatic scan_clock_registers(int seq, inout logic [31:0] held[DESCRIPTOR_REGS]);
+    logic [31:0] fresh[DESCRIPTOR_REGS];
+    logic [31:0] id;
+    logic [31:0] status;
+    logic [31:0] irq_status;
+    for (int i = 0; i < DESCRIPTOR_REGS; i++) aq_push(DESCRIPTOR_ADDR[i], 1'b0, '0);
+    aq_push(REG_ID, 1'b0, '0);
+    aq_push(REG_STATUS, 1'b0, '0);
+    aq_push(REG_IRQ_STATUS, 1'b0, '0);
+    aq_push(REG_IRQ_ENABLE, 1'b0, '0);
+    for (int i = 0; i < DESCRIPTOR_REGS; i++) begin
+      fresh[i] = mix32(d_coll[seq % SLOTS], 2, i, 32'h5CA7);
+      if (((fresh[i] ^ held[i]) & DESCRIPTOR_MASK[i]) == 0) fresh[i][0] = ~fresh[i][0];
+      aq_push(DESCRIPTOR_ADDR[i], 1'b1, fresh[i]);
+      aq_push(DESCRIPTOR_ADDR[i], 1'b0, '0);
+    end
+    ahb_scan_go();
+
+    descriptor_expect("on scan_clk after writes on hclk", held, 0);
+    id = aq_rdata[4];
+    status = aq_rdata[5];
+    irq_status = aq_rdata[6];
+    if (id !== {16'hA2A5, 4'h0, 4'(lanes), 8'h01})
+      fail($sformatf("ID reads %h on scan_clk, expected %h", id, {16'hA2A5, 4'h0, 4'(lanes), 8'h01}));
+    if (status[0] !== 1'b1 || status[1] !== 1'b0 || status[15:8] !== 8'h00 || status[3:2] === 2'd0
+        || status[31:16] !== 16'h0000)
+      fail($sformatf("STATUS %h on scan_clk while %s is held in capture mode", status, describe(seq)));
+    if (irq_status !== 32'h0) fail($sformatf("IRQ_STATUS %h on scan_clk, expected 0", irq_status));
+    if (aq_rdata[7] !== irq_enable) fail($sformatf("IRQ_ENABLE %h on scan_clk, expected %h", aq_rdata[7], irq_enable));
+    for (int k = 0; k < 8; k++)
+      if (aq_irq[k] !== 1'b0) fail($sformatf("ahb_irq=%0d on scan_clk with IRQ_STATUS clear", aq_irq[k]));
+    for (int i = 0; i < DESCRIPTOR_REGS; i++) begin
+      held[i] = fresh[i] & DESCRIPTOR_MASK[i];
+      if (aq_rdata[9 + 2 * i] !== held[i])
+        fail($sformatf("register %03h reads %h in the capture after its write of %h on scan_clk, expected %h",
+                       DESCRIPTOR_ADDR[i], aq_rdata[9 + 2 * i], fresh[i], held[i]));
+    end
+    $display("capture mode: %0d AHB transfers on scan_clk checked", 8 + 2 * DESCRIPTOR_REGS);
+  endtask
+
   // Capture mode with no capture trigger: scan_en stays low, so neither fast
   // domain takes a pulse. The excursion starts and ends with every handshake
   // idle, and a held domain keeps its state, so the collective then finishes
   // as if nothing had happened. Inside it a net_tx beat must stay put while
   // ready is high.
+  // The hclk domain meanwhile runs on scan_clk. The AHB registers, written
+  // on hclk before the excursion and on scan_clk inside it, must read back
+  // what was last written, on scan_clk and on hclk after it.
   task automatic test_capture_hold();
     int seq;
     logic [258:0] held;
     logic [31:0] irq_status;
+    logic [31:0] descriptor[DESCRIPTOR_REGS];
     run_good(8, urange(0, 7), 32);
     stall_tx = 100;
     stall_rx = 100;
@@ -2541,6 +2661,7 @@ module a2a_seq_tb;
     start(seq, 1'b0, 1'b1);
     wait (net_tx_valid === 1'b1 && net_rx_expect === 1'b1 && !hi_open && rx_state == 0);
     repeat (8) @(posedge clk_net);
+    descriptor_fill(seq, 1, descriptor);
     checks_on = 1'b0;
     ahb_checks_on = 1'b0;
 
@@ -2561,6 +2682,10 @@ module a2a_seq_tb;
     stall_tx = 100;
     repeat (4) @(posedge clk_net);
 
+    // AHB registers on scan_clk
+    scan_clock_registers(seq, descriptor);
+    repeat (2) @(posedge scan_clk);
+
     // functional mode again
     test_mode_q = 1'b0;
     capture_sel_q = 1'b0;
@@ -2569,6 +2694,9 @@ module a2a_seq_tb;
     repeat (8) @(posedge hclk);
     checks_on = 1'b1;
     ahb_checks_on = 1'b1;
+    for (int i = 0; i < DESCRIPTOR_REGS; i++) aq_push(DESCRIPTOR_ADDR[i], 1'b0, '0);
+    ahb_go(1'b0);
+    descriptor_expect("on hclk after writes on scan_clk", descriptor, 0);
     stall_tx = 0;
     stall_rx = 0;
     finish_good(seq, irq_status);
