@@ -420,6 +420,16 @@ typical-only SRAM model, so they are estimates.
      - not routed
      - 12 of 12 steps in 724 s
      - this table
+   * - ``bench-hclk-capture``
+     - 8876785 (bench), netlists of ``clean-c811015``
+     - ``signoff run signoff/a2a_seq.toml --only function -j 4``, 29 min; tests/scan/run.sh on the routed netlist with ``u_clock_ahb.u_gate1`` pin B tied low
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - design, bench, coverage, gatesim and mutants pass; mutants 28 of 30 (survivors 0 and 30), 20 of 20; scan simulation fails on the fault (SCAN FAIL, 9 errors)
+     - *The hclk domain in capture mode*
    * - ``ci-2535d86``
      - 2535d86
      - ``.ci/run`` on a clean clone with an empty HOME, beside the swap stage of ``clean-c811015``
