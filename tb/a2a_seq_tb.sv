@@ -2600,7 +2600,7 @@ module a2a_seq_tb;
   // scan_clk rise. What was written on hclk must read back, new values
   // written in one capture must read back in the next, and STATUS must show
   // the held collective still running. A domain that takes no scan_clk
-  // pulse keeps returning the last read data of func mode.
+  // pulse keeps the read data and registers that it had in func mode.
   task automatic scan_clock_registers(int seq, inout logic [31:0] held[DESCRIPTOR_REGS]);
     logic [31:0] fresh[DESCRIPTOR_REGS];
     logic [31:0] id;
