@@ -514,11 +514,12 @@ also keep to these rules, which the clock controllers need to switch
 without a short pulse:
 
 - ``scan_en`` changes only in the first half of a ``scan_clk`` period, at
-  least 1 ns after the rise and 100 ps before the fall, and stays low
-  for at least 3 ``scan_clk`` rises in each capture. The rise needs up to
-  350 ps to reach the scan flops, and a flop whose SE changed before it
-  would take D in place of SI on the last shift pulse. The controllers
-  alone need 100 ps on each side.
+  least 1 ns after the rise and 100 ps before the fall at the pins, and
+  stays low for at least 3 ``scan_clk`` rises in each capture. The rise
+  needs up to 350 ps to reach the scan flops, and a flop whose SE changed
+  before it would take D in place of SI on the last shift pulse. The shift
+  constraints time this window from the pin to every SE pin and to the
+  clock controllers. The controllers alone need 100 ps on each side.
 - ``test_mode`` stays stable for at least 4 ``scan_clk`` periods after
   each change, and both PLL clocks and ``hclk`` run while modes change.
 - The ``scan_clk`` rise that follows the fall of ``scan_en`` triggers the

@@ -819,10 +819,17 @@ the scan gate closes ahead of the trigger rise. A change just after the rise
 must reach ``u_scan_shifting`` and ``u_scan_trigger`` after that rise does.
 If ``u_scan_shifting`` alone takes a falling ``scan_en`` one rise early, the
 trigger flop never sees shifting and scan_en low together, and the capture
-is lost. ``scripts/check_scan_en.py`` times these three flops of both
-controllers on the final database with each corner's SPEF and 5% OCV, with
-scan_en launched at the rise for hold and at the fall for setup, and
-``make signoff`` runs it (``make scan-en-check`` alone).
+is lost. The shift constraints time the three flops against the
+interface's window, and sign-off times them with every other path.
+``scripts/check_scan_en.py`` stays as the controllers' finer check: it
+times these three flops of both controllers on the final database with
+each corner's SPEF and 5% OCV, with scan_en launched 100 ps after the rise
+for hold and 100 ps before the fall for setup, which shows how much of the
+1 ns lower edge the controllers themselves need. It also counts the SE
+endpoints that the shift constraints time, against the scan flops and
+clock gates of the netlist, and gives the earliest and latest scan_en
+arrival at each kind. ``make signoff`` runs it (``make scan-en-check``
+alone).
 
 A netlist simulation of both controllers is a deliverable. It sweeps the
 switch instant across a full period of both clocks for every mode change,
@@ -914,6 +921,64 @@ placement, and never ends on the first stage of a synchronizer, so
 Chains are shared among the domains in proportion to their scan flops,
 with at least one for hclk. The split is taken from the synthesized
 netlist.
+
+Scan enable distribution
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scan_en`` drives the SE pin of 21,281 scan flops and 1,256 clock gates,
+and the scan-side flops of both controllers. Shift times it as a tester
+input that changes 1.0 to 4.9 ns after the scan_clk rise at the pin
+(*a2a_seq interface*, *Test modes*). The window is counted from the pin and
+not from the mean clock arrival, because the controllers take the change
+at the scan_clk fall at the root of the trees. From the mean arrival, a
+change at 4.9 ns would reach ``u_scan_enable`` 340 ps after that fall (SS,
+release 1.1's routed design). Every SE pin has over 3 ns of setup and
+0.6 ns of hold inside the window, so the tree has no skew or delay target,
+only slew and fanout.
+
+The stitch stage builds the tree by placement (``flow/scan_enable.py``).
+The SE pins are split across the wider side of their bounding box into
+groups of at most 16, each driven by a BUFx6f at its centroid. Those
+buffers are grouped by 10 under BUFx8, then by 8 under BUFx12f and BUFx16f,
+up to one top buffer near the middle of the die, which a trunk of BUFx16f
+repeaters at most 60 um apart reaches from the southwest pin. The
+controllers' own gates stay on the port's net, one gate from the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - buffer
+     - count
+     - most loads
+   * - 0, at the SE pins
+     - BUFx6f
+     - 1,409
+     - 16
+   * - 1
+     - BUFx8
+     - 141
+     - 10
+   * - 2
+     - BUFx12f
+     - 18
+     - 8
+   * - 3 and 4
+     - BUFx16f
+     - 3 and 1
+     - 6 and 3
+   * - trunk
+     - BUFx16f
+     - 4
+     - 1
+
+On the global route of run trial-scan-enable, the SE slews at SS are at
+most 87.8 ps (47.2 ps on average) and no pin inside the tree sees more
+than 120.3 ps. The controllers' ``u_scan_enable`` has 53.7 ps of setup
+against the 4.9 ns edge. Before, the placement repair buffered the net as
+a chain of BUFx24 and BUFx16f more than twelve levels deep with up to 38
+loads a buffer, and the latest SE pin saw the change 2.24 ns after the pin
+(release 1.1, routed).
 
 Crossings
 ~~~~~~~~~
