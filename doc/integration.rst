@@ -30,7 +30,7 @@ Delivered views
 
 ``make views`` writes every view from the final database into
 ``build/a2a_seq/views/``. The Liberty views are written in a session per
-corner, so that no corner's timing leaks into the other.
+mode and corner, so that no corner's timing leaks into the other.
 
 .. list-table::
    :header-rows: 1
@@ -56,11 +56,20 @@ corner, so that no corner's timing leaks into the other.
      - func
      - timing model: setup and hold at each input, the late clock to
        output, clock tree latencies; no derates
-   * - ``a2a_seq_ss_early.lib``, ``a2a_seq_ff_early.lib``
+   * - ``a2a_seq_shift_ss.lib``, ``a2a_seq_shift_ff.lib``
      - as above
-     - func
-     - the same model with each clock to output at its earliest arrival,
-       to be read with ``read_liberty -min`` for hold
+     - shift
+     - the same model in scan shift
+   * - ``a2a_seq_capture_ss.lib``, ``a2a_seq_capture_ff.lib``
+     - as above
+     - capture
+     - the same model in at-speed capture
+   * - ``a2a_seq_ss_early.lib`` and the other five early copies
+     - as above
+     - as above
+     - each model with every clock to output at its earliest arrival and
+       every input at its smallest capacitance, to be read with
+       ``read_liberty -min`` for hold
    * - ``a2a_seq.v``, ``a2a_seq_pg.v``
      - all
      - all
@@ -86,28 +95,108 @@ corner, so that no corner's timing leaks into the other.
      - ``tests/clock_controller/run.sh``: both controllers across every
        mode switch, with pulse counts and the shortest high and low times
 
-The Liberty views cover func mode only. Shift and capture are timed with
-the netlist, the SPEF and their own SDC. The views carry no on-chip
-variation, so the NIC applies its own derates to the block's arcs as to
-any cell. Their input arcs are scalar, and their clock-to-output arcs
-are tables over the load. Since commit e539b56 (``flow/views.tcl``) each
-input arc is written at the input transition that the input's driver in
-the functional constraints gives, without the driver's delay. Before
-that it was taken from an ideal edge at the pin.
+Liberty views by mode
+---------------------
 
-``make check-views`` times the block at each corner in the context that
-the port budgets assume (below), once flat and once through the views,
-and compares every budget port's setup and hold slack and every clock
-tree latency. The tolerance is 6 ps. The views of ``clean-b5338d7`` were
-written before the change to the input transitions, and their check
-failed at SS by 6.05 ps on the setup of ``host_in_data[19]``, where the
-view took an ideal edge behind the port wire and read optimistic. The
-views of ``clean-536a157`` are written at the drivers' transitions, and
-their check passed at both corners, with the worst difference 4.69 ps at
-SS (input hold of ``host_in_data[82]``) and 4.07 ps at FF (output setup
-of ``host_out_data[246]``). Every clock tree latency agreed within
-0.01 ps. The reset, test and scan ports are not compared, because their
-func-mode arcs come from timing exceptions.
+The chip times each of its modes with the view of the same mode. Each
+view is written from that mode's SDC without its ``set_driving_cell``
+and ``set_load`` commands, because the timing model would count the
+NIC's drivers and loads into every arc and the chip adds its own. Each
+input, the clock pins included, is written at the transition that its
+driver in that SDC gives, without the driver's delay. The views carry
+no on-chip variation, so the NIC applies its own derates to the block's
+arcs as to any cell. Their input arcs are scalar, and their
+clock-to-output arcs are tables over the load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 30 38
+
+   * - view
+     - chip mode
+     - ports and their clocks
+     - left out
+   * - func
+     - functional, ``test_mode`` and ``scan_en`` at 0
+     - ``host_*`` on clk_core, ``net_*`` on clk_net, ``ahb_*`` on hclk
+     - ``test_mode`` and ``scan_en``, which are constant; the resets,
+       ``scan_capture_sel`` and the chain ends, whose arcs come from the
+       SDC's path bounds and carry no budget
+   * - shift
+     - scan shift, ``test_mode`` at 1
+     - every port on scan_clk, ``scan_in``, ``scan_out`` and ``scan_en``
+       included
+     - ``test_mode``, which is constant; the resets and
+       ``scan_capture_sel``, as in func
+   * - capture
+     - at-speed capture with either ``scan_capture_sel``, ``test_mode``
+       at 1 and ``scan_en`` at 0
+     - ``host_*`` on clk_core, ``net_*`` on clk_net, ``ahb_*`` on
+       scan_clk
+     - ``test_mode``, ``scan_en`` and ``scan_capture_sel``, which are
+       constant; the resets and the chain ends, as in func
+
+The capture view is written with ``scan_capture_sel`` at 0, and it
+serves both selections, because the selection reaches only the
+controllers' capture start and both fast trees stay timed. In both test
+modes the reset synchronizers pass the pins, so ``rst_core_n`` and
+``rst_net_n`` reach ``host_in_ready``, ``host_out_valid``,
+``net_tx_valid``, ``net_rx_ready`` and ``net_rx_expect``, and
+``hresetn`` reaches ``ahb_hreadyout``, without a register. The test-mode
+views carry these as combinational arcs at their late delay, in the early
+copies too. The reset pins are static in test modes (see Resets), so
+these arcs need no hold check at the chip.
+
+In the shift view ``scan_en`` has setup and hold arcs to the scan_clk
+rise, which come from the SE pins and the clock gates, and to its fall,
+which come from the controllers' scan-side flops. The chip applies the
+tester's window for ``scan_en`` (*a2a_seq interface*, section Test
+modes) to these arcs.
+
+The tree latencies (``min_clock_tree_path`` and ``max_clock_tree_path``)
+of a clock that the mode stops at a gate still count the sinks behind
+that gate, both in the view and in OpenSTA's latency report, since
+neither follows the SDC's clock stops. This concerns scan_clk in func,
+the three functional clocks in shift, and hclk in capture. No port arc
+uses those latencies.
+
+``make check-views`` times the block in each mode and at each corner in
+the context that the port budgets assume (below), once flat and once
+through the views, and compares every budget port's setup and hold slack
+and every clock tree latency. The flat form takes the case analysis and
+clock stops of the mode's own SDC. The tolerance is 6 ps. Ports that the
+mode bounds by exceptions or holds constant are not compared. In shift
+every ``scan_in`` and ``scan_out`` port must be timed both ways, and
+``scan_en`` too wherever the mode leaves it free.
+
+The views written from the final database of ``clean-c811015`` with the
+present constraints passed in every mode at both corners, with these
+worst differences.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - SS
+     - FF
+   * - func
+     - 1.05 ps (output hold of ``host_out_data[194]``)
+     - 1.03 ps (the same)
+   * - shift
+     - 4.31 ps (input setup of ``scan_en``)
+     - 4.45 ps (the same)
+   * - capture
+     - 1.05 ps (output hold of ``host_out_data[194]``)
+     - 1.03 ps (the same)
+
+Every clock tree latency agreed within 0.8 ps. ``scan_en`` differs most
+because its port net on that database is large (16.1 fF, with two
+BUFx16f among its loads), which the top sees as one capacitance. The
+check fails on a view from the wrong mode: the func view checked as
+capture differs by 7,535 ps on the AHB ports, which that view relates to
+hclk, and the capture view checked as shift has no ``scan_en`` arcs and
+fails on 4,343 items. The runs are recorded in the run records
+(*Liberty views for the test modes*).
 
 What rests on the typical-only SRAM model
 -----------------------------------------
@@ -237,12 +326,13 @@ equal those that the sign-off of ``clean-536a157`` measured.
 In capture the hclk domain runs on scan_clk. Shift latencies are not
 tabulated, because every domain then runs on the 100 MHz scan_clk. The
 Liberty views state the same trees without derates, as
-``min_clock_tree_path`` and ``max_clock_tree_path``, from an ideal edge
-at each clock pin. For a rising clock at the pin the views of
-``clean-536a157`` give 253.98 to 327.95 ps (clk_core), 236.51 to
-274.91 ps (clk_net) and 116.54 to 133.64 ps (hclk) at SS, and 170.43 to
-232.11, 159.88 to 184.62 and 75.80 to 87.58 ps at FF, within 0.01 ps of
-flat timing of the routed block. A NIC register that exchanges data
+``min_clock_tree_path`` and ``max_clock_tree_path``, from each clock pin
+at the transition that its BUFx8 gives and without the buffer's own
+delay. For a rising clock at the pin the func views of ``clean-c811015``
+give 261.01 to 333.92 ps (clk_core), 235.96 to 282.55 ps (clk_net) and
+112.77 to 137.78 ps (hclk) at SS, and 175.57 to 230.37, 159.70 to 191.31
+and 72.49 to 88.87 ps at FF, within 0.6 ps of flat timing of the routed
+block. A NIC register that exchanges data
 with the block should be clocked close to the mean arrival above, which
 is where the port budgets are counted from.
 

@@ -610,6 +610,16 @@ typical-only SRAM model, so they are estimates.
      - not run
      - not measured; 1,850 cells back to LVT
      - *Release 1.1 runs*
+   * - ``views-c811015``
+     - this row's commit, on a copy of the build of ``clean-c811015``
+     - ``make views`` and ``make check-views THREADS=4``: Liberty views per mode, 19 min 27 s and 3 min 41 s
+     - not timed
+     - not timed
+     - not timed
+     - not rerouted
+     - not run
+     - worst view difference 1.05 ps in func and capture, 4.45 ps in shift (``scan_en``); check PASS
+     - *Liberty views for the test modes*
 
 ``ci-ab64e86`` is ``.ci/run`` on a clean clone with an empty HOME: 7 of 8
 steps passed in about 11 minutes. ``signoff run --early`` on the placed

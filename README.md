@@ -61,21 +61,25 @@ estimates.
 ## Hand-off views
 
 `make views` writes from the final database into `build/a2a_seq/views/`:
-the GDS, a LEF abstract, Liberty timing models at SS and FF (each corner
-in a session of its own, from constraints without the port drivers and
-loads) with early copies for hold, the netlist with and without physical
-cells, SPEF per corner, the SDC of each mode and the scan chain list.
-The Liberty views are written at the input transitions that the
-functional drivers give, without the drivers' delay. `make check-views`
-compares each Liberty view with flat timing of the routed block within
-6 ps. On `clean-536a157` the views passed, worst 4.69 ps at SS
+the GDS, a LEF abstract, Liberty timing models for func, shift and
+capture at SS and FF (each mode and corner in a session of its own, from
+that mode's constraints without the port drivers and loads) with early
+copies for hold, the netlist with and without physical cells, SPEF per
+corner, the SDC of each mode and the scan chain list. The Liberty views
+are written at the input transitions that each mode's drivers give, the
+clock pins' included, without the drivers' delay. `make check-views`
+compares each Liberty view with flat timing of the routed block in its
+mode within 6 ps. On `clean-536a157` the views passed, worst 4.69 ps at SS
 (`host_in_data[82]` input hold) and 4.07 ps at FF (`host_out_data[246]`
 output setup). On `clean-fd4d76f` they missed: 61 host port figures lay
 over 6 ps, worst 7.11 ps at SS (`host_in_data[19]` input setup), with
 six or seven BUFx2 hold buffers on each host input. On `clean-c811015`,
 whose inputs carry delay cells instead, they passed again, worst 4.51 ps
 at SS and 2.51 ps at FF (`host_out_data[194]` output setup). The cause
-of the miss was not analyzed further.
+of the miss was not analyzed further. Views written per mode, with the
+clock pins at their drivers' transitions, from the database of
+`clean-c811015` pass in every mode: at most 1.05 ps in func and capture,
+and 4.45 ps in shift, on `scan_en` (runs/test_mode_views.rst).
 doc/integration.rst says what each view holds and what the chip must
 provide.
 
@@ -108,8 +112,8 @@ where it lies.
 | `make detail` | synthesis, floorplan, macros, pins, scan flops, power grid, global placement, clock gates, scan chains, repair and detailed placement into `build/a2a_seq/` |
 | `make final`, `make gds` | clock trees, hold repair, global and detailed routing, the repair on the routed database, fill, the final database, DEF and netlists, and the GDS |
 | `make eco` | repair on the routed database, in the chain to the final database: extraction with the kit's rules, then clock gates on branches more than 74 ps ahead of their domain's latest sink moved from SLVT to LVT (`flow/eco_clock.tcl`), LVT cells on setup paths under 25 ps swapped to their SLVT twins, which keep every pin and wire, and SLVT cells with at least 30 ps of slack moved back to LVT (the plan, *Repair margins*) |
-| `make spef`, `make views` | SPEF per corner, and the hand-off views (LEF, late and early Liberty at SS and FF, netlists, SDC per mode, GDS, SPEF, scan chain list) in `build/a2a_seq/views/` (doc/integration.rst) |
-| `make check-views` | each Liberty view against flat timing of the routed block at its corner, within 6 ps; also a step of `flow/signoff.sh` |
+| `make spef`, `make views` | SPEF per corner, and the hand-off views (LEF, late and early Liberty per mode at SS and FF, netlists, SDC per mode, GDS, SPEF, scan chain list) in `build/a2a_seq/views/` (doc/integration.rst) |
+| `make check-views` | each Liberty view against flat timing of the routed block in its mode and at its corner, within 6 ps; also a step of `flow/signoff.sh` |
 | `make signoff` | everything to GDS, SPEF, the hand-off views and the routed picture, then `signoff run signoff/a2a_seq.toml --record` and the project's own scripts (`flow/signoff.sh`); outside CI, 3 h 19 min on 8 threads with CI and a trial run beside it (`clean-c811015`) |
 | `make report` | timing at SS and FF in func and capture |
 | `make checks`, `make early`, `make floorplan-check`, `make scan-data-check` | constraint, placement and grid checks, early sign-off, floorplan targets, and the proof behind the shift SDC's hold exception on the scan flops' D pins, on `detail.odb` or with `PLACED_STAGE=legal` on `legal.odb` |
