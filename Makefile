@@ -242,7 +242,7 @@ ROUTED_BUILD ?= $(B)
 clock-controller-routed:
 	bash tests/clock_controller/routed.sh $(ROUTED_BUILD)
 
-# scan_en against scan_clk at the controllers, on the final database with its SPEF at SS and FF
+# scan_en at the controllers and the SE endpoints of the shift constraints, on the final database with its SPEF at SS and FF
 scan-en-check:
 	$(PYTHON) scripts/check_scan_en.py --build $(ROUTED_BUILD) --threads $(THREADS)
 

@@ -118,7 +118,7 @@ where it lies.
 | `make report` | timing at SS and FF in func and capture |
 | `make checks`, `make early`, `make floorplan-check`, `make scan-data-check` | constraint, placement and grid checks, early sign-off, floorplan targets, and the proof behind the shift SDC's hold exception on the scan flops' D pins, on `detail.odb` or with `PLACED_STAGE=legal` on `legal.odb` |
 | `make clock-controller-routed` | the controllers and the hclk mux cut from the final netlist, simulated with OpenSTA's SDF at SS and FF (also in `make signoff`; `ROUTED_BUILD=` names another build folder) |
-| `make scan-en-check` | scan_en against scan_clk at the controllers' scan-side flops, timed on the final database with each corner's SPEF at SS and FF (also in `make signoff`; `ROUTED_BUILD=` names another build folder) |
+| `make scan-en-check` | scan_en against scan_clk at the controllers' scan-side flops inside a 100 ps window, and the count of SE endpoints that the shift constraints time against the scan flops and clock gates of the netlist, on the final database with each corner's SPEF at SS and FF (also in `make signoff`; `ROUTED_BUILD=` names another build folder) |
 | `make picture` | the layout picture |
 | `make model` | the Murphi protocol model (outside CI, about 4 minutes) |
 
@@ -135,13 +135,11 @@ Every open item stands in `tb/pending` with its figure.
   mode switch is shorter. Both can reach half a period only when rise
   and fall are exactly equal, so the shorter pulse stays 0.75 ps under
   444.45 ps (`controller_pulse_width`).
-- Three mutants survive the sign-off's draw. Survivors 0 and 30 are
-  argued equivalent. Survivor 18 holds scan_clk at 0 at the hclk clock
-  mux, so the hclk domain takes no pulse in test modes. It is not
-  equivalent, but the locked bench checks nothing of the hclk domain
-  while it runs on scan_clk, so no bench run can catch it. It survived
-  on `clean-fd4d76f` too and was not listed until now
-  (`mutant_clock_mux_scan`).
+- Two mutants survive the sign-off's draw, 0 and 30, and both are argued
+  equivalent. Survivor 18, which holds scan_clk at 0 at the hclk clock
+  mux, is caught since the capture-hold run reads and writes the AHB
+  registers while the hclk domain runs on scan_clk (run
+  `bench-hclk-capture`, runs/hclk_capture.rst).
 - The worst hold is +6.3 ps at FF in every mode, on a scan hop between
   two bank write-data registers, flop to flop.
 - The clk_core spread of 73.8 ps comes from the new macro gates and the
@@ -149,11 +147,14 @@ Every open item stands in `tb/pending` with its figure.
   stage's clock swaps were needed on no branch of this run, so they have
   run only on the routed tree of `clean-fd4d76f`
   (runs/clock_spread_eco.rst), where they reached 80.2 ps and not 80.
-- The interface now asks the tester to change scan_en at least 1 ns
-  after a scan_clk rise, so that the rise has reached every scan flop
-  before SE moves (review row A5-3). `scripts/check_scan_en.py` times
-  the controllers, which need 100 ps. The scan flops' SE pins are not
-  timed against this rule.
+- The shift constraints time `scan_en` as a tester input that changes
+  1.0 to 4.9 ns after the scan_clk rise at the pin, so every SE pin,
+  every clock gate's SE and the controllers' scan-side flops are timed
+  endpoints in sign-off's own timing, and the stitch stage builds a
+  planned tree for it (the plan, *Scan enable distribution*). The window
+  is counted from the pin, not from the mean clock arrival as the other
+  tester inputs are, because the controllers sample scan_en at the root
+  of the trees.
 - Review row C3, a short acknowledge margin after a core reset, shows at
   no port, because nothing but an idle snapshot's START echo bit changes
   while a stale acknowledge can arrive. Row C4, a START that met a
