@@ -74,7 +74,8 @@ def drive(members, master, name):
     """A buffer at the members' centroid, driving their pins; returns its input pin and place."""
     x = sum(point[0] for point, _ in members) // len(members)
     y = sum(point[1] for point, _ in members) // len(members)
-    buffer = odb.dbInst_create(block, master, name)
+    # A net named as an instance makes its SPEF nodes read as that instance's pins.
+    buffer = odb.dbInst_create(block, master, f"{name}_buffer")
     output = odb.dbNet_create(block, name)
     output.setSigType("SIGNAL")
     for _, iterm in members:
@@ -115,7 +116,7 @@ for index in reversed(range(count)):
     up = along - across
     y = pin_y + (up if top_y >= pin_y else -up)
     load = drive([load], trunk_master, f"scan_enable_trunk{index}")
-    place(block.findInst(f"scan_enable_trunk{index}"), x, y)
+    place(block.findInst(f"scan_enable_trunk{index}_buffer"), x, y)
     load = ((x, y), load[1])
 load[1].connect(net)
 summary.append(f"trunk: {count} {trunk_master.getName()} over {length / dbu:.0f} um; the port keeps {len(kept)} other loads")
