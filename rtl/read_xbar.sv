@@ -41,13 +41,14 @@ module read_xbar
   localparam int SLOT_G = GRANULE_LANES / 4;
   localparam int DEPTH = READ_CREDITS;
   localparam int COUNT_BITS = $clog2(GRANULE_LANES + 1);
+  localparam int SLICES = 16;
+  localparam int SW = 128 / SLICES;
 
   // Row buffer
   logic [511:0]  buf_data_q [DEPTH];
   logic [L-1:0]  buf_valid_q [DEPTH];
   logic [L-1:0]  buf_fate_q [DEPTH];
   logic [7:0]    buf_row_q [DEPTH];
-  logic [511:0]  read_data [4];
   logic [L-1:0]  read_valid [4];
   logic [L-1:0]  read_fate [4];
   logic [7:0]    read_row [4];
@@ -83,12 +84,12 @@ module read_xbar
   assign buffered = (count_q != 2'd0);
   assign present = buffered || md_en;
 
-  // The buffer has DEPTH rows behind a two-bit pointer. Its reads go through
-  // a copy with a row for every pointer value, in which the values past the
-  // last row repeat the last row, so that no multiplexer input is undriven.
+  // The buffer has DEPTH rows behind a two-bit pointer. Its control reads go
+  // through a copy with a row for every pointer value, in which the values
+  // past the last row repeat the last row, so that no multiplexer input is
+  // undriven.
   always_comb begin
     for (int e = 0; e < 4; e++) begin
-      read_data[e] = buf_data_q[(e < DEPTH) ? e : DEPTH - 1];
       read_valid[e] = buf_valid_q[(e < DEPTH) ? e : DEPTH - 1];
       read_fate[e] = buf_fate_q[(e < DEPTH) ? e : DEPTH - 1];
       read_row[e] = buf_row_q[(e < DEPTH) ? e : DEPTH - 1];
@@ -108,25 +109,43 @@ module read_xbar
     end
   end
 
-  // Row data, one register copy per bank
-  // The head pointer and the buffered flag each drove all 512 row
-  // multiplexers through a chain of five buffers, so every bank's 128 bits
-  // get their own copy of both.
+  // Row data select, one register copy per slice
+  // A binary head and a buffered flag per bank fed 128 multiplexers each,
+  // which the placement repair buffered in trees of fanout 32 with slews near
+  // 200 ps. Each 8-bit slice now takes one-hot picks of the live row and of
+  // every buffer row from flops of its own, so every pick drives one gate
+  // per data bit.
+  logic [DEPTH:0] pick_next;
+
+  for (genvar e = 0; e < DEPTH; e++) begin : g_pick
+    assign pick_next[e] = (count_next != 2'd0) && (head_next == 2'(e));
+  end
+
+  assign pick_next[DEPTH] = (count_next == 2'd0);
+
   for (genvar b = 0; b < 4; b++) begin : g_bank
-    logic [1:0]   bank_head;
-    logic         bank_buffered;
-    logic [127:0] bank_data;
+    for (genvar s = 0; s < SLICES; s++) begin : g_slice
+      logic [DEPTH:0] slice_pick;
+      logic [SW-1:0]  slice_data;
 
-    register_copy #(
-      .WIDTH (3)
-    ) u_select (
-      .clk (clk),
-      .d   ({head_next, count_next != 2'd0}),
-      .q   ({bank_head, bank_buffered})
-    );
+      register_copy #(
+        .WIDTH (DEPTH + 1),
+        .DRIVE (2)
+      ) u_select (
+        .clk (clk),
+        .d   (pick_next),
+        .q   (slice_pick)
+      );
 
-    assign bank_data = bank_buffered ? read_data[bank_head][b*128 +: 128] : rd_data[b*128 +: 128];
-    assign row_data[b*128 +: 128] = bank_data;
+      always_comb begin
+        slice_data = {SW{slice_pick[DEPTH]}} & rd_data[b*128 + s*SW +: SW];
+        for (int e = 0; e < DEPTH; e++) begin
+          slice_data = slice_data | ({SW{slice_pick[e]}} & buf_data_q[e][b*128 + s*SW +: SW]);
+        end
+      end
+
+      assign row_data[b*128 + s*SW +: SW] = slice_data;
+    end
   end
 
   assign send = row_valid & row_fate;
