@@ -27,7 +27,7 @@ export DESIGN GRANULE_LANES CLOCK_GATE CLOCK_GATE_MIN RTL_FILES SYNTH_LIBS SYNTH
   CLOCK_RC_LAYER MACRO_CLOCK_PIN CTS_BUFFERS CTS_ROOT_BUFFER CTS_OPTIONS HOLD_MARGIN HOLD_CELLS ROUTING_ADJUSTMENT ROUTE_ITERATIONS \
   BALANCE_WINDOW BALANCE_BUFFER BALANCE_STEP BALANCE_ROUNDS \
   FILL_CELLS GDS_ALLOW_EMPTY GATE_GROUP GATE_SPAN GATE_MASTER CORNER_WIDTH CONTROLLER_SIZES CORNER_CELLS CLOCK_ROOTS FREE_GATE SLEW_MARGIN \
-  ECO_CLOCK_SPREAD ECO_CLOCK_ROUNDS ECO_CLOCK_HOLD ECO_SETUP_MARGIN ECO_ROUNDS ECO_RECOVERY_MARGIN ECO_RECOVERY_BATCH ECO_RECOVERY_MIN_BATCH SCAN_IN_HOLD_MARGIN MAX_FANOUT
+  ECO_CLOCK_SPREAD ECO_CLOCK_ROUNDS ECO_CLOCK_HOLD ECO_SETUP_MARGIN ECO_ROUNDS ECO_RECOVERY_MARGIN ECO_RECOVERY_BATCH ECO_RECOVERY_MIN_BATCH SCAN_IN_HOLD_MARGIN MAX_FANOUT MAX_SLEW
 export TMPDIR := /tmp
 
 STAGES := floorplan macros pins scan power place gates stitch legal repair detail cts grt route eco
@@ -119,7 +119,7 @@ $(B)/legal.odb: $(B)/legal.sum
 	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/legal.log flow/legal.tcl
 
 INPUTS_repair = flow/repair.tcl flow/load.tcl constraints/func.sdc $(B)/stitch.odb
-SETTINGS_repair = $(SETUP_MARGIN) $(TIE_LOW) $(TIE_HIGH) $(MAX_FANOUT)
+SETTINGS_repair = $(SETUP_MARGIN) $(TIE_LOW) $(TIE_HIGH) $(MAX_FANOUT) $(MAX_SLEW)
 $(B)/repair.sum: $(B)/stitch.odb
 $(B)/repair.odb: $(B)/repair.sum
 	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/repair.log flow/repair.tcl
@@ -133,7 +133,7 @@ $(B)/detail.odb: $(B)/detail.sum
 # clock trees and their balance, then hold in func at both corners and in shift
 INPUTS_cts = flow/cts.tcl flow/balance.tcl flow/cts_repair.tcl flow/shift_hold.tcl flow/load.tcl constraints/func.sdc constraints/shift.sdc $(B)/detail.odb
 SETTINGS_cts = $(CLOCK_RC_LAYER) $(MACRO_CLOCK_PIN) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_OPTIONS) \
-  $(BALANCE_WINDOW) $(BALANCE_BUFFER) $(BALANCE_STEP) $(BALANCE_ROUNDS) $(HOLD_MARGIN) $(HOLD_CELLS) $(SCAN_IN_HOLD_MARGIN) $(SETUP_MARGIN)
+  $(BALANCE_WINDOW) $(BALANCE_BUFFER) $(BALANCE_STEP) $(BALANCE_ROUNDS) $(HOLD_MARGIN) $(HOLD_CELLS) $(SCAN_IN_HOLD_MARGIN) $(SETUP_MARGIN) $(MAX_SLEW)
 $(B)/cts.sum: $(B)/detail.odb
 $(B)/cts.odb: $(B)/cts.sum
 	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/cts.log flow/cts.tcl
@@ -143,7 +143,7 @@ $(B)/cts.odb: $(B)/cts.sum
 
 # global route, with repair on the routed estimates
 INPUTS_grt = flow/grt.tcl flow/load.tcl constraints/func.sdc $(B)/cts.odb
-SETTINGS_grt = $(SLEW_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTING_ADJUSTMENT) $(HOLD_MARGIN) $(HOLD_CELLS)
+SETTINGS_grt = $(SLEW_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTING_ADJUSTMENT) $(HOLD_MARGIN) $(HOLD_CELLS) $(MAX_SLEW)
 $(B)/grt.sum: $(B)/cts.odb
 $(B)/grt.odb: $(B)/grt.sum
 	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/grt.log flow/grt.tcl
@@ -156,7 +156,7 @@ $(B)/route.odb: $(B)/route.sum
 
 # post-route repair on extracted parasitics, by threshold swaps that keep every wire
 INPUTS_eco = flow/eco_clock.tcl flow/clock_paths.tcl flow/eco.tcl flow/eco_apply.tcl flow/extracted.tcl flow/load.tcl constraints/func.sdc $(B)/route.odb
-SETTINGS_eco = $(ECO_CLOCK_SPREAD) $(ECO_CLOCK_ROUNDS) $(ECO_CLOCK_HOLD) $(FREE_GATE) $(ECO_SETUP_MARGIN) $(ECO_ROUNDS) $(ECO_RECOVERY_MARGIN) $(ECO_RECOVERY_BATCH) $(ECO_RECOVERY_MIN_BATCH)
+SETTINGS_eco = $(ECO_CLOCK_SPREAD) $(ECO_CLOCK_ROUNDS) $(ECO_CLOCK_HOLD) $(FREE_GATE) $(ECO_SETUP_MARGIN) $(ECO_ROUNDS) $(ECO_RECOVERY_MARGIN) $(ECO_RECOVERY_BATCH) $(ECO_RECOVERY_MIN_BATCH) $(MAX_SLEW)
 $(B)/eco.sum: $(B)/route.odb
 $(B)/eco.odb: $(B)/eco.sum
 	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/eco_clock.log flow/eco_clock.tcl

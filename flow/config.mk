@@ -87,6 +87,10 @@ SETUP_MARGIN := 60
 # fanout limit of the placement repair: the routed slew misses of runs clean-b5338d7 and incr-e986e9c sat only
 # behind repair buffers with 63 and 67 loads, whose routed trees slowed the far edges past the 20% slew margin
 MAX_FANOUT := 32
+# Slew limit (ps) of every repair, the release goal of 80% of the kit's 320 ps. Under the kit's limit the
+# global-route repair stopped at 256 ps on its estimate, and 92 long nets of run clean-c811015 then read 256
+# to 315.5 ps on extraction, with 15 to 35% more wire capacitance than estimated (runs/read_select.rst).
+MAX_SLEW := 256
 MAX_SLVT_PCT := 35
 
 # clock trees

@@ -6,6 +6,7 @@ set_wire_rc -clock -layer $::env(CLOCK_RC_LAYER)
 # Port budgets follow the built tree, so the constraints are read again.
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+set_max_transition $::env(MAX_SLEW) [current_design]
 keep_clock_controllers
 estimate_parasitics -placement
 detailed_placement

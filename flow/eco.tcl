@@ -11,6 +11,7 @@ read_extracted eco
 
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+set_max_transition $::env(MAX_SLEW) [current_design]
 keep_clock_controllers
 report_worst_slack -max
 report_worst_slack -min

@@ -2,6 +2,7 @@ source flow/load.tcl
 load_stage cts
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+set_max_transition $::env(MAX_SLEW) [current_design]
 keep_clock_controllers
 set_dont_use $::env(DONT_USE)
 

@@ -26,6 +26,10 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
+# The repairs from here on hold slew to the release goal, below the kit's limit, so that long nets keep room
+# for what the estimates miss. The scan_en tree above keeps the kit's limit.
+set_max_transition $::env(MAX_SLEW) [current_design]
+
 # A fanout limit keeps each repair buffer's routed tree short enough for its far loads' slew. The case
 # analysis now holds the scan_en tree, so this pass leaves it as it is.
 set_max_fanout $::env(MAX_FANOUT) [current_design]

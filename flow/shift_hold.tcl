@@ -2,6 +2,7 @@ source flow/load.tcl
 load_stage cts_func
 set ::clock_tree_built 1
 read_sdc constraints/shift.sdc
+set_max_transition $::env(MAX_SLEW) [current_design]
 keep_clock_controllers
 set_dont_use $::env(DONT_USE)
 set_wire_rc -clock -layer $::env(CLOCK_RC_LAYER)
