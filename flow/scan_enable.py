@@ -32,8 +32,8 @@ def centre(box):
     return ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
 
 
-# Scan flops and clock gates take scan_en at SE. The controllers' logic keeps the port's own net, so that its
-# path stays one gate long.
+# Scan flops and clock gates take scan_en at SE. The controllers' logic hangs on the trunk's first repeater,
+# which stands at the pin as the port's buffer, so that its path stays one gate long behind it.
 loads = []
 kept = []
 for iterm in net.getITerms():
@@ -119,7 +119,12 @@ for index in reversed(range(count)):
     place(block.findInst(f"scan_enable_trunk{index}_buffer"), x, y)
     load = ((x, y), load[1])
 load[1].connect(net)
-summary.append(f"trunk: {count} {trunk_master.getName()} over {length / dbu:.0f} um; the port keeps {len(kept)} other loads")
+first = block.findNet("scan_enable_trunk0")
+for iterm in kept:
+    iterm.disconnect()
+    iterm.connect(first)
+summary.append(f"trunk: {count} {trunk_master.getName()} over {length / dbu:.0f} um; the repeater at the pin also drives "
+               f"{len(kept)} other loads")
 
 for line in summary:
     print(f"scan_enable: {line}")
