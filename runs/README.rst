@@ -620,6 +620,26 @@ typical-only SRAM model, so they are estimates.
      - not run
      - worst view difference 1.05 ps in func and capture, 4.45 ps in shift (``scan_en``); check PASS
      - *Liberty views for the test modes*
+   * - ``trial-scan-enable``
+     - f8fcef1, from the stitch stage on the stage databases of ``clean-c811015``
+     - global route, 4 threads, 29 min
+     - +37.7 / 0 (global route, all clocks)
+     - see clk_core
+     - +15.0 (flow's estimate)
+     - 0
+     - not routed
+     - 25,264 (global route)
+     - *scan_en timed in shift*
+   * - ``trial-scan-enable-signoff``
+     - the build of ``trial-scan-enable``, continued on a clone of ee32102
+     - whole sign-off, 6 threads
+     - +33.3 (swap stage's extraction)
+     - see clk_core
+     - -2.0 (sign-off, FF, SRAM ``wd_in[125]``, every mode)
+     - 0
+     - 0 router markers
+     - not read
+     - *scan_en timed in shift*
 
 ``ci-ab64e86`` is ``.ci/run`` on a clean clone with an empty HOME: 7 of 8
 steps passed in about 11 minutes. ``signoff run --early`` on the placed
