@@ -640,6 +640,16 @@ typical-only SRAM model, so they are estimates.
      - 0 router markers
      - not read
      - *scan_en timed in shift*
+   * - ``trial-integration``
+     - 99494b0 (scan_en tree before the port-buffer change, read crossbar select copies, 256 ps repair slew), clean build
+     - global route, 6 threads, 38 min
+     - +60.1 / 0 (global route, all clocks; +2.8 before its repair)
+     - see clk_core
+     - +15.0 (flow's estimate); 2,890 hold buffers (2,607, 101, 4, 178)
+     - 0
+     - not routed
+     - 25,367 (global route); worst estimated slew 206.8 ps at SS
+     - *scan_en timed in shift*
 
 ``ci-ab64e86`` is ``.ci/run`` on a clean clone with an empty HOME: 7 of 8
 steps passed in about 11 minutes. ``signoff run --early`` on the placed

@@ -125,3 +125,14 @@ it should (rc 1): SE hold -323.4 ps at SS on ``host_out_data[139]``, clock
 gates -264.0 ps, and the controllers' ``u_scan_shifting`` -30.5 ps. With
 the committed SDC the same script passes the census: 22,537 of 22,537 SE
 pins timed both ways at SS and FF.
+
+The merged sources
+------------------
+
+``trial-integration`` built commit 99494b0 from synthesis to global route
+(the tree as above, before the port-buffer change, with the read
+crossbar's new select copies and the 256 ps repair slew limit). Setup
+was +2.8 ps before the global-route repair and +60.1 ps after it, hold
++15.0 ps on the flow's estimate, with 2,890 hold buffers against 3,186 on
+``clean-c811015`` (tree stage 2,607, shift 101 and 4, global route 178).
+The worst estimated slew at SS was 206.8 ps. It was not routed.
