@@ -57,6 +57,11 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports -filter "directio
     {rst_core_n rst_net_n hresetn test_mode scan_en scan_capture_sel scan_in[*] host_* net_* ahb_*}]
 set_load 6 [all_outputs]
 
+# slew
+# Every net is held to 256 ps, 80% of the kit's 320 ps, so that a long net keeps room for what the placement
+# and global-route estimates miss (92 routed nets of release 1.1 lay between 256 and 315.5 ps).
+set_max_transition 256 [current_design]
+
 # host streams, west, on clk_core
 set host_inputs [get_ports {host_in_valid host_in_data[*] host_out_ready}]
 set host_outputs [get_ports {host_in_ready host_out_valid host_out_data[*] host_out_last}]

@@ -1,7 +1,9 @@
 include = "signoff/a2a_seq.limits.toml"
 design = "design.json"
 
-# release 1.1 targets, beside the specification's limits
+# release 1.2 targets, beside the specification's limits; the slew bar needs set_max_transition in each SDC
+timing.max_slew_ns = 0.256
+
 [[goal]]
 figure = "setup_slack_func_SS_ns"
 min = 0.020
@@ -12,7 +14,7 @@ min = 0.020
 
 [[goal]]
 figure = "power_mw"
-max = 89.45
+max = 79.0
 
 [files]
 synth = "build/a2a_seq/synth/a2a_seq.v"
