@@ -1,4 +1,5 @@
-# Hold buffers of a routed database grouped by launch and capture register (openroad -python -exit THIS ODB [--max N])
+# Hold buffers of a routed database grouped by launch and capture register
+# (openroad -python -exit THIS ODB [--max N] [--repair LABEL=STAGE_ODB ...])
 import collections
 import re
 import sys
@@ -102,11 +103,28 @@ def captures(inst, seen):
     return found
 
 
+def hold_names(path):
+    stage_db = odb.dbDatabase.create()
+    odb.read_db(stage_db, path)
+    names = {inst.getName() for inst in stage_db.getChip().getBlock().getInsts() if is_hold(inst)}
+    stage_db.destroy(stage_db)
+    return names
+
+
 arguments = sys.argv[1:]
 limit = None
 if "--max" in arguments:
     index = arguments.index("--max")
     limit = int(arguments[index + 1])
+    del arguments[index:index + 2]
+
+# Each --repair names the database written right after one hold repair, in flow order. A buffer belongs to
+# the first of them that holds it, so the count splits by repair and hence by the mode that it was made in.
+repairs = []
+while "--repair" in arguments:
+    index = arguments.index("--repair")
+    label, path = arguments[index + 1].split("=", 1)
+    repairs.append((label, hold_names(path)))
     del arguments[index:index + 2]
 
 db = odb.dbDatabase.create()
@@ -116,8 +134,17 @@ holds = [inst for inst in block.getInsts() if is_hold(inst)]
 if not holds:
     sys.exit("no hold buffers found")
 
+
+def repair_of(name):
+    for label, names in repairs:
+        if name in names:
+            return label
+    return "later"
+
+
 # A chain counts once, at its first buffer, with every buffer in it.
 classes = collections.Counter()
+by_repair = collections.defaultdict(collections.Counter)
 for inst in holds:
     driver_net = input_net(inst)
     fed_by_hold = driver_net is not None and any(
@@ -125,15 +152,28 @@ for inst in holds:
     if fed_by_hold:
         continue
     seen = {inst.getName()}
-    ends = captures(inst, seen)
+    ends = sorted(set(captures(inst, seen))) or ["none"]
     start = launch(inst)
-    for end in sorted(set(ends)) or ["none"]:
-        classes[(start, end)] += len(seen) / max(1, len(set(ends)))
+    for end in ends:
+        classes[(start, end)] += len(seen) / len(ends)
+        for name in seen:
+            by_repair[(start, end)][repair_of(name)] += 1 / len(ends)
 
 print(f"{len(holds)} hold buffers")
-print(f"{'buffers':>8}  launch -> capture")
-for (start, end), count in classes.most_common(40):
-    print(f"{count:8.0f}  {start} -> {end}")
+if not repairs:
+    print(f"{'buffers':>8}  launch -> capture")
+    for (start, end), count in classes.most_common(40):
+        print(f"{count:8.0f}  {start} -> {end}")
+else:
+    labels = [label for label, _ in repairs] + ["later"]
+    totals = collections.Counter()
+    for counts in by_repair.values():
+        totals.update(counts)
+    print(f"{'buffers':>8}  " + "  ".join(f"{label:>8}" for label in labels) + "  launch -> capture")
+    for (start, end), count in classes.most_common(40):
+        split = "  ".join(f"{by_repair[(start, end)][label]:8.0f}" for label in labels)
+        print(f"{count:8.0f}  {split}  {start} -> {end}")
+    print(f"{len(holds):8d}  " + "  ".join(f"{totals[label]:8.0f}" for label in labels) + "  total")
 
 # the release target on the count
 if limit is not None:
