@@ -1,7 +1,6 @@
 source flow/load.tcl
 load_stage cts_func
 set ::clock_tree_built 1
-read_sdc constraints/shift.sdc
 keep_clock_controllers
 set_dont_use $::env(DONT_USE)
 set_wire_rc -clock -layer $::env(CLOCK_RC_LAYER)
@@ -9,6 +8,13 @@ set_wire_rc -clock -layer $::env(CLOCK_RC_LAYER)
 # OpenSTA passes no clock through an ICG whose SE is held at 1, so the gates are timed as open here.
 suppress_message STA 1521
 set_case_analysis 0 [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "name == SE"]
+
+# The SDC takes the register nearest the mean clock arrival as every port's reference when it is read, so the
+# gates are opened and the wires estimated first. Read before them, it chose among the ungated registers
+# without wires, and on run clean-c811015 its choice lay 18 ps after the mean at FF, which every output
+# budget lost. The wires are estimated again after the SDC, since its output loads come later.
+estimate_parasitics -placement
+read_sdc constraints/shift.sdc
 estimate_parasitics -placement
 
 # Chain hops between neighbouring flops on different leaves need hold buffers in shift.
