@@ -1385,7 +1385,11 @@ differs between the flow's estimate with both corners loaded and sign-off
 on extraction one corner at a time. We repair them to 15 + 26 = 41 ps
 (``SCAN_IN_HOLD_MARGIN``) after the tree. Their setup budget is 2.5 ns, so
 the extra buffers cost nothing, and the other shift paths keep 15 ps so
-that the 28,000 chain hops under 41 ps get no buffers.
+that the 28,000 chain hops under 41 ps get no buffers. The shift repair
+used to read its SDC before it opened the clock gates and estimated the
+wires, which put its reference 18 ps after the mean on the tree of
+``clean-c811015``, and it now reads the SDC after both. Whether that
+closes the 26 ps has not been measured on a routed run.
 
 The paths between the hclk domain and the other two get the same 41 ps
 in shift. Shift times them on one clock through two trees whose
@@ -1501,3 +1505,15 @@ and each output must change no sooner than 48 ps after the mean arrival.
 Port hold buffers are expected on both. Inputs are driven by a
 BUFx2_ASAP7_75t_L and outputs see 10 fF, which is about 50 um of wire at
 0.17 fF/um plus a flop input.
+
+In shift the tester drives and strobes every port on scan_clk, and every
+budget counts from one mean over the registers of all three domains, which
+clk_core's registers set. Each tree is balanced within its own domain, so
+in shift the clk_net registers arrive about 16 ps and the hclk registers
+about 125 ps before that mean at FF. The network ports keep at least
+24 ps of hold in shift before any repair, but the AHB outputs need about
+50 delay cells. A pad on the hclk mux's scan_clk branch would align that
+domain, but capture uses the same branch, where the insertion limit holds
+and where the longer clock path costs the AHB inputs about 10 ps of hold
+at FF, so the AHB outputs keep their delay cells (run record *Delay cells
+behind the output ports*).

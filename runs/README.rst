@@ -600,6 +600,26 @@ typical-only SRAM model, so they are estimates.
      - not run
      - not measured; 1,850 cells back to LVT
      - *Release 1.1 runs*
+   * - ``trial-shift-reference``
+     - cad0cbd
+     - tree stage and global route of the ``clean-c811015`` build, 4 threads
+     - +10.9 / 0 (``flow/report.tcl``, placement estimate on ``grt.odb``); +0.47 worst of both clocks after the global-route repair (-32.09 before it)
+     - +46.1 / 0 (``flow/report.tcl``)
+     - +15.00 at the global-route estimate; 3,237 hold buffers (shift repair 65, global route 414)
+     - 0
+     - not routed
+     - 25,368 (global route, ``report_design_area``)
+     - *Delay cells behind the output ports*
+   * - ``trial-scan-balance``
+     - cad0cbd plus a stage of delay cells on the scan_clk branches (working tree, not kept)
+     - tree stage and global route of the ``clean-c811015`` build, 4 threads
+     - +48.9 / 0 (``flow/report.tcl``); +60.13 after the global-route repair (-0.13 before it)
+     - +46.1 / 0 (``flow/report.tcl``)
+     - +15.00 at the global-route estimate; 2,948 hold buffers (shift repair 26, global route 164)
+     - 0
+     - not routed
+     - 25,335 (global route)
+     - *Delay cells behind the output ports*
 
 ``ci-ab64e86`` is ``.ci/run`` on a clean clone with an empty HOME: 7 of 8
 steps passed in about 11 minutes. ``signoff run --early`` on the placed
