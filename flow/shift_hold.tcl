@@ -1,11 +1,17 @@
 source flow/load.tcl
 load_stage cts_func
 set ::clock_tree_built 1
-read_sdc constraints/shift.sdc
-set_max_transition $::env(MAX_SLEW) [current_design]
 keep_clock_controllers
 set_dont_use $::env(DONT_USE)
 set_wire_rc -clock -layer $::env(CLOCK_RC_LAYER)
+
+# The SDC takes the register nearest the mean clock arrival as every port's reference when it is read, so the
+# wires are estimated first. Read before them and with the clock gates held by scan_en, it chose among the
+# ungated registers without wires, and on run clean-c811015 its choice lay 18 ps after the mean at FF, which
+# every output budget lost. The wires are estimated again after the SDC, since its output loads come later.
+estimate_parasitics -placement
+read_sdc constraints/shift.sdc
+set_max_transition $::env(MAX_SLEW) [current_design]
 estimate_parasitics -placement
 
 # Chain hops between neighbouring flops on different leaves need hold buffers in shift.
