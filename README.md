@@ -28,9 +28,19 @@ frozen, antenna, rebuilt, levels, faults`, with the record check at 19
 of 19 (`release-c811015`). Release 1.0
 (commit 536a157) stays buildable from its own checkout.
 
+Release 1.2 is in progress on main and not signed off. Its parts so far:
+scan_en timed in shift with a planned tree (runs/scan_enable.rst),
+Liberty views for the shift and capture modes (runs/test_mode_views.rst),
+the hclk domain checked on scan_clk in the bench, which catches survivor
+18 (runs/hclk_capture.rst), the read crossbar's select copies and a
+256 ps slew bar in every SDC and in sign-off, and a power goal of
+79.0 mW. The first sign-off run with the shift constraints'
+scan_en (`trial-scan-enable-signoff`) did not pass; its failures are in
+runs/scan_enable.rst. The figures in the table below are still those of
+release 1.1's run.
+
 `.ci/run` passed 12 of 12 in 724 s on a clean clone of e3789ea with an
-empty HOME, beside the release run (`ci-e3789ea`, runs/README.rst). The
-commits after it change the README and run records only.
+empty HOME, beside the release run (`ci-e3789ea`, runs/README.rst).
 
 | target (the specification's) | measured on `clean-c811015` unless named | run, commit |
 |---|---|---|
