@@ -16,19 +16,18 @@ EXPECTED = {
 ROW = re.compile(r"^(\S+/D) \(\S+\)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+) \((MET|VIOLATED)\)$")
 
 
-def run_corner(corner, build, work, threads, window):
-    """[(endpoint, check, required, arrival, slack)] of one corner, or a reason it could not be read."""
+def session(corner, build, work, threads, script, label, **extra):
+    """The log text of one corner's openroad session, or None and the reason it could not be read."""
     final = os.path.join(build, "final", "a2a_seq")
-    environment = dict(os.environ, CORNER=corner, DATABASE=f"{final}.odb", SPEF=f"{final}_{corner}.spef",
-                       WINDOW=str(window))
+    environment = dict(os.environ, CORNER=corner, DATABASE=f"{final}.odb", SPEF=f"{final}_{corner}.spef", **extra)
     for path in (environment["DATABASE"], environment["SPEF"]):
         if not os.path.isfile(path):
             return None, f"no {path}"
     for name in (f"{corner.upper()}_LIBS", "MACRO_LIBS"):
         if not environment.get(name):
             return None, f"{name} is not set; run through make"
-    log = os.path.join(work, f"scan_en_{corner}.log")
-    command = ["openroad", "-exit", "-no_init", "-threads", str(threads), "-log", log, "scripts/check_scan_en.tcl"]
+    log = os.path.join(work, f"{label}_{corner}.log")
+    command = ["openroad", "-exit", "-no_init", "-threads", str(threads), "-log", log, script]
     result = subprocess.run(command, env=environment, stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT)
     if result.returncode != 0 or not os.path.isfile(log):
         return None, f"openroad ended with {result.returncode} (log {log})"
@@ -36,6 +35,15 @@ def run_corner(corner, build, work, threads, window):
     errors = re.findall(r"^\[ERROR.*$|^Error.*$", text, re.M)
     if errors:
         return None, f"{errors[0]} (log {log})"
+    return text, None
+
+
+def run_corner(corner, build, work, threads, window):
+    """[(endpoint, check, required, arrival, slack)] of one corner, or a reason it could not be read."""
+    text, reason = session(corner, build, work, threads, "scripts/check_scan_en.tcl", "scan_en", WINDOW=str(window))
+    if text is None:
+        return None, reason
+    log = os.path.join(work, f"scan_en_{corner}.log")
     section = re.search(r"^check begin$(.*?)^check end$", text, re.M | re.S)
     if not section:
         return None, f"no check section in {log}"
@@ -60,19 +68,13 @@ NETLIST = re.compile(r"^netlist scan_flops (\d+) clock_gates (\d+) controller_ce
 
 
 def run_endpoints(corner, build, work, threads, sdc):
-    """The SE endpoints under constraints/shift.sdc: ({kind: figures}, netlist counts), or None and a reason."""
-    final = os.path.join(build, "final", "a2a_seq")
-    environment = dict(os.environ, CORNER=corner, DATABASE=f"{final}.odb", SPEF=f"{final}_{corner}.spef",
-                       SDC=sdc)
+    """The SE endpoints under the shift constraints: ({kind: figures}, netlist counts), or None and a reason."""
+    if not os.path.isfile(sdc):
+        return None, f"no {sdc}"
+    text, reason = session(corner, build, work, threads, "scripts/scan_en_endpoints.tcl", "scan_en_endpoints", SDC=sdc)
+    if text is None:
+        return None, reason
     log = os.path.join(work, f"scan_en_endpoints_{corner}.log")
-    command = ["openroad", "-exit", "-no_init", "-threads", str(threads), "-log", log, "scripts/scan_en_endpoints.tcl"]
-    result = subprocess.run(command, env=environment, stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT)
-    if result.returncode != 0 or not os.path.isfile(log):
-        return None, f"openroad ended with {result.returncode} (log {log})"
-    text = open(log).read()
-    errors = re.findall(r"^\[ERROR.*$|^Error.*$", text, re.M)
-    if errors:
-        return None, f"{errors[0]} (log {log})"
     if not re.search(r"^census end$", text, re.M):
         return None, f"no census end in {log}"
     figures, netlist, untimed = {}, None, []
@@ -141,9 +143,14 @@ def main():
     failures = 0
     for corner in ("ss", "ff"):
         rows, reason = run_corner(corner, arguments.build, work, arguments.threads, arguments.window)
+        census, census_reason = run_endpoints(corner, arguments.build, work, arguments.threads, arguments.sdc)
+        for missing in (reason, census_reason):
+            if missing:
+                print(f"FAIL {corner}: {missing}")
+                failures += 1
+        if census is not None:
+            failures += endpoint_failures(corner, census)
         if rows is None:
-            print(f"FAIL {corner}: {reason}")
-            failures += 1
             continue
         found = {(endpoint, check) for endpoint, check, *_ in rows}
         wanted = {(endpoint, check) for endpoint, checks in EXPECTED.items() for check in checks}
@@ -157,13 +164,6 @@ def main():
             failures += not passed
             print(f"{'PASS' if passed else 'FAIL'} {corner} {'setup' if check == 'max' else 'hold '} {endpoint:32s} "
                   f"required {required:8.1f}  arrival {arrival:8.1f}  slack {slack:7.1f} ps")
-    for corner in ("ss", "ff"):
-        found, reason = run_endpoints(corner, arguments.build, work, arguments.threads, arguments.sdc)
-        if found is None:
-            print(f"FAIL {corner}: {reason}")
-            failures += 1
-            continue
-        failures += endpoint_failures(corner, found)
     print(f"SCAN_EN {'PASS' if not failures else 'FAIL'}: the controllers with scan_en changing {arguments.window:g} ps "
           f"or more inside the half period, and every SE endpoint in shift ({failures} failed)")
     return 1 if failures else 0

@@ -1,12 +1,5 @@
 # scan_en against scan_clk at the clock controllers, one corner a session (run by check_scan_en.py)
-suppress_message STA 1212
-set corner $::env(CORNER)
-define_corners $corner
-foreach lib [concat $::env([string toupper $corner]_LIBS) $::env(MACRO_LIBS)] {
-    read_liberty $lib
-}
-read_db $::env(DATABASE)
-read_spef $::env(SPEF)
+source scripts/corner_session.tcl
 
 # scan_clk from the tester, as the shift SDC drives it
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]

@@ -1,13 +1,6 @@
 # scan_en endpoints under the shift constraints, one corner a session (run by check_scan_en.py)
-suppress_message STA 1212
+source scripts/corner_session.tcl
 suppress_message STA 1010
-set corner $::env(CORNER)
-define_corners $corner
-foreach lib [concat $::env([string toupper $corner]_LIBS) $::env(MACRO_LIBS)] {
-    read_liberty $lib
-}
-read_db $::env(DATABASE)
-read_spef $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
