@@ -97,18 +97,28 @@ in shift its own reports hold a setup and a hold row for each of the
 22,537 SE pins (21,281 scan flops and 1,256 clock gates) at SS and FF,
 with the worst SE setup at 4.90 ns and hold at 0.785 ns at SS, and the
 controllers' ``u_scan_enable`` at +52.4 ps (SS) and +63.3 ps (FF). The
-run did not pass, for three reasons:
+run ended ``SIGNOFF FAIL`` with 15 groups passed and 12 failed, for four
+causes:
 
 - **parasitics:** 1,576 tree nets had partial parasitics. Each buffer had
   the name of the net it drove, so the SPEF's internal nodes
   (``scan_enable_l1_43:82``) were read as pins of that instance
-  (STA-1652 in the swap stage as well). The buffers are now named
+  (STA-1652 in the swap stage as well). The same names stopped every
+  netlist reader: Yosys in gatesim ("Cannot add cell
+  ``\scan_enable_l0_0`` because a signal with the same name was already
+  created"), and with it equiv, rtl, structure, crossings, power and ir,
+  and Verilator in the own scan simulation. The buffers are now named
   ``NET_buffer``. The tree's slews and arrivals in this run are therefore
-  not reliable.
+  not reliable, and the power goal had no figure.
 - **electrical:** ``port_buffers`` failed on scan_en, whose port net still
   fed the controllers' gates directly. The trunk's first repeater now
   stands at the pin as the port's buffer and drives those gates too
   (about 20 ps more on the controllers' path at placement).
+- **sdc:** sign-off reads a port's window from the mean clock arrival once
+  the tree is built, so the pin window read ``[0.6707, 4.571] ns against
+  the mean clock arrival at SS``, under the budget's 4.9 ns. The budget is
+  now 1.0 to 4.5 ns from the mean, which the pin window covers while the
+  mean lies within the 350 ps insertion limit.
 - **slack:** hold missed by 2.0 ps at FF in every mode on two SRAM data
   pins (``gen_bank[2]`` half 0 ``wd_in[125]``). In our FF session on the
   routed design, the 11 endpoints under 10 ps of hold are all SRAM input
