@@ -650,6 +650,16 @@ typical-only SRAM model, so they are estimates.
      - not routed
      - 25,367 (global route); worst estimated slew 206.8 ps at SS
      - *scan_en timed in shift*
+   * - ``ci-518e925``
+     - 518e925
+     - ``.ci/run`` on a clean clone with an empty HOME, beside the sign-off of ``trial-scan-enable-signoff``
+     - not reported by CI
+     - not reported by CI
+     - not reported
+     - not routed
+     - not routed
+     - 12 of 12 steps in 746 s
+     - this table
    * - ``trial-shift-reference``
      - cad0cbd
      - tree stage and global route of the ``clean-c811015`` build, 4 threads
