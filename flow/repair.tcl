@@ -25,8 +25,8 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
-# The repairs from here on hold slew to the release goal, below the kit's limit, so that long nets keep room
-# for what the estimates miss. The scan_en tree above keeps the kit's limit.
+# The repairs hold slew to MAX_SLEW, the release goal that every SDC also sets, below the kit's 320 ps, so
+# that long nets keep room for what the estimates miss.
 set_max_transition $::env(MAX_SLEW) [current_design]
 
 # A fanout limit keeps each repair buffer's routed tree short enough for its far loads' slew. The case
