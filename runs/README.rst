@@ -660,6 +660,16 @@ typical-only SRAM model, so they are estimates.
      - not routed
      - 12 of 12 steps in 746 s
      - this table
+   * - ``ci-10622b0``
+     - 10622b0
+     - ``.ci/run`` on a clean clone with an empty HOME
+     - not reported by CI
+     - not reported by CI
+     - not reported
+     - not routed
+     - not routed
+     - 12 of 12 steps in 735 s
+     - this table
    * - ``trial-shift-reference``
      - cad0cbd
      - tree stage and global route of the ``clean-c811015`` build, 4 threads
