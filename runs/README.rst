@@ -668,7 +668,7 @@ typical-only SRAM model, so they are estimates.
      - not reported
      - not routed
      - not routed
-     - 12 of 12 steps in 735 s
+     - 12 of 12 steps in 706 s
      - this table
    * - ``trial-shift-reference``
      - cad0cbd

@@ -40,7 +40,7 @@ runs/scan_enable.rst. The figures in the table below are still those of
 release 1.1's run.
 
 `.ci/run` passed 12 of 12 in 746 s on a clean clone of 518e925 and in
-735 s on 10622b0, each with an empty HOME (`ci-518e925`, `ci-10622b0`,
+706 s on 10622b0, each with an empty HOME (`ci-518e925`, `ci-10622b0`,
 runs/README.rst). The commits after 10622b0 change run records, the
 README and one comment.
 
