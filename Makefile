@@ -7,6 +7,8 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 THREADS ?= 8
+# threads of the swap stage's incremental routing, which is the only part of that stage that gains from more
+ROUTE_THREADS ?= $(THREADS)
 PYTHON ?= python3
 PYTHON_EXE ?= python3
 OPENROAD ?= openroad
@@ -28,6 +30,7 @@ export DESIGN GRANULE_LANES CLOCK_GATE CLOCK_GATE_MIN RTL_FILES SYNTH_LIBS SYNTH
   BALANCE_WINDOW BALANCE_BUFFER BALANCE_STEP BALANCE_ROUNDS \
   FILL_CELLS GDS_ALLOW_EMPTY GATE_GROUP GATE_SPAN GATE_MASTER CORNER_WIDTH CONTROLLER_SIZES CORNER_CELLS CLOCK_ROOTS FREE_GATE SLEW_MARGIN \
   ECO_CLOCK_SPREAD ECO_CLOCK_ROUNDS ECO_CLOCK_HOLD ECO_SETUP_MARGIN ECO_ROUNDS ECO_RECOVERY_MARGIN ECO_RECOVERY_BATCH ECO_RECOVERY_MIN_BATCH SCAN_IN_HOLD_MARGIN MAX_FANOUT MAX_SLEW \
+  ECO_HOLD_MARGIN ECO_HOLD_TARGET ECO_MODES \
   SCAN_ENABLE_TREE SCAN_ENABLE_TRUNK
 export TMPDIR := /tmp
 
@@ -156,14 +159,27 @@ $(B)/route.sum: $(B)/grt.odb
 $(B)/route.odb: $(B)/route.sum
 	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/route.log flow/route.tcl
 
-# post-route repair on extracted parasitics, by threshold swaps that keep every wire
-INPUTS_eco = flow/eco_clock.tcl flow/clock_paths.tcl flow/eco.tcl flow/eco_apply.tcl flow/extracted.tcl flow/load.tcl constraints/func.sdc $(B)/route.odb
-SETTINGS_eco = $(ECO_CLOCK_SPREAD) $(ECO_CLOCK_ROUNDS) $(ECO_CLOCK_HOLD) $(FREE_GATE) $(ECO_SETUP_MARGIN) $(ECO_ROUNDS) $(ECO_RECOVERY_MARGIN) $(ECO_RECOVERY_BATCH) $(ECO_RECOVERY_MIN_BATCH) $(MAX_SLEW)
+# post-route repair on extracted parasitics, by threshold swaps that keep every wire, then delay cells ahead
+# of the hold endpoints under ECO_HOLD_MARGIN in any mode, routed incrementally
+ECO_MODES := func shift capture
+INPUTS_eco = flow/eco_clock.tcl flow/clock_paths.tcl flow/eco.tcl flow/eco_apply.tcl flow/extracted.tcl flow/load.tcl \
+  flow/extract.tcl flow/eco_hold_timing.tcl flow/hold_cell.tcl flow/eco_hold.tcl $(ECO_MODES:%=constraints/%.sdc) $(B)/route.odb
+SETTINGS_eco = $(ECO_CLOCK_SPREAD) $(ECO_CLOCK_ROUNDS) $(ECO_CLOCK_HOLD) $(FREE_GATE) $(ECO_SETUP_MARGIN) $(ECO_ROUNDS) $(ECO_RECOVERY_MARGIN) $(ECO_RECOVERY_BATCH) $(ECO_RECOVERY_MIN_BATCH) $(MAX_SLEW) \
+  $(ECO_HOLD_MARGIN) $(ECO_HOLD_TARGET) $(HOLD_CELLS) $(MACRO_HALO) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTING_ADJUSTMENT) $(ROUTE_ITERATIONS)
+# extraction of the swap stage's database, and hold in each mode on it, before or after the delay cells
+eco_hold_timing = CORNERS=nominal EXTRACT_DATABASE=$(B)/eco.odb EXTRACT_STEM=$(B)/eco_hold_$(1) \
+  $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/eco_hold_extract_$(1).log flow/extract.tcl && \
+  $(foreach mode,$(ECO_MODES),ECO_HOLD_STATE=$(1) MODE=$(mode) \
+  $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/eco_hold_$(1)_$(mode).log flow/eco_hold_timing.tcl &&) \
+  rm $(B)/eco_hold_$(1)_nominal.spef
 $(B)/eco.sum: $(B)/route.odb
 $(B)/eco.odb: $(B)/eco.sum
 	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/eco_clock.log flow/eco_clock.tcl
 	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/eco.log flow/eco.tcl
 	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/eco_apply.log flow/eco_apply.tcl
+	$(call eco_hold_timing,before)
+	$(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) -log $(LOGS)/eco_hold.log flow/eco_hold.tcl
+	if [ -s $(B)/eco_hold_cells.txt ]; then $(call eco_hold_timing,after); fi
 
 # fill, final database, DEF and netlists
 FINAL := $(B)/final/$(DESIGN)

@@ -145,6 +145,13 @@ ECO_RECOVERY_MARGIN := 30
 ECO_RECOVERY_BATCH := 400
 ECO_RECOVERY_MIN_BATCH := 25
 
+# post-route hold repair: endpoints under ECO_HOLD_MARGIN (ps) at SS or FF in any mode get a delay cell that
+# lifts them to ECO_HOLD_TARGET on the session's estimate. The global-route repair leaves 15 ps, and routing
+# took about 17 ps of it at the SRAM data pins of run17. The 5 ps between margin and target cover the change
+# from that estimate to the extraction of the rerouted nets.
+ECO_HOLD_MARGIN := 5
+ECO_HOLD_TARGET := 10
+
 # fill and stream
 FILL_KINDS := FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10
 FILL_CELLS := $(foreach flavor,L SL,$(FILL_KINDS:%=%_ASAP7_75t_$(flavor)))

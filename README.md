@@ -111,7 +111,7 @@ where it lies.
 | `make ci` | the test command: bench sign-off (lock, design, bench, coverage, mutants), reference model tests, 8-lane bench, controller netlist simulation, turnaround script, the reset_status runs with ideal and late synchronizers and one reset_sweep draw, flow to the stitched placement legalized as it stands (`make legal`), checks in every mode, four-state reset simulation, early sign-off, floorplan and scan check on that database; the three groups run side by side; closes with `N passed, N failed` |
 | `make detail` | synthesis, floorplan, macros, pins, scan flops, power grid, global placement, clock gates, scan chains, repair and detailed placement into `build/a2a_seq/` |
 | `make final`, `make gds` | clock trees, hold repair, global and detailed routing, the repair on the routed database, fill, the final database, DEF and netlists, and the GDS |
-| `make eco` | repair on the routed database, in the chain to the final database: extraction with the kit's rules, then clock gates on branches more than 74 ps ahead of their domain's latest sink moved from SLVT to LVT (`flow/eco_clock.tcl`), LVT cells on setup paths under 25 ps swapped to their SLVT twins, which keep every pin and wire, and SLVT cells with at least 30 ps of slack moved back to LVT (the plan, *Repair margins*) |
+| `make eco` | repair on the routed database, in the chain to the final database: extraction with the kit's rules, then clock gates on branches more than 74 ps ahead of their domain's latest sink moved from SLVT to LVT (`flow/eco_clock.tcl`), LVT cells on setup paths under 25 ps swapped to their SLVT twins, which keep every pin and wire, SLVT cells with at least 30 ps of slack moved back to LVT, and a delay cell ahead of every hold endpoint under 5 ps at SS or FF in any mode, routed incrementally (`flow/eco_hold.tcl`; the plan, *Repair margins*) |
 | `make spef`, `make views` | SPEF per corner, and the hand-off views (LEF, late and early Liberty per mode at SS and FF, netlists, SDC per mode, GDS, SPEF, scan chain list) in `build/a2a_seq/views/` (doc/integration.rst) |
 | `make check-views` | each Liberty view against flat timing of the routed block in its mode and at its corner, within 6 ps; also a step of `flow/signoff.sh` |
 | `make signoff` | everything to GDS, SPEF, the hand-off views and the routed picture, then `signoff run signoff/a2a_seq.toml --record` and the project's own scripts (`flow/signoff.sh`); outside CI, 3 h 19 min on 8 threads with CI and a trial run beside it (`clean-c811015`) |
@@ -122,8 +122,9 @@ where it lies.
 | `make picture` | the layout picture |
 | `make model` | the Murphi protocol model (outside CI, about 4 minutes) |
 
-`THREADS` sets the thread count (default 8). A stage reruns only when the
-checksum of its inputs changes. `build/` is scratch and may be a link.
+`THREADS` sets the thread count (default 8), and `ROUTE_THREADS` that of
+the swap stage's incremental routing (default `THREADS`). A stage reruns
+only when the checksum of its inputs changes. `build/` is scratch and may be a link.
 
 ## Open items
 
