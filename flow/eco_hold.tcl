@@ -20,7 +20,7 @@ foreach mode $::env(ECO_MODES) {
             continue
         }
         if {$master eq "none"} {
-            lappend unfixed "$name in $mode (hold $hold_ss / $hold_ff ps at SS / FF)"
+            lappend unfixed [format "%s in %s (hold %.2f / %.2f ps at SS / FF)" $name $mode $hold_ss $hold_ff]
             continue
         }
         if {![dict exists $chosen $name] || [lsearch $masters $master] > [lsearch $masters [dict get $chosen $name]]} {
@@ -37,7 +37,7 @@ if {[llength $unfixed]} {
     exit 1
 }
 if {![dict size $chosen]} {
-    puts "eco hold: no endpoint under $margin ps at SS or FF in $::env(ECO_MODES); no cell added, eco.odb stays as swapped"
+    puts "eco hold: no endpoint under $margin ps at SS or FF in [join $::env(ECO_MODES) {, }]; no cell added, eco.odb stays as swapped"
     close [open $cells_file w]
     exit
 }
