@@ -147,8 +147,8 @@ ECO_RECOVERY_MIN_BATCH := 25
 
 # post-route hold repair: endpoints under ECO_HOLD_MARGIN (ps) at SS or FF in any mode get a delay cell that
 # lifts them to ECO_HOLD_TARGET on the session's estimate. The global-route repair leaves 15 ps, and routing
-# took about 17 ps of it at the SRAM data pins of run17. The 5 ps between margin and target cover the change
-# from that estimate to the extraction of the rerouted nets.
+# took at least 17 ps from SRAM data pins of run17 (runs/eco_hold.rst). The 5 ps between margin and target
+# cover the change from that estimate to the extraction of the rerouted nets.
 ECO_HOLD_MARGIN := 5
 ECO_HOLD_TARGET := 10
 

@@ -1,6 +1,4 @@
-# Hold repair on the swapped database: the delay cells chosen in each mode (flow/eco_hold_timing.tcl) are put
-# ahead of their pins, legalized with every other cell held, and routed incrementally. No extraction runs in
-# this session, since a database written after one loses the router's patches.
+# Delay cells ahead of the hold endpoints that the swaps leave under the margin, routed incrementally
 source flow/load.tcl
 source flow/hold_cell.tcl
 load_stage eco
@@ -144,6 +142,7 @@ dict for {name words} $wires {
 set untouched [llength [lmap name [dict keys $wires] {expr {$name in $touched ? [continue] : $name}}]]
 puts "eco hold: [llength $moved] of $untouched untouched nets rerouted[expr {[llength $moved] ? ", first [lrange $moved 0 9]" : ""}]"
 
+# No extraction runs in this session, since a database written after one loses the router's patches.
 write_db [file join $::env(BUILD_DIR) eco.odb]
 
 set handle [open $cells_file w]

@@ -1,5 +1,4 @@
-# Hold of one mode on the swap stage's extraction, before the delay cells (with a trial cell for each endpoint
-# under the margin) or after them (as a check)
+# hold of one mode on the swap stage's extraction, with trial delay cells before the repair or as its check after
 source flow/load.tcl
 source flow/hold_cell.tcl
 load_stage eco

@@ -1,12 +1,12 @@
 # delay cell ahead of one load pin, for the swap stage's hold repair
-# A macro's pins lie on its outline, inside the placement blockage of its halo, so the cell is put down just
-# outside the halo on the side of the pin. The legalizer then moves it only a few sites.
 proc insert_hold_cell {pin master} {
     set iterm [sta::sta_to_db_pin $pin]
     set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set inst [$iterm getInst]
+    # A macro's pins lie on its outline, inside the placement blockage of its halo, so the cell is put down
+    # just outside the halo on the side of the pin, and the legalizer then moves it only a few sites.
     if {[[$inst getMaster] isBlock]} {
         set outline [$inst getBBox]
         set step [ord::microns_to_dbu [expr {$::env(MACRO_HALO) + 0.5}]]
