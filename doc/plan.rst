@@ -1523,6 +1523,37 @@ controllers' routed simulation. scan_en is therefore buffered in a first
 pass without the limit, and the second pass, with the case analysis
 back, leaves its tree alone.
 
+The swap stage ends with a hold repair on the routed database
+(``flow/eco_hold.tcl``). Routing takes hold slack where the routed wires
+differ from the global route's estimate. On run17 the global-route
+repair had left every endpoint at 15 ps or more on its estimate, and
+extraction read -2.0 ps at FF on two SRAM write-data pins of
+``gen_bank[2]`` half 0, with all 11 endpoints under 10 ps at SRAM input
+pins. Every endpoint under 5 ps at SS or FF in func, shift or capture
+(``ECO_HOLD_MARGIN``) therefore gets a delay cell right ahead of its
+pin. In each mode the stage tries HB1xp67 to HB4xp67 in turn and keeps
+the first that lifts the endpoint to 10 ps at both corners
+(``ECO_HOLD_TARGET``) while its setup keeps 25 ps at SS, and each pin
+gets the largest cell that any mode chose. That trial times the
+untouched nets on extraction and the split nets on the placement
+estimate. On run17's three pins the estimate read 1.1 to 2.8 ps below
+the extraction after routing, well inside the 5 ps between target and
+margin. The stage's extraction read the same hold as sign-off on run17
+(-2.02 against -2.0 ps), so the margin only has to keep endpoints off
+zero. It stays under the +6.3 ps flop-to-flop scan hops of release 1.1,
+which need no cell.
+
+The new cells are legalized with every other cell locked, only the split
+nets lose their wires, and global and detailed routing run
+incrementally. The stage then extracts again and fails when an endpoint
+is still under 5 ps, a repaired pin's setup is under 25 ps, or the worst
+setup falls below its value before the cells (or below 25 ps, whichever
+is lower). With nothing under the margin it adds no cell and leaves the
+database as the swaps left it. Note that the incremental detailed
+routing of run17's three cells peaked at 35 GB, more than the full
+route, and rerouted 27 nets that it had not been given (run record *Hold
+repair after routing*).
+
 Port budgets
 ------------
 

@@ -620,6 +620,16 @@ typical-only SRAM model, so they are estimates.
      - not run
      - worst view difference 1.05 ps in func and capture, 4.45 ps in shift (``scan_en``); check PASS
      - *Liberty views for the test modes*
+   * - ``eco-hold-run17``
+     - 9a41d57, on a copy of run17's build (ee32102)
+     - swap stage rerun from run17's route.odb with the hold repair (4 threads, incremental route 8 threads, about 30 min, peak 35.1 GB), then final, GDS and SPEF; sign-off slack, routing and drc
+     - +33.7 / 0 (sign-off, SS)
+     - +33.6 / 0
+     - +6.6 (-2.0 on run17)
+     - not reported
+     - 0 router markers; routing 6 of 6, drc 3 of 3
+     - not measured; 3 HB1xp67 added; 27 untouched nets rerouted; clk_core 349.9 ps insertion and 79.3 ps spread at SS
+     - *Hold repair after routing*
 
 ``ci-ab64e86`` is ``.ci/run`` on a clean clone with an empty HOME: 7 of 8
 steps passed in about 11 minutes. ``signoff run --early`` on the placed
