@@ -1133,19 +1133,45 @@ clock controllers and the reset synchronizers sit at the southwest corner
 beside the clock pins.
 
 Wide read multiplexers take their select from register copies, so that no
-single flop drives a whole word across the band. In ``write_xbar`` every
-16-bit slice of a bank's write word registers one-hot picks of the copy
-and arrival queue heads and the arrival-queue flag on DFFHQNx2, so each
-pick drives one gate per data bit. In ``read_xbar`` the row buffer's
-head and its buffered flag have one copy per bank, and each async FIFO has
-a copy of its read pointer for every 32-bit slice. The copies are kit flops
+single flop drives a whole word across the band. The copies are kit flops
 in ``register_copy``, because synthesis would merge equal registers back
-into one. With one register each, the routed design of run clean-cf3b408
-missed setup by 50.6 ps at SS, with five placement buffers between
-``u_write_xbar.cq_head[1][0]`` and the bank 1 write-data register. With binary
-heads copied per 32-bit slice, each copy still fed about 128 gates, and
-release 1.0's worst setup path crossed five BUFx2 behind one of them
-(*Write crossbar select distribution*).
+into one. In both crossbars a copy serves a slice small enough that the
+placement repair leaves its nets unbuffered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - multiplexer
+     - copies
+     - picks in each copy
+     - loads of each pick
+   * - ``write_xbar`` bank write word, 4 x 128 bits
+     - one per 16-bit slice, 32, on DFFHQNx2
+     - one-hot copy-queue and arrival-queue heads, arrival-queue flag
+     - 16 gates
+   * - ``read_xbar`` row data, 4 x 128 bits
+     - one per 8-bit slice, 64, on DFFHQNx2
+     - one-hot live row and buffer rows 0 to 2
+     - 8 gates
+   * - ``async_fifo`` read word
+     - one per 32-bit slice
+     - binary read pointer
+     - the slice's 16-to-1 multiplexers, through repair buffers
+
+In the crossbars each pick drives one gate per data bit of its slice, and
+the scan chain adds one more load. In ``read_xbar`` a pick is high for the row that leaves next: the
+live row from the banks when the buffer is empty, else the buffer row at
+the head. The next value of each of the four picks goes to 64 copies, so
+the D side now carries the buffer tree that the Q side lost. With one
+register each, the routed design of run clean-cf3b408 missed setup by
+50.6 ps at SS, with five placement buffers between
+``u_write_xbar.cq_head[1][0]`` and the bank 1 write-data register. With
+binary heads copied per 32-bit slice, each copy still fed about 128 gates,
+and release 1.0's worst setup path crossed five BUFx2 behind one of them
+(*Write crossbar select distribution*). Release 1.1's worst path started at
+``read_xbar``'s copies, one per bank for a binary head and a flag, and
+crossed three BUFx2 at fanout 32 (*Read crossbar select distribution and
+slew*).
 
 Pins
 ~~~~
@@ -1518,6 +1544,17 @@ estimate, against at most 2.8 times below, so the repair's estimate cannot
 see these nets coming; a limit of 32 keeps every net in the range whose
 routed slew stayed clear, for 926 more buffers at placement on the
 trial ``trial-fanout32`` (2,037 in 635 nets, against 1,111 in 82).
+
+Slew keeps 256 ps, the release goal of 80% of the kit's 320 ps
+(``MAX_SLEW``), in every repair after the scan_en pass, and the
+global-route repair keeps its 20% margin below that (``SLEW_MARGIN``),
+so it aims at 205 ps on its estimate. With the kit's limit that repair
+aimed at 256 ps, and 92 nets of run ``clean-c811015`` then read 256 to
+315.5 ps on extraction. They are long nets with few loads behind x1
+cells, scan flops or small repair buffers, on which extraction reads up
+to 36% more wire capacitance than the estimate and up to 1.57 times its
+slew. The swap stage moves the driver of any net still over 256 ps to
+SLVT (run record *Read crossbar select distribution and slew*).
 
 The limit does not apply to scan_en. The repair buffers scan_en with its
 case analysis lifted, and under the limit its 22,000 loads became a deep

@@ -242,12 +242,22 @@ proc violations {} {
     return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
+# Drivers of nets still over the slew limit keep SLVT. The miss count below would not stop a swap that slows
+# a net that already misses, and one such swap took a net from 261 to 301 ps.
+set slew_drivers {}
+foreach name [slew_violators] {
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"] {
+        lappend slew_drivers [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getName]
+    }
+}
+
 set margin $::env(ECO_RECOVERY_MARGIN)
 set candidates {}
 foreach cell [get_cells -quiet -filter "ref_name =~ *_ASAP7_75t_SL" *] {
     set inst [sta::sta_to_db_inst $cell]
     set name [$inst getName]
-    if {$inst eq "NULL" || [$inst isDoNotTouch] || $name in $swapped || [slow_master [$inst getMaster]] eq ""} {
+    if {$inst eq "NULL" || [$inst isDoNotTouch] || $name in $swapped || $name in $slew_drivers
+            || [slow_master [$inst getMaster]] eq ""} {
         continue
     }
     set clocked 0

@@ -620,6 +620,26 @@ typical-only SRAM model, so they are estimates.
      - not run
      - worst view difference 1.05 ps in func and capture, 4.45 ps in shift (``scan_en``); check PASS
      - *Liberty views for the test modes*
+   * - ``trial-read-select``
+     - e94aa1b, on a copy of the ``clean-c811015`` build
+     - global route, 4 threads (synthesis and every stage rerun)
+     - +34.9 (global route, after its repair)
+     - +60.5
+     - +15.0 (flow's estimate); 2,691 hold buffers
+     - 0
+     - not routed
+     - 25,352 (global route)
+     - *Read crossbar select distribution and slew*
+   * - ``trial-slew-limit``
+     - e84a633, from the placement repair on ``trial-read-select``'s build
+     - global route, 4 threads
+     - +60.3 (global route, after its repair)
+     - +60.4
+     - +15.0 (flow's estimate); 2,676 hold buffers; worst estimated slew 204.7 ps
+     - 0
+     - not routed
+     - 25,440 (global route)
+     - *Read crossbar select distribution and slew*
    * - ``trial-scan-enable``
      - f8fcef1, from the stitch stage on the stage databases of ``clean-c811015``
      - global route, 4 threads, 29 min
