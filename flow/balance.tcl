@@ -46,12 +46,24 @@ proc gate_latest {inst} {
     return $latest
 }
 
+# The always-enabled gates are the AND cells that flow/clock_gates.py named; the repairs can size a logic
+# gate to the same master, and such a gate has no clock at its input.
 set gates {}
+set free_gates 0
 foreach inst [get_cells -filter "ref_name =~ ICG* || ref_name == $free_master"] {
-    if {![string match "u_clock_*" [get_full_name $inst]]} {
-        lappend gates $inst
+    set name [get_full_name $inst]
+    if {[string match "u_clock_*" $name]} {
+        continue
     }
+    if {![string match "ICG*" [get_property $inst ref_name]]} {
+        if {![regexp {_free(\d+|_corner)$|_clock_gate$} $name]} {
+            continue
+        }
+        incr free_gates
+    }
+    lappend gates $inst
 }
+puts "balance: [llength $gates] gates, $free_gates of them always enabled"
 
 set added 0
 for {set round 1} {$round <= $::env(BALANCE_ROUNDS)} {incr round} {

@@ -17,6 +17,8 @@ foreach prefix {u_clock_core u_clock_net u_clock_ahb} {
 set out [open $::env(OUT) w]
 foreach inst [get_cells -filter "ref_name =~ ICG* || ref_name == $::env(FREE_MASTER)"] {
     if {[string match "u_clock_*" [get_full_name $inst]]} continue
+    # a logic gate that the repairs sized to the free gates' master is not a clock gate
+    if {![string match "ICG*" [get_property $inst ref_name]] && ![regexp {_free(\d+|_corner)$|_clock_gate$} [get_full_name $inst]]} continue
     set output [get_pins -of_objects $inst -filter "direction == output"]
     set latest -1e9
     foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
