@@ -690,6 +690,16 @@ typical-only SRAM model, so they are estimates.
      - not routed
      - 12 of 12 steps in 706 s
      - this table
+   * - ``ci-a7ea2c3``
+     - a7ea2c3
+     - ``.ci/run`` on a clean clone with an empty HOME, beside the synthesis and placement of ``clean-6bc2a4d``
+     - not reported by CI
+     - not reported by CI
+     - not reported
+     - not routed
+     - not routed
+     - 12 of 12 steps in 564 s
+     - this table
    * - ``trial-shift-reference``
      - cad0cbd
      - tree stage and global route of the ``clean-c811015`` build, 4 threads
