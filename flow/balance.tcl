@@ -4,7 +4,16 @@ set_dont_use $::env(DONT_USE)
 set_wire_rc -clock -layer $::env(CLOCK_RC_LAYER)
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
-estimate_parasitics -placement
+
+# Arrivals are read on the global routes, as the global-route stage will route the design. On run
+# clean-6bc2a4d the placement estimate put each gate within -38.9 to +26.0 ps of its routed clk_core
+# arrival (standard deviation 10.9 ps), which the 18 ps window cannot hold, and the global routes within
+# -30.8 to -0.4 ps (standard deviation 2.8 ps) (run record *Clock balance on global routes*).
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+global_route -allow_congestion
+estimate_parasitics -global_routing
 
 # Arrivals are read for the functional clock edges alone, so each controller's scan side is held off
 # and its PLL side held open here, or the enable registers' paths would count as late clock arrivals.
@@ -74,6 +83,7 @@ for {set round 1} {$round <= $::env(BALANCE_ROUNDS)} {incr round} {
         dict lappend by_clock $clock [list $inst [gate_latest $inst]]
     }
     set padded 0
+    global_route -start_incremental
     dict for {clock entries} $by_clock {
         set latest [tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 1}]]
         foreach entry $entries {
@@ -91,11 +101,12 @@ for {set round 1} {$round <= $::env(BALANCE_ROUNDS)} {incr round} {
             incr padded
         }
     }
+    global_route -end_incremental -allow_congestion
     puts "balance round $round: $padded gates padded"
     if {$padded == 0} {
         break
     }
-    estimate_parasitics -placement
+    estimate_parasitics -global_routing
 }
 puts "balance: $added delay cells ahead of [llength $gates] gates"
 

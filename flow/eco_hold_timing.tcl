@@ -35,6 +35,33 @@ proc endpoint {name} {
     return [expr {[llength $pin] == 1 ? $pin : [get_ports $name]}]
 }
 
+# An output port's hold is mended ahead of the buffer that drives it, so that this buffer stays the port's
+# own. The input pin of that buffer, or nothing when the port has no single-input driver.
+proc port_buffer_input {name} {
+    set port [get_ports -quiet $name]
+    if {[llength $port] != 1 || [get_property $port direction] ne "output"} {
+        return ""
+    }
+    set drivers [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == output"]
+    if {[llength $drivers] != 1} {
+        return ""
+    }
+    set inputs [get_pins -of_objects [get_cells -of_objects $drivers] -filter "direction == input"]
+    return [expr {[llength $inputs] == 1 ? $inputs : ""}]
+}
+
+# the endpoint that a delay cell ahead of this pin serves: the pin itself, or the port that its cell drives
+proc served_endpoint {pin} {
+    set outputs [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]
+    if {[llength $outputs] == 1} {
+        set ports [get_ports -quiet -of_objects [get_nets -of_objects $outputs]]
+        if {[llength $ports] == 1 && [port_buffer_input [get_full_name $ports]] eq $pin} {
+            return $ports
+        }
+    }
+    return $pin
+}
+
 proc figure {slack} {
     return [expr {$slack > 1e29 ? "none" : [format %.2f $slack]}]
 }
@@ -62,12 +89,18 @@ puts $handle [list worst {*}$worst_figures]
 if {$state eq "before"} {
     foreach name $names {
         set pin [get_pins -quiet $name]
+        set measured $pin
         if {[llength $pin] != 1} {
-            puts $handle [list pin $name {*}[pin_slacks [endpoint $name]] none]
-            puts "eco hold: $name is a port"
-            continue
+            set measured [endpoint $name]
+            set pin [port_buffer_input $name]
+            if {$pin eq ""} {
+                puts $handle [list pin $name {*}[pin_slacks $measured] none]
+                puts "eco hold: $name is a port without a single-input driver"
+                continue
+            }
+            puts "eco hold: $name is a port; its cell goes ahead of [get_full_name $pin]"
         }
-        set before [pin_slacks $pin]
+        set before [pin_slacks $measured]
         if {[[[sta::sta_to_db_pin $pin] getNet] isDoNotTouch]} {
             puts $handle [list pin $name {*}$before none]
             puts "eco hold: $name is on a dont-touch net"
@@ -81,7 +114,7 @@ if {$state eq "before"} {
             } else {
                 replace_cell [$inst getName] $master
             }
-            set after [pin_slacks $pin]
+            set after [pin_slacks $measured]
             lassign $after hold_ss hold_ff setup_ss
             puts [format "eco hold: %s with %s: hold %s / %s ps at SS / FF, setup %s ps at SS" \
                       $name $master [figure $hold_ss] [figure $hold_ff] [figure $setup_ss]]
@@ -93,7 +126,7 @@ if {$state eq "before"} {
                 break
             }
         }
-        puts $handle [list pin $name {*}$before $chosen {*}$after]
+        puts $handle [list pin [get_full_name $pin] {*}$before $chosen {*}$after]
     }
     close $handle
     exit
@@ -109,7 +142,7 @@ set failed [llength $names]
 set cells [open [file join $::env(BUILD_DIR) eco_hold_cells.txt]]
 while {[gets $cells line] >= 0} {
     lassign $line cell master name
-    lassign [pin_slacks [get_pins $name]] hold_ss hold_ff setup_ss
+    lassign [pin_slacks [served_endpoint [get_pins $name]]] hold_ss hold_ff setup_ss
     puts $handle [list repaired $name $hold_ss $hold_ff $setup_ss $cell $master]
     puts [format "eco hold: %s behind %s (%s): hold %s / %s ps at SS / FF, setup %s ps at SS" \
               $name $cell $master [figure $hold_ss] [figure $hold_ff] [figure $setup_ss]]
