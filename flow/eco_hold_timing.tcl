@@ -42,7 +42,8 @@ proc port_buffer_input {name} {
     if {[llength $port] != 1 || [get_property $port direction] ne "output"} {
         return ""
     }
-    set drivers [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == output"]
+    set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+    set drivers [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == output"]
     if {[llength $drivers] != 1} {
         return ""
     }
