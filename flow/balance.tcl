@@ -83,7 +83,6 @@ for {set round 1} {$round <= $::env(BALANCE_ROUNDS)} {incr round} {
         dict lappend by_clock $clock [list $inst [gate_latest $inst]]
     }
     set padded 0
-    global_route -start_incremental
     dict for {clock entries} $by_clock {
         set latest [tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 1}]]
         foreach entry $entries {
@@ -101,11 +100,13 @@ for {set round 1} {$round <= $::env(BALANCE_ROUNDS)} {incr round} {
             incr padded
         }
     }
-    global_route -end_incremental -allow_congestion
     puts "balance round $round: $padded gates padded"
     if {$padded == 0} {
         break
     }
+    # The design is routed again in full: an insertion during incremental routing legalizes the new cell,
+    # which stopped this session with a floating-point exception (SIGFPE in the detailed placer).
+    global_route -allow_congestion
     estimate_parasitics -global_routing
 }
 puts "balance: $added delay cells ahead of [llength $gates] gates"
