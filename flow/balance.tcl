@@ -82,6 +82,10 @@ for {set round 1} {$round <= $::env(BALANCE_ROUNDS)} {incr round} {
         set clock [lsearch -inline -regexp $clocks {^(clk_core|clk_net|hclk)$}]
         dict lappend by_clock $clock [list $inst [gate_latest $inst]]
     }
+    # The timer leaves the global routes before the insertions: with their parasitics loaded, an insertion
+    # went through the detailed placer's legalization and stopped the session (SIGFPE). The new cells are
+    # legalized together at the end, as before.
+    estimate_parasitics -placement
     set padded 0
     dict for {clock entries} $by_clock {
         set latest [tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 1}]]
@@ -104,8 +108,6 @@ for {set round 1} {$round <= $::env(BALANCE_ROUNDS)} {incr round} {
     if {$padded == 0} {
         break
     }
-    # The design is routed again in full: an insertion during incremental routing legalizes the new cell,
-    # which stopped this session with a floating-point exception (SIGFPE in the detailed placer).
     global_route -allow_congestion
     estimate_parasitics -global_routing
 }
