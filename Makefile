@@ -136,7 +136,7 @@ $(B)/detail.odb: $(B)/detail.sum
 	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/detail.log flow/detail.tcl
 
 # clock trees and their balance, then hold in func at both corners and in shift
-INPUTS_cts = flow/cts.tcl flow/balance.tcl flow/cts_repair.tcl flow/shift_hold.tcl flow/load.tcl constraints/func.sdc constraints/shift.sdc $(B)/detail.odb
+INPUTS_cts = flow/cts.tcl flow/balance.tcl flow/balance_gates.tcl flow/cts_repair.tcl flow/shift_hold.tcl flow/load.tcl constraints/func.sdc constraints/shift.sdc $(B)/detail.odb
 SETTINGS_cts = $(CLOCK_RC_LAYER) $(MACRO_CLOCK_PIN) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_OPTIONS) \
   $(BALANCE_WINDOW) $(BALANCE_BUFFER) $(BALANCE_STEP) $(BALANCE_ROUNDS) \
   $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTING_ADJUSTMENT) $(HOLD_MARGIN) $(HOLD_CELLS) $(SCAN_IN_HOLD_MARGIN) $(SETUP_MARGIN) $(MAX_SLEW)

@@ -15,77 +15,29 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 global_route -allow_congestion
 estimate_parasitics -global_routing
 
-# Arrivals are read for the functional clock edges alone, so each controller's scan side is held off
-# and its PLL side held open here, or the enable registers' paths would count as late clock arrivals.
-foreach prefix $::env(CLOCK_ROOTS) {
-    foreach {pin value} {u_gate_scan/A 0 u_gate_pll/A 1 u_gate1/A 0 u_gate0/A 1} {
-        set found [get_pins -quiet $prefix.$pin]
-        if {[llength $found]} {
-            set_case_analysis $value $found
-        }
-    }
-}
+source flow/balance_gates.tcl
+hold_functional_edges
 
 # The builder balances the gates' clock pins, not the flops behind them, and a gate's delay follows its
 # load, so flops behind lightly loaded gates and next to the macros see their clock up to 80 ps before
 # the rest. Every gate whose flops are early by more than the window gets delay cells ahead of it.
-set free_master [lindex $::env(FREE_GATE) 0]
-set free_clock [lindex $::env(FREE_GATE) 1]
 set window $::env(BALANCE_WINDOW)
 set master [lindex $::env(BALANCE_BUFFER) 0]
 set step $::env(BALANCE_STEP)
-
-proc gate_input {inst} {
-    if {[string match "ICG*" [get_property $inst ref_name]]} {
-        return [get_pins -of_objects $inst -filter "name == CLK"]
-    }
-    return [get_pins -of_objects $inst -filter "name == $::free_clock"]
-}
-
-# the latest arrival at a gate's flops and macro pins
-proc gate_latest {inst} {
-    set output [get_pins -of_objects $inst -filter "direction == output"]
-    set latest -1e9
-    foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
-        set arrival [get_property $load arrival_max_rise]
-        if {$arrival > $latest} {
-            set latest $arrival
-        }
-    }
-    return $latest
-}
-
-# The always-enabled gates are the AND cells that flow/clock_gates.py named; the repairs can size a logic
-# gate to the same master, and such a gate has no clock at its input.
-set gates {}
-set free_gates 0
-foreach inst [get_cells -filter "ref_name =~ ICG* || ref_name == $free_master"] {
-    set name [get_full_name $inst]
-    if {[string match "u_clock_*" $name]} {
-        continue
-    }
-    if {![string match "ICG*" [get_property $inst ref_name]]} {
-        if {![regexp {_free(\d+|_corner)$|_clock_gate$} $name]} {
-            continue
-        }
-        incr free_gates
-    }
-    lappend gates $inst
-}
-puts "balance: [llength $gates] gates, $free_gates of them always enabled"
+set gates [balance_gates]
 
 set added 0
 for {set round 1} {$round <= $::env(BALANCE_ROUNDS)} {incr round} {
     set by_clock [dict create]
     foreach inst $gates {
-        set clocks [get_full_name [get_property [gate_input $inst] clocks]]
-        set clock [lsearch -inline -regexp $clocks {^(clk_core|clk_net|hclk)$}]
-        dict lappend by_clock $clock [list $inst [gate_latest $inst]]
+        dict lappend by_clock [gate_clock $inst] [list $inst [gate_latest $inst]]
     }
     # The timer leaves the global routes before the insertions: with their parasitics loaded, an insertion
     # went through the detailed placer's legalization and stopped the session (SIGFPE). The new cells are
-    # legalized together at the end, as before.
+    # legalized together at the end, as before. The router routes only the split nets; a second full
+    # route in this session left pins without routes (EST-0026 on over 1,000 pins).
     estimate_parasitics -placement
+    global_route -start_incremental
     set padded 0
     dict for {clock entries} $by_clock {
         set latest [tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 1}]]
@@ -104,11 +56,11 @@ for {set round 1} {$round <= $::env(BALANCE_ROUNDS)} {incr round} {
             incr padded
         }
     }
+    global_route -end_incremental -allow_congestion
     puts "balance round $round: $padded gates padded"
     if {$padded == 0} {
         break
     }
-    global_route -allow_congestion
     estimate_parasitics -global_routing
 }
 puts "balance: $added delay cells ahead of [llength $gates] gates"

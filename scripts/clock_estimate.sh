@@ -20,16 +20,8 @@ done
 [ "$status" -eq 0 ] || { echo "clock_estimate: an OpenROAD session failed, see $out/*.log" >&2; exit 1; }
 python3 - "$out" <<'PY'
 import statistics, sys
-def load(path):
-    gates = {}
-    for line in open(path):
-        fields = line.split()
-        if len(fields) != 3:
-            sys.exit(f"clock_estimate: unparsed line in {path}: {line.rstrip()}")
-        gates[fields[0]] = (fields[1], float(fields[2]))
-    if not gates:
-        sys.exit(f"clock_estimate: no gates in {path}")
-    return gates
+sys.path.insert(0, "scripts")
+from compare_arrivals import load
 estimate = load(sys.argv[1] + "/estimate.txt")
 routed = load(sys.argv[1] + "/routed.txt")
 for clock in ("clk_core", "clk_net", "hclk"):

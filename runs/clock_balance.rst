@@ -1,0 +1,134 @@
+Clock balance on global routes
+==============================
+
+Run ``clean-6bc2a4d`` (``make signoff THREADS=8`` on a clean clone of
+a7ea2c3, brought to 6bc2a4d before the tree stage) stopped in the swap
+stage, and before it stopped its routed clock trees missed the
+specification's targets. This record gives the cause and the change.
+
+The run
+-------
+
+- The tree stage first stopped on a7ea2c3 (STA-2204 in
+  ``flow/balance.tcl``): the repairs had sized three logic gates to
+  AND2x6_ASAP7_75t_SL, the master of the always-enabled clock gates, and
+  the balance step took every cell of that master for a clock gate.
+  Commit 6bc2a4d takes those gates by the names that
+  ``flow/clock_gates.py`` gives them (1,446 gates, 170 of them always
+  enabled, as ``reports/clock_gates.rpt`` counts).
+- The balance step padded 1,396 gates in its first round and added
+  3,081 delay cells, against 1,311 on ``clean-c811015``.
+- Global route: no overflow; setup -12.33 ps before its repair and
+  +50.41 ps after it (all clocks, the repair's own figure); hold +15.00 ps;
+  3,330 hold buffers (2,964 from the tree stage's func repair, 53 from the
+  shift repair, 313 from the global-route repair, by
+  ``scripts/hold_classes.py --repair``), none of them between the
+  ``net_tx_data`` registers and their ports.
+- Detailed route: 0 violations after five optimization passes, 56 min at
+  8 threads, peak 33.2 GB.
+- Swap stage, on its extraction: setup +24.88 ps and hold +3.93 ps before
+  any swap (func); the clock swaps moved 686 cells to LVT; setup +34.20 ps
+  after the setup swaps (18 cells to SLVT) and +30.50 ps after the
+  threshold recovery.
+- The swap stage's clock figures (``eco_clock.log``, latest and earliest
+  sink arrival at SS without derates): clk_core 288.61 to 385.24 ps
+  (spread 96.63 ps), clk_net 258.56 to 334.52 ps (75.97 ps), hclk 110.46
+  to 139.27 ps (28.81 ps). After the clock swaps: clk_core spread 91.02 ps,
+  clk_net 73.66 ps, with the latest arrivals unchanged. The
+  specification allows 350 ps of insertion and 80 ps of spread, so
+  clk_core missed both.
+- The hold repair after the swaps then stopped the stage: in shift,
+  ``scan_out[15]`` read +2.37 ps at FF, under the 5 ps margin, and the
+  repair took no port (see *Port endpoints* below).
+
+Cause
+-----
+
+The balance step pads every gate whose loads see the clock more than
+18 ps (``BALANCE_WINDOW``) before the latest gate of its domain, and it
+read those arrivals on the placement estimate. We timed every balanced
+gate's latest load arrival at SS, without derates, on three kinds of
+parasitics of the same trees: the placement estimate on ``cts.odb``, the
+global routes on ``grt.odb``, and the extraction of ``route.odb`` with the
+kit's rules (``scripts/gate_arrivals.tcl``, compared by
+``scripts/compare_arrivals.py``). Routed less estimated arrival, per gate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run, clock
+     - placement estimate: mean, sd, range (ps)
+     - global routes: mean, sd, range (ps)
+   * - ``clean-6bc2a4d``, clk_core (1,123 gates)
+     - -13.2, 10.9, -38.9 to +26.0
+     - -23.0, 2.8, -30.8 to -0.4
+   * - ``clean-6bc2a4d``, clk_net (303)
+     - -25.8, 7.0, -55.4 to +2.4
+     - -21.9, 1.9, -35.7 to -17.3
+   * - ``clean-6bc2a4d``, hclk (20)
+     - -13.1, 1.4, -15.6 to -10.3
+     - -13.6, 0.8, -15.2 to -12.3
+   * - ``clean-c811015``, clk_core (1,116)
+     - -28.0, 8.9, -47.2 to -3.7
+     - -19.1, 2.9, -34.3 to -7.3
+   * - ``clean-c811015``, clk_net (312)
+     - -30.4, 3.0, -51.9 to -23.0
+     - -19.4, 1.6, -31.1 to -16.5
+
+On the placement estimate the balanced clk_core gates lay within 26.7 ps
+of each other on ``clean-6bc2a4d``, and routed they spread over 70.3 ps
+(per-gate latest arrivals; the specification's spread counts every
+sink). The latest routed gate, ``_121642__group13`` at 404.5 ps with the
+SDC's derates, had three balance cells ahead of it, so the estimate had
+put it among the earliest gates, and its leaf's input wire alone took
+62.7 ps routed.
+The estimate's error has a standard deviation of 9 to 11 ps on clk_core,
+which the 18 ps window cannot hold, and its mean moved by 15 ps between
+the two runs (-28.0 on ``clean-c811015``, -13.2 here), which is part of
+why the same balance gave 336.7 ps of insertion there and 385.2 ps here. The
+global routes follow the routed arrivals within 2.8 ps (sd) on both runs,
+with a steady offset of about -20 ps.
+
+The *Closure run* record found the same on ``clean-effd88d`` with
+``scripts/clock_estimate.sh``: single branches routed up to 29 ps later
+than the placement estimate, and it left the fix, in the clock wire
+estimate or in a margin at the balance step, for a run from the tree
+stage.
+
+The clustering settings of the tree builder were tried on the same
+placement before this was found, judged by the tree's latest gate before
+balance on the placement estimate: sink clustering sizes 8, 10 and 12
+gave 385.3, 358.3 and 394.7 ps (392.5 with the automatic clustering), a
+maximum diameter of 30 um 362.0 ps, and ``-balance_levels`` changed
+nothing. These move without a trend, no setting was kept, and none of
+them touches the estimate's error.
+
+Change
+------
+
+``flow/balance.tcl`` routes the design globally with the global-route
+stage's layers and adjustments, and reads the gates' arrivals on the
+global routes (``estimate_parasitics -global_routing``). After each round
+of delay cells it routes again in full. The insertions themselves run on
+the placement estimate: with the global routes' parasitics loaded,
+``insert_buffer`` went through the detailed placer's legalization and
+stopped the session (SIGFPE in ``dpl::Opendp::pointOffMacro``); a one-cell
+test on ``clean-6bc2a4d``'s tree passed with either the placement estimate
+or a detailed placement ahead of it, and the estimate keeps the cells'
+legalization at the end as before. The gate list and the arrival
+procedures are in ``flow/balance_gates.tcl``, which the two scripts above
+share.
+
+Port endpoints
+--------------
+
+The swap stage's hold repair puts a delay cell ahead of the pin of each
+endpoint under the margin, and an output port has no pin of a cell, so it
+stopped. It now puts the cell ahead of the input of the port's own
+buffer, which stays at the port, and measures the port. On
+``clean-6bc2a4d``'s routed database with its extraction, the shift trial
+chose an HB1xp67 ahead of ``output12582/A`` for ``scan_out[15]`` (hold at
+FF from 3.68 to 13.45 ps on that estimate), and the check after the cells
+failed, as it should, on the database without them (2 misses, exit 1).
+That database is ``route.odb``, before the swaps; the stage's own
+``eco.odb`` had been deleted by make when the stage failed.
