@@ -108,14 +108,21 @@ Change
 
 ``flow/balance.tcl`` routes the design globally with the global-route
 stage's layers and adjustments, and reads the gates' arrivals on the
-global routes (``estimate_parasitics -global_routing``). After each round
-of delay cells it routes again in full. The insertions themselves run on
-the placement estimate: with the global routes' parasitics loaded,
-``insert_buffer`` went through the detailed placer's legalization and
-stopped the session (SIGFPE in ``dpl::Opendp::pointOffMacro``); a one-cell
-test on ``clean-6bc2a4d``'s tree passed with either the placement estimate
-or a detailed placement ahead of it, and the estimate keeps the cells'
-legalization at the end as before. The gate list and the arrival
+global routes (``estimate_parasitics -global_routing``). Each round of
+delay cells is routed incrementally, so that only the split nets get new
+routes. The insertions themselves run on the placement estimate: with
+the global routes' parasitics loaded, ``insert_buffer`` went through the
+detailed placer's legalization and stopped the session (SIGFPE in
+``dpl::Opendp::pointOffMacro``); a one-cell test on ``clean-6bc2a4d``'s
+tree passed with either the placement estimate or a detailed placement
+ahead of it, and the estimate keeps the cells' legalization at the end as
+before.
+
+A first version routed the whole design again after each round. That
+second route in the same session left pins without routes (EST-0026,
+over 1,000 of them, where the first route left six, all on two hclk tree
+nets), and the padding swung from round to round: 1,133, 678, 1,039 and
+658 gates. That trial was stopped in its fifth round. The gate list and the arrival
 procedures are in ``flow/balance_gates.tcl``, which the two scripts above
 share.
 
