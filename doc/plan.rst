@@ -1341,6 +1341,15 @@ step puts 666 delay cells in place of 212 and raises the earliest clk_core
 gate from 295.3 to 308.4 ps in the placement estimate, with the latest
 unchanged at 338.9 ps (run record *Trial trial-balance-25*).
 
+The step reads the gates' arrivals on a global route of the whole design
+with the global-route stage's layers, and each round's cells are routed
+incrementally. It read them on the placement estimate before, which put
+single clk_core gates of run ``clean-6bc2a4d`` up to 38.9 ps early or
+26.0 ps late against their routed arrivals (standard deviation 10.9 ps,
+9.0 on ``clean-c811015``); the global routes followed the routed arrivals
+within a standard deviation of 2.8 ps, with a steady offset of about
+-20 ps (run record *Clock balance on global routes*).
+
 The first plan had a trunk for each fast domain on M6 and M7, from the
 corner to taps at the load centroids, because clk_core's loads reach
 about 320 um from the corner (the tx storage in the north of the FIFO
