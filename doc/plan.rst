@@ -1581,7 +1581,8 @@ extraction read -2.0 ps at FF on two SRAM write-data pins of
 ``gen_bank[2]`` half 0, with all 11 endpoints under 10 ps at SRAM input
 pins. Every endpoint under 5 ps at SS or FF in func, shift or capture
 (``ECO_HOLD_MARGIN``) therefore gets a delay cell right ahead of its
-pin. In each mode the stage tries HB1xp67 to HB4xp67 in turn and keeps
+pin, or, for an output port, ahead of the input of the port's own
+buffer, which stays at the port. In each mode the stage tries HB1xp67 to HB4xp67 in turn and keeps
 the first that lifts the endpoint to 10 ps at both corners
 (``ECO_HOLD_TARGET``) while its setup keeps 25 ps at SS, and each pin
 gets the largest cell that any mode chose. That trial times the

@@ -186,3 +186,13 @@ What was not run
 - The drc group checked 92 of 459 windows, as it does.
 - The stage was not run on a database that needs no cell from the start,
   so the no-op was seen only in the scratch run above.
+
+Output ports
+------------
+
+On ``clean-6bc2a4d`` the repair stopped on ``scan_out[15]`` (+2.37 ps at
+FF in shift), since an output port has no cell pin to put a cell ahead
+of. It now puts the cell ahead of the input of the port's own buffer and
+measures the port; the trial and the failing check on that run's routed
+database are in the run record *Clock balance on global routes*, section
+*Port endpoints*.

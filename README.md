@@ -33,11 +33,18 @@ scan_en timed in shift with a planned tree (runs/scan_enable.rst),
 Liberty views for the shift and capture modes (runs/test_mode_views.rst),
 the hclk domain checked on scan_clk in the bench, which catches survivor
 18 (runs/hclk_capture.rst), the read crossbar's select copies and a
-256 ps slew bar in every SDC and in sign-off, and a power goal of
-79.0 mW. The first sign-off run with the shift constraints'
+256 ps slew bar in every SDC and in sign-off (runs/read_select.rst), a
+power goal of 79.0 mW, and a hold repair after routing
+(runs/eco_hold.rst). The first sign-off run with the shift constraints'
 scan_en (`trial-scan-enable-signoff`) did not pass; its failures are in
-runs/scan_enable.rst. The figures in the table below are still those of
-release 1.1's run.
+runs/scan_enable.rst. The first clean run of the release's design,
+`clean-6bc2a4d`, stopped in the swap stage: its routed clk_core tree
+reached 385.2 ps of insertion and 96.6 ps of spread at SS, against the
+specification's 350 and 80 ps, because the balance step read the gates'
+arrivals on the placement estimate, and the hold repair took no output
+port. Both are changed on main (runs/clock_balance.rst). No run of the
+changed flow has reached sign-off yet, so the figures in the table below
+are still those of release 1.1's run.
 
 `.ci/run` passed 12 of 12 in 746 s on a clean clone of 518e925 and in
 706 s on 10622b0, each with an empty HOME (`ci-518e925`, `ci-10622b0`,
@@ -123,7 +130,7 @@ where it lies.
 | `make ci` | the test command: bench sign-off (lock, design, bench, coverage, mutants), reference model tests, 8-lane bench, controller netlist simulation, turnaround script, the reset_status runs with ideal and late synchronizers and one reset_sweep draw, flow to the stitched placement legalized as it stands (`make legal`), checks in every mode, four-state reset simulation, early sign-off, floorplan and scan check on that database; the three groups run side by side; closes with `N passed, N failed` |
 | `make detail` | synthesis, floorplan, macros, pins, scan flops, power grid, global placement, clock gates, scan chains, repair and detailed placement into `build/a2a_seq/` |
 | `make final`, `make gds` | clock trees, hold repair, global and detailed routing, the repair on the routed database, fill, the final database, DEF and netlists, and the GDS |
-| `make eco` | repair on the routed database, in the chain to the final database: extraction with the kit's rules, then clock gates on branches more than 74 ps ahead of their domain's latest sink moved from SLVT to LVT (`flow/eco_clock.tcl`), LVT cells on setup paths under 25 ps swapped to their SLVT twins, which keep every pin and wire, SLVT cells with at least 30 ps of slack moved back to LVT, and a delay cell ahead of every hold endpoint under 5 ps at SS or FF in any mode, routed incrementally (`flow/eco_hold.tcl`; the plan, *Repair margins*) |
+| `make eco` | repair on the routed database, in the chain to the final database: extraction with the kit's rules, then clock gates on branches more than 74 ps ahead of their domain's latest sink moved from SLVT to LVT (`flow/eco_clock.tcl`), LVT cells on setup paths under 25 ps swapped to their SLVT twins, which keep every pin and wire, SLVT cells with at least 30 ps of slack moved back to LVT, and a delay cell ahead of every hold endpoint under 5 ps at SS or FF in any mode (for an output port, ahead of its port buffer), routed incrementally (`flow/eco_hold.tcl`; the plan, *Repair margins*) |
 | `make spef`, `make views` | SPEF per corner, and the hand-off views (LEF, late and early Liberty per mode at SS and FF, netlists, SDC per mode, GDS, SPEF, scan chain list) in `build/a2a_seq/views/` (doc/integration.rst) |
 | `make check-views` | each Liberty view against flat timing of the routed block in its mode and at its corner, within 6 ps; also a step of `flow/signoff.sh` |
 | `make signoff` | everything to GDS, SPEF, the hand-off views and the routed picture, then `signoff run signoff/a2a_seq.toml --record` and the project's own scripts (`flow/signoff.sh`); outside CI, 3 h 19 min on 8 threads with CI and a trial run beside it (`clean-c811015`) |
