@@ -730,6 +730,26 @@ typical-only SRAM model, so they are estimates.
      - 0 router markers; routing 6 of 6, drc 3 of 3
      - not measured; 3 HB1xp67 added; 27 untouched nets rerouted; clk_core 349.9 ps insertion and 79.3 ps spread at SS
      - *Hold repair after routing*
+   * - ``clean-6bc2a4d``
+     - a7ea2c3 (synthesis to placement), 6bc2a4d from the tree stage, clean clone
+     - ``make signoff THREADS=8``, stopped in the swap stage's hold repair
+     - +50.4 / 0 (global route, all clocks, after its repair); +24.9 on the swap stage's extraction before the swaps, +30.5 after them
+     - see clk_core
+     - +15.0 (global-route estimate); +7.3 at FF in func on the swap stage's extraction; ``scan_out[15]`` +2.37 at FF in shift; 3,330 hold buffers
+     - 0
+     - 0 router violations, 56 min, peak 33.2 GB
+     - 25,564 (global route); 3,081 balance cells; clk_core 385.2 ps insertion, 96.6 ps spread at SS (swap stage)
+     - *Clock balance on global routes*
+   * - ``ci-a054748``
+     - a054748
+     - ``.ci/run`` on a clean clone with an empty HOME, beside ``trial-balance-grt``
+     - not reported by CI
+     - not reported by CI
+     - not reported
+     - not routed
+     - not routed
+     - 12 of 12 steps in 587 s
+     - this table
 
 ``ci-ab64e86`` is ``.ci/run`` on a clean clone with an empty HOME: 7 of 8
 steps passed in about 11 minutes. ``signoff run --early`` on the placed
