@@ -139,3 +139,58 @@ FF from 3.68 to 13.45 ps on that estimate), and the check after the cells
 failed, as it should, on the database without them (2 misses, exit 1).
 That database is ``route.odb``, before the swaps; the stage's own
 ``eco.odb`` had been deleted by make when the stage failed.
+
+Trial trial-balance-grt
+-----------------------
+
+``trial-balance-grt`` is ``make signoff THREADS=8`` on a clone of c799425
+with a copy of ``clean-6bc2a4d``'s build, so it reran from the tree stage
+on the same placement.
+
+- The balance converged: 1,133, 382, 46, 1 and 0 gates padded in its
+  five rounds, 1,562 delay cells in all (3,081 on ``clean-6bc2a4d``).
+  Each global route left six pins without routes, all on two hclk tree
+  nets (``clknet_0_ahb_clk`` and ``clknet_1_0__leaf_ahb_clk``).
+- Per-gate latest arrivals at SS without derates: on a fresh global route
+  of the database in an own session for the first three rows, and with
+  ``scripts/gate_arrivals.tcl`` on the stage's stored routes for the
+  last:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - database
+       - clk_core (ps)
+       - clk_net (ps)
+       - hclk (ps)
+     * - ``cts_tree.odb`` of ``clean-6bc2a4d``, before any balance
+       - 286.0 to 367.3
+       - 269.3 to 321.0
+       - 125.4 to 148.7
+     * - ``cts_balanced.odb``, after the balance
+       - 312.9 to 351.7
+       - 294.8 to 339.5
+       - 141.1 to 162.0
+     * - ``cts.odb``, after the tree stage's hold repairs
+       - 329.3 to 376.3
+       - 297.8 to 340.9
+       - 141.1 to 162.0
+     * - ``grt.odb``, the global-route stage's own routes
+       - 311.2 to 376.3
+       - 297.8 to 340.9
+       - 141.1 to 162.1
+
+- Between the balance and the hold repairs (2,718 buffers in func, 45 in
+  shift) the clk_core routes grew. On the path to the latest gate,
+  ``_121593__group5``, the wires from ``wire13609`` to the root buffer,
+  from ``clkbuf_2_1_0`` to ``clkbuf_5_12_0`` and from there to
+  ``clkbuf_leaf_90`` took 24.4, 17.7 and 28.4 ps, against 16.2, 9.9 and
+  20.0 ps on the balanced database, and the first of those nets' load rose
+  from 21.6 to 25.3 fF. The gates that came out latest (x = 68 to 75 um,
+  y = 52 to 76 um) lie where the write crossbar's hold buffers are placed.
+  The balance therefore holds the spread that it sees, and the hold
+  repairs after it move the trees' routes by up to 25 ps.
+- Global route: no overflow; setup +7.04 ps before its repair and +60.03
+  ps after it; hold +15.00 ps; 2,938 hold buffers (2,718 from the tree
+  stage's func repair, 45 from the shift repair, 175 from the global-route
+  repair), against 3,330 on ``clean-6bc2a4d``.
