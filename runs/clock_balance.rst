@@ -186,10 +186,13 @@ on the same placement.
   from ``clkbuf_2_1_0`` to ``clkbuf_5_12_0`` and from there to
   ``clkbuf_leaf_90`` took 24.4, 17.7 and 28.4 ps, against 16.2, 9.9 and
   20.0 ps on the balanced database, and the first of those nets' load rose
-  from 21.6 to 25.3 fF. The gates that came out latest (x = 68 to 75 um,
-  y = 52 to 76 um) lie where the write crossbar's hold buffers are placed.
-  The balance therefore holds the spread that it sees, and the hold
-  repairs after it move the trees' routes by up to 25 ps.
+  from 21.6 to 25.3 fF, with every cell of the path in the same place on
+  both databases. The gates that came out latest (x = 68 to 75 um, y = 52
+  to 76 um) lie where the write crossbar's hold buffers are placed. The
+  balance therefore holds the spread that it sees, and the routes that
+  the global router finds after the hold repairs differ by up to 25 ps on
+  this path. The cause was not isolated: M6 and M7, the trees' layers,
+  are 23% and 3% used in the global-route stage.
 - Global route: no overflow; setup +7.04 ps before its repair and +60.03
   ps after it; hold +15.00 ps; 2,938 hold buffers (2,718 from the tree
   stage's func repair, 45 from the shift repair, 175 from the global-route
