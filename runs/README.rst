@@ -740,6 +740,16 @@ typical-only SRAM model, so they are estimates.
      - 0 router violations, 56 min, peak 33.2 GB
      - 25,564 (global route); 3,081 balance cells; clk_core 385.2 ps insertion, 96.6 ps spread at SS (swap stage)
      - *Clock balance on global routes*
+   * - ``trial-balance-grt``
+     - c799425, on a copy of ``clean-6bc2a4d``'s build, from the tree stage
+     - ``make signoff THREADS=8``, to the swap stage's clock figures
+     - +60.0 / 0 (global route, all clocks, after its repair)
+     - see clk_core
+     - +15.0 (global-route estimate); 2,938 hold buffers
+     - 0
+     - 0 router violations, 65 min, peak 33.2 GB
+     - 1,562 balance cells; clk_core 350.16 ps insertion (0.16 ps over), 72.56 ps spread at SS; clk_net 315.51 and 67.53 ps (swap stage)
+     - *Clock balance on global routes*
    * - ``ci-a054748``
      - a054748
      - ``.ci/run`` on a clean clone with an empty HOME, beside ``trial-balance-grt``

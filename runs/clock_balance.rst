@@ -197,3 +197,44 @@ on the same placement.
   ps after it; hold +15.00 ps; 2,938 hold buffers (2,718 from the tree
   stage's func repair, 45 from the shift repair, 175 from the global-route
   repair), against 3,330 on ``clean-6bc2a4d``.
+- Detailed route: 0 violations, 65 min at 8 threads with CI and other
+  sessions beside it, peak 33.2 GB.
+- The swap stage's clock figures on its extraction (latest and earliest
+  sink arrival at SS without derates), against ``clean-6bc2a4d``:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - clock
+       - ``clean-6bc2a4d``: earliest to latest, spread (ps)
+       - ``trial-balance-grt``: earliest to latest, spread (ps)
+     * - clk_core
+       - 288.61 to 385.24, 96.63
+       - 277.60 to 350.16, 72.56
+     * - clk_net
+       - 258.56 to 334.52, 75.97
+       - 247.98 to 315.51, 67.53
+     * - hclk
+       - 110.46 to 139.27, 28.81
+       - 110.73 to 146.03, 35.29
+
+  The spread now meets the specification's 80 ps on every clock, and the
+  clock swaps had nothing to do. clk_core's insertion is 350.16 ps
+  against 350 ps, 0.16 ps over. The balance saw its latest gate at
+  351.7 ps on its own global routes, which routing reads about 20 ps
+  lower; the global-route stage's routes put the latest gate at 376.3 ps
+  after the hold repairs, and routing gave 350.16 ps.
+- The trial was still in its swap stage when this record was written,
+  and no sign-off ran on it.
+
+Still open
+----------
+
+clk_core's insertion has no margin, so the release run needs more than
+this change. The balance pads every gate to within 18 ps of the latest
+one, so the insertion is the latest gate's arrival after routing, and the
+routes found after the tree stage's hold repairs set it. Two directions
+follow from the figures above and are not yet tried: read the balance's
+arrivals after the hold repairs (which would need the hold repair to
+follow the balance again, or a second balance pass), or find why the
+same clock nets route longer once the hold buffers are placed.

@@ -42,14 +42,17 @@ runs/scan_enable.rst. The first clean run of the release's design,
 reached 385.2 ps of insertion and 96.6 ps of spread at SS, against the
 specification's 350 and 80 ps, because the balance step read the gates'
 arrivals on the placement estimate, and the hold repair took no output
-port. Both are changed on main (runs/clock_balance.rst). No run of the
+port. Both are changed on main (runs/clock_balance.rst). On the same
+placement the changed balance (`trial-balance-grt`, from the tree stage)
+gave clk_core 350.16 ps of insertion, 0.16 ps over the limit, and
+72.56 ps of spread, with clk_net and hclk within both. No run of the
 changed flow has reached sign-off yet, so the figures in the table below
 are still those of release 1.1's run.
 
-`.ci/run` passed 12 of 12 in 746 s on a clean clone of 518e925 and in
-706 s on 10622b0, each with an empty HOME (`ci-518e925`, `ci-10622b0`,
-runs/README.rst). The commits after 10622b0 change run records, the
-README and one comment.
+`.ci/run` passed 12 of 12 on clean clones with an empty HOME: in 564 s
+on a7ea2c3 and 587 s on a054748 (`ci-a7ea2c3`, `ci-a054748`,
+runs/README.rst). The commits after a054748 change run records, the
+README and the plan.
 
 | target (the specification's) | measured on `clean-c811015` unless named | run, commit |
 |---|---|---|
@@ -147,7 +150,15 @@ only when the checksum of its inputs changes. `build/` is scratch and may be a l
 
 ## Open items
 
-Every open item stands in `tb/pending` with its figure.
+Every open item of the released design stands in `tb/pending` with its
+figure. Release 1.2's own open items are here and in the run records.
+
+- Release 1.2 has no sign-off run. Its first clean run, `clean-6bc2a4d`,
+  stopped in the swap stage, and with the changed clock balance the
+  routed clk_core insertion of `trial-balance-grt` is 350.16 ps against
+  350 ps. The routes that the global router finds after the tree stage's
+  hold repairs put the latest gate up to 25 ps after what the balance saw
+  (runs/clock_balance.rst, *Still open*).
 
 - The controllers' steady pulses on the routed netlist differ by at most
   1.6 ps at SS and 0.6 ps at FF (443.7 ps high and 445.2 ps low for
