@@ -750,6 +750,16 @@ typical-only SRAM model, so they are estimates.
      - 0 router violations, 65 min, peak 33.2 GB
      - 1,562 balance cells; clk_core 350.16 ps insertion (0.16 ps over), 72.56 ps spread at SS; clk_net 315.51 and 67.53 ps (swap stage)
      - *Clock balance on global routes*
+   * - ``ci-d015e10``
+     - d015e10
+     - ``.ci/run`` on a clean clone with an empty HOME, beside the swap stage of ``trial-balance-grt``
+     - not reported by CI
+     - not reported by CI
+     - not reported
+     - not routed
+     - not routed
+     - 12 of 12 steps in 701 s
+     - this table
    * - ``ci-a054748``
      - a054748
      - ``.ci/run`` on a clean clone with an empty HOME, beside ``trial-balance-grt``
