@@ -41,8 +41,8 @@ runs/scan_enable.rst. The first clean run of the release's design,
 `clean-6bc2a4d`, stopped in the swap stage: its routed clk_core tree
 reached 385.2 ps of insertion and 96.6 ps of spread at SS, against the
 specification's 350 and 80 ps, because the balance step read the gates'
-arrivals on the placement estimate, and the hold repair took no output
-port. Both are changed on main (runs/clock_balance.rst). On the same
+arrivals on the placement estimate, and it stopped because the hold
+repair took no output port. Both are changed on main (runs/clock_balance.rst). On the same
 placement the changed balance (`trial-balance-grt`, from the tree stage)
 gave clk_core 350.16 ps of insertion, 0.16 ps over the limit, and
 72.56 ps of spread, with clk_net and hclk within both. No run of the
