@@ -224,6 +224,8 @@ on the same placement.
   351.7 ps on its own global routes, which routing reads about 20 ps
   lower; the global-route stage's routes put the latest gate at 376.3 ps
   after the hold repairs, and routing gave 350.16 ps.
+- On the swap stage's extraction before any swap, func: setup +43.34 ps
+  and hold +10.17 ps, against +24.88 and +3.93 ps on ``clean-6bc2a4d``.
 - The trial was still in its swap stage when this record was written,
   and no sign-off ran on it.
 
