@@ -9,9 +9,7 @@ read_sdc constraints/func.sdc
 # clean-6bc2a4d the placement estimate put each gate within -38.9 to +26.0 ps of its routed clk_core
 # arrival (standard deviation 10.9 ps), which the 18 ps window cannot hold, and the global routes within
 # -30.8 to -0.4 ps (standard deviation 2.8 ps) (run record *Clock balance on global routes*).
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_routing_layers -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+set_global_routing_layers
 global_route -allow_congestion
 estimate_parasitics -global_routing
 

@@ -41,9 +41,7 @@ if {![dict size $chosen]} {
 }
 
 keep_clock_controllers
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_routing_layers -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+set_global_routing_layers
 set started [clock seconds]
 global_route -start_incremental
 

@@ -6,10 +6,7 @@ set_max_transition $::env(MAX_SLEW) [current_design]
 keep_clock_controllers
 set_dont_use $::env(DONT_USE)
 
-# Signals on M2 to M7, the clock trees' own nets on M6 and M7; M8 and M9 carry only power.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_routing_layers -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+set_global_routing_layers
 
 global_route \
     -congestion_report_file [file join $::env(REPORTS) congestion.rpt] \

@@ -23,6 +23,14 @@ proc load_stage {name} {
     set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
 }
 
+# Signals on M2 to M7, the clock trees' own nets on M6 and M7, and the global router's capacity adjustment;
+# M8 and M9 carry only power. Every session that routes globally sets the same.
+proc set_global_routing_layers {} {
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    set_routing_layers -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+    set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+}
+
 # The clock controllers and the hclk mux are built from kit cells for their pulse behaviour, and the nets
 # inside them carry the clocks, so no repair may buffer, resize or clone them. Their outputs are the roots
 # of the trees.
