@@ -760,6 +760,16 @@ typical-only SRAM model, so they are estimates.
      - not routed
      - 12 of 12 steps in 701 s
      - this table
+   * - ``ci-76a3647``
+     - 76a3647
+     - ``.ci/run`` on a clean clone with an empty HOME
+     - not reported by CI
+     - not reported by CI
+     - not reported
+     - not routed
+     - not routed
+     - 12 of 12 steps in 691 s
+     - this table
    * - ``ci-a054748``
      - a054748
      - ``.ci/run`` on a clean clone with an empty HOME, beside ``trial-balance-grt``

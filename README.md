@@ -50,9 +50,10 @@ changed flow has reached sign-off yet, so the figures in the table below
 are still those of release 1.1's run.
 
 `.ci/run` passed 12 of 12 on clean clones with an empty HOME: in 564 s
-on a7ea2c3, 587 s on a054748 and 701 s on d015e10 (`ci-a7ea2c3`,
-`ci-a054748`, `ci-d015e10`, runs/README.rst). The commits after d015e10
-change run records and the README.
+on a7ea2c3, 587 s on a054748, 701 s on d015e10 and 691 s on 76a3647
+(`ci-a7ea2c3`, `ci-a054748`, `ci-d015e10`, `ci-76a3647`,
+runs/README.rst). The commits after 76a3647 change run records and the
+README.
 
 | target (the specification's) | measured on `clean-c811015` unless named | run, commit |
 |---|---|---|
