@@ -148,8 +148,8 @@ $(B)/cts.odb: $(B)/cts.sum
 	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/shift_hold.log flow/shift_hold.tcl
 
 # global route, with repair on the routed estimates
-INPUTS_grt = flow/grt.tcl flow/load.tcl constraints/func.sdc $(B)/cts.odb
-SETTINGS_grt = $(SLEW_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTING_ADJUSTMENT) $(HOLD_MARGIN) $(HOLD_CELLS) $(MAX_SLEW)
+INPUTS_grt = flow/grt.tcl flow/load.tcl flow/balance_gates.tcl flow/balance_late.tcl constraints/func.sdc $(B)/cts.odb
+SETTINGS_grt = $(SLEW_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTING_ADJUSTMENT) $(HOLD_MARGIN) $(HOLD_CELLS) $(MAX_SLEW) $(CLOCK_ROOTS) $(FREE_GATE)
 $(B)/grt.sum: $(B)/cts.odb
 $(B)/grt.odb: $(B)/grt.sum
 	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/grt.log flow/grt.tcl
