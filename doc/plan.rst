@@ -1350,6 +1350,16 @@ single clk_core gates of run ``clean-6bc2a4d`` up to 38.9 ps early or
 within a standard deviation of 2.8 ps, with a steady offset of about
 -20 ps (run record *Clock balance on global routes*).
 
+The tree stage's hold repairs come after the balance, and on the global
+routes that follow them some padded branches arrive later than every gate
+without a delay cell. On run ``trial-balance-grt`` the latest clk_core gate,
+one BUFx2 behind, came 21 ps after the latest unpadded gate, and it set
+the routed insertion of 350.16 ps at SS. So the global-route stage takes
+out the delay cell nearest each such gate before its own repairs (87 cells
+on that trial's tree, the latest clk_core gate on the stage's routes from
+395.10 to 377.32 ps with derates; run record *Clock balance on global
+routes*, *Late delay cells*).
+
 The first plan had a trunk for each fast domain on M6 and M7, from the
 corner to taps at the load centroids, because clk_core's loads reach
 about 320 um from the corner (the tx storage in the north of the FIFO

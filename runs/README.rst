@@ -750,6 +750,16 @@ typical-only SRAM model, so they are estimates.
      - 0 router violations, 65 min, peak 33.2 GB
      - 1,562 balance cells; clk_core 350.16 ps insertion (0.16 ps over), 72.56 ps spread at SS; clk_net 315.51 and 67.53 ps (swap stage)
      - *Clock balance on global routes*
+   * - ``trial-unpad``
+     - 2560e98's global-route stage, on a copy of ``trial-balance-grt``'s tree database
+     - global-route stage alone (``flow/grt.tcl``, 6 threads)
+     - +60.03 / 0 (global route, all clocks, after its repair)
+     - see clk_core
+     - +15.00 (global-route estimate); 187 hold buffers from this stage; shift +12.81 on a fresh global route
+     - 0
+     - not routed
+     - 87 delay cells taken out; latest clk_core gate 395.10 to 377.32 ps on the stage's routes, with derates
+     - *Clock balance on global routes*, *Late delay cells*
    * - ``ci-d015e10``
      - d015e10
      - ``.ci/run`` on a clean clone with an empty HOME, beside the swap stage of ``trial-balance-grt``

@@ -229,14 +229,77 @@ on the same placement.
 - The trial was still in its swap stage when this record was written,
   and no sign-off ran on it.
 
+Late delay cells
+----------------
+
+The latest clk_core gates on ``trial-balance-grt``'s routes were padded
+gates. On the global routes stored in that trial's global-route database,
+read without derates by ``scripts/gate_arrivals.tcl``
+(``PARASITICS=global_routing``), with the delay cells counted on its tree
+database:
+
+- clk_core: 1,123 gates, 924 of them padded. The latest gate arrival was
+  376.28 ps (``_121593__group5``, one BUFx2 ahead of it), and the latest
+  gate without a delay cell was at 355.15 ps; 75 padded gates lay after it.
+  The twelve latest gates each had one delay cell.
+- clk_net: latest 340.86 ps, latest without a delay cell 324.13 ps, 9
+  padded gates after it.
+- hclk: latest 162.05 ps, latest without a delay cell 153.35 ps, 3 padded
+  gates after it.
+
+The path to ``_121593__group5``, read on the global routes right after the
+balance and again after the tree stage's hold repairs, has the same cells
+in the same places. Three of its tree nets, the trunk ahead of
+``clkbuf_0_core_clk`` and two branches below ``clkbuf_2_1_0_core_clk``,
+each took about 8 ps more of wire delay. On fresh global routes of the
+two databases (the stage's layers, ``-allow_congestion``), the summed long
+sides of their route guides grew from 118 to 149 units for the trunk, all
+on M6 and M7, and from 108 to 135 units for the first branch, with 24 of
+them on M4 and M5 after the repairs against 15 before. The pins are the
+same. So the router took longer paths for these nets once
+the repairs' cells were placed, on layers that are 12% and 1% used. A
+likely cause is that the router's two-dimensional stage counts the lower
+layers' congestion, but that was not confirmed. The balance had padded
+these gates while they were early, and the longer routes then made them
+the latest.
+
+The change (commit 2560e98): the global-route stage reads the gate arrivals on its
+own first global route, before its repairs. Each padded gate whose latest
+arrival lies after the latest gate without a delay cell loses the delay
+cell nearest it (``flow/balance_late.tcl``, called from
+``flow/grt.tcl``). No gate can be made earlier than the latest gate
+without a delay cell, so that gate sets the least insertion the
+balance can give. Then the stage's setup and hold repairs run on the
+changed tree.
+
+Trial on the same tree database (``trial-unpad``: ``flow/grt.tcl`` at
+2560e98's content in a copy of ``trial-balance-grt``'s build, 6 threads;
+arrivals with the func derates, as the stage reads them):
+
+=========  ==========================  ==============================
+clock      latest gate before (ps)     latest gate after (ps)
+=========  ==========================  ==============================
+clk_core   395.10 (372.91 unpadded)    377.32 (no delay cell)
+clk_net    357.90 (340.33 unpadded)    340.46
+hclk       170.15 (161.02 unpadded)    161.73
+=========  ==========================  ==============================
+
+- 87 delay cells taken out, in one pass. The latest gate in each domain
+  is then one without a delay cell, so a second pass would find nothing.
+- After the stage's repairs: setup +60.03 ps and hold +15.00 ps (as on
+  ``trial-balance-grt``); 187 hold buffers from this stage's repair.
+- Shift hold is repaired only in the tree stage, and taking a delay cell
+  out moves a gate's flops earlier. On a fresh global route of the
+  stage's output with the shift constraints, worst hold was +12.81 ps
+  (0 endpoints under 10 ps, 43 under 15 ps). The same session on
+  ``trial-balance-grt``'s global-route database gave +8.20 ps (2 under
+  10 ps, 40 under 15 ps).
+- Not routed: the trial stopped at the global route. The release run is the
+  first to route this change.
+
 Still open
 ----------
 
-clk_core's insertion has no margin, so the release run needs more than
-this change. The balance pads every gate to within 18 ps of the latest
-one, so the insertion is the latest gate's arrival after routing, and the
-routes found after the tree stage's hold repairs set it. Two directions
-follow from the figures above and are not yet tried: read the balance's
-arrivals after the hold repairs (which would need the hold repair to
-follow the balance again, or a second balance pass), or find why the
-same clock nets route longer once the hold buffers are placed.
+Why the clock nets route longer once the hold buffers are placed is not
+confirmed (see above). This change does not stop it. It takes the balance's
+cells out where the longer routes made them the insertion.
