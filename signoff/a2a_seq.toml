@@ -170,8 +170,8 @@ reason = "each side of the hclk mux sees the other gate closed through two falli
 [[crossing]]
 scheme = "static"
 from = ["scan_capture_sel"]
-modes = ["func"]
-reason = "scan_capture_sel is static and matters only with a capture trigger, which never comes in func mode"
+modes = ["func", "shift"]
+reason = "scan_capture_sel is static and matters only with a capture trigger, which never comes in func mode; in shift it is set before the capture and held through it, as the interface requires"
 
 # resets in func mode
 [[crossing]]
@@ -188,11 +188,11 @@ to = ["u_clock_core.*", "u_clock_net.*", "u_clock_ahb.*"]
 modes = ["func"]
 reason = "the controller and hclk mux flops are cleared straight from their reset pin into the functional selection, and in func mode every one of them already has that value at its D input, so the asynchronous release changes no flop"
 
-# resets in capture
+# resets in shift and capture
 [[crossing]]
 scheme = "static"
 from = ["rst_core_n", "rst_net_n", "hresetn"]
-modes = ["capture"]
+modes = ["shift", "capture"]
 reason = "in test mode the reset synchronizers pass the pins, which stay high through shift and capture"
 
 # structure
