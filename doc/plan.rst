@@ -459,11 +459,11 @@ the delivered setting.
 Size
 ----
 
-The design is about 76,000 standard cells at synthesis and 86,600 after
+The design is about 75,300 standard cells at synthesis and 85,100 after
 routing, plus the eight macros, against the specification's estimate of
 about 50,000 placed cells. The tables below were produced by
 ``scripts/cell_counts.py`` from the synthesized netlist and the routed
-database of run ``clean-cf3b408`` (frozen RTL, 4 lanes).
+database of run ``clean-988e534`` (release 1.2, 4 lanes).
 
 At synthesis the netlist is flat, and the hierarchy survives in the names
 of the flops and of the nets that the RTL names. A flop named after a
@@ -484,101 +484,101 @@ with them. The FIFO rows include each FIFO's 16-entry read multiplexer.
      - flops and clock gates
      - other cells
      - cells
-   * - ``tx_fifo``
-     - FIFO storage
-     - 4,182
-     - 8,906
-     - 13,088
    * - ``rx_fifo``
      - FIFO storage
-     - 4,182
-     - 8,875
-     - 13,057
+     - 4,218
+     - 8,906
+     - 13,124
+   * - ``tx_fifo``
+     - FIFO storage
+     - 4,218
+     - 8,880
+     - 13,098
    * - ``write_xbar`` queues (``aq_*``, ``cq_*``)
      - per-bank queues
-     - 3,377
-     - 2,896
-     - 6,273
+     - 3,376
+     - 2,747
+     - 6,123
    * - ``write_xbar``
      - crossbars
-     - 388
-     - 9,808
-     - 10,196
+     - 612
+     - 9,520
+     - 10,132
    * - ``read_xbar``
      - crossbars
-     - 2,637
-     - 4,783
-     - 7,420
+     - 2,892
+     - 4,348
+     - 7,240
    * - ``host_egress``
      - staging and ports
-     - 1,411
-     - 5,265
-     - 6,676
+     - 1,405
+     - 4,928
+     - 6,333
    * - ``egress_packer``
      - staging and ports
      - 930
-     - 3,656
-     - 4,586
+     - 3,679
+     - 4,609
    * - ``bank_pair``
      - staging and ports
-     - 1,125
-     - 2,871
-     - 3,996
+     - 1,133
+     - 2,841
+     - 3,974
    * - ``host_ingress``
      - staging and ports
      - 862
-     - 1,704
-     - 2,566
-   * - ``net_rx_port``
-     - staging and ports
-     - 290
-     - 412
-     - 702
+     - 1,694
+     - 2,556
    * - ``net_tx_port``
      - staging and ports
      - 261
-     - 393
-     - 654
+     - 444
+     - 705
+   * - ``net_rx_port``
+     - staging and ports
+     - 290
+     - 410
+     - 700
    * - ``ingress_unpacker``
      - staging and ports
-     - 279
-     - 268
-     - 547
-   * - ``read_sched``
-     - control
-     - 328
-     - 1,583
-     - 1,911
+     - 278
+     - 251
+     - 529
    * - ``ahb_regs``
      - control
      - 161
-     - 1,683
-     - 1,844
+     - 1,608
+     - 1,769
+   * - ``read_sched``
+     - control
+     - 306
+     - 1,407
+     - 1,713
    * - ``mod_arith``
      - control
      - 243
-     - 1,025
-     - 1,268
+     - 1,056
+     - 1,299
    * - ``round_engine``
      - control
      - 280
-     - 449
-     - 729
+     - 453
+     - 733
    * - ``control_cdc``
      - control
-     - 173
-     - 342
-     - 515
+     - 175
+     - 335
+     - 510
    * - clock controllers, clock mux, reset synchronizers
      - control
      - 40
-     - 57
-     - 97
+     - 63
+     - 103
    * - top level
      - control
      - 0
-     - 21
-     - 21
+     - 23
+     - 23
 
 .. list-table::
    :header-rows: 1
@@ -588,49 +588,50 @@ with them. The FIFO rows include each FIFO's 16-entry read multiplexer.
      - other cells
      - cells
    * - FIFO storage
-     - 8,364
-     - 17,781
-     - 26,145
+     - 8,436
+     - 17,786
+     - 26,222
    * - per-bank queues
-     - 3,377
-     - 2,896
-     - 6,273
+     - 3,376
+     - 2,747
+     - 6,123
    * - crossbars
-     - 3,025
-     - 14,591
-     - 17,616
+     - 3,504
+     - 13,868
+     - 17,372
    * - staging and ports
-     - 5,158
-     - 14,569
-     - 19,727
+     - 5,159
+     - 14,247
+     - 19,406
    * - control
-     - 1,225
-     - 5,160
-     - 6,385
+     - 1,205
+     - 4,945
+     - 6,150
    * - standard cells
-     - 21,149
-     - 54,997
-     - 76,146
+     - 21,680
+     - 53,593
+     - 75,273
    * - macros
      -
      -
      - 8
 
-The FIFOs alone hold 26,145 cells, and their 8,256 storage flops were most
-of the original estimate. The estimate left out the 17,781 other cells of
+The FIFOs alone hold 26,222 cells, and their 8,256 storage flops were most
+of the original estimate. The estimate left out the 17,786 other cells of
 the FIFOs, most of them the two 258-bit read multiplexers, and the
-11,560 flops of the per-bank queues, the crossbars' row buffers and the
-staging registers of the host and network paths, together with the logic
-in front of them.
+12,039 flops of the per-bank queues, the crossbars' row buffers and select
+copies and the staging registers of the host and network paths, together
+with the logic in front of them.
 
 After routing every cell falls into one class by its instance name or its
 master. The flow's names are ``hold*`` for hold buffers, ``input*`` and
 ``output*`` for port buffers, ``clkbuf*`` and ``clkload*`` for the tree
 builder's cells, ``balance_*`` for the balance step, ``*_group*``,
 ``*_free*`` and ``*_clock_gate`` for the gate copies and always-enabled
-gates, and ``place*``, ``load*``, ``wire*`` and ``rebuffer*`` for the
-buffers of timing and electrical repair. Taps and fill carry no logic and
-are not counted in the 86,605.
+gates, ``scan_enable_*`` for the planned scan_en tree, and ``place*``,
+``load*``, ``wire*``, ``rebuffer*`` and ``fanout*`` for the buffers of
+timing and electrical repair. Taps and fill carry no logic and are not
+counted in the 85,126.
 
 .. list-table::
    :header-rows: 1
@@ -639,46 +640,55 @@ are not counted in the 86,605.
      - cells
      - main masters
    * - logic
-     - 70,327
-     - SDFHx1_L 21,000, INVx1_L 9,690, NAND2x1_L 6,680
+     - 69,929
+     - SDFHx1_L 21,045, INVx1_L 12,813, AO21x1_L 4,933
    * - clock gates
-     - 1,465
-     - ICGx5_SL 1,289, AND2x6_SL 176
+     - 1,446
+     - ICGx5_SL 1,276, AND2x6_SL 170
    * - clock buffers and inverters
-     - 1,122
-     - BUFx8_SL 509, BUFx2_SL 326, INVx4_L 106
+     - 2,286
+     - BUFx2_SL 1,475, BUFx8_SL 508, INVx4_L 107
    * - hold buffers
-     - 7,384
-     - BUFx2_L 7,384
+     - 2,955
+     - HB4xp67_L 2,852, BUFx2_L 103
    * - timing repair buffers
-     - 4,964
-     - BUFx2_L 2,156, BUFx3_L 786, BUFx24_L 604
+     - 5,527
+     - BUFx2_L 3,158, BUFx3_L 909, BUFx5_L 491
    * - port buffers
      - 1,149
-     - BUFx2_L 1,149
+     - BUFx2_L 1,140, BUFx3_L 8, BUFx12f_SL 1
    * - tie cells
-     - 178
-     - TIEHIx1_L 177, TIELOx1_L 1
+     - 223
+     - TIEHIx1_L 213, TIELOx1_L 10
    * - scan output buffers
      - 16
      - BUFx2_L 16
+   * - scan enable buffers
+     - 1,595
+     - BUFx6f_L 1,426, BUFx8_L 143, BUFx12f_L 18
    * - standard cells
-     - 86,605
+     - 85,126
      -
    * - taps
      - 5,445
      -
    * - fill and decap
-     - 108,795
+     - 110,040
      -
    * - macros
      - 8
      -
 
-The logic class is the synthesized netlist without its 109 clock gates,
-its two tie cells and the 5,708 buffers of synthesis, which placement
-removes. Hold repair adds the most cells (7,384 buffers), then timing
-repair (4,964) and the clock network (2,587 gates and buffers).
+The logic class is 11 cells more than the synthesized netlist without
+its 115 clock gates, its two tie cells and the 5,238 buffers of
+synthesis, which placement removes; the repairs' gate clones (10
+``clone*`` cells) are among them. Timing and electrical repair adds the
+most cells (5,527 buffers), then hold repair (2,955), the clock network
+(3,732 gates and buffers) and the scan_en tree (1,595). Run
+``clean-cf3b408`` (frozen RTL), which this section
+counted before, had 86,605 routed cells, 7,384 of them BUFx2 hold
+buffers; release 1.1 moved the hold repairs to the kit's delay cells
+(runs/hold_cells.rst).
 
 Round protocol model
 --------------------

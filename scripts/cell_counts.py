@@ -149,10 +149,12 @@ def routed_class(inst):
         return "clock buffers and inverters"
     if cell.startswith("ICG") or re.search(r"_free(\d+|_corner)$|_clock_gate$", name):
         return "clock gates"
-    if name.startswith(("place", "load", "wire", "rebuffer", "split")):
+    if name.startswith(("place", "load", "wire", "rebuffer", "split", "fanout")):
         return "timing repair buffers"
     if name.startswith("scan_out_buffer"):
         return "scan output buffers"
+    if name.startswith("scan_enable_"):
+        return "scan enable buffers"
     return "logic"
 
 
@@ -215,7 +217,7 @@ def main():
 
     routed, masters = routed_counts(routed_path)
     order = ["logic", "clock gates", "clock buffers and inverters", "hold buffers", "timing repair buffers",
-             "port buffers", "tie cells", "scan output buffers"]
+             "port buffers", "tie cells", "scan output buffers", "scan enable buffers"]
     rows = [[label, number(routed[label]), ", ".join(f"{cell} {count:,}" for cell, count in
                                                     masters[label].most_common(3))]
             for label in order if routed[label]]
