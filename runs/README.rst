@@ -760,6 +760,46 @@ typical-only SRAM model, so they are estimates.
      - not routed
      - 87 delay cells taken out; latest clk_core gate 395.10 to 377.32 ps on the stage's routes, with derates
      - *Clock balance on global routes*, *Late delay cells*
+   * - ``clean-988e534``
+     - ebc4a01 (synthesis to the tree stage), 2560e98 (global route to views), 988e534 (sign-off), clean clone
+     - ``make signoff THREADS=8``: sign-off FAIL on rtl alone (26 passed), own scripts 13 of 13
+     - +35.0 / 0 (sign-off, SS); +33.37 on the swap stage's extraction before the swaps
+     - +59.7 / 0
+     - +6.5 in every mode; 2,955 hold buffers (2,718 func, 50 shift, 187 global route, 0 after routing)
+     - 0
+     - 0 router violations, 62 min, peak 33.2 GB; sign-off routing 6 of 6, drc 3 of 3
+     - 14,009 (sign-off); 85,126 routed cells; clk_core 338.4 ps insertion and 59.2 ps spread at SS; 78.52 mW; worst slew 255.5 ps
+     - *Release 1.2 run*
+   * - ``rtl-988e534``
+     - b373253, whose RTL, design.json and sign-off configuration are 988e534's, on ``clean-988e534``'s build
+     - ``signoff run --only rtl -j 2``, machine otherwise idle
+     - not reported
+     - not reported
+     - not reported
+     - not routed here
+     - not routed here
+     - rtl 7 of 7 in 366 s; 30 of 66,768 points on random cycles
+     - *Release 1.2 run*
+   * - ``rtl-c811015``
+     - c811015, on ``clean-c811015``'s build
+     - ``signoff run --only rtl -j 2`` with sign-off 1.6d
+     - not reported
+     - not reported
+     - not reported
+     - not routed here
+     - not routed here
+     - rtl 7 of 7 in 332 s
+     - *Release 1.2 run*
+   * - ``ci-988e534``
+     - 988e534
+     - ``.ci/run`` on a clean clone with an empty HOME, held to four cores (``taskset``) beside the sign-off of ``clean-988e534``
+     - not reported by CI
+     - not reported by CI
+     - not reported
+     - not routed
+     - not routed
+     - 12 of 12 steps in 1,567 s (on four cores)
+     - this table
    * - ``ci-d015e10``
      - d015e10
      - ``.ci/run`` on a clean clone with an empty HOME, beside the swap stage of ``trial-balance-grt``

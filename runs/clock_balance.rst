@@ -294,8 +294,22 @@ hclk       170.15 (161.02 unpadded)    161.73
   (0 endpoints under 10 ps, 43 under 15 ps). The same session on
   ``trial-balance-grt``'s global-route database gave +8.20 ps (2 under
   10 ps, 40 under 15 ps).
-- Not routed: the trial stopped at the global route. The release run is the
-  first to route this change.
+- Not routed: the trial stopped at the global route.
+
+The global-route stage of the release run ``clean-988e534`` printed the
+same figures as the trial, line for line (87 cells, 395.10 to 377.32 ps,
+setup +60.03 and hold +15.00 ps). On its
+routed database the swap stage's extraction read these figures, without
+derates and before any swap (``flow/eco_clock.tcl``; the clock swaps had
+nothing to do):
+
+=========  ==============================  ==============================
+clock      ``trial-balance-grt`` (ps)      ``clean-988e534`` (ps)
+=========  ==============================  ==============================
+clk_core   350.16 latest, 72.56 spread     338.44 latest, 59.23 spread
+clk_net    315.51 latest, 67.53 spread     298.95 latest, 50.04 spread
+hclk       146.03 latest, 35.29 spread     138.92 latest, 28.57 spread
+=========  ==============================  ==============================
 
 Still open
 ----------
