@@ -770,6 +770,16 @@ typical-only SRAM model, so they are estimates.
      - 0 router violations, 62 min, peak 33.2 GB; sign-off routing 6 of 6, drc 3 of 3
      - 14,009 (sign-off); 85,126 routed cells; clk_core 338.4 ps insertion and 59.2 ps spread at SS; 78.52 mW; worst slew 255.5 ps
      - *Release 1.2 run*
+   * - ``release-988e534``
+     - 988e534, on ``clean-988e534``'s build, with its runs/signoff.csv
+     - ``signoff run --release -j 8``, 58 min: SIGNOFF PASS, 28 passed
+     - +35.0 / 0 (sign-off, SS)
+     - +59.7 / 0
+     - +6.5 in every mode
+     - 0
+     - routing 6 of 6, drc 3 of 3
+     - rtl 7 of 7; record 19 of 19; goals 9 of 9
+     - *Release 1.2 run*
    * - ``rtl-988e534``
      - b373253, whose RTL, design.json and sign-off configuration are 988e534's, on ``clean-988e534``'s build
      - ``signoff run --only rtl -j 2``, machine otherwise idle

@@ -130,3 +130,26 @@ From sign-off's report and timing tables (``scripts/run_figures.py``),
 - Hold buffers: 2,955. By repair: 2,718 from the tree stage in func,
   50 in shift, 187 at global route and none after routing. 2,852 of them
   are HB4xp67.
+
+Release run
+-----------
+
+``signoff run signoff/a2a_seq.toml --release -j 8 --out DIR``
+(``release-988e534``) ran in the run's clone at 988e534. Its
+runs/signoff.csv was the one that the ``--record`` step had written, and
+that file is committed unchanged. The machine ran nothing else of weight
+beside it. It ended ``SIGNOFF PASS a2a_seq: 28 passed; not applicable:
+lock, frozen, antenna, rebuilt, levels, faults`` in 58 min:
+
+- rtl passed 7 of 7. The folder holds only the first reading of the RTL,
+  and its last proof used a conflict limit of 3000. The 30 compare points
+  on random cycles are the same as alone.
+- record 19 of 19, goals 9 of 9, slack 81 of 81.
+- Every other check passed with the same item counts as in the
+  ``--record`` step.
+
+Every check has thus passed on this build, but not within one
+``make signoff``: the ``--record`` step failed rtl and the ``--release``
+run passed it. A release needs one whole pass, so release 1.2 is not
+signed off by this run.
+

@@ -11,7 +11,7 @@ plus scan_clk, and three modes (func, shift, capture).
 
 ![routed a2a_seq](runs/routed.png)
 
-The picture is the routed design of run `clean-c811015`, cells coloured by
+The picture is the routed design of run `clean-988e534`, cells coloured by
 unit: the macro row on the north edge as four pin-facing pairs, the
 FIFOs east beside the network ports, the host ports west, AHB south, and
 the clock and test pins at the southwest corner.
@@ -28,53 +28,55 @@ frozen, antenna, rebuilt, levels, faults`, with the record check at 19
 of 19 (`release-c811015`). Release 1.0
 (commit 536a157) stays buildable from its own checkout.
 
-Release 1.2 is in progress on main and not signed off. Its parts so far:
-scan_en timed in shift with a planned tree (runs/scan_enable.rst),
-Liberty views for the shift and capture modes (runs/test_mode_views.rst),
-the hclk domain checked on scan_clk in the bench, which catches survivor
-18 (runs/hclk_capture.rst), the read crossbar's select copies and a
-256 ps slew bar in every SDC and in sign-off (runs/read_select.rst), a
-power goal of 79.0 mW, and a hold repair after routing
-(runs/eco_hold.rst). The first sign-off run with the shift constraints'
-scan_en (`trial-scan-enable-signoff`) did not pass; its failures are in
-runs/scan_enable.rst. The first clean run of the release's design,
-`clean-6bc2a4d`, stopped in the swap stage: its routed clk_core tree
-reached 385.2 ps of insertion and 96.6 ps of spread at SS, against the
-specification's 350 and 80 ps, because the balance step read the gates'
-arrivals on the placement estimate, and it stopped because the hold
-repair took no output port. Both are changed on main (runs/clock_balance.rst). On the same
-placement the changed balance (`trial-balance-grt`, from the tree stage)
-gave clk_core 350.16 ps of insertion, 0.16 ps over the limit, and
-72.56 ps of spread, with clk_net and hclk within both. No run of the
-changed flow has reached sign-off yet, so the figures in the table below
-are still those of release 1.1's run.
+Release 1.2 is built, and its `make signoff` did not pass. Its run, `clean-988e534`
+(`make signoff` at 8 threads in a clean clone, brought from ebc4a01 to
+2560e98 before its global-route stage and to 988e534 before its sign-off
+step), ended `SIGNOFF FAIL a2a_seq (not signed off): 26 passed; failed:
+rtl; not applicable: lock, frozen, antenna, rebuilt, levels, faults,
+record`. The project's own scripts passed 13 of 13.
 
-`.ci/run` passed 12 of 12 on clean clones with an empty HOME: in 564 s
-on a7ea2c3, 587 s on a054748, 701 s on d015e10 and 691 s on 76a3647
-(`ci-a7ea2c3`, `ci-a054748`, `ci-d015e10`, `ci-76a3647`,
-runs/README.rst). The commits after 76a3647 change run records and the
-README.
+- Every check but rtl passed, the release goals included: setup +35.0 ps
+  at SS, power 78.52 mW against 79.0, and worst slew 255.5 ps against
+  256.
+- The rtl check reported 6 outputs and 827 registers as different from
+  the RTL. That result came from a second, optimised reading of the RTL
+  that the check took in the full run. `signoff run --only rtl` on the
+  same build passed 7 of 7 in 366 s with the first reading
+  (`rtl-988e534`), as it did on release 1.1's build (`rtl-c811015`).
+  Equiv and gatesim passed on the same netlist in the full run.
+- `signoff run signoff/a2a_seq.toml --release -j 8` on the same build,
+  with runs/signoff.csv from that run, ended `SIGNOFF PASS a2a_seq: 28
+  passed; not applicable: lock, frozen, antenna, rebuilt, levels,
+  faults`, with rtl at 7 of 7 and the record check at 19 of 19
+  (`release-988e534`, 58 min). So every check has passed on this build,
+  but not within one `make signoff`, which a release needs. Release 1.1 (c811015) stays the signed-off release.
+- The table below and *Release 1.2* give that run's figures, and
+  runs/release_1_2.rst tells the run.
 
-| target (the specification's) | measured on `clean-c811015` unless named | run, commit |
+`.ci/run` passed 12 of 12 on a clean clone of 988e534 with an empty HOME,
+in 1,567 s held to four cores beside the sign-off (`ci-988e534`,
+runs/README.rst).
+
+| target (the specification's) | measured on `clean-988e534` (release 1.2's run, not signed off) unless named | run, commit |
 |---|---|---|
-| clk_core 1.125 GHz, setup at SS with OCV, func and capture | +29.4 ps, TNS 0; +29.2 ps on the swap stage's extraction, where no swap was needed | `clean-c811015` |
-| clk_net 1.0 GHz, setup at SS, func and capture | +44.5 ps, TNS 0 | `clean-c811015` |
-| hold with 8 ps uncertainty, every mode, SS and FF | met: worst +6.3 ps at FF in every mode, on a scan hop between two bank write-data registers (`gen_bank[3]` `wdata[84]` to `gen_bank[2]` `wdata[88]`); at an SRAM pin +13.2 ps at FF (`addr_in[7]` of `gen_bank[1]` half 0, in our own session with the flow's FF SPEF and the func SDC, typical-only model, an estimate); at SS +28.7 ps; 3,186 hold buffers | `clean-c811015` |
-| insertion delay at most 350 ps, skew (arrival spread without derates) at most 80 ps | met: clk_core 336.7 ps and 73.8 ps at SS in func and capture (55.2 ps at FF); clk_net 285.4 and 47.4 ps, hclk 140.9 and 25.9 ps; sign-off clocks 27 of 27 | `clean-c811015`, `scripts/clock_targets.py` |
-| port budgets 450 / 400 / 1,000 ps from the mean clock arrival | in the SDC of every mode; sign-off sdc, constrained and exceptions pass | CI and `clean-c811015` |
-| slew, capacitance, fanout | met: worst slew 315.5 ps at SS against 320 ps; sign-off electrical 19 of 19 | `clean-c811015` |
-| register-by-register match with the RTL | sign-off equiv 6 of 6 | `clean-c811015` |
-| gate-level bench on synthesized and final netlists | sign-off gatesim 24 of 24 | `clean-c811015` |
-| SLVT at most 35% of cells | 4.8% (`scripts/check_cells.py`), after 2,750 cells moved back to LVT | `clean-c811015` |
-| starting utilization 54%, outline 1.6:1, fixed at RTL freeze | 53.86% on the fixed die of 261.02 x 164.758 um (43,005 um2), core 1.600:1; the locked die goals pass | `clean-c811015` |
-| clock pins at the southwest corner, pin sides, chains | floorplan and scan check, 24 of 24 items | CI and `clean-c811015` |
-| routing M1 to M7, M8 and M9 power | signals on M2 to M7, the trees' own nets given M6 and M7; 0 router markers after eight iterations, sign-off routing 6 of 6 and drc 3 of 3 | `clean-c811015` |
-| static IR drop at most 3% per rail | 1.22% (8.55 mV) on the workload, 77.77 mW, estimates since each SRAM counts at 4 mW | `clean-c811015`, sign-off ir |
+| clk_core 1.125 GHz, setup at SS with OCV, func and capture | +35.0 ps, TNS 0; +33.4 ps on the swap stage's extraction, where no swap was needed | `clean-988e534` |
+| clk_net 1.0 GHz, setup at SS, func and capture | +59.7 ps, TNS 0 | `clean-988e534` |
+| hold with 8 ps uncertainty, every mode, SS and FF | met: worst +6.5 ps at FF in every mode, at an SRAM pin (`gen_bank[0].u_bank_pair.g_half[0].u_sram.wdata[106]` to the macro of `gen_bank[0]` half 1; typical-only model, an estimate); at SS +27.1 ps; 2,955 hold buffers | `clean-988e534` |
+| insertion delay at most 350 ps, skew (arrival spread without derates) at most 80 ps | met: clk_core 338.4 ps and 59.2 ps at SS in func and capture (48.9 ps at FF); clk_net 298.9 and 50.0 ps, hclk 138.9 and 28.6 ps; sign-off clocks 27 of 27 | `clean-988e534`, `scripts/clock_targets.py` |
+| port budgets 450 / 400 / 1,000 ps from the mean clock arrival | in the SDC of every mode; sign-off sdc, constrained and exceptions pass | CI and `clean-988e534` |
+| slew, capacitance, fanout | met: worst slew 255.5 ps at SS against the release goal of 256 ps and the kit's 320 ps; sign-off electrical 19 of 19 | `clean-988e534` |
+| register-by-register match with the RTL | sign-off equiv 6 of 6; sign-off rtl failed in the full run (6 outputs, 827 registers, from its optimised reading) and passed 7 of 7 alone on the same build | `clean-988e534`, `rtl-988e534` |
+| gate-level bench on synthesized and final netlists | sign-off gatesim 24 of 24 | `clean-988e534` |
+| SLVT at most 35% of cells | 6.6% (`scripts/check_cells.py`) | `clean-988e534` |
+| starting utilization 54%, outline 1.6:1, fixed at RTL freeze | 53.86% on the fixed die of 261.02 x 164.758 um (43,005 um2), core 1.600:1; the locked die goals pass | `clean-988e534` |
+| clock pins at the southwest corner, pin sides, chains | floorplan and scan check, 24 of 24 items | CI and `clean-988e534` |
+| routing M1 to M7, M8 and M9 power | signals on M2 to M7, the trees' own nets given M6 and M7; 0 router markers after seven iterations, sign-off routing 6 of 6 and drc 3 of 3 | `clean-988e534` |
+| static IR drop at most 3% per rail | 1.08% (7.53 mV) on the workload, 78.52 mW, estimates since each SRAM counts at 4 mW | `clean-988e534`, sign-off ir |
 | round turnaround at most 7 clk_core cycles | 6 cycles | bench and `tests/turnaround/run.sh` |
 | egress rate 1.0 word per clk_net cycle at 16, 32, 64 B; 0.75 otherwise | 1.0 and 1.0 | bench `+test=workload` |
-| about 50,000 placed cells | 83,061 routed (3,186 hold buffers included) | `clean-c811015`, `scripts/cell_counts.py` |
-| clock controllers: two pulses per capture, none in shift, no short pulse | routed netlist with SDF: pass at SS and FF; steady pulses 443.7 ps high and 445.2 ps low at SS, 444.3 and 444.6 ps at FF (listed: the shorter is 0.75 ps under half a period) | `tests/clock_controller/routed.sh`, `clean-c811015` |
-| scan chains shift and capture | 16 of 16 chains on the routed netlist, both capture selections | `tests/scan/run.sh`, `clean-c811015` |
+| about 50,000 placed cells | 85,126 routed (2,955 hold buffers and 1,595 scan_en tree buffers included) | `clean-988e534`, `scripts/cell_counts.py` |
+| clock controllers: two pulses per capture, none in shift, no short pulse | routed netlist with SDF: pass at SS and FF; steady pulses 443.7 ps high and 445.2 ps low at SS, 444.2 and 444.7 ps at FF (listed: the shorter is 0.75 ps under half a period) | `tests/clock_controller/routed.sh`, `clean-988e534` |
+| scan chains shift and capture | 16 of 16 chains on the routed netlist, both capture selections | `tests/scan/run.sh`, `clean-988e534` |
 | no control output unknown after reset | pass, 3 scenarios, synthesized netlist | `tests/reset_x/run.sh` |
 
 Figures after placement rest on estimated parasitics, and every SRAM
@@ -102,7 +104,9 @@ at SS and 2.51 ps at FF (`host_out_data[194]` output setup). The cause
 of the miss was not analyzed further. Views written per mode, with the
 clock pins at their drivers' transitions, from the database of
 `clean-c811015` pass in every mode: at most 1.05 ps in func and capture,
-and 4.45 ps in shift, on `scan_en` (runs/test_mode_views.rst).
+and 4.45 ps in shift, on `scan_en` (runs/test_mode_views.rst). On
+`clean-988e534` the views of every mode passed within 1.11 ps
+(`host_out_data[254]`, shift at SS).
 doc/integration.rst says what each view holds and what the chip must
 provide.
 
@@ -151,19 +155,26 @@ only when the checksum of its inputs changes. `build/` is scratch and may be a l
 
 ## Open items
 
-Every open item of the released design stands in `tb/pending` with its
-figure. Release 1.2's own open items are here and in the run records.
+Every open item of the released design (release 1.1) stands in
+`tb/pending` with its figure. Release 1.2's own open items are here and
+in the run records.
 
-- Release 1.2 has no sign-off run. Its first clean run, `clean-6bc2a4d`,
-  stopped in the swap stage, and with the changed clock balance the
-  routed clk_core insertion of `trial-balance-grt` is 350.16 ps against
-  350 ps. The routes that the global router finds after the tree stage's
-  hold repairs put the latest gate up to 25 ps after what the balance saw
-  (runs/clock_balance.rst, *Still open*).
+- Release 1.2 is not signed off (*Status*). In the full run of
+  `clean-988e534`, sign-off's rtl check took an optimised second reading
+  of the RTL and reported 6 outputs and 827 registers as different. Alone
+  on the same build it passed 7 of 7 on its first reading. Why the full
+  run left the first reading was not found (runs/release_1_2.rst). The
+  `--release` run on the same build then passed every check, rtl
+  included (`release-988e534`). The pending list is locked in this
+  release, so this item stands here.
+- Why the global router routes the trees' upper nets longer once the tree
+  stage's hold buffers are placed was not found. The global-route stage
+  takes out the balance cells that this makes late (runs/clock_balance.rst,
+  *Still open*).
 
-- The controllers' steady pulses on the routed netlist differ by at most
-  1.6 ps at SS and 0.6 ps at FF (443.7 ps high and 445.2 ps low for
-  clk_core at SS), within the release target of 2 ps, and no pulse at a
+- The controllers' steady pulses on the routed netlist of `clean-988e534`
+  differ by at most 1.5 ps at SS and 0.5 ps at FF (443.7 ps high and
+  445.2 ps low for clk_core at SS), within the release target of 2 ps, and no pulse at a
   mode switch is shorter. Both can reach half a period only when rise
   and fall are exactly equal, so the shorter pulse stays 0.75 ps under
   444.45 ps (`controller_pulse_width`).
@@ -172,12 +183,12 @@ figure. Release 1.2's own open items are here and in the run records.
   mux, is caught since the capture-hold run reads and writes the AHB
   registers while the hclk domain runs on scan_clk (run
   `bench-hclk-capture`, runs/hclk_capture.rst).
-- The worst hold is +6.3 ps at FF in every mode, on a scan hop between
-  two bank write-data registers, flop to flop.
-- The clk_core spread of 73.8 ps comes from the new macro gates and the
-  18 ps balance window together; they were not tried apart. The swap
-  stage's clock swaps were needed on no branch of this run, so they have
-  run only on the routed tree of `clean-fd4d76f`
+- The worst hold of `clean-988e534` is +6.5 ps at FF in every mode, from
+  a bank write-data register to an SRAM pin, so it rests on the
+  typical-only macro model.
+- The swap stage's clock swaps were needed on no branch of
+  `clean-c811015` or `clean-988e534` (clk_core spread 73.8 and 59.2 ps),
+  so they have run only on the routed tree of `clean-fd4d76f`
   (runs/clock_spread_eco.rst), where they reached 80.2 ps and not 80.
 - The shift constraints time `scan_en` as a tester input that changes
   1.0 to 4.9 ns after the scan_clk rise at the pin, so every SE pin,
@@ -324,3 +335,97 @@ frozen, antenna, rebuilt, levels, faults`, with the record check at 19
 of 19. Lock is not applicable in a clone, which has no locked limits
 beside it, and `signoff lock` in the working repository passes. Release
 1.1 is that build.
+
+## Release 1.2
+
+Release 1.2 keeps the outline, limits and function of release 1.1. It
+times scan_en, adds views for the test modes, checks the hclk domain under
+test, redistributes the read crossbar's select, and holds a slew goal
+(runs/release_1_2.rst). Its run is `clean-988e534`: `make signoff` at 8
+threads in a clean clone, which was brought from ebc4a01 to 2560e98
+before its global-route stage and to 988e534 before its sign-off step.
+Those commits change no input of the stages that had already run.
+
+What changed:
+
+- The shift constraints time `scan_en` as a tester input on scan_clk
+  that changes 1.0 to 4.9 ns after the scan_clk rise at the pin, in place
+  of a case constant. So every scan flop's SE pin, every clock gate's SE
+  (the SRAM wrappers' gates included) and the controllers' scan-side
+  flops are timed endpoints for setup and hold at SS and FF in
+  sign-off's own timing. The stitch stage builds a planned scan_en tree
+  from the southwest pin (`flow/scan_enable.py`; the plan, *Scan enable
+  distribution*; runs/scan_enable.rst).
+- Sign-off's crossing list gives shift the entries that capture and func
+  already had: the reset pins and `scan_capture_sel` are static in test
+  mode. The crossing search now takes `scan_en` as 0 in shift, so it finds
+  the functional crossings there too.
+- `make views` writes late and early Liberty views for shift and capture
+  as well as func, and `make check-views` compares every mode, with
+  `scan_in`, `scan_out` and `scan_en` (runs/test_mode_views.rst,
+  doc/integration.rst).
+- The bench's capture-hold run writes and reads the AHB registers while
+  the hclk domain runs on scan_clk, which catches survivor 18
+  (runs/hclk_capture.rst).
+- The read crossbar's row select takes one-hot picks per 8-bit slice on
+  DFFHQNx2 copies, as the write crossbar's does (runs/read_select.rst).
+- Every SDC sets a 256 ps slew limit, sign-off holds the same bar
+  (`timing.max_slew_ns`), and every repair after the scan_en pass works
+  to it.
+- The shift hold repair reads its SDC after the wire estimate, which
+  removed the 170 delay cells behind the `net_tx_data` ports
+  (runs/port_delay_cells.rst).
+- The tree stage's balance reads the gates' arrivals on a global route in
+  place of the placement estimate. The global-route stage then takes out
+  the balance's delay cell ahead of any gate that its routes put after
+  the latest gate without one (runs/clock_balance.rst).
+- The swap stage ends with a hold repair on the routed database: a delay
+  cell ahead of any endpoint under 5 ps in any mode, ahead of the port
+  buffer for an output port, routed incrementally (`flow/eco_hold.tcl`;
+  runs/eco_hold.rst). It had nothing to repair in `clean-988e534`.
+- The tree stage's balance step takes the always-enabled clock gates by
+  name, since the repairs can size a logic gate to their master.
+
+Figures of `clean-c811015` (release 1.1) and `clean-988e534`, from
+sign-off's report and timing tables, `scripts/cell_counts.py`,
+`scripts/hold_classes.py`, `scripts/power_classes.py`,
+`scripts/clock_targets.py` and the flow's logs. The cell classes are those
+of `scripts/cell_counts.py` at b373253, which counts the scan_en tree and
+the fanout repair's buffers apart from the logic. Release 1.1's column was
+counted with the earlier classes.
+
+| figure | clean-c811015 | clean-988e534 |
+|---|---|---|
+| routed standard cells | 83,061 | 85,126 |
+| logic cells, flops included | 69,978 | 69,929 |
+| clock gates; clock buffers and inverters | 1,447; 2,155 | 1,446; 2,286 |
+| scan_en tree buffers | no planned tree | 1,595 |
+| hold buffers (tree stage func, shift, global route, after routing) | 3,186 (2,758, 233, 195, none) | 2,955 (2,718, 50, 187, 0) |
+| timing repair buffers; port buffers; tie cells | 4,886; 1,149; 244 | 5,527; 1,149; 223 |
+| power, mW (sign-off, workload, TT) | 77.77 | 78.52 (goal 79.0) |
+| by class: clock tree, hold buffers, FIFOs, crossbars, macros, rest, SRAM allowance | 14.33, 0.17, 2.79, 4.41, 12.75, 11.33, 32.00 | 14.45, 0.21, 2.79, 4.61, 12.76, 11.71, 32.00 |
+| setup at SS, func and capture, clk_core / clk_net | +29.4 / +44.5 ps | +35.0 / +59.7 ps |
+| setup on the swap stage's extraction, before the swaps | +29.2 ps (no swap needed) | +33.4 ps (no swap needed) |
+| hold at FF, func / shift / capture | +6.3 / +6.3 / +6.3 ps | +6.5 / +6.5 / +6.5 ps |
+| hold at SS, func / shift / capture | +28.7 / +28.7 / +28.7 ps | +33.3 / +33.3 / +27.1 ps |
+| hold at FF by clock in func: clk_core, clk_net, hclk | +6.3, +13.7, +14.8 ps | +6.5, +12.7, +14.6 ps |
+| clk_core insertion / spread at SS | 336.7 / 73.8 ps | 338.4 / 59.2 ps |
+| clk_net insertion / spread at SS | 285.4 / 47.4 ps | 298.9 / 50.0 ps |
+| hclk insertion / spread at SS | 140.9 / 25.9 ps | 138.9 / 28.6 ps |
+| worst slew at SS | 315.5 ps | 255.5 ps at `_107619_/A2` (goal 256 ps) |
+| controller steady pulses at SS, clk_core high / low | 443.7 / 445.2 ps | 443.7 / 445.2 ps |
+| views against flat timing, worst | 4.51 ps (func) | 1.11 ps (shift, `host_out_data[254]`); every mode |
+| SLVT share | 4.8% | 6.6% |
+| IR drop | 1.22% | 1.08% |
+
+Power and the SRAM figures are estimates, since the macro model is
+typical-only and each SRAM counts at 4 mW.
+
+`make signoff` of `clean-988e534` ended `SIGNOFF FAIL` on rtl alone
+(runs/release_1_2.rst), and its own scripts passed 13 of 13.
+`signoff run signoff/a2a_seq.toml --release` on the same build
+(`release-988e534`, 58 min, with runs/signoff.csv from that run) ended
+`SIGNOFF PASS a2a_seq: 28 passed; not applicable: lock, frozen, antenna,
+rebuilt, levels, faults`, with rtl at 7 of 7 and the record check at 19
+of 19. Lock is not applicable in a clone, and `signoff lock` in the
+working repository passes.
