@@ -800,6 +800,16 @@ typical-only SRAM model, so they are estimates.
      - not routed here
      - rtl 7 of 7 in 332 s
      - *Release 1.2 run*
+   * - ``ci-5530afe``
+     - 5530afe
+     - ``.ci/run`` on a clean clone with an empty HOME, after ``release-988e534``
+     - not reported by CI
+     - not reported by CI
+     - not reported
+     - not routed
+     - not routed
+     - 12 of 12 steps in 726 s
+     - this table
    * - ``ci-988e534``
      - 988e534
      - ``.ci/run`` on a clean clone with an empty HOME, held to four cores (``taskset``) beside the sign-off of ``clean-988e534``

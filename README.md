@@ -53,9 +53,10 @@ record`. The project's own scripts passed 13 of 13.
 - The table below and *Release 1.2* give that run's figures, and
   runs/release_1_2.rst tells the run.
 
-`.ci/run` passed 12 of 12 on a clean clone of 988e534 with an empty HOME,
-in 1,567 s held to four cores beside the sign-off (`ci-988e534`,
-runs/README.rst).
+`.ci/run` passed 12 of 12 on clean clones with an empty HOME: on 988e534
+in 1,567 s, held to four cores beside the sign-off (`ci-988e534`), and on
+5530afe in 726 s (`ci-5530afe`, runs/README.rst). The commits after
+5530afe change the run table and the README.
 
 | target (the specification's) | measured on `clean-988e534` (release 1.2's run, not signed off) unless named | run, commit |
 |---|---|---|
