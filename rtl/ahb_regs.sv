@@ -1,9 +1,10 @@
 // AHB-Lite register slave.
-// Every transfer completes with no wait state. Writes take effect at the end
-// of their data phase, and read data is registered at the end of the
-// address phase from the registers' next values, so a read right after a
-// write returns the written value. START is checked against the descriptor
-// here, and the collective's end arrives as a status snapshot from the core.
+// The bus takes an address phase at any hclk rise with HREADY high, even
+// while this side is in reset, and we hold it until its data phase
+// completes: writes take effect then, and read data is registered from the
+// registers' next values, so a read right after a write returns the written
+// value. START is checked against the descriptor here, and the collective's
+// end arrives as a status snapshot from the core.
 module ahb_regs #(
   parameter int GRANULE_LANES = 8
 ) (
@@ -55,6 +56,7 @@ module ahb_regs #(
   localparam logic [3:0]  GRANULE_MASK = (GRANULE_LANES == 4) ? 4'hF : 4'h7;
 
   logic        address_phase;
+  logic        data_pending;
   logic        data_write;
   logic [9:0]  data_addr;
   logic        write_enable;
@@ -102,21 +104,24 @@ module ahb_regs #(
   logic        end_done;
   logic        end_error;
   logic [1:0]  phase_map;
+  logic [9:0]  read_addr;
+  logic        read_load;
   logic [31:0] read_data;
 
   assign hreadyout = 1'b1;
   assign hresp = 1'b0;
 
   // Address and data phase
+  // These flops take no reset, because a transfer that the bus presents in
+  // the first two hclk rises after hresetn returns high must be kept until
+  // the reset has ended and the data phase completes.
   assign address_phase = hsel & hready & htrans[1];
-  assign write_enable = data_write;
+  assign write_enable = data_pending & data_write & hready;
 
   always_ff @(posedge hclk) begin
-    if (!rst_n) begin
-      data_write <= 1'b0;
-      data_addr <= '0;
-    end else begin
-      data_write <= address_phase & hwrite;
+    if (hready) begin
+      data_pending <= address_phase;
+      data_write <= hwrite;
       data_addr <= haddr[11:2];
     end
   end
@@ -233,8 +238,12 @@ module ahb_regs #(
   end
 
   // Read data from next values
+  // A read whose data phase waits is loaded again from its held address.
+  assign read_addr = hready ? haddr[11:2] : data_addr;
+  assign read_load = hready ? (address_phase & ~hwrite) : (data_pending & ~data_write);
+
   always_comb begin
-    case (haddr[11:2])
+    case (read_addr)
       ADDR_ID:          read_data = ID_VALUE;
       ADDR_PEERS:       read_data = {21'd0, peers_d};
       ADDR_RANK:        read_data = {22'd0, rank_d};
@@ -264,7 +273,6 @@ module ahb_regs #(
       phase_q <= '0;
       round_q <= '0;
       turnaround_q <= '0;
-      hrdata <= '0;
       irq <= 1'b0;
     end else begin
       peers_q <= peers_d;
@@ -280,9 +288,13 @@ module ahb_regs #(
       phase_q <= phase_d;
       round_q <= round_d;
       turnaround_q <= turnaround_d;
-      hrdata <= (address_phase & ~hwrite) ? read_data : 32'd0;
       irq <= |(irq_status_d & irq_enable_d);
     end
+  end
+
+  // Read data
+  always_ff @(posedge hclk) begin
+    hrdata <= read_load ? read_data : 32'd0;
   end
 
   // Descriptor to the crossing
