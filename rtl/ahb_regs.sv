@@ -1,10 +1,9 @@
 // AHB-Lite register slave.
-// The bus takes an address phase at any hclk rise with HREADY high, even
-// while this side is in reset, and we hold it until its data phase
-// completes: writes take effect then, and read data is registered from the
-// registers' next values, so a read right after a write returns the written
-// value. START is checked against the descriptor here, and the collective's
-// end arrives as a status snapshot from the core.
+// We take an address phase at every hclk rise with HREADY high and hold it
+// until its data phase completes: writes take effect then, and read data is
+// registered from the registers' next values, so a read right after a write
+// returns the written value. START is checked against the descriptor here,
+// and the collective's end arrives as a status snapshot from the core.
 module ahb_regs #(
   parameter int GRANULE_LANES = 8
 ) (
@@ -57,6 +56,7 @@ module ahb_regs #(
 
   logic        address_phase;
   logic        data_pending;
+  logic        data_waited;
   logic        data_write;
   logic [9:0]  data_addr;
   logic        write_enable;
@@ -114,15 +114,22 @@ module ahb_regs #(
   // Address and data phase
   // These flops take no reset, because a transfer that the bus presents in
   // the first two hclk rises after hresetn returns high must be kept until
-  // the reset has ended and the data phase completes.
+  // the reset has ended. A data phase waits only while this side is in
+  // reset, which ends two rises after the release, so a transfer still
+  // waiting at its second wait was taken in the reset or cut by it, and is
+  // dropped there. hresetn itself reaches only the reset synchronizer.
   assign address_phase = hsel & hready & htrans[1];
   assign write_enable = data_pending & data_write & hready;
 
   always_ff @(posedge hclk) begin
     if (hready) begin
       data_pending <= address_phase;
+      data_waited <= 1'b0;
       data_write <= hwrite;
       data_addr <= haddr[11:2];
+    end else begin
+      data_pending <= data_pending & ~data_waited;
+      data_waited <= 1'b1;
     end
   end
 
@@ -240,7 +247,7 @@ module ahb_regs #(
   // Read data from next values
   // A read whose data phase waits is loaded again from its held address.
   assign read_addr = hready ? haddr[11:2] : data_addr;
-  assign read_load = hready ? (address_phase & ~hwrite) : (data_pending & ~data_write);
+  assign read_load = hready ? (address_phase & ~hwrite) : (data_pending & ~data_waited & ~data_write);
 
   always_comb begin
     case (read_addr)
