@@ -18,14 +18,13 @@ step() {
     fi
 }
 
-# The sign-off bench, the 8-lane bench with the short simulations, and the flow with its checks run side by
-# side, since each of the three is mostly one process at a time.
+# The sign-off bench, the short simulations, and the flow with its checks run side by side, since each of
+# the three is mostly one process at a time.
 order+=(signoff-bench)
 step signoff-bench signoff run signoff/a2a_seq.toml --only lock,design,bench,coverage,mutants -j "$threads" &
 
-order+=(lanes-8 model-tests clock-controllers turnaround reset-status)
+order+=(model-tests clock-controllers turnaround reset-status)
 {
-    step lanes-8 bash tests/lanes/run.sh 8
     step model-tests /usr/bin/python3 -m pytest -q tests/test_a2a_model.py
     step clock-controllers bash tests/clock_controller/run.sh
     step turnaround bash tests/turnaround/run.sh

@@ -22,7 +22,6 @@ SS_LIBS := $(call cell_libs,SS,$(VT_FLAVORS))
 FF_LIBS := $(call cell_libs,FF,$(VT_FLAVORS))
 
 # synthesis
-GRANULE_LANES ?= 4
 SYNTH_LIBS := $(SS_LIBS)
 SYNTH_SEQ_LIB := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*

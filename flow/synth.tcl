@@ -9,7 +9,7 @@ foreach lib [concat $::env(SYNTH_LIBS) $::env(MACRO_LIBS)] {
     read_liberty -overwrite -setattr liberty_cell -lib $lib
 }
 
-read_slang -D SYNTHESIS --top $top --keep-hierarchy --ignore-assertions -G GRANULE_LANES=$::env(GRANULE_LANES) {*}$::env(RTL_FILES)
+read_slang -D SYNTHESIS --top $top --keep-hierarchy --ignore-assertions {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $top
 

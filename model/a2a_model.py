@@ -3,6 +3,7 @@
 from dataclasses import dataclass, field
 
 WORD_BYTES = 32
+GRANULE_BYTES = 16
 STAGING_BYTES = 16384
 MAX_PEERS = 1024
 
@@ -26,18 +27,12 @@ class Descriptor:
     rank: int
     block_bytes: int
     coll_id: int
-    granule_lanes: int = 8
 
     @classmethod
-    def from_registers(cls, peers, rank, block_bytes, coll_id, granule_lanes=8):
+    def from_registers(cls, peers, rank, block_bytes, coll_id):
         """Keeps only the bits that the PEERS, RANK, BLOCK_BYTES and COLL_ID fields hold."""
         return cls(peers & PEERS_MASK, rank & RANK_MASK,
-                   block_bytes & BLOCK_BYTES_MASK, coll_id & COLL_ID_MASK,
-                   granule_lanes)
-
-    @property
-    def granule_bytes(self):
-        return 64 // self.granule_lanes
+                   block_bytes & BLOCK_BYTES_MASK, coll_id & COLL_ID_MASK)
 
     @property
     def rounds(self):
@@ -48,12 +43,10 @@ class Descriptor:
         return ceil_div(self.peers * self.block_bytes, WORD_BYTES)
 
     def check(self):
-        if self.granule_lanes not in (4, 8):
-            raise ValueError("GRANULE_LANES must be 4 or 8")
         accepted = (2 <= self.peers <= MAX_PEERS
                     and self.rank < self.peers
                     and self.block_bytes > 0
-                    and self.block_bytes % self.granule_bytes == 0
+                    and self.block_bytes % GRANULE_BYTES == 0
                     and self.peers * self.block_bytes <= STAGING_BYTES)
         return ERROR_NONE if accepted else ERROR_BAD_DESCRIPTOR
 

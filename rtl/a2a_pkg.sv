@@ -15,6 +15,11 @@ package a2a_pkg;
   localparam logic [7:0] ERR_ABORTED        = 8'd4;
   localparam logic [7:0] ERR_RESET          = 8'd5;
 
+  // Granules of a 64-byte row, 16 bytes each
+  localparam int LANES = 4;
+  localparam int GRANULE_WIDTH = 512 / LANES;
+  localparam int WORD_GRANULES = LANES / 2;
+
   // Rows that the read crossbar can hold ahead of its output registers
   localparam int READ_CREDITS = 3;
 
@@ -29,7 +34,6 @@ package a2a_pkg;
     logic [11:0] send_gran;
     logic [11:0] keep_gran;
     logic [8:0]  beats;
-    logic        pair_mode;
     logic        src_half;
     logic [9:0]  dest_rank;
     logic [9:0]  src_rank;

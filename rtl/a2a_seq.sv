@@ -1,6 +1,4 @@
-module a2a_seq #(
-  parameter int GRANULE_LANES = 4
-) (
+module a2a_seq (
   input  logic         clk_core,
   input  logic         clk_net,
   input  logic         hclk,
@@ -54,8 +52,6 @@ module a2a_seq #(
 );
 
   import a2a_pkg::*;
-
-  localparam int L = GRANULE_LANES;
 
   // Clocks
   logic core_clk;
@@ -145,9 +141,7 @@ module a2a_seq #(
   logic [7:0]  status_turnaround;
   logic        core_in_reset;
 
-  ahb_regs #(
-    .GRANULE_LANES(L)
-  ) u_ahb_regs (
+  ahb_regs u_ahb_regs (
     .hclk(ahb_clk),
     .rst_n(ahb_rst_n),
     .hsel(ahb_hsel),
@@ -239,9 +233,7 @@ module a2a_seq #(
   logic          round_ack;
   round_params_t round_out;
 
-  mod_arith #(
-    .GRANULE_LANES(L)
-  ) u_mod_arith (
+  mod_arith u_mod_arith (
     .clk(core_clk),
     .rst_n(core_rst_n),
     .setup_start(setup_start),
@@ -341,9 +333,7 @@ module a2a_seq #(
   logic [1:0][1:0]  ing_gran;
   logic             ing_ready;
 
-  host_ingress #(
-    .GRANULE_LANES(L)
-  ) u_host_ingress (
+  host_ingress u_host_ingress (
     .clk(core_clk),
     .rst_n(core_rst_n),
     .flush(flush),
@@ -363,25 +353,23 @@ module a2a_seq #(
   );
 
   // Read scheduling and bank read port
-  logic         sched_rd_en;
-  logic         sched_rd_half;
-  logic [7:0]   sched_rd_row;
-  logic         egress_rd_en;
-  logic         egress_rd_half;
-  logic [7:0]   egress_rd_row;
-  logic         bank_rd_en;
-  logic         bank_rd_half;
-  logic [7:0]   bank_rd_row;
-  logic [511:0] row_data;
-  logic         row_credit;
-  logic         md_en;
-  logic [L-1:0] md_valid;
-  logic [L-1:0] md_fate;
-  logic [7:0]   md_row;
+  logic             sched_rd_en;
+  logic             sched_rd_half;
+  logic [7:0]       sched_rd_row;
+  logic             egress_rd_en;
+  logic             egress_rd_half;
+  logic [7:0]       egress_rd_row;
+  logic             bank_rd_en;
+  logic             bank_rd_half;
+  logic [7:0]       bank_rd_row;
+  logic [511:0]     row_data;
+  logic             row_credit;
+  logic             md_en;
+  logic [LANES-1:0] md_valid;
+  logic [LANES-1:0] md_fate;
+  logic [7:0]       md_row;
 
-  read_sched #(
-    .GRANULE_LANES(L)
-  ) u_read_sched (
+  read_sched u_read_sched (
     .clk(core_clk),
     .rst_n(core_rst_n),
     .flush(flush),
@@ -414,12 +402,9 @@ module a2a_seq #(
   logic [3:0]       cp_en;
   logic [511:0]     cp_data;
   logic [3:0][1:0]  cp_gran;
-  logic [3:0]       cp_tail_en;
   logic             cp_ready;
 
-  read_xbar #(
-    .GRANULE_LANES(L)
-  ) u_read_xbar (
+  read_xbar u_read_xbar (
     .clk(core_clk),
     .rst_n(core_rst_n),
     .flush(flush),
@@ -438,7 +423,6 @@ module a2a_seq #(
     .cp_en(cp_en),
     .cp_data(cp_data),
     .cp_gran(cp_gran),
-    .cp_tail_en(cp_tail_en),
     .cp_ready(cp_ready)
   );
 
@@ -447,9 +431,7 @@ module a2a_seq #(
   logic [FIFO_WIDTH-1:0] txf_wr_data;
   logic                  txf_full;
 
-  egress_packer #(
-    .GRANULE_LANES(L)
-  ) u_egress_packer (
+  egress_packer u_egress_packer (
     .clk(core_clk),
     .rst_n(core_rst_n),
     .flush(flush),
@@ -479,9 +461,7 @@ module a2a_seq #(
   logic                  ar_final;
   logic                  ar_ready;
 
-  ingress_unpacker #(
-    .GRANULE_LANES(L)
-  ) u_ingress_unpacker (
+  ingress_unpacker u_ingress_unpacker (
     .clk(core_clk),
     .rst_n(core_rst_n),
     .flush(flush),
@@ -510,9 +490,7 @@ module a2a_seq #(
   logic [3:0][1:0]   bp_copy_gran;
   logic [3:0][1:0]   bp_arr_gran;
 
-  write_xbar #(
-    .GRANULE_LANES(L)
-  ) u_write_xbar (
+  write_xbar u_write_xbar (
     .clk(core_clk),
     .rst_n(core_rst_n),
     .flush(flush),
@@ -531,7 +509,6 @@ module a2a_seq #(
     .cp_en(cp_en),
     .cp_data(cp_data),
     .cp_gran(cp_gran),
-    .cp_tail_en(cp_tail_en),
     .cp_ready(cp_ready),
     .ar_valid(ar_valid),
     .ar_count(ar_count),
@@ -578,9 +555,7 @@ module a2a_seq #(
   // Host egress
   logic host_out_valid_port;
 
-  host_egress #(
-    .GRANULE_LANES(L)
-  ) u_host_egress (
+  host_egress u_host_egress (
     .clk(core_clk),
     .rst_n(core_rst_n),
     .flush(flush),

@@ -4,9 +4,7 @@
 // registered from the registers' next values, so a read right after a write
 // returns the written value. START is checked against the descriptor here,
 // and the collective's end arrives as a status snapshot from the core.
-module ahb_regs #(
-  parameter int GRANULE_LANES = 8
-) (
+module ahb_regs (
   input  logic        hclk,
   input  logic        rst_n,
 
@@ -51,8 +49,7 @@ module ahb_regs #(
   localparam logic [9:0] ADDR_IRQ_ENABLE  = 10'h008;
   localparam logic [9:0] ADDR_TURNAROUND  = 10'h009;
 
-  localparam logic [31:0] ID_VALUE = {16'hA2A5, 4'h0, 4'(GRANULE_LANES), 8'h01};
-  localparam logic [3:0]  GRANULE_MASK = (GRANULE_LANES == 4) ? 4'hF : 4'h7;
+  localparam logic [31:0] ID_VALUE = 32'hA2A5_0401;
 
   logic        address_phase;
   logic        data_pending;
@@ -139,7 +136,7 @@ module ahb_regs #(
                        & (peers_q <= 11'd1024)
                        & ({1'b0, rank_q} < peers_q)
                        & (block_bytes_q != 14'd0)
-                       & ((block_bytes_q[3:0] & GRANULE_MASK) == 4'd0)
+                       & (block_bytes_q[3:0] == 4'd0)
                        & (total_bytes <= 25'd16384);
 
   // Commands

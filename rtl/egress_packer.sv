@@ -7,9 +7,10 @@
 module egress_packer
   import a2a_pkg::round_params_t;
   import a2a_pkg::FIFO_WIDTH;
-#(
-  parameter int GRANULE_LANES = 8
-) (
+  import a2a_pkg::LANES;
+  import a2a_pkg::GRANULE_WIDTH;
+  import a2a_pkg::WORD_GRANULES;
+(
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   flush,
@@ -33,11 +34,11 @@ module egress_packer
   output logic                   tx_idle
 );
 
-  localparam int L = GRANULE_LANES;
-  localparam int GW = 512 / GRANULE_LANES;
-  localparam int GW_SHIFT = (GRANULE_LANES == 8) ? 6 : 7;
-  localparam int WORD_G = GRANULE_LANES / 2;
-  localparam int CAP = WORD_G + GRANULE_LANES - 1;
+  localparam int L = LANES;
+  localparam int GW = GRANULE_WIDTH;
+  localparam int GW_SHIFT = $clog2(GRANULE_WIDTH);
+  localparam int WORD_G = WORD_GRANULES;
+  localparam int CAP = WORD_G + L - 1;
 
   logic          word_valid_q;
   logic          word_first_q;

@@ -6,9 +6,11 @@
 // takes a descending run. The granules gathered three cycles later are packed
 // into host_out words, one every other cycle at most, so that host_out_ready
 // only steers the valid flop.
-module host_egress #(
-  parameter int GRANULE_LANES = 8
-) (
+module host_egress
+  import a2a_pkg::LANES;
+  import a2a_pkg::GRANULE_WIDTH;
+  import a2a_pkg::WORD_GRANULES;
+(
   input  logic          clk,
   input  logic          rst_n,
   input  logic          flush,
@@ -32,11 +34,11 @@ module host_egress #(
   output logic          egress_done
 );
 
-  localparam int L = GRANULE_LANES;
-  localparam int LANE_BITS = (GRANULE_LANES == 8) ? 3 : 2;
-  localparam int GW = 512 / GRANULE_LANES;
-  localparam int GW_SHIFT = (GRANULE_LANES == 8) ? 6 : 7;
-  localparam int WORD_G = GRANULE_LANES / 2;
+  localparam int L = LANES;
+  localparam int LANE_BITS = $clog2(LANES);
+  localparam int GW = GRANULE_WIDTH;
+  localparam int GW_SHIFT = $clog2(GRANULE_WIDTH);
+  localparam int WORD_G = WORD_GRANULES;
   localparam int TAKE_BITS = $clog2(WORD_G + 1);
   localparam int CAP = WORD_G + WORD_G + WORD_G + WORD_G;
   localparam logic [4:0] ROOM = 5'(CAP);

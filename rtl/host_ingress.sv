@@ -1,15 +1,11 @@
 // The host stream enters through a port register and a one-word skid buffer,
-// so host_in_ready comes straight from a flop. Each word is cut into granules
-// at the rotated addresses (start_gran + t) mod total and the granules are
-// formed into 16-byte slots, up to three a word, which are handed to the write
-// crossbar two a cycle in different banks. With 8-byte granules the first
-// granule of an odd start waits for the last granule of the stream, and a
-// granule alone at total - 1 is written with zero padding.
+// so host_in_ready comes straight from a flop. Each word is cut into its two
+// granules at the rotated addresses (start_gran + t) mod total, and each
+// granule is one 16-byte slot. The slots are handed to the write crossbar two
+// a cycle in different banks.
 module host_ingress
   import a2a_pkg::*;
-#(
-  parameter int GRANULE_LANES = 8
-) (
+(
   input  logic               clk,
   input  logic               rst_n,
   input  logic               flush,
@@ -30,10 +26,9 @@ module host_ingress
   output logic               ingress_done
 );
 
-  localparam int L = GRANULE_LANES;
-  localparam int GW = 512 / L;
-  localparam int WORD_G = L / 2;
-  localparam int EVENTS = (L == 8) ? 3 : 2;
+  localparam int GW = GRANULE_WIDTH;
+  localparam int WORD_G = WORD_GRANULES;
+  localparam int EVENTS = 2;
 
   // Port register and skid buffer
   logic          ready_q;
@@ -157,67 +152,11 @@ module host_ingress
   logic [1:0]        cand_gran [WORD_G];
   logic [1:0]        cand_index [WORD_G];
 
-  if (L == 8) begin : g_pairs
-    logic              total_odd;
-    logic              first_word;
-    logic [GW-1:0]     wrap_data;
-    logic [GW-1:0]     pend_data;
-    logic [GW-1:0]     wrap_value;
-    logic [WORD_G-1:0] lane_last;
-
-    always_ff @(posedge clk) begin
-      if (!busy) begin
-        total_odd <= total[0];
-        first_word <= 1'b1;
-      end else if (work_load) begin
-        first_word <= 1'b0;
-      end
-    end
-
-    // The granule before the next word pairs with its lane 0, and the first
-    // granule of an odd start pairs with the last granule of the stream.
-    always_ff @(posedge clk) begin
-      if (work_load) begin
-        pend_data <= gran[WORD_G-1];
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (work_load && first_word) begin
-        wrap_data <= gran[0];
-      end
-    end
-
-
-    assign wrap_value = first_word ? gran[0] : wrap_data;
-
-    for (genvar k = 0; k < WORD_G; k++) begin : g_cand
-      logic          odd;
-      logic          lone;
-      logic [GW-1:0] prev;
-
-      assign lane_last[k] = gen_remain == 12'(k + 1);
-      assign odd = lane_wrap[k] ? (1'(k) ^ gen_until[0]) : (1'(k) ^ gen_addr[0]);
-      assign lone = total_odd && (gen_until == 12'(k + 1));
-      if (k == 0) begin : g_first
-        assign prev = pend_data;
-        assign cand_valid[k] = lane_valid[k] && (odd ? !first_word : (lone || lane_last[k]));
-      end else begin : g_next
-        assign prev = gran[k-1];
-        assign cand_valid[k] = lane_valid[k] && (odd || lone || lane_last[k]);
-      end
-      assign cand_slot[k] = lane_addr[k][10:1];
-      assign cand_gran[k] = (lone && !odd) ? 2'd1 : 2'd2;
-      assign cand_data[k][GW-1:0] = odd ? prev : gran[k];
-      assign cand_data[k][127:GW] = odd ? gran[k] : (lone ? '0 : wrap_value);
-    end
-  end else begin : g_whole
-    for (genvar k = 0; k < WORD_G; k++) begin : g_cand
-      assign cand_valid[k] = lane_valid[k];
-      assign cand_slot[k] = lane_addr[k][9:0];
-      assign cand_gran[k] = 2'd1;
-      assign cand_data[k] = gran[k];
-    end
+  for (genvar k = 0; k < WORD_G; k++) begin : g_cand
+    assign cand_valid[k] = lane_valid[k];
+    assign cand_slot[k] = lane_addr[k][9:0];
+    assign cand_gran[k] = 2'd1;
+    assign cand_data[k] = gran[k];
   end
 
   always_comb begin

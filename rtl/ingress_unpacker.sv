@@ -6,9 +6,7 @@
 // anything found in the FIFO outside the rounds phase.
 module ingress_unpacker
   import a2a_pkg::*;
-#(
-  parameter int GRANULE_LANES = 8
-) (
+(
   input  logic           clk,
   input  logic           rst_n,
   input  logic           flush,
@@ -30,7 +28,7 @@ module ingress_unpacker
   output logic [1:0]     rx_error
 );
 
-  localparam int WORD_G = GRANULE_LANES / 2;
+  localparam int WORD_G = WORD_GRANULES;
   localparam int COUNT_BITS = $clog2(WORD_G + 1);
 
   typedef enum logic [1:0] {
@@ -178,6 +176,6 @@ module ingress_unpacker
 
   logic unused_fields;
 
-  assign unused_fields = ^{params.run_len, params.total, params.keep_gran, params.pair_mode, params.src_half, params.dest_rank};
+  assign unused_fields = ^{params.run_len, params.total, params.keep_gran, params.src_half, params.dest_rank};
 
 endmodule

@@ -6,9 +6,7 @@
 // than one adder pair and a select.
 module mod_arith
   import a2a_pkg::round_params_t;
-#(
-  parameter int GRANULE_LANES = 8
-) (
+(
   input  logic          clk,
   input  logic          rst_n,
 
@@ -33,10 +31,10 @@ module mod_arith
   output round_params_t round_out
 );
 
-  localparam int GRANULE_SHIFT = (GRANULE_LANES == 8) ? 3 : 4;
-  localparam int WORD_SHIFT = (GRANULE_LANES == 8) ? 2 : 1;
-  localparam logic [11:0] WORD_ROUND = (GRANULE_LANES == 8) ? 12'd3 : 12'd1;
-  localparam logic [22:0] MAX_TOTAL = (GRANULE_LANES == 8) ? 23'd2048 : 23'd1024;
+  localparam int GRANULE_SHIFT = 4;
+  localparam int WORD_SHIFT = 1;
+  localparam logic [11:0] WORD_ROUND = 12'd1;
+  localparam logic [22:0] MAX_TOTAL = 23'd1024;
 
   // The adders follow the lecture notes "Sumadores (continuación)", section
   // "Lookahead tree adder" for the (G, P) prefix tree and section
@@ -283,7 +281,6 @@ module mod_arith
       round_out.send_gran <= send_gran;
       round_out.keep_gran <= keep_sum[11:0];
       round_out.beats <= beats_sum[WORD_SHIFT +: 9];
-      round_out.pair_mode <= (GRANULE_LANES == 8) && gran_per_block[0] && (round_q == 4'd0);
       round_out.src_half <= round_q[0];
       round_out.dest_rank <= dest_sum[9:0];
       round_out.src_rank <= src_sum[9:0];

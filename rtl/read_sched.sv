@@ -9,9 +9,8 @@
 module read_sched
   import a2a_pkg::round_params_t;
   import a2a_pkg::READ_CREDITS;
-#(
-  parameter int GRANULE_LANES = 8
-) (
+  import a2a_pkg::LANES;
+(
   input  logic                      clk,
   input  logic                      rst_n,
   input  logic                      flush,
@@ -27,14 +26,14 @@ module read_sched
   output logic [7:0]                rd_row,
 
   output logic                      md_en,
-  output logic [GRANULE_LANES-1:0]  md_valid,
-  output logic [GRANULE_LANES-1:0]  md_fate,
+  output logic [LANES-1:0]          md_valid,
+  output logic [LANES-1:0]          md_fate,
   output logic [7:0]                md_row
 );
 
-  localparam int L = GRANULE_LANES;
-  localparam int LANE_BITS = (GRANULE_LANES == 8) ? 3 : 2;
-  localparam logic [12:0] ROW_GRAN = 13'(GRANULE_LANES);
+  localparam int L = LANES;
+  localparam int LANE_BITS = $clog2(LANES);
+  localparam logic [12:0] ROW_GRAN = 13'(LANES);
   localparam logic [1:0] CREDITS = 2'(READ_CREDITS);
   localparam int SUM_BITS = LANE_BITS + 1;
 

@@ -1,23 +1,21 @@
 // Splits each row read in the rounds by granule fate. Sent granules are
 // compacted in lane order onto the send stream with a prefix count and one
-// mux per output lane; kept slots go whole to the copy stream, and in the
-// pair mode of round 0 a slot with a kept low and a sent high granule is
-// marked as a tail for the write side's pairing buffer. Rows that arrive
-// while an output is still occupied wait in a small buffer, whose free rows
-// are the read scheduler's credits.
+// mux per output lane, and kept granules go whole to the copy stream. Rows
+// that arrive while an output is still occupied wait in a small buffer, whose
+// free rows are the read scheduler's credits.
 module read_xbar
   import a2a_pkg::READ_CREDITS;
-#(
-  parameter int GRANULE_LANES = 8
-) (
+  import a2a_pkg::LANES;
+  import a2a_pkg::GRANULE_WIDTH;
+(
   input  logic                      clk,
   input  logic                      rst_n,
   input  logic                      flush,
 
   input  logic [511:0]              rd_data,
   input  logic                      md_en,
-  input  logic [GRANULE_LANES-1:0]  md_valid,
-  input  logic [GRANULE_LANES-1:0]  md_fate,
+  input  logic [LANES-1:0]          md_valid,
+  input  logic [LANES-1:0]          md_fate,
   input  logic [7:0]                md_row,
   output logic                      row_credit,
 
@@ -31,16 +29,14 @@ module read_xbar
   output logic [3:0]                cp_en,
   output logic [511:0]              cp_data,
   output logic [3:0][1:0]           cp_gran,
-  output logic [3:0]                cp_tail_en,
   input  logic                      cp_ready
 );
 
-  localparam int L = GRANULE_LANES;
-  localparam int GW = 512 / GRANULE_LANES;
-  localparam int GW_SHIFT = (GRANULE_LANES == 8) ? 6 : 7;
-  localparam int SLOT_G = GRANULE_LANES / 4;
+  localparam int L = LANES;
+  localparam int GW = GRANULE_WIDTH;
+  localparam int GW_SHIFT = $clog2(GRANULE_WIDTH);
   localparam int DEPTH = READ_CREDITS;
-  localparam int COUNT_BITS = $clog2(GRANULE_LANES + 1);
+  localparam int COUNT_BITS = $clog2(LANES + 1);
   localparam int SLICES = 16;
   localparam int SW = 128 / SLICES;
 
@@ -72,7 +68,6 @@ module read_xbar
   logic [COUNT_BITS-1:0] sd_count_q;
   logic [511:0]  packed_data;
   logic [3:0]    copy_en;
-  logic [3:0]    tail_en;
   logic [3:0][1:0] copy_gran;
   logic          has_send;
   logic          has_copy;
@@ -175,19 +170,12 @@ module read_xbar
 
   // Copy slots
   for (genvar b = 0; b < 4; b++) begin : g_slot
-    if (SLOT_G == 2) begin : g_pair
-      assign copy_en[b] = (keep[(b << 1)] || keep[(b << 1) + 1]) && !send[(b << 1)] && !send[(b << 1) + 1];
-      assign tail_en[b] = keep[(b << 1)] && send[(b << 1) + 1];
-      assign copy_gran[b] = 2'(keep[(b << 1)]) + 2'(keep[(b << 1) + 1]);
-    end else begin : g_single
-      assign copy_en[b] = keep[b];
-      assign tail_en[b] = 1'b0;
-      assign copy_gran[b] = 2'(keep[b]);
-    end
+    assign copy_en[b] = keep[b];
+    assign copy_gran[b] = 2'(keep[b]);
   end
 
   assign has_send = (send != '0);
-  assign has_copy = ((copy_en | tail_en) != 4'd0);
+  assign has_copy = (copy_en != 4'd0);
 
   // A row leaves when each output that it uses is free
   assign send_free = !sd_valid || sd_ready;
@@ -260,7 +248,6 @@ module read_xbar
       cp_data <= row_data;
       cp_row <= row_number;
       cp_en <= copy_en;
-      cp_tail_en <= tail_en;
       cp_gran <= copy_gran;
     end
   end

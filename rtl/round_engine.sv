@@ -119,9 +119,8 @@ module round_engine
 
   // The last arrival of a round is held back while anything else that the
   // round needs is still due, so that it is the write that decides the
-  // round and the turnaround is counted from it. The last round and the
-  // pairing round are not held.
-  assign arrival_hold = (phase == PHASE_ROUNDS) && !last_round_q && !params.pair_mode;
+  // round and the turnaround is counted from it. The last round is not held.
+  assign arrival_hold = (phase == PHASE_ROUNDS) && !last_round_q;
   assign arrival_wait = !(sent_q && next_ready_q);
 
   // Phase and round sequence. The next round counts as ready two cycles

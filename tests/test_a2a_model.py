@@ -75,61 +75,60 @@ def test_beats_as_sent():
 
 # P = 2, one round
 
-@pytest.mark.parametrize("size,words", [(16, 1), (24, 2)])
-def test_p2(size, words):
+@pytest.mark.parametrize("size,beats,words", [(16, 1, 1), (48, 2, 3)])
+def test_p2(size, beats, words):
     d = Descriptor(peers=2, rank=0, block_bytes=size, coll_id=7)
     out = run(d, host_stream(0, 2, size), [message(0, 1, 0, [(1, 0)], size, coll_id=7)])
     assert out.error == ERROR_NONE
-    assert out.messages[0].header == Header(dest=1, source=0, round=0, coll_id=7, beats=1)
-    assert payload_of(out.messages[0], size, 1) == block(0, 1, size)
-    assert out.messages[0].data[0] >> (8 * size) == 0
+    assert out.messages[0].header == Header(dest=1, source=0, round=0, coll_id=7, beats=beats)
+    assert unpack(out.messages[0].data, beats * 32) == block(0, 1, size).ljust(beats * 32, b"\0")
     assert len(out.host_out) == words
     data = unpack([w for w, _ in out.host_out], words * 32)
     assert data == (block(0, 0, size) + block(1, 0, size)).ljust(words * 32, b"\0")
 
 
-# P = 3, 24 B: every rank worked by hand
+# P = 3, 16 B: every rank worked by hand
 
 P3_OUT = {0: [(0, 1), (0, 2)], 1: [(1, 2), (1, 0)], 2: [(2, 0), (2, 1)]}
 P3_IN = {0: [(2, 0), (1, 0)], 1: [(0, 1), (2, 1)], 2: [(1, 2), (0, 2)]}
 
 
 @pytest.mark.parametrize("rank", [0, 1, 2])
-def test_p3_24_bytes(rank):
-    d = Descriptor(peers=3, rank=rank, block_bytes=24, coll_id=COLL_ID)
-    arrivals = [message(rank, (rank - 1) % 3, 0, [P3_IN[rank][0]], 24),
-                message(rank, (rank - 2) % 3, 1, [P3_IN[rank][1]], 24)]
-    out = run(d, host_stream(rank, 3, 24), arrivals)
+def test_p3_16_bytes(rank):
+    d = Descriptor(peers=3, rank=rank, block_bytes=16, coll_id=COLL_ID)
+    arrivals = [message(rank, (rank - 1) % 3, 0, [P3_IN[rank][0]], 16),
+                message(rank, (rank - 2) % 3, 1, [P3_IN[rank][1]], 16)]
+    out = run(d, host_stream(rank, 3, 16), arrivals)
     assert out.error == ERROR_NONE
     for k in range(2):
         msg = out.messages[k]
         assert msg.header == Header(dest=(rank + (1 << k)) % 3, source=rank, round=k,
                                     coll_id=COLL_ID, beats=1)
-        assert payload_of(msg, 24, 1) == block(*P3_OUT[rank][k], 24)
-        assert msg.data[0] >> (8 * 24) == 0
-    assert len(out.host_out) == 3
-    assert [last for _, last in out.host_out] == [False, False, True]
-    data = unpack([w for w, _ in out.host_out], 96)
-    assert data == b"".join(block(s, rank, 24) for s in range(3)) + bytes(24)
+        assert payload_of(msg, 16, 1) == block(*P3_OUT[rank][k], 16)
+        assert msg.data[0] >> (8 * 16) == 0
+    assert len(out.host_out) == 2
+    assert [last for _, last in out.host_out] == [False, True]
+    data = unpack([w for w, _ in out.host_out], 64)
+    assert data == b"".join(block(s, rank, 16) for s in range(3)) + bytes(16)
 
 
 def test_ingress_ignores_bytes_past_the_blocks():
-    d = Descriptor(peers=3, rank=0, block_bytes=24, coll_id=COLL_ID)
-    arrivals = [message(0, 2, 0, [(2, 0)], 24), message(0, 1, 1, [(1, 0)], 24)]
-    clean = run(d, host_stream(0, 3, 24), arrivals)
-    dirty = run(d, host_stream(0, 3, 24) + b"\xff" * 24, arrivals)
+    d = Descriptor(peers=3, rank=0, block_bytes=16, coll_id=COLL_ID)
+    arrivals = [message(0, 2, 0, [(2, 0)], 16), message(0, 1, 1, [(1, 0)], 16)]
+    clean = run(d, host_stream(0, 3, 16), arrivals)
+    dirty = run(d, host_stream(0, 3, 16) + b"\xff" * 16, arrivals)
     assert clean.host_out == dirty.host_out
-    assert clean.host_out[-1][0] >> 64 == 0
+    assert clean.host_out[-1][0] >> 128 == 0
 
 
 # Full systems: every rank ends with the block that each source sent it
 
-@pytest.mark.parametrize("peers,size,lanes", [
-    (2, 8, 8), (3, 24, 8), (4, 16, 8), (5, 16, 8), (6, 40, 8), (7, 8, 8),
-    (8, 32, 4), (9, 48, 4), (13, 24, 8), (16, 64, 8), (33, 8, 8), (64, 256, 8),
+@pytest.mark.parametrize("peers,size", [
+    (2, 16), (3, 48), (4, 16), (5, 16), (6, 80), (7, 16),
+    (8, 32), (9, 48), (13, 48), (16, 64), (33, 16), (64, 256),
 ])
-def test_system(peers, size, lanes):
-    descriptors = [Descriptor(peers, r, size, COLL_ID, lanes) for r in range(peers)]
+def test_system(peers, size):
+    descriptors = [Descriptor(peers, r, size, COLL_ID) for r in range(peers)]
     outputs = run_system(descriptors, [host_stream(r, peers, size) for r in range(peers)])
     words = -(-peers * size // 32)
     for rank, host_out in enumerate(outputs):
@@ -146,23 +145,23 @@ def test_sent_block_count(peers, k, count):
 
 # Descriptor checks
 
-@pytest.mark.parametrize("peers,rank,size,lanes,error", [
-    (2, 0, 8, 8, ERROR_NONE),
-    (1024, 1023, 16, 8, ERROR_NONE),
-    (2, 1, 8192, 8, ERROR_NONE),
-    (4, 0, 16, 4, ERROR_NONE),
-    (1, 0, 8, 8, ERROR_BAD_DESCRIPTOR),
-    (0, 0, 8, 8, ERROR_BAD_DESCRIPTOR),
-    (1025, 0, 8, 8, ERROR_BAD_DESCRIPTOR),
-    (4, 4, 16, 8, ERROR_BAD_DESCRIPTOR),
-    (4, 0, 0, 8, ERROR_BAD_DESCRIPTOR),
-    (4, 0, 12, 8, ERROR_BAD_DESCRIPTOR),
-    (4, 0, 24, 4, ERROR_BAD_DESCRIPTOR),
-    (1024, 0, 24, 8, ERROR_BAD_DESCRIPTOR),
-    (2, 0, 8200, 8, ERROR_BAD_DESCRIPTOR),
+@pytest.mark.parametrize("peers,rank,size,error", [
+    (2, 0, 16, ERROR_NONE),
+    (1024, 1023, 16, ERROR_NONE),
+    (2, 1, 8192, ERROR_NONE),
+    (4, 0, 48, ERROR_NONE),
+    (1, 0, 16, ERROR_BAD_DESCRIPTOR),
+    (0, 0, 16, ERROR_BAD_DESCRIPTOR),
+    (1025, 0, 16, ERROR_BAD_DESCRIPTOR),
+    (4, 4, 16, ERROR_BAD_DESCRIPTOR),
+    (4, 0, 0, ERROR_BAD_DESCRIPTOR),
+    (4, 0, 8, ERROR_BAD_DESCRIPTOR),
+    (4, 0, 24, ERROR_BAD_DESCRIPTOR),
+    (1024, 0, 32, ERROR_BAD_DESCRIPTOR),
+    (2, 0, 8208, ERROR_BAD_DESCRIPTOR),
 ])
-def test_descriptor_check(peers, rank, size, lanes, error):
-    d = Descriptor(peers, rank, size, 0, lanes)
+def test_descriptor_check(peers, rank, size, error):
+    d = Descriptor(peers, rank, size, 0)
     assert d.check() == error
     if error:
         out = run(d, bytes(peers * size), [])

@@ -1,34 +1,27 @@
 #!/usr/bin/env bash
-# Top-level testbench runs with a given GRANULE_LANES (Verilator).
-# Usage: tests/lanes/run.sh [4|8] [run name ...]
+# Short runs of the top-level testbench (Verilator)
+# Usage: tests/lanes/run.sh [run name ...], a run name being plusargs without the + ("test=random seed=4")
 set -u
 
-lanes=${1:-4}
-shift || true
-if [ "$lanes" != 4 ] && [ "$lanes" != 8 ]; then
-  echo "GRANULE_LANES must be 4 or 8, not $lanes"
-  echo "0 passed, 1 failed"
-  exit 1
-fi
+for run in "$@"; do
+  case "$run" in
+    *=*) ;;
+    *)
+      echo "'$run' is not a run name"
+      echo "0 passed, 1 failed"
+      exit 1
+      ;;
+  esac
+done
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out=$root/build/lanes$lanes
+out=$root/build/bench
 mkdir -p "$out"
 cd "$root"
 
-# Verilator's -G reaches only the top module, which is the bench, so the
-# instance in a build copy of the bench gets the parameter instead. The
-# committed bench keeps the default.
-sed "s/^  a2a_seq dut (/  a2a_seq #(.GRANULE_LANES($lanes)) dut (/" tb/a2a_seq_tb.sv > "$out/a2a_seq_tb.sv"
-if ! grep -q "GRANULE_LANES($lanes)) dut" "$out/a2a_seq_tb.sv"; then
-  echo "the dut instance was not found in tb/a2a_seq_tb.sv"
-  echo "0 passed, 1 failed"
-  exit 1
-fi
-
 rtl=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 if ! verilator --binary --timing -Wno-fatal -j 4 --top-module a2a_seq_tb --timescale 1ns/1ps \
-     --x-initial unique --x-assign unique --Mdir "$out/obj" tests/lanes/kit_cells.sv $rtl tb/fakeram_256x128.v "$out/a2a_seq_tb.sv" > "$out/build.log" 2>&1; then
+     --x-initial unique --x-assign unique --Mdir "$out/obj" tests/lanes/kit_cells.sv $rtl tb/fakeram_256x128.v tb/a2a_seq_tb.sv > "$out/build.log" 2>&1; then
   tail -20 "$out/build.log"
   echo "0 passed, 1 failed"
   exit 1
@@ -48,10 +41,7 @@ for run in "${runs[@]}"; do
   log=$out/$(echo "$run" | tr ' =' '_-').log
   timeout 120 "$out/obj/Va2a_seq_tb" $args +period_ns=0.8889 > "$log" 2>&1
   result=$(grep -v '^- ' "$log" | tail -1)
-  if ! grep -q "GRANULE_LANES $lanes\$" "$log"; then
-    failed=$((failed + 1))
-    echo "FAIL  $run  (the ID register does not show GRANULE_LANES $lanes)"
-  elif [ "$result" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
+  if [ "$result" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
     passed=$((passed + 1))
     echo "pass  $run"
   else
