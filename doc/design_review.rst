@@ -112,38 +112,38 @@ Run results are in the run records.
        write (P = 4, 16 B).
      - medium
      - The decision goes straight into the ``bank_pair`` read registers,
-       and arrivals are counted at the macro write. The first word is
-       written at edge 6, or 7 when it spans two rows.
-     - ``+test=turnaround`` over P = 4, 5 and 6 with 16 and 24 B blocks
-       at both lane settings, and a turnaround script with internal
-       probes (planned)
+       and arrivals are counted at the macro write. From round 1 on the
+       first word lies in one row and is written at edge 6.
+     - ``+test=turnaround`` (P = 4, 5 and 6 with 16 and 48 B blocks,
+       among others) and ``tests/turnaround/run.sh`` (internal probes,
+       in CI)
    * - R8
      - P = 1,024 with 8 B blocks, round 1. Reading the split layout row
        by row sends block 2 and then block 3 256 granules later, so the
        receiver would need 2 KB to fill the slot of blocks 2 and 3.
      - medium
-     - Every message is in index order. The split layout is now gone
-       (A1), so every round reads one packed layout and no reordering
-       buffer is needed.
-     - ``+test=large`` (P = 1,024 with 8 B) and ``+test=shapes`` (P = 3
-       with 24 B)
+     - Resolved by withdrawing the 8-lane setting. Every round reads one
+       packed layout and sends its blocks in index order, so no
+       reordering buffer is needed.
+     - ``+test=large`` (P = 1,024 and 1,023 with 16 B, every ``net_tx``
+       beat checked)
    * - R9
      - P = 3, 24 B blocks, rank 1. Slot 4 holds granule 8 alone, so
        granule 0 must start a new slot. A shifter that keeps one pairing
        writes granules 8 and 0 together and corrupts blocks 1 and 2.
      - medium
-     - Two special slots. The start slot is held until the end of the
-       stream, and the last slot is written alone when P x n is odd, with
-       the pairing restarted at granule 0.
-     - ``+test=shapes`` (P = 3 with 24 B at ranks 0, 1 and 2)
+     - Resolved by withdrawing the 8-lane setting. Every slot holds one
+       granule, so no slot is shared by two blocks.
+     - ``+test=shapes`` (P = 3 with 48 B at ranks 0, 1 and 2, and every P
+       from 2 to 40 with 16, 48 or 80 B)
    * - R10
      - P = 2, 24 B blocks, rank 0. K = 1 leaves the result in the split
        layout, and host egress reading index 1 at granule 3 returns the
        padding and the wrong block.
      - medium
-     - Host egress reads the final half in the layout it was written in.
-       With A1 there is only one layout.
-     - ``+test=shapes`` (P = 2 with 24 B and with 16 B)
+     - Resolved by withdrawing the 8-lane setting. There is one packed
+       layout, and host egress reads the final half in it.
+     - ``+test=shapes`` (P = 2 with 16 and 48 B at ranks 0 and 1)
    * - R11
      - 4,128 clk_core storage flops behind entry gates lie 377 um from the
        root, beyond the end of the clk_core trunk. The gate level adds
@@ -172,14 +172,12 @@ Run results are in the run records.
        started round 0 together and the buffer were shallower than the
        start threshold, no message would ever start.
      - high
-     - The tail FIFO holds 32 granules, which is what a rank needs to
-       queue its header and 8 data beats with no arrival at all (n = 1).
-       Beyond that, a count around the ring excludes a cycle of waiting
-       ranks. The NIC must deliver a round's incoming message while the
-       outgoing one is being sent. The cost is 2,560 flops.
-     - ``make model`` (a buffer shallower than the start threshold must
-       deadlock), ``+test=large`` (P = 1,024 with 8 B), and a run with a
-       peer that sends only after our header (planned)
+     - Resolved by withdrawing the 8-lane setting. The pairing buffer is
+       gone, and no round's send depends on its arrivals.
+     - ``+test=turnaround`` (32 of its cases, P = 3 to 1,000, offer each
+       peer message only after our whole message of that round has left)
+       and ``make model`` (no deadlock, and a rank can take its whole
+       round-0 message before it reads a block of its own)
    * - A2
      - No bank skew. A copy and an arrival can want one bank in the same
        cycle, and so can the two slots of one arrival beat (P = 8, 24 B,
@@ -188,8 +186,9 @@ Run results are in the run records.
      - Per-bank queues of four copy and two arrival entries, with
        arrivals written first. Over a round each bank takes about one
        write per row, so the queues only absorb short collisions.
-     - the one-write-per-bank assertion in every testbench run, and the
-       egress rate figures of ``+test=workload``
+     - the block checks of every testbench run, and the egress rates of
+       ``+test=workload``, whose P = 20 with 48 B puts slots 5 and 9 of a
+       round-0 beat in bank 1
    * - A3
      - Rows read in plain order. With 64 B blocks entering round 1 the
        first sent granule is in row 2, so the first word reaches the tx
@@ -200,9 +199,8 @@ Run results are in the run records.
      - Two row pointers, one over the rows with sent granules in index
        order, starting at the row of the first sent granule, and one over
        the wholly kept rows, with reads alternating between them.
-     - ``+test=large`` (P = 1,024 with 16 B) with its egress rate
-       reported, and ``+test=turnaround`` extended to 64 B blocks (both
-       planned)
+     - ``+test=large`` (P = 1,024 with 16 B, egress rate checked) and
+       ``+test=turnaround`` (64 B blocks at P = 3 to 255)
    * - A1-1
      - Round-0 rate with 8 B granules and odd n is capped by the pairing
        window over the ring latency. A rank can lead its arrivals by 32
@@ -212,11 +210,11 @@ Run results are in the run records.
        an ideal network, a rate of 0.68 against 0.75, and about 0.03 with
        a 300 ns path between NICs.
      - high
-     - None at 8 lanes yet. The delivered setting is GRANULE_LANES = 4
-       (chosen by cell count), where blocks are multiples of 16 B and the
-       pairing buffer is never used. At 8 lanes the fix is a round-0
-       layout whose writes never wait for arrivals, and it stays open.
-     - open for 8 lanes; the delivered setting has no pairing
+     - Resolved by withdrawing the 8-lane setting. The crossbars have 4
+       lanes, blocks are multiples of 16 B and every slot holds one
+       granule, so round 0 has no pairing and its writes never wait for
+       arrivals.
+     - ``+test=workload`` egress rates, round 0 included
    * - A1-2
      - The NIC rule allows a NIC that injects a message only when it is
        whole, or in packets longer than 8n beats. P = 66 to 1,024, B = 8,
@@ -224,10 +222,10 @@ Run results are in the run records.
        buffer, nothing is ever received, and the ring deadlocks. The
        Murphi model forwards per beat, so it does not show this.
      - high
-     - As A1-1. At 8 lanes the NIC would have to forward every beat
-       without waiting for later ones; the delivered 4-lane setting has
-       no such coupling.
-     - open for 8 lanes
+     - Resolved by withdrawing the 8-lane setting, as A1-1. The block
+       reads ``net_rx`` without waiting for ``net_tx``, so a NIC that
+       injects whole messages cannot stop round 0.
+     - none, since no coupling of the two ports is left to test
    * - A2-1
      - The statement of work asks for a skewed bank mapping that moves
        64 B a cycle without bank conflicts. Without skew, P = 8, B = 24,
@@ -237,7 +235,8 @@ Run results are in the run records.
        two and three slots, runs of a row and more, and round 0, and
        found 88.9% sustained at 16, 32 and 64 B and 66.7% elsewhere. The
        per-bank queues absorb the conflicts, so the skew buys nothing.
-     - ``+test=workload`` egress rates
+     - ``+test=workload`` egress rates (full rate at 16, 32 and 64 B, at
+       least 0.75 at 48 and 80 B)
    * - A2-2
      - Arrivals first puts a queued copy behind the last arrival to the
        same bank, so the round completes one edge late. With a first
@@ -246,8 +245,9 @@ Run results are in the run records.
      - low
      - Fixed with S3. The last arrival is now written only after every
        copy of the round has been issued to the banks, so no copy can
-       wait behind it. At 8 lanes P = 4, 5 and 6 with 24 B blocks read 7.
-     - ``+test=turnaround`` (TURNAROUND register)
+       wait behind it.
+     - ``+test=turnaround`` (``TURNAROUND`` register) and
+       ``tests/turnaround/run.sh``
    * - A3-1
      - Strict alternation reads a kept row between two sent rows. P = 4,
        R = 0, B = 56 (n = 7), 8 lanes, entering round 1: rows 1, 0, 2
@@ -255,10 +255,10 @@ Run results are in the run records.
        tx FIFO at edge 8 against the bound of 7. Every n = 3 mod 4 with
        n >= 7 at 8 lanes is affected.
      - medium
-     - Open. Keep reading sent rows until the first word is complete.
-       At 4 lanes a word never spans two rows, so the delivered setting
-       is not affected.
-     - ``+test=turnaround`` extended to 56 B at 8 lanes (planned)
+     - Resolved by withdrawing the 8-lane setting. At 4 lanes the first
+       word of every round from 1 on lies in one row and is written at
+       edge 6.
+     - ``+test=turnaround`` (``TURNAROUND`` register)
    * - A4
      - Outside A1 to A3 the reviewer found that in copy-limited rounds
        (P = 768, B = 16, round 8) the copies finish about 35 cycles after
@@ -334,11 +334,13 @@ Run results are in the run records.
      - The beat that ends the message waits in the arrival stage until
        every copy has been issued, the round's message is in the tx FIFO
        and the next round is prepared, so that its write decides the
-       round. The same 66 shapes then read 6 at both lane settings.
+       round. The same 66 shapes then read 6.
        ``TURNAROUND`` also skipped every second round when a count started
        in the cycle of advance, which is fixed.
-     - ``+test=turnaround`` at non-power-of-two P with the kept blocks in
-       the majority (planned)
+     - ``+test=turnaround`` (P = 768 with 16 B and seven other P that
+       are not powers of two, each with the peer's message waiting and
+       with it held until our send is out) and ``tests/turnaround/run.sh``
+       (P = 768, 384 and 192)
    * - C1
      - START accepted while the AHB side sees the core in reset, then
        ``PEERS`` written with 2,000 before the release. The crossing
@@ -428,9 +430,8 @@ The second review's other four cases did not hold for the design. S2, a
 START toggle that a core reset alone would replay, does not occur because
 the core's toggle receivers keep tracking the hclk toggle through their
 own reset, so no edge appears at the release. S4, a three-row first word
-with 8 B blocks in the split layout, does not apply because the split
-layout is gone and the delivered 4-lane setting takes only multiples of
-16 B. At 8 lanes, P = 28 with 8 B blocks reads a turnaround of 6. S5, a
+with 8 B blocks in the split layout, does not apply because blocks are
+multiples of 16 B, and from round 1 on the first word lies in one row. S5, a
 clock controller whose reset stops its clock, does not occur because the
 controller's reset state is the func selection with the PLL gate open.
 S6, shift pulses lost after a capture, does not occur because ``scan_en``

@@ -573,8 +573,9 @@ destination can fill with early messages and stop the exchange for good.
 Once its first beat is taken, a message is taken up to its ``last`` beat,
 and the NIC must deliver the whole of it. Every message on ``net_tx`` is
 started only when its header and 8 data beats, or the whole message, are
-ready inside the block, and it then runs at one beat per clk_net cycle
-unless ``net_tx_ready`` is low.
+ready inside the block. At 16, 32 and 64 B a started message then runs at
+one beat per clk_net cycle unless ``net_tx_ready`` is low. At other sizes
+it can pause, at no less than 0.75 beats per cycle over the message.
 
 When a collective stops on an error, an abort or a reset, its peers are
 not told. Software must abort the same collective on every rank, and the
@@ -583,16 +584,3 @@ a core or network reset the NIC must end the message that we were
 sending when our next header beat arrives, and may drop or still offer
 the rest of a message that it was sending to us, since ``net_rx``
 discards data beats up to the next header.
-
-Lane setting
-------------
-
-``GRANULE_LANES`` = 4 is the delivered and supported setting: 16-byte
-granules, blocks in multiples of 16 B, and no coupling between the two
-network ports. At 8 lanes three rows of the review table stay open
-(*a2a_seq design review*): A1-1 (high, the round-0 pairing window caps
-the rate), A1-2 (high, a NIC that injects only whole messages deadlocks
-the ring in round 0) and A3-1 (medium, the turnaround bound is missed for
-n = 3 mod 4 with n >= 7). At 8 lanes the NIC would have to deliver the
-incoming message of a round while our outgoing one is still being sent,
-forwarding every beat without waiting for later ones.

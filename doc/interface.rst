@@ -10,22 +10,6 @@ per round, and finally streams out P blocks, one from each source rank. This
 document gives everything that is seen at the ports and registers. The
 structure behind it is in the plan.
 
-Parameters
-----------
-
-.. list-table::
-   :header-rows: 1
-
-   * - name
-     - values
-     - meaning
-   * - ``GRANULE_LANES``
-     - 4 (default, the delivered setting) or 8
-     - granules per 64-byte row; the granule is 64 / GRANULE_LANES bytes
-       (8 B or 16 B)
-
-The granule size is called G below. B must be a multiple of G.
-
 Ports
 -----
 
@@ -49,7 +33,9 @@ All buses are little-endian: byte b of a 256-bit word is bits
      - in
      - 1
      - own
-     - network clock, 1.0 GHz, from PLL B
+     - network clock, 1.0 GHz, from PLL B. It must lie between half of
+       clk_core and clk_core, because the FIFO pointer crossings rely on
+       that ratio, and the RTL's pointer-step assertions fail outside it.
    * - ``hclk``
      - in
      - 1
@@ -148,20 +134,26 @@ All buses are little-endian: byte b of a 256-bit word is bits
 
 Every stream transfers a word on a rising edge of its clock where valid and
 ready are both high. Valid never waits for ready. Once valid is high it stays
-high, with the word unchanged, until the word is taken or a reset of the
-sending logic drops it. Ready may rise and
-fall at any time.
+high, with the word unchanged, until the word is taken, a reset of the
+sending logic drops it, or, on ``host_out``, the collective stops. Ready
+may rise and fall at any time.
 
 Registers
 ---------
 
 Registers are 32 bits wide at word addresses. Reads of unused bits and
-unused addresses return 0, and writes to them are ignored. Every access
-completes with no wait state and an OKAY response. ``ahb_hreadyout`` is 1
-except while the AHB logic is in reset, which lasts from ``hresetn``
-falling to the second hclk rise after it returns high; a transfer started
-then waits. Byte and halfword writes are treated as word writes of
-``ahb_hwdata``.
+unused addresses return 0, and writes to them are ignored. Byte and
+halfword writes are treated as word writes of ``ahb_hwdata``. Every
+response is OKAY.
+
+The slave takes an address phase at every hclk rise with ``ahb_hready``
+high, even while its logic is in reset, and holds it until the data phase
+completes. ``ahb_hreadyout`` is low while the AHB logic is in reset, from
+``hresetn`` falling to the second hclk rise after it returns high, and
+high at all other times. A transfer taken during the reset or at the
+first rise after the release therefore waits and is then done, and one
+taken at the second rise, like every later one, completes with no wait
+state.
 
 .. list-table::
    :header-rows: 1
@@ -173,7 +165,7 @@ then waits. Byte and halfword writes are treated as word writes of
    * - 0x000
      - ``ID``
      - RO
-     - [31:16] 0xA2A5, [11:8] GRANULE_LANES, [7:0] 0x01
+     - [31:16] 0xA2A5, [11:8] 4 (granules per 64-byte row), [7:0] 0x01
    * - 0x004
      - ``CTRL``
      - WO
@@ -201,7 +193,8 @@ then waits. Byte and halfword writes are treated as word writes of
    * - 0x01C
      - ``IRQ_STATUS``
      - RW1C
-     - [0] DONE, [1] ERROR
+     - [0] DONE, set with ``STATUS.DONE``, and [1] ERROR, set whenever
+       ``STATUS.ERROR`` takes a non-zero code
    * - 0x020
      - ``IRQ_ENABLE``
      - RW
@@ -215,7 +208,9 @@ then waits. Byte and halfword writes are treated as word writes of
 ``PHASE`` is 0 idle, 1 ingress, 2 rounds, 3 egress. ``ROUND`` is the round
 in progress. An accepted START sets ``PHASE`` to 1 at once. After that,
 ``PHASE``, ``ROUND`` and ``TURNAROUND`` are copies of the core's state
-and lag it by up to 16 hclk cycles.
+and lag it by up to 16 hclk cycles. The end of a collective reaches
+``BUSY``, ``DONE``, ``ERROR`` and the ``IRQ_STATUS`` bits together, in
+one status snapshot with the same lag.
 
 ``TURNAROUND`` measures each change of round. It counts clk_core cycles
 from the cycle after the last arriving slot of round k is written into
@@ -228,9 +223,7 @@ FIFO and the next round is prepared. That write therefore decides the
 round, and the count covers only the path from it to the egress FIFO,
 which is at most 7 cycles in every round while ``net_tx_ready`` stays
 high. Back-pressure on ``net_tx`` can delay the next round's first
-word and raise the count. The one exception is the change from round 0 to
-round 1 with ``GRANULE_LANES`` = 8 and B / 8 odd, where the shared slots
-pair kept and arriving halves and round 0 is not held in this way.
+word and raise the count.
 
 ``ahb_irq`` is ``|(IRQ_STATUS & IRQ_ENABLE)``. All RW registers reset
 to 0.
@@ -267,8 +260,8 @@ Collective
 ----------
 
 Writing ``CTRL.START`` while BUSY is 0 checks the descriptor. It is accepted
-when all of these hold: 2 <= P <= 1,024, R < P, B > 0, B is a multiple of G,
-and P x B <= 16,384. A refused descriptor sets ``ERROR`` = 1 and
+when all of these hold: 2 <= P <= 1,024, R < P, B > 0, B is a multiple of
+16, and P x B <= 16,384. A refused descriptor sets ``ERROR`` = 1 and
 ``IRQ_STATUS.ERROR``, and nothing starts. An accepted one clears ``DONE``,
 ``ERROR`` and ``TURNAROUND``, sets ``BUSY`` and starts the collective with a
 copy of the descriptor, so later writes to the descriptor registers do not
@@ -296,7 +289,9 @@ them. After the last round, index i holds the block that rank
 source rank s = 0 to P - 1 (index (R - s) mod P), packed like the ingress
 stream, with ``host_out_last`` on word W - 1 only. Bytes past P x B in the
 last word are 0. After the last word is taken, ``DONE`` and
-``IRQ_STATUS.DONE`` are set and ``BUSY`` clears.
+``IRQ_STATUS.DONE`` are set and ``BUSY`` clears. ``DONE`` does not wait
+for ``net_tx``, and a core or network reset before ``net_tx`` has taken
+the last round's message cuts that message.
 
 Example: P = 4, R = 1, B = 16. The host sends blocks for ranks 0, 1, 2, 3.
 Index 0 holds the block for rank 1, index 1 for rank 2, index 2 for rank
@@ -333,19 +328,13 @@ beat are 0. Header fields (all other header bits are 0):
 
 ``net_tx`` sends exactly one message per round, round 0 first. A message
 is not started (its header made valid) until the whole message or its
-header and 8 data beats are ready inside the block, so that the network
-sees at most short gaps. On ``net_tx`` a header beat always begins a new
-message. The only message that can lack its ``last`` beat is one cut off
-by a core or network reset (see Resets), and the NIC must drop such a
-message when the next header beat arrives.
-
-One exception couples the two network ports. With 8-byte granules
-(``GRANULE_LANES`` = 8) and B / 8 odd, the kept half of each slot shared
-by an even and an odd block waits in a 32-entry buffer for the arriving
-half. In round 0 the outgoing message can therefore pause mid-message
-until arrivals come, and ``net_rx_ready`` can fall mid-message until the
-block's own read catches up. The NIC must deliver the expected incoming
-message without waiting for the outgoing one to finish.
+header and 8 data beats are ready inside the block. At 16, 32 and 64 B a
+started message then runs at one beat per clk_net cycle unless
+``net_tx_ready`` is low. At other block sizes it can pause, at no less
+than 0.75 beats per cycle over the message. On ``net_tx`` a header beat
+always begins a new message. The only message that can lack its ``last``
+beat is one cut off by a core or network reset (see Resets), and the NIC
+must drop such a message when the next header beat arrives.
 
 ``net_rx`` accepts exactly one message per round. ``net_rx_expect`` is high
 while the block waits for the message of round ``net_rx_round`` of
@@ -370,20 +359,27 @@ rank (R - 2^k) mod P, the round k, the collective ID and D. Any
 difference is error 2. Reserved header bits and the padding of the last
 beat are not checked. A data beat where a header is expected, ``last`` = 1
 on a header beat or before beat D, no ``last`` on beat D, or a header beat
-inside a message is error 3. On
-either error the remainder of the message, up to its ``last`` beat, is
-accepted and discarded, the collective stops, and ``IRQ_STATUS.ERROR`` is
-set.
+inside a message is error 3. A header beat with ``last`` = 1 whose fields
+also differ is error 2. On either error the remainder of the message, up
+to its ``last`` beat, is accepted and discarded, the collective stops, and
+``IRQ_STATUS.ERROR`` is set. An error takes effect when the block reads
+the bad beat from its rx FIFO, behind the beats taken before it. The
+block reads the beats of the expected message as they come and never
+waits for ``net_tx`` to do so.
 
 A message that has begun on ``net_rx`` (its first beat was taken and not
 dropped by the discard described below) is always taken up to its
-``last`` beat, and the NIC must deliver the whole of it. When the collective stops first, the rest is drained with
-``net_rx_ready`` high, however long the NIC takes, and the drain can
-overlap the next collective. Only a message whose first beat was taken
-while ``net_rx_expect`` was high counts as the expected one, so the last
-beat of a drained message never closes a window that was opened after
-the message began. That window stays open, and its message follows the
-drained one.
+``last`` beat, and the NIC must deliver the whole of it. When the
+collective stops first, the rest is drained, however long the NIC takes,
+and the drain can overlap the next collective. ``net_rx_ready`` follows
+the room in the rx FIFO, so it can stay low up to the fourth clk_net rise
+after the clk_core rise on which the collective stops (the rise on which
+``host_in`` and ``host_out`` drop ready and valid). From then on it is
+high until the message's ``last`` beat is taken. Only a message whose
+first beat was taken while ``net_rx_expect`` was high counts as the
+expected one, so the last beat of a drained message never closes a window
+that was opened after the message began. That window stays open, and its
+message follows the drained one.
 
 After every reset of the fast domains, ``net_rx`` drops data beats until
 it takes a header beat. While ``net_rx_expect`` is high it accepts every
@@ -398,9 +394,14 @@ before the header of its own round 0.
 A collective that stops on an error or an abort ends its phase at once.
 A message whose header is already in the block's egress FIFO is completed
 with zero data beats up to its ``last``, so the network always sees whole
-messages. A round whose header was not yet written sends nothing. ``host_in``
-and ``host_out`` drop valid and ready, a message being received is
-drained, and ``BUSY`` clears with ``ERROR`` set.
+messages. A round whose header was not yet written sends nothing. The
+next collective's round 0, and with it its ``net_rx_expect`` window,
+begins only once that zero-filled message has been written into the
+egress FIFO, which can wait for ``net_tx_ready``. ``host_in`` and
+``host_out`` drop valid and ready, a message being received is drained,
+and ``BUSY`` clears with ``ERROR`` set. The host must drop the
+``host_in`` words of the stopped collective that were not taken before
+it writes the next START.
 
 Ordering where requests meet
 ----------------------------

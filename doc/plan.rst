@@ -51,12 +51,12 @@ instantiate kit cells.
      - function
    * - ``host_ingress``
      - clk_core
-     - host_in port register, granule stream at the rotated address,
-       slot assembly with the start slot and the lone last slot
+     - host_in port register, granule stream at the rotated address, two
+       slots a cycle to the write crossbar
    * - ``write_xbar``
      - clk_core
-     - per-bank write queues and scheduler, arrival addresses, round-0
-       pairing buffer, last-arrival hold, written-granule counters
+     - per-bank write queues and scheduler, arrival addresses,
+       last-arrival hold, written-granule counters
    * - ``bank_pair`` (4)
      - clk_core
      - the bank's two macros (half 0 and half 1), their address, enable
@@ -190,19 +190,17 @@ Layout
 ~~~~~~
 
 Bank b of half h is one macro. A half has 256 rows of 64 B. A row is four
-slots, one per bank at the same address, and a slot is 16 B. The granule
-is the unit that the crossbars move. It is 8 B with ``GRANULE_LANES`` = 8,
-two to a slot, and 16 B with ``GRANULE_LANES`` = 4, one to a slot. With L
-lanes a row holds L granules, and granule address a lies in row a / L,
-lane a mod L and slot a / (L / 4). The slot is in bank (slot mod 4), at
-bank address equal to the row, so the bank is the slot's position in its
-row.
+slots, one per bank at the same address, and a slot is 16 B. The granule,
+the unit that the crossbars move, is one slot (see Crossbar lanes), so
+granule address a lies in row a / 4 and bank a mod 4, at bank address
+equal to the row.
 
-Blocks are packed with no padding. With n = B / G granules per block,
+Blocks are packed with no padding. With n = B / 16 granules per block,
 block i starts at granule i x n, and the total is T = P x n granules. For
-example, with L = 8, P = 5 and B = 24 B (n = 3), block 3 is granules 9 to
-11, that is the high half of slot 4 and all of slot 5, in row 1, banks 0
-and 1.
+example, with P = 5 and B = 48 B (n = 3), block 3 is granules 9 to 11, in
+row 2, banks 1 to 3. Because a write covers a whole slot, a slot must hold
+granules of one fate (sent or kept) in each round, and with one granule to
+a slot that always holds.
 
 No bank skew is used. Every read takes a whole row of one half, one slot
 from each bank, so reads never collide. Writes go to the other half. Kept
@@ -212,76 +210,20 @@ so over a round each bank receives about one write per row, which is the
 same work as the reads. Collisions are short-lived and are resolved by the
 per-bank queues, with arrivals written first. A copy and an arrival can
 want the same bank in one cycle, and so can the two slots of one arrival
-beat when they come from two runs. For example, with L = 8, P = 8, 24 B
-blocks and round 1, the second beat fills slots 5 and 9, both in bank 1.
+beat when they come from two runs. For example, with P = 8, 48 B blocks
+and round 0, the second beat fills slots 5 and 9, both in bank 1.
 The waiting write stays in its bank's queue for a cycle. A skewed mapping
 would only change which bank a stream meets first, and the queues already
 absorb that, so we leave the skew out.
-
-Slot fates and the round-0 pairing buffer
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Because a write covers a whole slot, a slot should hold granules of one
-fate (sent or kept) in each round. In round k a granule's fate changes
-only at multiples of 2^k x n. From round 1 on that is even, so fate
-boundaries are slot boundaries. The same holds in every round when n is
-even or when a granule is a slot (L = 4). The one exception is round 0
-with L = 8 and n odd. There the tail granule of even block 2j (kept) and
-the head granule of odd block 2j+1 (sent, replaced by an arrival) share
-slot ((2j+1) x n - 1) / 2. We call this a shared slot. With 8 B blocks
-(n = 1) every slot of the half is shared in round 0.
-
-Shared slots are written through a pairing buffer in ``write_xbar``. The
-read side pushes the kept tail granule of each shared slot, in order, into
-a tail FIFO, and the arrival side pushes the head granule of each arriving
-odd block, in order, into a head FIFO. Entry j of both FIFOs belongs to
-shared slot j, and the slot is written whole once both are present. The
-other n - 1 granules of an arriving odd block start on a slot boundary and
-are written as whole slots. When P is odd the last block is even and kept,
-and its tail slot is written alone as a copy with padding in its high
-half. Shared slot j + 1 lies n slots after shared slot j, and n is odd, so
-four consecutive shared slots lie in four different banks. A row therefore
-gives at most four pushes a cycle, and at most four slots a cycle are
-paired.
-
-The tail FIFO holds 32 granules and the head FIFO 8. A full FIFO stalls
-its stream, so a rank's round-0 send can now wait for its predecessor's
-arrivals. The tail depth is set by the tx start policy. A message starts
-only when its header and 8 data beats are queued (or the whole message, if
-shorter), and every rank must reach that point with no arrival at all,
-because in the worst case every rank starts round 0 at the same time. With
-n = 1 each sent granule comes from one shared slot and leaves one tail
-behind, and 8 beats carry 32 granules, so 32 tails must wait. Any larger n
-needs fewer. Once every message has started, deadlock freedom follows from
-a count around the ring. A rank whose reads are stalled by a full tail
-FIFO has read 32 more shared slots than it has received heads. Its head
-FIFO is then empty, so its arrivals flow and everything its predecessor
-has read reaches it. If every rank were stalled this way, each would have
-read 32 more shared slots than its predecessor, which cannot hold all the
-way round the ring. A rank stalled by a full head FIFO has an empty tail
-FIFO, so its own reads go on, and a ring of such ranks is ruled out by the
-same count in the other direction. The head depth therefore does not
-matter for progress, and 8 entries cover the short stalls of the read
-side. Note that this coupling reaches the network. A NIC that delivered
-our round-0 arrivals only after our own round-0 message had ended would
-deadlock whenever that message carries more than 32 odd blocks.
 
 Ingress
 ~~~~~~~
 
 The host stream enters at granule address a0 = (T - R x n) mod T and wraps
-at T. With L = 8 two slots need care. If a0 is odd, the first granule is
-the high half of a slot whose low half (granule a0 - 1) comes last in the
-stream, so we hold it in a register until then. If T is odd, granule T - 1
-is written alone in the last slot, and the pairing restarts at granule 0.
-For example, with P = 3 and B = 24 B (T = 9), rank 1 starts at granule 6
-and writes granule 8 alone, and rank 2 starts at granule 3 and holds it
-until granule 2 arrives at the end.
-
-The stream hands over up to two slots a cycle, and they must be in
-different banks. At the wrap the last slot and slot 0 can share a bank
-(P = 5 with 16 B blocks gives T = 10 and slots 4 and 0, both in bank 0), so
-they go in separate cycles.
+at T. It hands over up to two slots a cycle, and they must be in different
+banks. At the wrap the last slot and slot 0 can share a bank (P = 5 with
+16 B blocks gives T = 5 and slots 4 and 0, both in bank 0), so they go in
+separate cycles.
 
 Host egress
 ~~~~~~~~~~~
@@ -317,8 +259,7 @@ kept, and reads alternate between them, the send pointer first, so that
 the send stream and the copies advance together. A sent-only row carries
 two network words, so one such row every two clk_core cycles gives 1.125
 words per clk_net cycle, above full rate. Shorter runs leave every row
-mixed, and the rows are then read in order. The pairing buffer keeps its
-order because a shared slot always lies in a row with sent granules.
+mixed, and the rows are then read in order.
 
 FIFOs and the tx start policy
 -----------------------------
@@ -350,9 +291,8 @@ blocks and keeps 512, so each bank takes 192 writes while the arrivals
 last only about 144 cycles. Without the hold, a simulation of that
 collective read ``TURNAROUND`` = 62. By the pipeline count, the hold adds
 two cycles to a round that its copies decide and three to one that its
-send decides. The last round is not held, since no turnaround follows it, and
-neither is round 0 with the pairing buffer, whose shared slots need the
-arriving halves before the copies can finish.
+send decides. The last round is not held, since no turnaround follows
+it.
 
 .. list-table::
    :header-rows: 1
@@ -366,7 +306,7 @@ arriving halves before the copies can finish.
    * - 0 to 1
      - ``advance`` is high (combinational from the registered counters
        and flags), ``read_sched`` presents the first row of the next round
-       that holds sent granules, row (2^k x n) / L, from the precomputed
+       that holds sent granules, row (2^k x n) / 4, from the precomputed
        parameters
    * - 1
      - ``bank_pair`` registers the read, the round counter advances
@@ -384,27 +324,23 @@ arriving halves before the copies can finish.
 
 Starting at row 0 instead would break the bound whenever the first sent
 granule lies beyond row 1. With 64 B blocks entering round 1 the first
-sent granule is 16, in row 2, and the first word would reach the FIFO at
+sent granule is 8, in row 2, and the first word would reach the FIFO at
 edge 8.
 
-A first word whose granules span two rows reaches the FIFO at edge 7,
-because the second row is read one cycle after the first. This happens
-only with L = 8, when 2^k x n mod 8 is greater than 4. For example, with
-24 B blocks entering round 1 the first word is granules 6 to 9, which lie
-in rows 0 and 1. At L = 4 no round from 1 on has a two-row first word.
-Edge 7 is exactly the bound, so no register stage may be added anywhere on
-this path, and the ``read_xbar`` input buffer must pass data through when
-it is empty. The long wire on this path is the ``advance`` decision from
-``round_engine`` to the four ``bank_pair`` address registers at the top of
-the channels, and it must close in one clk_core cycle.
+A word is two granules, and from round 1 on the first sent granule
+2^k x n is even, so the first word always lies in one row. Edge 6 leaves
+one cycle of the bound, and the ``read_xbar`` input buffer must pass data
+through when it is empty. The long wire on this path is the ``advance``
+decision from ``round_engine`` to the four ``bank_pair`` address registers
+at the top of the channels, and it must close in one clk_core cycle.
 
 Descriptor and derived values
 -----------------------------
 
 The descriptor checks are listed in the interface specification (section
 Collective). Each follows from the structure. P x B must fit one half, B
-must be a whole number of granules because the granule is the smallest
-unit that the crossbars move, and R and P are bounded by the 10-bit rank
+must be a multiple of 16 because the 16-byte granule is the smallest unit
+that the crossbars move, and R and P are bounded by the 10-bit rank
 fields of the header.
 
 During SETUP, ``mod_arith`` forms n, T = P x n, R x n, a0, K and the host
@@ -421,40 +357,22 @@ halves and peers), so nothing is computed at the turnaround.
 Crossbar lanes
 --------------
 
-``GRANULE_LANES`` sets the crossbars' width in granules. Both settings
-work. With 8 lanes the granule is 8 B and blocks may be any multiple of
-8 B. With 4 lanes the granule is 16 B, blocks must be multiples of 16 B, the
-pairing buffer is not built, and the network rate is the same. The setting
-is the one whose counted cells come nearest to 50,000. The counts below
-are from the first synthesis of the full RTL (run record *Lane setting and
-clock gating at first synthesis*), with and without Yosys's clock-gating
-pass, which replaces the enable multiplexer of every group of eight or
-more flops by one ICG.
+The crossbars are four granules wide, so the granule is 16 B and blocks
+are multiples of 16 B. The specification accepts 4 to 8 lanes, and we use
+4 for two reasons. At the first synthesis of the full RTL, with Yosys's
+clock-gating pass, 8 lanes counted 101,968 cells against 75,919 at 4 (run
+record *Lane setting and clock gating at first synthesis*). With 8-byte
+granules and B / 8 odd, round 0 would also put a kept and a sent block
+into one slot, which could only be written once the arriving half was in.
+``net_rx`` would then wait for ``net_tx``, round 0 could hang with a NIC
+that the interface allows, and its turnaround could exceed 7 cycles. The
+network rate is the same at 4 lanes.
 
-.. list-table::
-   :header-rows: 1
-
-   * - ``GRANULE_LANES``
-     - granule
-     - cells, no gating
-     - cells, with gating
-     - chosen
-   * - 8
-     - 8 B
-     - 127,665
-     - 101,968
-     - no
-   * - 4
-     - 16 B
-     - 95,067
-     - 75,919
-     - yes, with gating
-
-All four counts are far above the specification's estimate of 50,000
-cells, because that estimate counted the FIFO flops and little else. The
-counted size is given below. With 4 lanes the round-0 pairing buffer is
-not built, so its faults A1-1 and A1-2 of the review table do not touch
-the delivered setting.
+The clock-gating pass replaces the enable multiplexer of every group of
+eight or more flops by one ICG, and took the 4-lane count from 95,067
+cells to 75,919. Both counts are far above the specification's estimate
+of 50,000 cells, because that estimate counted the FIFO flops and little
+else. The counted size is given below.
 
 Size
 ----
@@ -463,7 +381,7 @@ The design is about 75,300 standard cells at synthesis and 85,100 after
 routing, plus the eight macros, against the specification's estimate of
 about 50,000 placed cells. The tables below were produced by
 ``scripts/cell_counts.py`` from the synthesized netlist and the routed
-database of run ``clean-988e534`` (release 1.2, 4 lanes).
+database of run ``clean-988e534`` (release 1.2).
 
 At synthesis the netlist is flat, and the hierarchy survives in the names
 of the flops and of the nets that the RTL names. A flop named after a
@@ -694,20 +612,26 @@ Round protocol model
 --------------------
 
 The round protocol between peers is model-checked in Murphi
-(``make model``) at P = 3 and P = 4, with two rounds and two collectives back to
-back. Each rank has its round engine, tx FIFO and start policy, and each
-destination has a NIC that offers only the message whose (collective ID,
-round) the rank shows and holds every other one. A peer may run ahead into
-the next collective. A message that a rank does not expect is an error.
-The model checks the header fields, the order of messages between a pair
-of ranks, that no slot is written twice, that every rank ends with the
-right block at every index, and that every rank finishes both collectives.
-The round-0 pairing buffer is modelled as a limit on how far the read may
-run ahead of the arrivals and the arrivals ahead of the read, with the
-start threshold scaled so that one beat carries one block.
+(``make model``) at P = 3 and P = 4, with two rounds and two collectives
+back to back. Each rank has its round engine, tx FIFO and start policy,
+and each destination has a NIC that offers only the message whose
+(collective ID, round) the rank shows and holds every other one. A peer
+may run ahead into the next collective. A message that a rank does not
+expect is an error. The model checks the header fields, the order of
+messages between a pair of ranks, that no slot is written twice, that
+every rank ends with the right block at every index, and that every rank
+finishes both collectives. The start threshold is scaled so that one beat
+carries one block.
 
-Some configurations are kept because they must fail, each showing a rule
-of this specification.
+Taking a message on ``net_rx`` does not wait for ``net_tx``, and the
+read of a rank's sent blocks does not wait for an arrival, in round 0 as
+in every other round. The hold of the last arriving beat (see Round
+turnaround) delays only its write, after ``net_rx`` has taken it. A cover
+property requires that a rank can take the whole of its round-0 message
+before it has read any block of its own, so a model in which ``net_rx``
+waits for ``net_tx`` fails.
+
+Some configurations are kept because they must fail.
 
 .. list-table::
    :header-rows: 1
@@ -717,55 +641,52 @@ of this specification.
      - expected
      - result
      - states
-   * - ``p3_paired``
-     - P = 3, pairing depth equal to the start threshold (1)
+   * - ``p3``
+     - P = 3, start threshold 1
      - no error
      - no error
      - 7,012
-   * - ``p4_paired``
-     - P = 4, as above
+   * - ``p4``
+     - P = 4, start threshold 1
      - no error
      - no error
-     - 391,537
-   * - ``p4_paired_deep_link``
-     - P = 4, three beats of network buffer on each link
+     - 838,961
+   * - ``p4_deep_link``
+     - as ``p4``, with three beats of network buffer on each link
      - no error
      - no error
-     - 484,577
-   * - ``p4_free``
-     - P = 4, pairing depth and start threshold 2
+     - 1,180,543
+   * - ``p4_whole_message``
+     - P = 4, start threshold 2 (the whole message)
      - no error
      - no error
      - 313,273
    * - ``p4_shared_hold_wide``
-     - NIC hold buffer of three beats shared by all sources
+     - as ``p4_whole_message``, with a NIC hold buffer of three beats
+       shared by all sources
      - no error
      - no error
      - 305,831
-   * - ``p4_short_pairing``
-     - pairing depth 1 below a start threshold of 2
-     - deadlock
-     - deadlock
-     - 161
    * - ``p4_shared_hold``
-     - NIC hold buffer of two beats shared by all sources
+     - as ``p4_whole_message``, with a NIC hold buffer of two beats shared
+       by all sources
      - deadlock
      - deadlock
-     - 61,670
-   * - ``p4_free_round_match``
-     - NIC matches the round alone, not the collective ID
+     - 58,443
+   * - ``p4_round_match``
+     - as ``p4_whole_message``, with three beats of network buffer on
+       each link and a NIC that matches the round alone, not the
+       collective ID
      - header of the wrong collective
      - header of the wrong collective
-     - 120,713
+     - 118,930
 
-The whole set ran in under six minutes. It confirms three rules. The
-pairing buffer must hold at least the start threshold, the NIC must match
-the collective ID as well as the round, and the NIC's held messages must
-never block the expected one. The model leaves out the byte packing and
-the FIFO pointer mechanics, resets, errors and aborts, and the cycle
-timing of the barrier and the rx window hand-over. It also gives the head
-and tail sides of the pairing buffer one depth, while the RTL has 8 and
-32, which the ring argument above allows.
+The whole set ran in under six minutes. It confirms two rules of this
+specification: the NIC must match the collective ID as well as the round,
+and the NIC's held messages must never block the expected one. The model
+leaves out the byte packing and the FIFO pointer mechanics, resets, errors
+and aborts, and the cycle timing of the barrier and the rx window
+hand-over.
 
 Clocks, modes and test
 ----------------------
@@ -1068,7 +989,7 @@ synthesized netlist, as ``initialize_floorplan -utilization`` computes it,
 and it starts at 54%. The eight macros take 8 x 16.72 x 84 = 11,236 um2.
 The plan's first estimate of about 7,000 um2 of cells gave a core of
 (7,000 + 11,236) / 0.54 = 33,770 um2, 232 by 145 um at 1.6:1. The full
-RTL at 4 lanes with clock gating synthesizes to 10,748 um2 of cells (run
+RTL with clock gating synthesizes to 10,748 um2 of cells (run
 ``synth-lanes``), so the core is (10,748 + 11,236) / 0.54 = 40,711 um2,
 and the flow's floorplan, on whole rows and sites, is 256.3 by 160.1 um
 (run ``place-l4cg``). The outline was fixed at RTL freeze from that day's
@@ -1134,11 +1055,11 @@ east edge. Its fill is estimated as follows.
      - 3,734 (34%)
 
 The south band holds, from west to east, the host units, the write
-crossbar with its queues and the pairing buffer, the read scheduler and
-the read crossbar under the channels, and the packer and unpacker just
-west of the FIFOs. The round engine, ``ahb_regs`` and ``control_cdc`` sit
-along the south edge, with the round engine centred under the channels
-because of the ``advance`` path to the ``bank_pair`` registers. The two
+crossbar with its queues, the read scheduler and the read crossbar under
+the channels, and the packer and unpacker just west of the FIFOs. The
+round engine, ``ahb_regs`` and ``control_cdc`` sit along the south edge,
+with the round engine centred under the channels because of the
+``advance`` path to the ``bank_pair`` registers. The two
 clock controllers and the reset synchronizers sit at the southwest corner
 beside the clock pins.
 

@@ -25,6 +25,7 @@ What is modelled
        then collective 1. At the start of round k the kept blocks are
        copied into the other half and the header is queued. The sent
        blocks are then read in index order, one tx FIFO entry each. The
+       read and the arrivals do not wait for each other in any round. The
        round advances once every sent block is in the tx FIFO and the last
        beat of the expected message has been taken.
    * - staging
@@ -36,10 +37,6 @@ What is modelled
      - ``TX_DEPTH`` entries, shared by all rounds in order. The header is
        released when ``START_BEATS`` data beats or the whole message stand
        behind it.
-   * - round-0 pairing buffer
-     - Counted in shared slots, one for each sent block of round 0. The
-       read may run at most ``TAIL_DEPTH`` shared slots ahead of the
-       arrivals, and the arrivals at most ``HEAD_DEPTH`` ahead of the read.
    * - network
      - One buffer of ``LINK_DEPTH`` beats for each (source, round,
        collective). Messages of one pair from different collectives may
@@ -57,10 +54,8 @@ What is modelled
 Data is abstract. A block is its (collective, source, destination) triple,
 and one data beat carries one block. At P = 4 a message then has a header
 and 2 data beats. At full size a message starts with its header and 8
-data beats, which is 32 granules with 8-byte granules. With 8-byte blocks
-(n = 1) each of those granules leaves one tail in the pairing buffer, so
-the 32-entry tail FIFO equals the start threshold. The model keeps that
-ratio with ``TAIL_DEPTH`` = 1 and ``START_BEATS`` = 1 in one-block units.
+data beats, and the model's ``START_BEATS`` counts that threshold in
+blocks.
 
 Checks
 ------
@@ -93,19 +88,20 @@ Checks
        FIFOs, buffers and NICs are empty at the end.
    * - reach
      - Cover properties show that a next-collective message is held by a
-       NIC, that a network buffer fills, that a round-0 read waits for
-       arrivals and that a round-0 arrival waits for the read. The last two
-       are vacuous where the pairing buffer holds every shared slot.
+       NIC, that a network buffer fills, and that a rank takes the whole
+       of its round-0 message before it has read any block of its own, so
+       ``net_rx`` does not wait for ``net_tx``. Rumur reports a cover
+       property that is never hit as an error.
 
 Results
 -------
 
 All settings not listed are those of the model source (P = 4,
-``TAIL_DEPTH`` = ``HEAD_DEPTH`` = 1, ``START_BEATS`` = 1, ``TX_DEPTH`` = 3,
-``LINK_DEPTH`` = 2, ``NIC_MATCH`` = 2). A depth of 2 at P = 4 turns the
-round-0 coupling off, as with 16-byte granules or an even n. Times cover
-the verifier only. Compiling each verifier takes about 25 s more, and
-``make model`` on one job takes about 3.5 minutes. A failing run stops at
+``START_BEATS`` = 1, ``TX_DEPTH`` = 3, ``LINK_DEPTH`` = 2,
+``NIC_MATCH`` = 2). At P = 4 a message has 2 data beats, so with
+``START_BEATS`` = 2 the header waits for the whole message. Times cover
+the verifier only. Compiling each verifier takes about 22 s more, and
+``make model`` on one job takes a little over 3 minutes. A failing run stops at
 its first error, so its state count varies from run to run.
 
 .. list-table::
@@ -116,92 +112,72 @@ its first error, so its state count varies from run to run.
      - required outcome
      - states
      - time
-   * - ``p3_paired``
+   * - ``p3``
      - P = 3
      - pass
      - 7,012
      - 0 s
-   * - ``p4_paired``
+   * - ``p4``
      -
      - pass
-     - 391,537
-     - 32 s
-   * - ``p4_free``
-     - depths 2, ``START_BEATS`` = 2
+     - 838,961
+     - 62 s
+   * - ``p4_whole_message``
+     - ``START_BEATS`` = 2
      - pass
      - 313,273
-     - 23 s
-   * - ``p4_short_pairing``
-     - ``START_BEATS`` = 2
-     - deadlock
-     - 168
-     - 0 s
-   * - ``p4_free_round_match``
-     - depths 2, ``START_BEATS`` = 2, ``NIC_MATCH`` = 1,
-       ``LINK_DEPTH`` = 3
+     - 20 s
+   * - ``p4_round_match``
+     - ``START_BEATS`` = 2, ``NIC_MATCH`` = 1, ``LINK_DEPTH`` = 3
      - "header of the wrong collective"
-     - 115,297
-     - 1 s
+     - 118,930
+     - 2 s
    * - ``p4_shared_hold``
-     - depths 2, ``START_BEATS`` = 2, ``HOLD_DEPTH`` = 2
+     - ``START_BEATS`` = 2, ``SHARED_HOLD``, ``HOLD_DEPTH`` = 2
      - deadlock
-     - 60,665
-     - 1 s
-   * - ``p4_paired_deep_link`` (``make model-extra``)
+     - 58,443
+     - 0 s
+   * - ``p4_deep_link`` (``make model-extra``)
      - ``LINK_DEPTH`` = 3
      - pass
-     - 484,577
-     - 41 s
+     - 1,180,543
+     - 81 s
    * - ``p4_shared_hold_wide`` (``make model-extra``)
-     - depths 2, ``START_BEATS`` = 2, ``HOLD_DEPTH`` = 3
+     - ``START_BEATS`` = 2, ``SHARED_HOLD``, ``HOLD_DEPTH`` = 3
      - pass
      - 305,831
-     - 26 s
+     - 22 s
 
-Every passing run hit all four cover properties. We also ran the model
-with two faults put in by hand at P = 3, a barrier that advances one
-arrival early and a round start that skips the copy of one kept block.
-Both were caught by the egress check. The three failing runs
-are kept in ``make model`` because each shows a rule that the design or
-the NIC must keep, and the target fails if one of them stops failing.
+Every passing run hit all three cover properties. With a rule added by
+hand that keeps each round-0 arrival at most one block ahead of the read,
+``p4`` stops with the round-0 cover not hit. We also ran the model with
+two faults put in by hand at P = 3, a barrier that advances one arrival
+early and a round start that skips the copy of one kept block. Both were
+caught by the egress check. The two failing runs are kept in
+``make model``, and the target fails if one of them stops failing. Each
+shows a rule that the NIC must keep.
 
 Findings
 --------
 
-With the (collective ID, round) window of the interface specification and
-a pairing buffer as deep as the start threshold, P = 3 and P = 4 finish
-both collectives with every block in place, in every interleaving. A peer
-does run into the next collective while its neighbour is still in the
-first one, and the NIC holds that message until its window opens.
-
-**The tail FIFO must cover the start threshold.** In ``p4_short_pairing``
-every rank reads its first odd block, the tail side of the pairing buffer
-is full, and the header waits for a second data beat that needs an
-arrival. No rank has started its round-0 message, so no rank ever gets an
-arrival, and the ring deadlocks. At full size this is the
-case n = 1 (8-byte blocks with 8 lanes). The read fills the 32-entry tail
-FIFO with 32 sent granules, which are the 8 data beats that the start
-policy needs, so there is no margin. A tail FIFO one entry shallower, or
-one that asks for room a row early, stops the read at 28 granules (7
-beats) and deadlocks every P of 64 or more with 8-byte blocks.
-Testbench runs: P = 64 and P = 66 with B = 8 at 8 lanes, where the
-network model offers the round-0 message from our predecessor only after
-our own round-0 header has appeared on ``net_tx``. Both must finish. At
-P = 66 the round-0 message on ``net_tx`` also pauses after its first 32
-blocks until arrivals come, which the testbench must allow.
+With the (collective ID, round) window of the interface specification,
+P = 3 and P = 4 finish both collectives with every block in place, in
+every interleaving. A peer does run into the next collective while its
+neighbour is still in the first one, and the NIC holds that message until
+its window opens.
 
 **The NIC must match the collective ID as well as the round.** In a
-trace of ``p4_free_round_match``, rank 3 finishes collective c while rank 0 has not
-yet taken rank 3's round-0 message of c. Rank 3's round-0 message of
+trace of ``p4_round_match``, rank 3 finishes collective c while rank 0
+has not yet taken rank 3's round-0 message of c. Rank 3's round-0 message of
 c + 1 overtakes it in the network, and a NIC that matches the round alone
 offers it to rank 0, which takes a header of the wrong collective. This
 confirms the window rule of the interface specification (the design
-review, item R5). With the round-0 coupling on, rank 3 cannot get that
-far, so the run uses depth 2. Testbench runs: the network model holds our predecessor's
-round-0 message of collective c, has its round-0 message of c + 1 ready
-first, and offers each only when ``net_rx_coll_id`` and ``net_rx_round``
-name it. The block must finish both collectives. A second run offers the
-c + 1 message while c is shown, and the block must stop with error 2.
+review, item R5). Testbench runs: the network model holds
+our predecessor's round-0 message of collective c, has its round-0
+message of c + 1 ready first, and offers each only when
+``net_rx_coll_id`` and ``net_rx_round`` name it. The block must finish
+both collectives. A second run offers the c + 1 message while c is shown,
+and the block must stop with error 2.
 
 **Held messages must not block the expected one.** In
 ``p4_shared_hold`` the four network buffers into a rank share 2 beats. In
@@ -219,14 +195,12 @@ shown on ``net_rx_round`` and ``net_rx_coll_id``, whatever it holds.
 What the model leaves out
 -------------------------
 
-- Time. Every step is atomic, so the clock crossing of the rx window and
-  the turnaround pipeline are not covered here.
+- Time. Every step is atomic, so the clock crossing of the rx window, the
+  turnaround pipeline and the hold of the last arriving beat before its
+  write are not covered here.
 - Granules, slots and banks. One beat carries one block, the copies of a
   round are one step, and the host streams are one step each.
 - The rx FIFO inside the block, folded into the network buffers.
 - Errors, aborts and resets. The only bad messages come from the NIC
   variants.
-- A third collective, P above 4, and full-size depths. At P = 3 round 0
-  carries one block, so the pairing buffer never stalls there at any
-  depth of 1 or more. The argument for larger P is the counting argument
-  of the plan, section Slot fates and the round-0 pairing buffer.
+- A third collective, P above 4, and full-size depths.

@@ -29,11 +29,12 @@ input, kept outside the repository, and seen to fail.
        flagged
      - 15, 30, 25 and 1 tests fail
    * - ``make model``
-     - the three configurations that must fail (pairing buffer shorter
-       than the start threshold, a NIC that matches the round alone, held
-       messages sharing the path into the block)
-     - each fails with the expected deadlock or wrong-collective message,
-       and the target fails if one of them stops failing
+     - the two configurations that must fail (a NIC that matches the
+       round alone, held messages sharing the path into the block), and a
+       copy of the recipe with the shared hold raised to 3 beats
+     - each fails with the expected wrong-collective or deadlock message.
+       In the copy ``p4_shared_hold`` finds no error, so its rule fails
+       and ``make model`` stops with exit 2
    * - ``tests/clock_controller/run.sh`` (switch instants swept over both
        clocks, resets in func, shift after capture, hclk multiplexer)
      - a controller whose reset closes the PLL gate; a scan gate that

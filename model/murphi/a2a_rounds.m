@@ -5,10 +5,6 @@ const
   ROUNDS: 2;
   COLLECTIVES: 2;
 
-  -- round 0 pairing buffer, in shared slots (one per sent block)
-  TAIL_DEPTH: 1;
-  HEAD_DEPTH: 1;
-
   -- data beats queued before the header is released, scaled so one beat is one block
   START_BEATS: 1;
   TX_DEPTH: 3;
@@ -321,12 +317,10 @@ ruleset id: rank_t do
     end;
   end;
 
-  -- In round 0 the read may run at most TAIL_DEPTH shared slots ahead of the arrivals
   rule "read and send"
     ranks[id].phase = EXCHANGE & ranks[id].header_queued
     & ranks[id].read < sent_blocks(ranks[id].round)
     & ranks[id].tx_count < TX_DEPTH
-    & (ranks[id].round != 0 | ranks[id].read < ranks[id].arrived + TAIL_DEPTH)
   ==>
   var b: beat_t;
   begin
@@ -452,16 +446,12 @@ ruleset source: rank_t; k: round_t; c: coll_t do
     link_pop(source, k, c);
   end;
 
-  -- In round 0 an arrival may run at most HEAD_DEPTH shared slots ahead of the read
   rule "deliver data"
     links[source][k][c].count > 0
     & nics[add_rank(source, power(k))].busy
     & nics[add_rank(source, power(k))].source = source
     & nics[add_rank(source, power(k))].round = k
     & nics[add_rank(source, power(k))].coll = c
-    & (ranks[add_rank(source, power(k))].round != 0
-       | ranks[add_rank(source, power(k))].arrived
-         < ranks[add_rank(source, power(k))].read + HEAD_DEPTH)
   ==>
   var d: rank_t;
   var i: rank_t;
@@ -513,18 +503,8 @@ cover "link full"
     links[s][k][c].count = LINK_DEPTH
   end end end;
 
--- vacuous where the pairing buffer holds every shared slot of round 0
-cover "read waits for round 0 arrivals"
-  sent_blocks(0) <= TAIL_DEPTH
-  | exists r: rank_t do
-      ranks[r].phase = EXCHANGE & ranks[r].round = 0
-      & ranks[r].read < sent_blocks(0) & ranks[r].read = ranks[r].arrived + TAIL_DEPTH
-    end;
-
-cover "round 0 arrival waits for the read"
-  sent_blocks(0) <= HEAD_DEPTH
-  | exists r: rank_t do
-      ranks[r].phase = EXCHANGE & ranks[r].round = 0
-      & ranks[r].arrived < sent_blocks(0) & ranks[r].arrived = ranks[r].read + HEAD_DEPTH
-      & nics[r].busy & links[nics[r].source][0][nics[r].coll].count > 0
-    end;
+cover "round 0 message taken before the own read"
+  exists r: rank_t do
+    ranks[r].phase = EXCHANGE & ranks[r].round = 0 & ranks[r].read = 0
+    & ranks[r].arrived = sent_blocks(0)
+  end;
