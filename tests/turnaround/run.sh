@@ -1,16 +1,18 @@
 #!/usr/bin/env bash
-# Round turnaround from internal probes (Verilator, GRANULE_LANES = 4)
-# Usage: tests/turnaround/run.sh [--bound N] [--seed N] [--rtl DIR]
+# Round turnaround from internal probes (Verilator)
+# Usage: tests/turnaround/run.sh [--bound N] [--seed N] [--rtl DIR] [--build DIR]
 set -u
 
 bound=7
 seed=1
 rtl_dir=rtl
+out=build/turnaround
 while [ $# -gt 0 ]; do
   case "$1" in
     --bound) bound=${2:-}; shift 2 || shift ;;
     --seed) seed=${2:-}; shift 2 || shift ;;
     --rtl) rtl_dir=${2:-}; shift 2 || shift ;;
+    --build) out=${2:-}; shift 2 || shift ;;
     *) echo "TURNAROUND FAIL (unknown option $1)"; exit 1 ;;
   esac
 done
@@ -21,9 +23,9 @@ for number in "$bound" "$seed"; do
 done
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out=$root/build/turnaround
-mkdir -p "$out"
 cd "$root"
+mkdir -p "$out" || { echo "TURNAROUND FAIL (cannot make $out)"; exit 1; }
+out=$(cd "$out" && pwd)
 
 command -v verilator > /dev/null || { echo "TURNAROUND FAIL (verilator not found)"; exit 1; }
 [ -d "$rtl_dir" ] || { echo "TURNAROUND FAIL (no RTL folder $rtl_dir)"; exit 1; }

@@ -72,9 +72,7 @@ module turnaround_tb;
   wire          ahb_irq;
   wire  [15:0]  scan_out;
 
-  a2a_seq #(
-    .GRANULE_LANES(4)
-  ) dut (
+  a2a_seq dut (
     .clk_core(clk_core),
     .clk_net(clk_net),
     .hclk(hclk),
@@ -545,10 +543,13 @@ module turnaround_tb;
 
   // Shapes: P = 768, 384 and 192 keep twice as many blocks as they send in
   // their last two rounds, and 341 x 48 B is the largest collective at 48 B.
+  // The last fifteen have 8 to 341 granules per block.
   int shape_peers [$] = '{768, 384, 192, 1024, 512, 256, 64, 16, 8, 4, 4, 4, 4, 2,
-                          1000, 341, 100, 100, 100, 100, 12, 12, 12, 12, 7, 7, 7, 7, 6, 6, 5, 5, 5, 5, 3, 3, 3, 3};
+                          1000, 341, 100, 100, 100, 100, 12, 12, 12, 12, 7, 7, 7, 7, 6, 6, 5, 5, 5, 5, 3, 3, 3, 3,
+                          64, 120, 81, 66, 32, 16, 8, 5, 3, 100, 127, 33, 17, 9, 45};
   int shape_bytes [$] = '{16, 32, 64, 16, 32, 64, 48, 64, 48, 16, 32, 48, 64, 64,
-                          16, 48, 16, 32, 48, 64, 16, 32, 48, 64, 16, 32, 48, 64, 16, 48, 16, 32, 48, 64, 16, 32, 48, 64};
+                          16, 48, 16, 32, 48, 64, 16, 32, 48, 64, 16, 32, 48, 64, 16, 48, 16, 32, 48, 64, 16, 32, 48, 64,
+                          128, 128, 192, 240, 512, 1024, 2048, 3264, 5456, 160, 128, 496, 960, 1808, 352};
 
   initial begin
     int cases = 0;
