@@ -146,14 +146,16 @@ unused addresses return 0, and writes to them are ignored. Byte and
 halfword writes are treated as word writes of ``ahb_hwdata``. Every
 response is OKAY.
 
-The slave takes an address phase at every hclk rise with ``ahb_hready``
-high, even while its logic is in reset, and holds it until the data phase
-completes. ``ahb_hreadyout`` is low while the AHB logic is in reset, from
-``hresetn`` falling to the second hclk rise after it returns high, and
-high at all other times. A transfer taken during the reset or at the
-first rise after the release therefore waits and is then done, and one
-taken at the second rise, like every later one, completes with no wait
-state.
+From the first hclk rise after ``hresetn`` rises, the slave takes an
+address phase at every rise with ``ahb_hready`` high and holds it until
+the data phase completes. ``ahb_hreadyout`` is low while the AHB logic is
+in reset, from ``hresetn`` falling to the second hclk rise after it
+returns high, and high at all other times. A transfer taken at the first
+rise after the release therefore waits one cycle and is then done, and
+one taken at the second rise, like every later one, completes with no
+wait state. A transfer that the bus presents while ``hresetn`` is low,
+or whose data phase ``hresetn`` cuts, is not done. It completes with OKAY
+when ``ahb_hreadyout`` rises, and a read returns 0.
 
 .. list-table::
    :header-rows: 1
@@ -430,6 +432,8 @@ Ordering where requests meet
    * - data beats left from before a core or network reset, offered while
        ``net_rx_expect`` is high
      - taken and dropped up to the first header beat, with no error
+   * - ``hresetn`` falling in the data phase of an AHB transfer
+     - the transfer is not done (see Registers)
    * - core or network reset while the end of a collective is crossing
        to the AHB side
      - the collective ends either with its own outcome or with
