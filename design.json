@@ -85,8 +85,8 @@
       "+test=large",
       "+test=errors",
       "+test=early +then=capture",
-      "+test=turnaround",
-      "+test=reset_alone",
+      "+test=turnaround +then=tx_after_rx",
+      "+test=reset_alone +then=ahb_release",
       "+test=reset_sweep +seed=1 +verilator+rand+reset+2 +verilator+seed+11",
       "+test=reset_status +seed=1"
     ]

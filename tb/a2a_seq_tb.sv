@@ -15,6 +15,10 @@ module a2a_seq_tb;
   localparam logic [11:0] REG_IRQ_ENABLE  = 12'h020;
   localparam logic [11:0] REG_TURNAROUND  = 12'h024;
 
+  // ID with four granules per row, so 16-byte granules
+  localparam logic [31:0] ID_VALUE = 32'hA2A5_0401;
+  localparam int GRANULE = 16;
+
   // Error codes
   localparam int ERR_BAD_DESCRIPTOR = 1;
   localparam int ERR_BAD_HEADER     = 2;
@@ -152,7 +156,15 @@ module a2a_seq_tb;
   // One slave on the bus, so HREADY is its own HREADYOUT. It takes the same
   // 10 ps as every other input, and the master follows HREADYOUT itself, as
   // the two differ only in the 10 ps after hresetn falls.
-  assign #0.01 ahb_hready = ahb_hreadyout;
+  // With bus_model set, a default slave answers every cycle that is not a
+  // data phase addressed to this slave, so HREADY is high there whatever
+  // HREADYOUT shows, and the master follows HREADY.
+  bit   bus_model = 1'b0;
+  logic bus_data_phase = 1'b0;
+
+  always @(posedge hclk) if (ahb_hready) bus_data_phase <= ahb_hsel && ahb_htrans[1];
+
+  assign #0.01 ahb_hready = bus_model ? (!bus_data_phase || ahb_hreadyout) : ahb_hreadyout;
 
   wire          host_in_ready;
   wire          host_out_valid;
@@ -226,8 +238,6 @@ module a2a_seq_tb;
   string test_name = "workload";
   string then_name = "";
   int    seed = 1;
-  int    lanes = 4;
-  int    granule = 16;
   int    failures = 0;
   bit    verbose = 1'b0;
   bit    checks_on = 1'b0;
@@ -405,6 +415,7 @@ module a2a_seq_tb;
   int  stall_tx = 0;
   int  stall_rx = 0;
   bit  rx_after_tx = 1'b0;
+  bit  tx_after_rx = 1'b0;
   bit  early_offer = 1'b0;
   int  early_taken = 0;
   int  early_longest = 0;
@@ -418,6 +429,7 @@ module a2a_seq_tb;
   logic [31:0] aq_rdata[32];
   logic        aq_irq[32];
   longint      aq_done_ps[32];
+  logic        aq_resp[32];
   logic        aq_write[32];
   logic        aq_sel[32];
   logic [1:0]  aq_trans[32];
@@ -442,6 +454,7 @@ module a2a_seq_tb;
   // Slave outputs as they stand 1 ps before each hclk rise, which is what the
   // bus samples on that edge
   logic        ahb_readyout_seen = 1'b0;
+  logic        ahb_ready_seen = 1'b0;
   logic        ahb_resp_seen = 1'b0;
   logic [31:0] ahb_rdata_seen = '0;
   logic        ahb_irq_seen = 1'b0;
@@ -453,6 +466,7 @@ module a2a_seq_tb;
   always @(negedge hclk) begin
     #1.249;
     ahb_readyout_seen = ahb_hreadyout;
+    ahb_ready_seen = bus_model ? ahb_hready : ahb_hreadyout;
     ahb_resp_seen = ahb_hresp;
     ahb_rdata_seen = ahb_hrdata;
     ahb_irq_seen = ahb_irq;
@@ -494,7 +508,7 @@ module a2a_seq_tb;
       // edge inside that window is not its address phase
       if (now && i == 0) #0.011;
       @(posedge hclk);
-      while (!ahb_readyout_seen) @(posedge hclk);
+      while (!ahb_ready_seen) @(posedge hclk);
       if (ahb_owner != me) return;
       if (i < count && aq_mark[i]) begin
         start_edge_ps = now_ps();
@@ -503,6 +517,7 @@ module a2a_seq_tb;
       if (i > 0) begin
         aq_rdata[i - 1] = ahb_rdata_seen;
         aq_irq[i - 1] = ahb_irq_seen;
+        aq_resp[i - 1] = ahb_resp_seen;
         aq_done_ps[i - 1] = now_ps();
       end
     end
@@ -562,6 +577,7 @@ module a2a_seq_tb;
       if (i > 0) begin
         aq_rdata[i - 1] = scan_rdata_seen;
         aq_irq[i - 1] = scan_irq_seen;
+        aq_resp[i - 1] = scan_resp_seen;
         aq_done_ps[i - 1] = now_ps();
       end
     end
@@ -698,6 +714,13 @@ module a2a_seq_tb;
   // ------------------------------------------------------------------
   // Network egress: every message checked against the Bruck schedule
 
+  // With tx_after_rx set, the NIC takes our round-k message, header
+  // included, only after the peer's round-k message has been taken to its
+  // last beat
+  function automatic bit tx_waits_for_rx();
+    return tx_seq >= started || d_rx_last_ps[tx_seq % SLOTS][tx_round] < 0;
+  endfunction
+
   int           tx_seq = 0;
   int           tx_round = 0;
   bit           tx_in_message = 1'b0;
@@ -825,7 +848,7 @@ module a2a_seq_tb;
         tx_held = {net_tx_last, net_tx_header, net_tx_data};
       end
     end
-    if (!fast_reset) ntx_ready_q <= !(stall_tx > 0 && chance(stall_tx));
+    if (!fast_reset) ntx_ready_q <= !(stall_tx > 0 && chance(stall_tx)) && !(tx_after_rx && tx_waits_for_rx());
   end
 
   // ------------------------------------------------------------------
@@ -1183,11 +1206,6 @@ module a2a_seq_tb;
     return next_coll;
   endfunction
 
-  function automatic int lane_bytes(int bytes);
-    if (granule == 16 && (bytes % 16) != 0) return 2 * bytes;
-    return bytes;
-  endfunction
-
   function automatic void queue_descriptor(int seq);
     int slot = seq % SLOTS;
     aq_push(REG_PEERS, 1'b1, d_peers[slot]);
@@ -1530,16 +1548,7 @@ module a2a_seq_tb;
     aq_push(REG_ID, 1'b0, '0);
     ahb_go(now);
     id = aq_rdata[0];
-    lanes = id[11:8];
-    if (id[31:16] != 16'hA2A5 || id[7:0] != 8'h01 || id[15:12] != 0 || (lanes != 8 && lanes != 4)) begin
-      fail($sformatf("ID %h, expected A2A5_0x01 with GRANULE_LANES 4 or 8", id));
-      // a second look, so that the rest of the run still knows the granule
-      repeat (4) @(posedge hclk);
-      ahb_read(REG_ID, id);
-      lanes = id[11:8];
-      if (lanes != 8 && lanes != 4) lanes = 4;
-    end
-    granule = 64 / lanes;
+    if (id != ID_VALUE) fail($sformatf("ID %h, expected %h", id, ID_VALUE));
   endtask
 
   task automatic test_registers();
@@ -1549,8 +1558,8 @@ module a2a_seq_tb;
     logic [31:0] written[12];
     addr = '{REG_ID, REG_CTRL, REG_PEERS, REG_RANK, REG_BLOCK_BYTES, REG_COLL_ID, REG_STATUS,
              REG_IRQ_STATUS, REG_IRQ_ENABLE, REG_TURNAROUND, 12'h028, 12'hFFC};
-    reset_value = '{{16'hA2A5, 4'h0, 4'(lanes), 8'h01}, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
-    written = '{{16'hA2A5, 4'h0, 4'(lanes), 8'h01}, 0, 32'h7FF, 32'h3FF, 32'h3FFF, 32'hFFFF, 0, 0, 32'h3, 0, 0, 0};
+    reset_value = '{ID_VALUE, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
+    written = '{ID_VALUE, 0, 32'h7FF, 32'h3FF, 32'h3FFF, 32'hFFFF, 0, 0, 32'h3, 0, 0, 0};
 
     // reset values
     for (int i = 0; i < 12; i++) aq_push(addr[i], 1'b0, '0);
@@ -1594,14 +1603,12 @@ module a2a_seq_tb;
   endtask
 
   task automatic test_workload();
-    int sizes8[6] = '{16, 32, 64, 24, 40, 48};
-    int sizes4[5] = '{16, 32, 64, 48, 80};
+    int sizes[5] = '{16, 32, 64, 48, 80};
     int bytes;
     int peers;
-    int count = (lanes == 4) ? 5 : 6;
     for (int pass = 0; pass < 2; pass++) begin
-      for (int i = 0; i < count; i++) begin
-        bytes = (lanes == 4) ? sizes4[i] : sizes8[i];
+      for (int i = 0; i < 5; i++) begin
+        bytes = sizes[i];
         // messages of 16 beats for the full-rate sizes, 10 to 15 for the rest
         peers = (bytes == 16) ? 64 : (bytes == 32) ? 32 : (bytes == 64) ? 16 : 960 / bytes;
         run_good(peers, urange(0, peers - 1), bytes);
@@ -1646,10 +1653,10 @@ module a2a_seq_tb;
         6, 7, 8:          peers = urange(34, 128);
         default:          peers = urange(129, 1024);
       endcase
-      most = ((peers > 512 ? 8192 : 4096) / peers) / granule;
-      if (most > 64 / granule) most = 64 / granule;
+      most = ((peers > 512 ? 8192 : 4096) / peers) / GRANULE;
+      if (most > 64 / GRANULE) most = 64 / GRANULE;
       if (most < 1) most = 1;
-      bytes = granule * urange(1, most);
+      bytes = GRANULE * urange(1, most);
       stall_host_in = levels[urange(0, 3)];
       stall_host_out = levels[urange(0, 3)];
       stall_tx = levels[urange(0, 3)];
@@ -1687,27 +1694,27 @@ module a2a_seq_tb;
   task automatic test_shapes();
     run_good(2, 0, 16);
     run_good(2, 1, 16);
-    run_good(2, 0, lane_bytes(24));
-    run_good(2, 1, lane_bytes(24));
-    for (int rank = 0; rank < 3; rank++) run_good(3, rank, lane_bytes(24));
+    run_good(2, 0, 48);
+    run_good(2, 1, 48);
+    for (int rank = 0; rank < 3; rank++) run_good(3, rank, 48);
     run_good(5, 3, 16);
-    run_good(5, 0, lane_bytes(40));
+    run_good(5, 0, 80);
     run_good(4, 1, 16);
-    run_good(7, 6, lane_bytes(8));
+    run_good(7, 6, 16);
 
     // every P up to 40 with an odd granule count, so that the start, wrap and
-    // lone slots of the ingress stream and the split layout meet many ranks
+    // lone slots of the ingress stream meet many ranks
     for (int peers = 2; peers <= 40; peers++)
-      run_good(peers, (peers * 5 + 3) % peers, lane_bytes(8 * (1 + 2 * (peers % 3))));
+      run_good(peers, (peers * 5 + 3) % peers, GRANULE * (1 + 2 * (peers % 3)));
 
     // every block size up to 64 B, and every rank of one odd group
-    for (int bytes = granule; bytes <= 64; bytes += granule) run_good(5, (bytes / granule) % 5, bytes);
-    for (int rank = 0; rank < 9; rank++) run_good(9, rank, 64 - granule);
+    for (int bytes = GRANULE; bytes <= 64; bytes += GRANULE) run_good(5, (bytes / GRANULE) % 5, bytes);
+    for (int rank = 0; rank < 9; rank++) run_good(9, rank, 64 - GRANULE);
 
     // every rank of four at every block size up to 128 B, for the carries
     // of the rank and block products
     for (int rank = 0; rank < 4; rank++)
-      for (int bytes = granule; bytes <= 128; bytes += granule) run_good(4, rank, bytes);
+      for (int bytes = GRANULE; bytes <= 128; bytes += GRANULE) run_good(4, rank, bytes);
     wait_quiet();
   endtask
 
@@ -1747,12 +1754,12 @@ module a2a_seq_tb;
         3: rank = peers / 2;
         default: rank = urange(0, peers - 1);
       endcase
-      most = 16384 / peers / granule;
+      most = 16384 / peers / GRANULE;
       case (urange(0, 4))
-        0: bytes = granule;
-        1: bytes = granule * most;
-        2: bytes = granule * urange(1, most);
-        default: bytes = granule * urange(1, most < 6 ? most : 6);
+        0: bytes = GRANULE;
+        1: bytes = GRANULE * most;
+        2: bytes = GRANULE * urange(1, most);
+        default: bytes = GRANULE * urange(1, most < 6 ? most : 6);
       endcase
       run_good(peers, rank, bytes);
     end
@@ -1761,16 +1768,15 @@ module a2a_seq_tb;
 
   task automatic test_large();
     run_good(1024, 777, 16);
-    if (granule == 8) run_good(1024, 513, 8);
     run_good(256, 100, 64);
     run_good(2, 1, 8192);
     // large ranks and peer counts for the modulo-P arithmetic
-    run_good(1000, 999, lane_bytes(8));
+    run_good(1000, 999, 16);
     run_good(1023, 511, 16);
-    run_good(641, 640, granule == 8 ? 24 : 16);
-    run_good(517, 258, granule == 8 ? 24 : 16);
+    run_good(641, 640, 16);
+    run_good(517, 258, 16);
     run_good(900, 1, 16);
-    run_good(1024, 1023, lane_bytes(8));
+    run_good(1024, 1023, 16);
     run_good(768, 767, 16);
     wait_quiet();
     check_rates();
@@ -1788,7 +1794,7 @@ module a2a_seq_tb;
     int bad_peers[9];
     int bad_rank[9];
     int bad_bytes[9];
-    int unaligned = granule / 2 + granule;
+    int unaligned = GRANULE / 2 + GRANULE;
 
     test_registers();
 
@@ -1831,7 +1837,7 @@ module a2a_seq_tb;
       repeat (10) @(posedge hclk);
       irq_check_clear(irq_status);
       if (!irq_status[1]) fail($sformatf("IRQ_STATUS %h after a refused descriptor", irq_status));
-      run_good(i % 2 == 0 ? 2 : 3, 1, lane_bytes(i % 2 == 0 ? 16 : 24));
+      run_good(i % 2 == 0 ? 2 : 3, 1, i % 2 == 0 ? 16 : 48);
     end
     // largest accepted size
     run_good(2, 0, 8192);
@@ -1881,17 +1887,17 @@ module a2a_seq_tb;
       stall_host_in = 0;
       stall_host_out = 0;
       stall_tx = 0;
-      run_good(5, 2, lane_bytes(24));
+      run_good(5, 2, 48);
     end
 
     // ABORT in the first cycles after START, while the descriptor products are formed
     for (int gap = 0; gap < 8; gap++) begin
       peers = urange(3, 40);
-      seq = arm(peers, urange(0, peers - 1), granule * urange(1, 4), fresh_coll());
+      seq = arm(peers, urange(0, peers - 1), GRANULE * urange(1, 4), fresh_coll());
       d_stop[seq % SLOTS] = 1'b1;
       start(seq, 1'b0, 1'b1, 32'h1, -1, gap);
       confirm_stop(seq, ERR_ABORTED, 1'b0);
-      run_good(peers, urange(0, peers - 1), granule * urange(1, 4));
+      run_good(peers, urange(0, peers - 1), GRANULE * urange(1, 4));
     end
 
     // ABORT while idle is ignored
@@ -1967,12 +1973,12 @@ module a2a_seq_tb;
     int seq;
     int next;
     logic [31:0] irq_status;
-    int shapes[4][2] = '{'{2, 16}, '{2, 24}, '{4, 16}, '{3, 24}};
+    int shapes[4][2] = '{'{2, 16}, '{2, 48}, '{4, 16}, '{3, 48}};
     early_offer = 1'b1;
     seq = arm(2, 1, 16, fresh_coll());
     start(seq, 1'b0, 1'b1);
     for (int i = 0; i < 8; i++) begin
-      next = arm(shapes[i % 4][0], urange(0, shapes[i % 4][0] - 1), lane_bytes(shapes[i % 4][1]), fresh_coll());
+      next = arm(shapes[i % 4][0], urange(0, shapes[i % 4][0] - 1), shapes[i % 4][1], fresh_coll());
       finish_good(seq, irq_status);
       start(next, 1'b0, 1'b1);
       seq = next;
@@ -1984,11 +1990,11 @@ module a2a_seq_tb;
       fail($sformatf("early offers not exercised: %0d taken, longest wait %0d cycles", early_taken, early_longest));
   endtask
 
-  task automatic measure_turnaround(int peers, int bytes, inout int worst);
+  task automatic measure_turnaround(int peers, int bytes, inout int worst, input int rank = -1);
     int seq;
     logic [31:0] irq_status;
     logic [31:0] turnaround;
-    seq = arm(peers, urange(0, peers - 1), bytes, fresh_coll());
+    seq = arm(peers, rank < 0 ? urange(0, peers - 1) : rank, bytes, fresh_coll());
     start(seq, 1'b0, 1'b1);
     ahb_read(REG_TURNAROUND, turnaround);
     if (turnaround != 0 && !(rx_seq > seq || rx_round > 0))
@@ -2005,13 +2011,29 @@ module a2a_seq_tb;
   task automatic test_turnaround();
     int seq;
     int worst = 0;
+    int peers;
+    int rank;
+    int bytes;
     int peer_list[3] = '{4, 5, 6};
-    // B / 8 even, so that the NIC may hold each arrival back at either lane setting
     int byte_list[2] = '{16, 48};
     int odd_peers[8] = '{768, 3, 5, 6, 7, 12, 100, 1000};
     int odd_bytes[4] = '{16, 32, 64, 48};
+    // up to 341 granules per block
+    int wide_peers[17] = '{64, 120, 81, 66, 32, 16, 8, 5, 3, 100, 127, 33, 17, 9, 45, 255, 200};
+    int wide_bytes[17] = '{128, 128, 192, 240, 512, 1024, 2048, 3264, 5456, 160, 128, 496, 960, 1808, 352, 64, 80};
     logic [31:0] irq_status;
     logic [31:0] turnaround;
+
+    // one shape from the command line, peer messages waiting at the NIC
+    if ($value$plusargs("peers=%d", peers)) begin
+      if (!$value$plusargs("bytes=%d", bytes)) bytes = GRANULE;
+      if (!$value$plusargs("rank=%d", rank)) rank = -1;
+      measure_turnaround(peers, bytes, worst, rank);
+      wait_quiet();
+      $display("FIGURE turnaround_cycles %0d", worst);
+      return;
+    end
+
     rx_after_tx = 1'b1;
     for (int p = 0; p < 3; p++)
       for (int b = 0; b < 2; b++)
@@ -2035,9 +2057,161 @@ module a2a_seq_tb;
     finish_good(seq, irq_status);
     ahb_read(REG_TURNAROUND, turnaround);
     if (turnaround != 0) fail($sformatf("TURNAROUND %h for %s, expected 0 with one round", turnaround, describe(seq)));
+
+    // Many granules per block, with every peer message waiting at the NIC
+    // and net_tx never stalled
     rx_after_tx = 1'b0;
+    for (int i = 0; i < 17; i++) measure_turnaround(wide_peers[i], wide_bytes[i], worst);
     wait_quiet();
     $display("FIGURE turnaround_cycles %0d", worst);
+  endtask
+
+  // A NIC that holds net_tx_ready low for our round-k message, header
+  // included, until the peer's round-k message has been taken to its last
+  // beat. Every peer message waits at the NIC from the start and goes at one
+  // beat per cycle as soon as net_rx_expect shows its pair.
+  task automatic test_tx_after_rx();
+    int seq;
+    int slot;
+    int peers;
+    int rank;
+    int bytes;
+    int rounds = 0;
+    logic [31:0] irq_status;
+    int shape_peers[$] = '{1024, 1023, 1000, 511, 341, 256, 255, 134, 127, 65, 33, 17, 9, 7, 5, 3, 2};
+    int shape_rank[$] = '{1021, 1022, 999, 510, 340, 5, 254, 117, 126, 64, 32, 15, 8, 6, 4, 2, 1};
+    int shape_bytes[$] = '{16, 16, 16, 32, 48, 48, 64, 112, 128, 240, 496, 960, 1808, 2336, 3264, 5456, 8192};
+    watchdog_ns += 150000;
+
+    // one shape from the command line
+    if ($value$plusargs("peers=%d", peers)) begin
+      if (!$value$plusargs("bytes=%d", bytes)) bytes = GRANULE;
+      if (!$value$plusargs("rank=%d", rank)) rank = peers - 1;
+      shape_peers = '{peers};
+      shape_rank = '{rank};
+      shape_bytes = '{bytes};
+    end
+
+    tx_after_rx = 1'b1;
+    foreach (shape_peers[i]) begin
+      seq = arm(shape_peers[i], shape_rank[i], shape_bytes[i], fresh_coll());
+      slot = seq % SLOTS;
+      start(seq, 1'b0, 1'b1);
+      finish_good(seq, irq_status);
+      for (int k = 0; k < d_rounds[slot]; k++) begin
+        if (d_tx_header_ps[slot][k] >= 0 && d_tx_header_ps[slot][k] <= d_rx_last_ps[slot][k])
+          fail($sformatf("bench: round %0d header of %s taken at %0d ps, before the peer's last beat at %0d ps", k,
+                         describe(seq), d_tx_header_ps[slot][k], d_rx_last_ps[slot][k]));
+        else if (d_tx_header_ps[slot][k] >= 0)
+          rounds++;
+      end
+    end
+    tx_after_rx = 1'b0;
+    wait_quiet();
+    $display("net_tx held until the peer's message was in: %0d rounds in %0d collectives", rounds, shape_peers.size());
+  endtask
+
+  // hresetn alone, 10 to 20 ns long, released at points spread over an hclk
+  // period, on a bus whose default slave keeps HREADY high outside our data
+  // phases. A write of PEERS or a read of ID has its address phase at the
+  // last hclk rise before the release (rise 0), at the first or second rise
+  // after it, or at the rise before hresetn falls (rise -1), so that the
+  // fall cuts its data phase. A read of PEERS follows it. HREADYOUT rises
+  // at the second rise after the release, so every one of these data phases
+  // ends with OKAY at the third rise. A transfer taken at rise 1 or 2 is
+  // done there. One presented in the reset (rise 0) or cut by it (rise -1)
+  // is not done, so PEERS keeps its reset value and the ID read returns 0.
+  task automatic test_ahb_release();
+    longint period = 2 * hclk_half_ps;
+    longint width;
+    longint rise_ps;
+    longint release_ps;
+    longint assert_ps;
+    longint address_ps;
+    longint done_ps;
+    logic [31:0] value;
+    logic [31:0] peers_after;
+    logic [31:0] id_expected;
+    bit taken;
+    string what;
+    int cases = 0;
+    watchdog_ns += 20000;
+    bus_model = 1'b1;
+    for (int offset = 0; offset < 8; offset++) begin
+      for (int rise = -1; rise < 3; rise++) begin
+        for (int write = 0; write < 2; write++) begin
+          repeat (4) @(posedge hclk);
+
+          // release inside the hclk period that begins at rise_ps
+          width = urange(10000, 20000);
+          rise_ps = ((now_ps() + 30000) / period) * period + hclk_half_ps;
+          release_ps = rise_ps + 5 + (offset * (period - 30)) / 7 + urange(0, 9);
+          assert_ps = clear_instant(release_ps - width, width);
+          release_ps = assert_ps + width;
+
+          // a fall that cuts a data phase stays 20 ps clear of the hclk
+          // rises, where HREADY lags HREADYOUT
+          while (rise < 0 && ((assert_ps - hclk_half_ps) % period < 20
+                              || (assert_ps - hclk_half_ps) % period > period - 20)) begin
+            width += (width > 15000) ? -50 : 50;
+            assert_ps = clear_instant(release_ps - width, width);
+            release_ps = assert_ps + width;
+          end
+          if (release_ps <= rise_ps || release_ps >= rise_ps + period)
+            fail($sformatf("bench: hresetn release at %0d ps is outside the hclk period from %0d ps", release_ps,
+                           rise_ps));
+          if (rise < 0) address_ps = assert_ps - (assert_ps - hclk_half_ps) % period;
+          else address_ps = rise_ps + rise * period;
+
+          // one wait state at rise 1, none at rise 2, and the rest end where
+          // HREADYOUT is first high
+          taken = rise > 0;
+          if (taken) done_ps = address_ps + (rise == 1 ? 2 : 1) * period;
+          else done_ps = rise_ps + 3 * period;
+          value = urange(1, 2047);
+          what = $sformatf("%0s with its address phase at rise %0d, hresetn low %0d ps and released %0d ps after an hclk rise",
+                           write ? "write of PEERS" : "read of ID", rise, width, release_ps - rise_ps);
+          fork
+            begin
+              wait_until_ps(assert_ps);
+              drive_resets(RESET_AHB, 1'b0);
+              irq_enable = 0;
+              wait_until_ps(release_ps);
+              drive_resets(RESET_AHB, 1'b1);
+            end
+          join_none
+
+          // driven after the rise ahead of its address phase
+          wait_until_ps(address_ps - period - hclk_half_ps);
+          if (write) aq_push(REG_PEERS, 1'b1, value);
+          else aq_push(REG_ID, 1'b0, '0);
+          aq_push(REG_PEERS, 1'b0, '0);
+          ahb_go(1'b0);
+          peers_after = (write && taken) ? value : 0;
+          id_expected = taken ? ID_VALUE : 0;
+          if (aq_done_ps[0] != done_ps || aq_resp[0] !== 1'b0)
+            fail($sformatf("%s ended at %0d ps with HRESP %0d, expected OKAY at %0d ps", what, aq_done_ps[0], aq_resp[0],
+                           done_ps));
+          if (!write && aq_rdata[0] !== id_expected)
+            fail($sformatf("%s returned %h, expected %h", what, aq_rdata[0], id_expected));
+          if (aq_rdata[1] !== peers_after || aq_resp[1] !== 1'b0)
+            fail($sformatf("PEERS read right after the %s returned %h with HRESP %0d, expected %h", what, aq_rdata[1],
+                           aq_resp[1], peers_after));
+
+          // read back later
+          repeat (3) @(posedge hclk);
+          aq_push(REG_PEERS, 1'b0, '0);
+          aq_push(REG_ID, 1'b0, '0);
+          ahb_go(1'b0);
+          if (aq_rdata[0] !== peers_after || aq_rdata[1] !== ID_VALUE)
+            fail($sformatf("PEERS %h and ID %h read later, after the %s, expected %h and %h", aq_rdata[0], aq_rdata[1],
+                           what, peers_after, ID_VALUE));
+          cases++;
+        end
+      end
+    end
+    bus_model = 1'b0;
+    $display("AHB transfers across an hresetn release: %0d cases", cases);
   endtask
 
   // A fast-domain reset alone in the rounds of a collective, after which
@@ -2623,8 +2797,7 @@ module a2a_seq_tb;
     id = aq_rdata[4];
     status = aq_rdata[5];
     irq_status = aq_rdata[6];
-    if (id !== {16'hA2A5, 4'h0, 4'(lanes), 8'h01})
-      fail($sformatf("ID reads %h on scan_clk, expected %h", id, {16'hA2A5, 4'h0, 4'(lanes), 8'h01}));
+    if (id !== ID_VALUE) fail($sformatf("ID reads %h on scan_clk, expected %h", id, ID_VALUE));
     if (status[0] !== 1'b1 || status[1] !== 1'b0 || status[15:8] !== 8'h00 || status[3:2] === 2'd0
         || status[31:16] !== 16'h0000)
       fail($sformatf("STATUS %h on scan_clk while %s is held in capture mode", status, describe(seq)));
@@ -3112,6 +3285,8 @@ module a2a_seq_tb;
       "reset_sweep": return 10;
       "reset_status": return 11;
       "rx_fill":     return 12;
+      "tx_after_rx": return 13;
+      "ahb_release": return 14;
       default:       return -1;
     endcase
   endfunction
@@ -3194,6 +3369,18 @@ module a2a_seq_tb;
     running = -1;
   end
 
+  initial forever begin : run_tx_after_rx
+    wait (running == 13);
+    test_tx_after_rx();
+    running = -1;
+  end
+
+  initial forever begin : run_ahb_release
+    wait (running == 14);
+    test_ahb_release();
+    running = -1;
+  end
+
   initial begin : main
     longint release_ps;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -3203,7 +3390,7 @@ module a2a_seq_tb;
     case (test_name)
       "large":       watchdog_ns = 60000;
       "errors":      watchdog_ns = 80000;
-      "turnaround":  watchdog_ns = 100000;
+      "turnaround":  watchdog_ns = 200000;
       "random":      watchdog_ns = 60000;
       "wrap":        watchdog_ns = 400000;
       "reset_alone": watchdog_ns = 200000;
@@ -3230,13 +3417,14 @@ module a2a_seq_tb;
       ahb_checks_on = 1'b1;
       check_id(1'b0);
     end
-    $display("test %s, seed %0d, GRANULE_LANES %0d", test_name, seed, lanes);
+    $display("test %s, seed %0d", test_name, seed);
 
     running = test_number(test_name);
     if (running < 0) fail($sformatf("unknown test %s", test_name));
     wait (running < 0);
     if ($value$plusargs("then=%s", then_name)) begin
-      if (then_name == "capture" || then_name == "rx_fill") running = test_number(then_name);
+      if (then_name == "capture" || then_name == "rx_fill" || then_name == "tx_after_rx" || then_name == "ahb_release")
+        running = test_number(then_name);
       else fail($sformatf("unknown test %s", then_name));
       wait (running < 0);
     end
