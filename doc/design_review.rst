@@ -225,7 +225,9 @@ Run results are in the run records.
      - Resolved by withdrawing the 8-lane setting, as A1-1. The block
        reads ``net_rx`` without waiting for ``net_tx``, so a NIC that
        injects whole messages cannot stop round 0.
-     - none, since no coupling of the two ports is left to test
+     - ``+test=tx_after_rx`` (a NIC that sends our round-k message only
+       after the peer's has been taken, 17 shapes) and the cover of
+       ``make model``
    * - A2-1
      - The statement of work asks for a skewed bank mapping that moves
        64 B a cycle without bank conflicts. Without skew, P = 8, B = 24,
