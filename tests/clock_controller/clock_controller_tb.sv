@@ -17,7 +17,8 @@ endpackage
 // after LEARN_AFTER in func, the scan delay from the first pulse in test mode
 // that does not follow the own clock (both zero in the zero-delay run). Each
 // pulse is judged by the phase at its source edge. The clock start phases are chosen so that no own edge ever
-// falls on a scan_clk edge.
+// falls on a scan_clk edge. The learned delays only classify pulses, and
+// every width is judged against fixed bounds from LEARN_AFTER on.
 module pulse_check #(
   parameter string NAME = "clk",
   parameter real PERIOD = 1000.0,
@@ -44,17 +45,19 @@ module pulse_check #(
   realtime capture_first = 0.0;
   realtime min_high = 1.0e9;
   realtime min_low = 1.0e9;
+  realtime min_high_at = 0.0;
+  realtime min_low_at = 0.0;
   realtime spacing_min = 1.0e9;
   realtime spacing_max = 0.0;
   realtime latency_max = 0.0;
   realtime scan_delay = 0.0;
   realtime own_delay = 0.0;
   realtime own_fall_delay = 0.0;
-  realtime distortion = 0.0;
   bit scan_learned = 1'b0;
   bit own_learned = 1'b0;
   bit own_fall_learned = 1'b0;
   integer errors = 0;
+  integer short_pulses = 0;
   integer scan_pulses = 0;
   integer own_pulses = 0;
   integer scan_checked = 0;
@@ -66,9 +69,25 @@ module pulse_check #(
   logic [2:0] rise_phase = PHASE_FUNC;
   logic [2:0] last_phase = PHASE_FUNC;
 
+  // Width bounds
+  // Every edge and every half period lies on the 1 fs grid, so a short pulse
+  // is at least 1 fs under half a period. Half a step is allowed for the
+  // rounding of $realtime into ps, which alone would fail exact pulses.
+  localparam realtime HALF = PERIOD / 2.0;
+  localparam realtime ROUNDING = 0.0005;
+
+  // Stretched and missing pulses are judged 1 ps over half a period, so that a
+  // duty error under 1 ps is reported once, as short pulses on the other side.
+  localparam realtime LONG = PERIOD / 2.0 + 1.0;
+
   task automatic report(input string what, input realtime value);
     errors = errors + 1;
-    if (errors <= 20) $display("ERROR %0s: %0s (%0.1f ps) at %0.3f ns", NAME, what, value, $realtime / 1000.0);
+    if (errors <= 20) $display("ERROR %0s: %0s (%0.3f ps) at %0.3f ns", NAME, what, value, $realtime / 1000.0);
+  endtask
+
+  task automatic report_short(input string what, input realtime width);
+    short_pulses = short_pulses + 1;
+    report(what, width);
   endtask
 
   function automatic bit same(input realtime a, input realtime b);
@@ -126,33 +145,31 @@ module pulse_check #(
         window_pulses = window_pulses + 1;
       end
     end
-    if (own_fall_learned && rise_at >= 0.0 && fall_at >= 0.0) begin
-      if ($realtime - fall_at < min_low) min_low = $realtime - fall_at;
-      if ($realtime - fall_at < PERIOD / 2.0 - 1.0 - (distortion > 0.0 ? distortion : 0.0))
-        report("short low pulse", $realtime - fall_at);
-      if (rise_phase == PHASE_FUNC && $realtime - fall_at > PERIOD / 2.0 + 1.0 - (distortion < 0.0 ? distortion : 0.0))
-        report("missing pulse in func", $realtime - fall_at);
+    if (fall_at >= LEARN_AFTER) begin
+      if ($realtime - fall_at < min_low - ROUNDING) begin
+        min_low = $realtime - fall_at;
+        min_low_at = $realtime;
+      end
+      if ($realtime - fall_at < HALF - ROUNDING) report_short("short low pulse", $realtime - fall_at);
+      if (rise_phase == PHASE_FUNC && $realtime - fall_at > LONG) report("missing pulse in func", $realtime - fall_at);
     end
     rise_at = $realtime;
   end
 
   // Falling edges
-  // The own path's fall and rise delays differ, which moves every own pulse's
-  // width by the same amount (distortion). Widths are judged from the moment
-  // that it is known, against half a period less that steady change.
   always @(negedge clk) begin
     #0;
     if (own_learned && !own_fall_learned && own_rise && rise_phase == PHASE_FUNC && own_fall_at > rise_at - own_delay) begin
       own_fall_delay = $realtime - own_fall_at;
       own_fall_learned = 1'b1;
-      distortion = own_fall_delay - own_delay;
     end
-    if (own_fall_learned && rise_at >= 0.0) begin
-      if ($realtime - rise_at < min_high) min_high = $realtime - rise_at;
-      if ($realtime - rise_at < PERIOD / 2.0 - 1.0 + (distortion < 0.0 ? distortion : 0.0))
-        report("short high pulse", $realtime - rise_at);
-      if ((rise_phase == PHASE_FUNC || rise_phase == PHASE_CAPTURE) && own_rise
-          && $realtime - rise_at > PERIOD / 2.0 + 1.0 + (distortion > 0.0 ? distortion : 0.0))
+    if (rise_at >= LEARN_AFTER) begin
+      if ($realtime - rise_at < min_high - ROUNDING) begin
+        min_high = $realtime - rise_at;
+        min_high_at = $realtime;
+      end
+      if ($realtime - rise_at < HALF - ROUNDING) report_short("short high pulse", $realtime - rise_at);
+      if ((rise_phase == PHASE_FUNC || rise_phase == PHASE_CAPTURE) && own_rise && $realtime - rise_at > LONG)
         report("stretched pulse", $realtime - rise_at);
     end
     fall_at = $realtime;
@@ -189,12 +206,20 @@ module pulse_check #(
 
   task automatic summary;
     if (!scan_learned || !own_learned || !own_fall_learned) report("path delays not learned", 0.0);
-    $display("%0s: path delays own rise %0.1f fall %0.1f, scan rise %0.1f ps", NAME, own_delay, own_fall_delay, scan_delay);
+    $display("%0s: path delays own rise %0.3f fall %0.3f, scan rise %0.3f ps", NAME, own_delay, own_fall_delay, scan_delay);
     if (SCAN_IN_CAPTURE)
-      $display("%0s: shortest high %0.1f low %0.1f ps, %0d scan_clk rises checked", NAME, min_high, min_low, scan_checked);
+      $display("%0s: shortest high %0.3f low %0.3f ps, %0d scan_clk rises checked", NAME, min_high, min_low, scan_checked);
     else
-      $display("%0s: shortest high %0.1f low %0.1f ps, %0d scan_clk rises checked, %0d captures with pulses %0.1f to %0.1f ps apart, the first at most %0.1f ps after the trigger",
+      $display("%0s: shortest high %0.3f low %0.3f ps, %0d scan_clk rises checked, %0d captures with pulses %0.3f to %0.3f ps apart, the first at most %0.1f ps after the trigger",
                NAME, min_high, min_low, scan_checked, captures, captures ? spacing_min : 0.0, spacing_max, latency_max);
+    if (short_pulses == 0)
+      $display("%0s: no pulse shorter than half a period (%0.3f ps)", NAME, HALF);
+    else if (min_high <= min_low)
+      $display("%0s: %0d pulses shorter than half a period (%0.3f ps), the shortest high %0.3f ps, %0.3f ps short, ending at %0.3f ns",
+               NAME, short_pulses, HALF, min_high, HALF - min_high, min_high_at / 1000.0);
+    else
+      $display("%0s: %0d pulses shorter than half a period (%0.3f ps), the shortest low %0.3f ps, %0.3f ps short, ending at %0.3f ns",
+               NAME, short_pulses, HALF, min_low, HALF - min_low, min_low_at / 1000.0);
   endtask
 
 endmodule
@@ -245,6 +270,7 @@ module clock_controller_tb;
   integer errors = 0;
   integer switches = 0;
   integer resets = 0;
+  integer short_pulses = 0;
 
 `ifdef ROUTED
   // Controllers and hclk mux cut from the routed netlist, with its delays
@@ -646,10 +672,12 @@ module clock_controller_tb;
     u_check_net.summary;
     u_check_ahb.summary;
     errors = errors + u_check_core.errors + u_check_net.errors + u_check_ahb.errors;
+    short_pulses = u_check_core.short_pulses + u_check_net.short_pulses + u_check_ahb.short_pulses;
     $display("mode switches %0d, resets in func %0d, switch phase bins hit %0d of %0d, clock to scan_clk phase bins hit %0d of %0d",
              switches, resets, hit, needed, drift_hit, drift_needed);
     if (errors == 0) $display("CLOCK_CONTROLLER PASS");
-    else $display("CLOCK_CONTROLLER FAIL (%0d errors)", errors);
+    else if (short_pulses == 0) $display("CLOCK_CONTROLLER FAIL (%0d errors)", errors);
+    else $display("CLOCK_CONTROLLER FAIL (%0d errors, %0d of them short pulses)", errors, short_pulses);
     $finish;
   end
 

@@ -50,7 +50,8 @@ for group in SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020 INVBUF_RVT_TT_201020 AO_RVT_
   done
 done
 
-status=0
+misses=()
+failures=()
 for corner in ss ff; do
   # SS takes the larger of OpenSTA's two values for each arc, FF the smaller.
   pick=max
@@ -67,15 +68,44 @@ for corner in ss ff; do
   vvp -n "$out/sim_$corner" +seed="$seed" +sdf="$out/controllers_$corner.sdf" > "$log" 2>&1 || true
   echo "-- $corner"
   grep -v '\$finish called' "$log" || true
+
+  # Verdict of the corner
+  # Pulses under half a period are the listed miss controller_pulse_width, and are named with their figures.
+  # Every other error is counted apart, so that the miss never hides one.
   if grep -q 'SDF ERROR\|SDF WARNING' "$log"; then
-    echo "CLOCK_CONTROLLER_ROUTED FAIL ($corner: the SDF was not taken whole)"
-    status=1
-  elif ! grep -q "^CLOCK_CONTROLLER PASS" "$log"; then
-    grep -q "^CLOCK_CONTROLLER FAIL" "$log" || echo "CLOCK_CONTROLLER_ROUTED FAIL ($corner: simulation ended without a verdict)"
-    status=1
+    failures+=("$corner: the SDF was not taken whole")
+    continue
+  fi
+  grep -q "^CLOCK_CONTROLLER PASS" "$log" && continue
+  listed=${#misses[@]}
+  while read -r line; do
+    misses+=("$line")
+  done < <(sed -n "s/^\([a-z_]*\): [0-9]* pulses shorter than half a period (\([0-9.]*\) ps), the shortest \([a-z]*\) \([0-9.]*\) ps, \([0-9.]*\) ps short.*/\1 \3 \4 ps at $corner, \5 ps under \2 ps/p" "$log")
+  verdict=$(sed -n 's/^CLOCK_CONTROLLER FAIL (\(.*\))$/\1/p' "$log")
+  if [[ $verdict =~ ^([0-9]+)\ errors(,\ ([0-9]+)\ of\ them\ short\ pulses)?$ ]]; then
+    others=$((BASH_REMATCH[1] - ${BASH_REMATCH[3]:-0}))
+    [ $others -eq 0 ] || failures+=("$corner: $others other errors")
+    if [ "${BASH_REMATCH[3]:-0}" -gt 0 ] && [ ${#misses[@]} -eq "$listed" ]; then
+      failures+=("$corner: short pulses without a readable figure")
+    fi
+  elif [ -n "$verdict" ]; then
+    failures+=("$corner: $verdict")
+  else
+    failures+=("$corner: simulation ended without a verdict")
   fi
 done
 
 trap - ERR
-if [ $status -eq 0 ]; then echo "CLOCK_CONTROLLER_ROUTED PASS (ss, ff)"; else echo "CLOCK_CONTROLLER_ROUTED FAIL"; fi
-exit $status
+if [ ${#misses[@]} -eq 0 ] && [ ${#failures[@]} -eq 0 ]; then
+  echo "CLOCK_CONTROLLER_ROUTED PASS (ss, ff)"
+  exit 0
+fi
+reasons=()
+if [ ${#misses[@]} -gt 0 ]; then
+  joined=$(printf '; %s' "${misses[@]}")
+  reasons+=("controller_pulse_width: ${joined:2}")
+fi
+reasons+=("${failures[@]}")
+joined=$(printf '; %s' "${reasons[@]}")
+echo "CLOCK_CONTROLLER_ROUTED FAIL (${joined:2})"
+exit 1
