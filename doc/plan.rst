@@ -1198,11 +1198,13 @@ the tree from the controller to the sinks including one gate level, and
 30 ps of margin.
 
 Insertion delay is the latest clock arrival, measured from the clock port,
-at any sink of the domain. The sinks are the register and macro clock pins
-behind the domain's controller, and the controller's own flops are not
-counted. Skew is the spread of clock arrival over those sinks, that is the
-latest arrival less the earliest, at one corner and in one mode, with
-extracted parasitics and without the OCV derates. In capture the hclk
+at any sink of the domain, with extracted parasitics and the constraints'
+5% late derate, since the specification states the limit with OCV. The
+sinks are the register and macro clock pins behind the domain's
+controller, and the controller's own flops are not counted. Skew is the
+spread of clock arrival over those sinks, that is the latest arrival less
+the earliest, at one corner and in one mode, with extracted parasitics
+and without the OCV derates. In capture the hclk
 domain is clocked by scan_clk through its clock mux, so its figures there
 are those of scan_clk.
 
@@ -1306,8 +1308,8 @@ synchronizers and the balance step, and gave 339.1 ps and 55.8 ps in run
 ``clean-5d3184c`` (run record *Clean passes after freeze*). Both targets
 were then met without a trunk. A trial with the clock wires estimated on
 M6 was not kept, because the router places clock nets on M4 to M7 at any
-of those layers' resistance. The figures of the tree then, judged as
-defined above, are in the following table (run ``clean-cf3b408``,
+of those layers' resistance. The figures of the tree then, read
+without derates, are in the following table (run ``clean-cf3b408``,
 ``scripts/clock_targets.py``, func and capture alike for the fast
 clocks).
 
@@ -1386,6 +1388,15 @@ other gate is near the latest (``flow/eco_clock.tcl``). On
 ``clean-fd4d76f``'s routed tree that took the spread from 85.5 to
 80.2 ps, and on ``clean-c811015`` no branch needed it (run record
 *Clock spread repair on the routed tree*).
+
+The figures above were read without derates. With the late derate, as
+the limit is now judged, clk_core's insertion on ``clean-97f2350`` is
+355.4 ps at SS, over the limit, while clk_net's is 313.9 ps and hclk's
+145.9 ps (run record *Clock insertion with the late derate*). The tree
+builder puts clk_core's root near the middle of the die, so every sink
+pays about 64 ps of trunk from the corner, and the paths below the root
+turn back on themselves. Sizing the late paths up, closer buffers and a
+larger root did not help, and the next attempt is a placed trunk.
 
 Flops are LVT. SLVT is used only where a path needs it, within the limit
 of 35% of cells.

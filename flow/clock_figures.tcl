@@ -79,6 +79,22 @@ proc tool_skew {check} {
 set setup_skew [tool_skew setup]
 set hold_skew [tool_skew hold]
 
+# Insertion is judged with the constraints' late derate, as the slack checks see it
+set derated [dict create]
+foreach pin [all_registers -clock_pins] {
+    set transition [active_transition $pin]
+    set instance [get_full_name [get_cells -of_objects $pin]]
+    if {$transition eq "" || [lsearch -exact $controllers [lindex [split $instance .] 0]] >= 0} {
+        continue
+    }
+    dict for {clock item} [latencies $pin $transition max] {
+        set latency [lindex $item 0]
+        if {$clock in $clocks && (![dict exists $derated $clock] || $latency > [lindex [dict get $derated $clock] 0])} {
+            dict set derated $clock [list $latency [get_full_name $pin]]
+        }
+    }
+}
+
 # The arrival spread is judged without the OCV derates, which the slack checks apply to every pair.
 unset_timing_derate
 report_worst_slack -max -digits 1
@@ -152,7 +168,7 @@ set out [open $figures.tmp w]
 puts $out "session mode $mode corner $corner"
 puts $out "database $database"
 puts $out "spef $spef"
-puts $out "derates none"
+puts $out "derates insertion late spread none"
 puts $out "clock_nets [dict size $clock_nets] unannotated [llength $bare] [lrange $bare 0 4]"
 puts $out "falling_edge_sinks [llength $falling] [lrange $falling 0 4]"
 foreach clock $clocks {
@@ -170,6 +186,10 @@ foreach clock $clocks {
                     [lindex $item $index] [lindex $item 0]]
             }
         }
+    }
+    if {[dict exists $derated $clock]} {
+        lassign [dict get $derated $clock] latency pin
+        puts $out [format "latency %s sinks derated_max %.2f %s" $clock $latency $pin]
     }
     foreach {check table} [list setup $setup_skew hold $hold_skew] {
         if {[dict exists $table $clock]} {

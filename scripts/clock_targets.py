@@ -59,7 +59,7 @@ def session(options, mode, corner):
 
 def parse(path):
     """The figures of one session as a dict, with 'complete' set once the file's last line is read."""
-    figures = {"complete": False, "underated": False, "clocks": {}}
+    figures = {"complete": False, "derates": [], "clocks": {}}
     for line in open(path):
         words = line.split()
         if not words:
@@ -69,7 +69,7 @@ def parse(path):
             if key == "complete":
                 figures["complete"] = True
             elif key == "derates":
-                figures["underated"] = words[1:] == ["none"]
+                figures["derates"] = words[1:]
             elif key == "clock_nets":
                 figures["clock_nets"] = int(words[1])
                 figures["unannotated"] = int(words[3])
@@ -107,12 +107,12 @@ def main():
 
     lines = [f"Clock trees of {options.database} with {options.spef_stem}_CORNER.spef",
              f"Insertion delay at most {options.insertion_limit:g} ps and arrival spread at most "
-             f"{options.skew_limit:g} ps over the register and macro clock pins behind each controller, "
-             "without derates (ps).",
-             "insertion is the latest arrival from the clock port, spread the latest less the earliest arrival.",
+             f"{options.skew_limit:g} ps over the register and macro clock pins behind each controller (ps).",
+             "insertion is the latest arrival from the clock port with the constraints' late derate, spread the "
+             "latest less the earliest arrival without derates, and latest the underated latest arrival.",
              ""]
     lines.append(f"{'mode':8} {'corner':6} {'domain':8} {'clock':9} {'sinks':>6} {'macros':>6} {'earliest':>8} "
-                 f"{'latest':>8} {'spread':>6} {'controller':>11}  result")
+                 f"{'latest':>8} {'spread':>6} {'insertion':>9} {'controller':>11}  result")
     pairs = []
     misses = []
     for (mode, corner), (path, error) in outcomes.items():
@@ -128,8 +128,8 @@ def main():
             continue
         if not figures["complete"]:
             misses.append(f"{mode} {corner}: figures incomplete")
-        if not figures["underated"]:
-            misses.append(f"{mode} {corner}: figures do not say that the derates were removed")
+        if figures["derates"] != ["insertion", "late", "spread", "none"]:
+            misses.append(f"{mode} {corner}: figures do not say that insertion is derated and spread is not")
         if figures.get("unannotated", 1):
             misses.append(f"{mode} {corner}: {figures.get('unannotated', 'unknown')} clock nets without parasitics "
                           f"{' '.join(figures.get('unannotated_names', []))}")
@@ -137,16 +137,19 @@ def main():
             clock = CLOCK_OF[mode][domain]
             values = figures["clocks"].get(clock, {})
             sinks = values.get("registers", 0) + values.get("macros", 0)
-            missing = [name for name in ("sinks_early_min", "sinks_late_max") if name not in values]
+            missing = [name for name in ("sinks_early_min", "sinks_late_max", "sinks_derated_max") if name not in values]
             if missing or not sinks:
                 text = f"missing {' '.join(missing)}" if sinks else "no sinks behind the controller"
                 misses.append(f"{mode} {corner} {domain}: {text}")
                 lines.append(f"{mode:8} {corner:6} {domain:8} {clock:9} {sinks:6d} FAIL {text}")
                 continue
-            insertion = values["sinks_late_max"]
+            insertion = values["sinks_derated_max"]
             spread = values["sinks_late_max"] - values["sinks_early_min"]
             checked = {"insertion": (insertion, options.insertion_limit), "spread": (spread, options.skew_limit)}
             over = [f"{name} {value:.1f} > {limit:g}" for name, (value, limit) in checked.items() if value > limit]
+            # A late derate of more than 1 must lengthen the latest arrival
+            if insertion <= values["sinks_late_max"]:
+                over.append(f"derated insertion {insertion:.1f} not above the underated {values['sinks_late_max']:.1f}")
             if over:
                 result = "FAIL " + ", ".join(over)
                 misses.extend(f"{mode} {corner} {domain}: {item}" for item in over)
@@ -156,8 +159,10 @@ def main():
                           if "controller_late_max" in values else "none")
             lines.append(
                 f"{mode:8} {corner:6} {domain:8} {clock:9} {sinks:6d} {values['macros']:6d} "
-                f"{values['sinks_early_min']:8.1f} {insertion:8.1f} {spread:6.1f} {controller:>11}  {result}")
-            lines.append(f"{'':25} latest {values['sinks_late_max_pin']}, earliest {values['sinks_early_min_pin']}")
+                f"{values['sinks_early_min']:8.1f} {values['sinks_late_max']:8.1f} {spread:6.1f} {insertion:9.1f} "
+                f"{controller:>11}  {result}")
+            lines.append(f"{'':25} latest {values['sinks_late_max_pin']}, earliest {values['sinks_early_min_pin']}, "
+                         f"latest derated {values['sinks_derated_max_pin']}")
             for check in ("setup", "hold"):
                 if f"pair_{check}" in values:
                     skew, launch, capture = values[f"pair_{check}"]
