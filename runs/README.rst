@@ -850,6 +850,96 @@ typical-only SRAM model, so they are estimates.
      - not routed
      - 12 of 12 steps in 587 s
      - this table
+   * - ``clean-97f2350``
+     - 97f2350, clean clone
+     - ``make signoff THREADS=8``, 3 h 27 min: SIGNOFF PASS, 27 passed; ``flow/signoff.sh`` 14 of 14
+     - +35.0 / 0 (sign-off, SS)
+     - +59.7 / 0
+     - +6.5 in every mode
+     - 0
+     - 0 router violations, 62 min, peak 33.4 GB; routing 6 of 6, drc 3 of 3
+     - 14,009 (sign-off); runs/signoff.csv as committed; clk_core 338.4 ps latest, 59.2 ps spread at SS
+     - *Release 1.2 run*, *Second full run*
+   * - ``release-97f2350``
+     - 97f2350, on ``clean-97f2350``'s build, with its runs/signoff.csv
+     - ``signoff run --release -j 8``, 46 min: SIGNOFF PASS, 28 passed
+     - +35.0 / 0 (sign-off, SS)
+     - +59.7 / 0
+     - +6.5 in every mode
+     - 0
+     - routing 6 of 6, drc 3 of 3
+     - rtl 7 of 7 (1,976 s); record 19 of 19; goals 9 of 9
+     - *Release 1.2 run*, *Second full run*
+   * - ``insertion-97f2350``
+     - 37b7ee5's ``scripts/clock_targets.py`` on ``clean-97f2350``'s final database and SPEF
+     - clock targets, 2 sessions at a time
+     - not reported
+     - not reported
+     - not reported
+     - not routed here
+     - not routed here
+     - clk_core insertion with the late derate 355.4 ps at SS (338.4 without), over 350; clk_net 313.9, hclk 145.9
+     - *Clock insertion with the late derate*
+   * - ``trial-ocv-path``
+     - an OpenROAD session on ``clean-97f2350``'s global-route database
+     - clock path read
+     - not reported
+     - not reported
+     - not reported
+     - 0 (the stage's own)
+     - not routed
+     - latest clk_core gate 377.32 ps with derates; root at (122.6, 86.9) um; 64 ps of trunk from the join gate to the root
+     - *Clock insertion with the late derate*
+   * - ``trial-upsize-12``, ``trial-upsize-25``
+     - sessions on ``clean-97f2350``'s tree database, 3 threads
+     - tree buffers on the late paths sized up, global route
+     - not reported
+     - not reported
+     - not reported
+     - not read
+     - not routed
+     - clk_core latest 385.67 to 386.61 and 401.86 ps, median 350.79 to 358.62 and 360.40 ps, with derates
+     - *Clock insertion with the late derate*
+   * - ``trial-cts-base``, ``trial-cts-d30``, ``trial-cts-big``
+     - the tree builder on ``clean-97f2350``'s detailed placement, 3 threads
+     - tree builder and global route
+     - not reported
+     - not reported
+     - not reported
+     - not read
+     - not routed
+     - clk_core latest 387.89, 416.63 and 385.07 ps with derates
+     - *Clock insertion with the late derate*
+   * - ``controller-97f2350``
+     - ``tests/clock_controller/routed.sh`` of bf785a6, without its check for unreadable figures, on ``clean-97f2350``'s final netlist
+     - routed controller simulation, SS and FF
+     - not reported
+     - not reported
+     - not reported
+     - not routed here
+     - not routed here
+     - FAIL as listed (``controller_pulse_width``): clk_core high 443.656 ps at SS, 0.794 ps short
+     - tb/pending
+   * - ``bench-0ad6708``
+     - 0ad6708, clean clone
+     - ``signoff run --only lock,design,bench,coverage,mutants -j 4``
+     - not reported
+     - not reported
+     - not reported
+     - not routed
+     - not routed
+     - design 14 of 14, bench 18 of 18, coverage 3 of 3, mutants 2 of 2 with survivors 0 and 30
+     - this table
+   * - ``ci-5199426``
+     - 5199426
+     - ``make ci THREADS=4`` on a clean clone with an empty HOME, beside the swap stage of ``clean-97f2350``
+     - not reported by CI
+     - not reported by CI
+     - not reported
+     - not routed
+     - not routed
+     - 11 of 11 steps (the 8-lane step is gone)
+     - this table
 
 ``ci-ab64e86`` is ``.ci/run`` on a clean clone with an empty HOME: 7 of 8
 steps passed in about 11 minutes. ``signoff run --early`` on the placed

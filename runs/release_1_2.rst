@@ -153,3 +153,38 @@ Every check has thus passed on this build, but not within one
 run passed it. A release needs one whole pass, so release 1.2 is not
 signed off by this run.
 
+
+Second full run
+---------------
+
+``clean-97f2350`` is ``make signoff THREADS=8`` in a clean clone of
+97f2350, release 1.2's design with the records of the first run, with
+nothing else of weight on the machine during its sign-off step. It took
+3 h 27 min, 62 min of it in detailed routing (0 violations, peak
+33.4 GB).
+
+- The global-route stage printed the same lines as ``clean-988e534``: 87
+  delay cells taken out, the latest clk_core gate from 395.10 to
+  377.32 ps, setup +60.03 and hold +15.00 ps.
+- ``--record`` ended ``SIGNOFF PASS a2a_seq: 27 passed; not applicable:
+  lock, frozen, antenna, rebuilt, levels, faults, record`` in 2,722 s.
+  rtl passed 7 of 7 in 2,018 s. Its folder holds only the first reading
+  of the RTL (``read_slang-written``), with 30 of 66,768 compare points
+  on random cycles as before.
+- runs/signoff.csv came out byte for byte as committed, and the layout
+  picture as runs/routed.png, so every figure of *Figures* stands for
+  this run too.
+- ``flow/signoff.sh`` ended ``14 passed, 0 failed``: the sign-off step
+  and the project's own scripts as they stood at 97f2350.
+
+``signoff run signoff/a2a_seq.toml --release -j 8 --out DIR`` on that
+build, in the run's clone with its runs/signoff.csv (``release-97f2350``,
+46 min, nothing else of weight beside it), ended ``SIGNOFF PASS a2a_seq:
+28 passed; not applicable: lock, frozen, antenna, rebuilt, levels,
+faults``, with rtl 7 of 7, record 19 of 19 and goals 9 of 9. Release 1.2
+is this build.
+
+The rtl check failed in the first run only, where ``.ci/run`` ran beside
+the sign-off step and the check took a second, optimised reading. That
+is consistent with a first reading that ran out of time under load, but
+it was not shown.

@@ -11,7 +11,7 @@ plus scan_clk, and three modes (func, shift, capture).
 
 ![routed a2a_seq](runs/routed.png)
 
-The picture is the routed design of run `clean-988e534`, cells coloured by
+The picture is the routed design of runs `clean-988e534` and `clean-97f2350` (the same picture), cells coloured by
 unit: the macro row on the north edge as four pin-facing pairs, the
 FIFOs east beside the network ports, the host ports west, AHB south, and
 the clock and test pins at the southwest corner.
@@ -28,57 +28,67 @@ frozen, antenna, rebuilt, levels, faults`, with the record check at 19
 of 19 (`release-c811015`). Release 1.0
 (commit 536a157) stays buildable from its own checkout.
 
-Release 1.2 is built, and its `make signoff` did not pass. Its run, `clean-988e534`
-(`make signoff` at 8 threads in a clean clone, brought from ebc4a01 to
-2560e98 before its global-route stage and to 988e534 before its sign-off
-step), ended `SIGNOFF FAIL a2a_seq (not signed off): 26 passed; failed:
-rtl; not applicable: lock, frozen, antenna, rebuilt, levels, faults,
-record`. The project's own scripts passed 13 of 13.
+Release 1.2 is commit 97f2350. Run `clean-97f2350` (`make signoff` from
+a clean clone at 8 threads, 3 h 27 min, nothing else of weight on the
+machine during its sign-off step) ended `SIGNOFF PASS a2a_seq: 27
+passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults,
+record`, with the release goals included, and `flow/signoff.sh` passed
+14 of 14 with the project's own scripts as they stood at 97f2350.
+`signoff run signoff/a2a_seq.toml --release -j 8` on that build, with
+its runs/signoff.csv, ended `SIGNOFF PASS a2a_seq: 28 passed; not
+applicable: lock, frozen, antenna, rebuilt, levels, faults`, with the
+record check at 19 of 19 (`release-97f2350`, 46 min). Release 1.2 is that
+build, and it is signed off. Its runs/signoff.csv and layout picture came out byte
+for byte as those of the first run, `clean-988e534`, whose sign-off had
+failed rtl alone while `.ci/run` ran beside it (runs/release_1_2.rst).
 
-- Every check but rtl passed, the release goals included: setup +35.0 ps
-  at SS, power 78.52 mW against 79.0, and worst slew 255.5 ps against
-  256.
-- The rtl check reported 6 outputs and 827 registers as different from
-  the RTL. That result came from a second, optimised reading of the RTL
-  that the check took in the full run. `signoff run --only rtl` on the
-  same build passed 7 of 7 in 366 s with the first reading
-  (`rtl-988e534`), as it did on release 1.1's build (`rtl-c811015`).
-  Equiv and gatesim passed on the same netlist in the full run.
-- `signoff run signoff/a2a_seq.toml --release -j 8` on the same build,
-  with runs/signoff.csv from that run, ended `SIGNOFF PASS a2a_seq: 28
-  passed; not applicable: lock, frozen, antenna, rebuilt, levels,
-  faults`, with rtl at 7 of 7 and the record check at 19 of 19
-  (`release-988e534`, 58 min). So every check has passed on this build,
-  but not within one `make signoff`, which a release needs. Release 1.1 (c811015) stays the signed-off release.
-- The table below and *Release 1.2* give that run's figures, and
-  runs/release_1_2.rst tells the run.
+The main branch after 97f2350 changes the design, which has not been
+laid out since:
 
-`.ci/run` passed 12 of 12 on clean clones with an empty HOME: on 988e534
-in 1,567 s, held to four cores beside the sign-off (`ci-988e534`), and on
-5530afe in 726 s (`ci-5530afe`, runs/README.rst). The commits after
-5530afe change the run table and the README.
+- The AHB slave takes an address phase from the first hclk rise after
+  `hresetn` rises and holds it through the wait, so a transfer at the
+  first or second rise after a release is done; before, it was lost with
+  an OKAY response.
+- The crossbars' granule lanes are fixed at 4. The 8-lane setting, whose
+  round-0 pairing buffer could hang round 0 with a NIC that the interface
+  allows and exceed the turnaround bound, is withdrawn. The 4-lane logic
+  is unchanged (proven equivalent after synthesis).
+- The clock targets now judge insertion with the constraints' 5% late
+  derate. On release 1.2's build clk_core reads 355.4 ps at SS, over the
+  350 ps limit (`clock_insertion` in `tb/pending`).
+- The routed controller simulation judges every pulse against exactly
+  half a period, so it fails on release 1.2's build by 0.794 ps at SS
+  (`controller_pulse_width`).
 
-| target (the specification's) | measured on `clean-988e534` (release 1.2's run, not signed off) unless named | run, commit |
+So release 1.2 passed its own `make signoff`, but under the corrected
+clock and controller checks it has two listed misses. The next layout
+run carries the changes above.
+
+`make ci` passed 11 of 11 at 4 threads on a clean clone of 5199426 with an
+empty HOME (`ci-5199426`, runs/README.rst); the commits after it change
+the controller bench, the clock targets, the pending list and records.
+
+| target (the specification's) | measured on `clean-97f2350` (release 1.2, the same figures as `clean-988e534`) unless named | run, commit |
 |---|---|---|
-| clk_core 1.125 GHz, setup at SS with OCV, func and capture | +35.0 ps, TNS 0; +33.4 ps on the swap stage's extraction, where no swap was needed | `clean-988e534` |
-| clk_net 1.0 GHz, setup at SS, func and capture | +59.7 ps, TNS 0 | `clean-988e534` |
-| hold with 8 ps uncertainty, every mode, SS and FF | met: worst +6.5 ps at FF in every mode, at an SRAM pin (`gen_bank[0].u_bank_pair.g_half[0].u_sram.wdata[106]` to the macro of `gen_bank[0]` half 1; typical-only model, an estimate); at SS +27.1 ps; 2,955 hold buffers | `clean-988e534` |
-| insertion delay at most 350 ps, skew (arrival spread without derates) at most 80 ps | met: clk_core 338.4 ps and 59.2 ps at SS in func and capture (48.9 ps at FF); clk_net 298.9 and 50.0 ps, hclk 138.9 and 28.6 ps; sign-off clocks 27 of 27 | `clean-988e534`, `scripts/clock_targets.py` |
-| port budgets 450 / 400 / 1,000 ps from the mean clock arrival | in the SDC of every mode; sign-off sdc, constrained and exceptions pass | CI and `clean-988e534` |
-| slew, capacitance, fanout | met: worst slew 255.5 ps at SS against the release goal of 256 ps and the kit's 320 ps; sign-off electrical 19 of 19 | `clean-988e534` |
-| register-by-register match with the RTL | sign-off equiv 6 of 6; sign-off rtl failed in the full run (6 outputs, 827 registers, from its optimised reading) and passed 7 of 7 alone on the same build | `clean-988e534`, `rtl-988e534` |
-| gate-level bench on synthesized and final netlists | sign-off gatesim 24 of 24 | `clean-988e534` |
-| SLVT at most 35% of cells | 6.6% (`scripts/check_cells.py`) | `clean-988e534` |
-| starting utilization 54%, outline 1.6:1, fixed at RTL freeze | 53.86% on the fixed die of 261.02 x 164.758 um (43,005 um2), core 1.600:1; the locked die goals pass | `clean-988e534` |
-| clock pins at the southwest corner, pin sides, chains | floorplan and scan check, 24 of 24 items | CI and `clean-988e534` |
-| routing M1 to M7, M8 and M9 power | signals on M2 to M7, the trees' own nets given M6 and M7; 0 router markers after seven iterations, sign-off routing 6 of 6 and drc 3 of 3 | `clean-988e534` |
-| static IR drop at most 3% per rail | 1.08% (7.53 mV) on the workload, 78.52 mW, estimates since each SRAM counts at 4 mW | `clean-988e534`, sign-off ir |
-| round turnaround at most 7 clk_core cycles | 6 cycles | bench and `tests/turnaround/run.sh` |
-| egress rate 1.0 word per clk_net cycle at 16, 32, 64 B; 0.75 otherwise | 1.0 and 1.0 | bench `+test=workload` |
-| about 50,000 placed cells | 85,126 routed (2,955 hold buffers and 1,595 scan_en tree buffers included) | `clean-988e534`, `scripts/cell_counts.py` |
-| clock controllers: two pulses per capture, none in shift, no short pulse | routed netlist with SDF: pass at SS and FF; steady pulses 443.7 ps high and 445.2 ps low at SS, 444.2 and 444.7 ps at FF (listed: the shorter is 0.75 ps under half a period) | `tests/clock_controller/routed.sh`, `clean-988e534` |
-| scan chains shift and capture | 16 of 16 chains on the routed netlist, both capture selections | `tests/scan/run.sh`, `clean-988e534` |
-| no control output unknown after reset | pass, 3 scenarios, synthesized netlist | `tests/reset_x/run.sh` |
+| clk_core 1.125 GHz, setup at SS with OCV, func and capture | +35.0 ps, TNS 0; +33.4 ps on the swap stage's extraction, where no swap was needed | `clean-97f2350` |
+| clk_net 1.0 GHz, setup at SS, func and capture | +59.7 ps, TNS 0 | `clean-97f2350` |
+| hold with 8 ps uncertainty, every mode, SS and FF | met: worst +6.5 ps at FF in every mode, at an SRAM pin (`gen_bank[0].u_bank_pair.g_half[0].u_sram.wdata[106]` to the macro of `gen_bank[0]` half 1; typical-only model, an estimate); at SS +27.1 ps; 2,955 hold buffers | `clean-97f2350` |
+| insertion delay at most 350 ps (with the 5% late derate), skew (arrival spread without derates) at most 80 ps | missed, listed (`clock_insertion`): clk_core insertion 355.4 ps at SS in func and capture (338.4 ps without derates), spread 59.2 ps (48.9 ps at FF); clk_net 313.9 and 50.0 ps, hclk 145.9 and 28.6 ps; every domain within the limit at FF; sign-off clocks 27 of 27 | `insertion-97f2350`, `scripts/clock_targets.py` of 37b7ee5 |
+| port budgets 450 / 400 / 1,000 ps from the mean clock arrival | in the SDC of every mode; sign-off sdc, constrained and exceptions pass | CI and `clean-97f2350` |
+| slew, capacitance, fanout | met: worst slew 255.5 ps at SS against the release goal of 256 ps and the kit's 320 ps; sign-off electrical 19 of 19 | `clean-97f2350` |
+| register-by-register match with the RTL | sign-off equiv 6 of 6 and rtl 7 of 7 | `clean-97f2350` |
+| gate-level bench on synthesized and final netlists | sign-off gatesim 24 of 24 | `clean-97f2350` |
+| SLVT at most 35% of cells | 6.6% (`scripts/check_cells.py`) | `clean-97f2350` |
+| starting utilization 54%, outline 1.6:1, fixed at RTL freeze | 53.86% on the fixed die of 261.02 x 164.758 um (43,005 um2), core 1.600:1; the locked die goals pass | `clean-97f2350` |
+| clock pins at the southwest corner, pin sides, chains | floorplan and scan check, 24 of 24 items | CI and `clean-97f2350` |
+| routing M1 to M7, M8 and M9 power | signals on M2 to M7, the trees' own nets given M6 and M7; 0 router markers after seven iterations, sign-off routing 6 of 6 and drc 3 of 3 | `clean-97f2350` |
+| static IR drop at most 3% per rail | 1.08% (7.53 mV) on the workload, 78.52 mW, estimates since each SRAM counts at 4 mW | `clean-97f2350`, sign-off ir |
+| round turnaround at most 7 clk_core cycles | 6 cycles at every change of round, round 0 to 1 included, over 212 shapes of 1 to 341 granules per block | bench and `tests/turnaround/run.sh` on the RTL of b221583 |
+| egress rate 1.0 word per clk_net cycle at 16, 32, 64 B; 0.75 otherwise | 1.0 at 16, 32 and 64 B (messages of 16 and 256 beats); 1.0 at 48 and 80 B on messages of 10 to 15 beats only, so longer messages at other sizes have no measured figure | bench `+test=workload` |
+| about 50,000 placed cells | 85,126 routed (2,955 hold buffers and 1,595 scan_en tree buffers included) | `clean-97f2350`, `scripts/cell_counts.py` |
+| clock controllers: two pulses per capture, none in shift, no short pulse | missed, listed (`controller_pulse_width`): the shortest pulses are the steady high ones, clk_core 443.656 ps at SS, 0.794 ps under half a period (clk_net 0.730, hclk 0.474 ps; at FF 0.220 to 0.254 ps); two pulses per capture, none in shift, no other error | `controller-97f2350` (`tests/clock_controller/routed.sh` of bf785a6) |
+| scan chains shift and capture | 16 of 16 chains on the routed netlist, both capture selections | `tests/scan/run.sh`, `clean-97f2350` |
+| no control output unknown after reset | pass, 3 scenarios, synthesized netlist | `tests/reset_x/run.sh` on `clean-97f2350` |
 
 Figures after placement rest on estimated parasitics, and every SRAM
 timing figure rests on the typical-only macro model, so both are
@@ -118,7 +128,7 @@ provide.
 | `rtl/` | the design, one module per file; top `a2a_seq` |
 | `tb/` | the self-checking top-level bench, the corrected SRAM simulation model and the open items (`tb/pending`), all three under the bench lock |
 | `model/` | reference model in Python and the Murphi model of the round protocol |
-| `tests/` | reference model tests, the 8-lane bench build, and the project's own scripts: clock controller netlist simulation, four-state reset simulation, scan shift and capture simulation, turnaround from internal probes |
+| `tests/` | reference model tests, a runner of short bench runs, and the project's own scripts: clock controller netlist simulation, four-state reset simulation, scan shift and capture simulation, turnaround from internal probes |
 | `constraints/` | SDC for the modes func, shift and capture |
 | `flow/` | Yosys and OpenROAD stages and their settings (`flow/config.mk`) |
 | `scripts/` | the own checks: floorplan, scan data proof, cell mix, hold-buffer count, clock tree targets, scan_en timing, Liberty views, power by class |
@@ -136,19 +146,19 @@ where it lies.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench sign-off (lock, design, bench, coverage, mutants), reference model tests, 8-lane bench, controller netlist simulation, turnaround script, the reset_status runs with ideal and late synchronizers and one reset_sweep draw, flow to the stitched placement legalized as it stands (`make legal`), checks in every mode, four-state reset simulation, early sign-off, floorplan and scan check on that database; the three groups run side by side; closes with `N passed, N failed` |
+| `make ci` | the test command: bench sign-off (lock, design, bench, coverage, mutants), reference model tests, controller netlist simulation, turnaround script, the reset_status runs with ideal and late synchronizers and one reset_sweep draw, flow to the stitched placement legalized as it stands (`make legal`), checks in every mode, four-state reset simulation, early sign-off, floorplan and scan check on that database; the three groups run side by side; closes with `N passed, N failed` |
 | `make detail` | synthesis, floorplan, macros, pins, scan flops, power grid, global placement, clock gates, scan chains, repair and detailed placement into `build/a2a_seq/` |
 | `make final`, `make gds` | clock trees, hold repair, global and detailed routing, the repair on the routed database, fill, the final database, DEF and netlists, and the GDS |
 | `make eco` | repair on the routed database, in the chain to the final database: extraction with the kit's rules, then clock gates on branches more than 74 ps ahead of their domain's latest sink moved from SLVT to LVT (`flow/eco_clock.tcl`), LVT cells on setup paths under 25 ps swapped to their SLVT twins, which keep every pin and wire, SLVT cells with at least 30 ps of slack moved back to LVT, and a delay cell ahead of every hold endpoint under 5 ps at SS or FF in any mode (for an output port, ahead of its port buffer), routed incrementally (`flow/eco_hold.tcl`; the plan, *Repair margins*) |
 | `make spef`, `make views` | SPEF per corner, and the hand-off views (LEF, late and early Liberty per mode at SS and FF, netlists, SDC per mode, GDS, SPEF, scan chain list) in `build/a2a_seq/views/` (doc/integration.rst) |
 | `make check-views` | each Liberty view against flat timing of the routed block in its mode and at its corner, within 6 ps; also a step of `flow/signoff.sh` |
-| `make signoff` | everything to GDS, SPEF, the hand-off views and the routed picture, then `signoff run signoff/a2a_seq.toml --record` and the project's own scripts (`flow/signoff.sh`); outside CI, 3 h 19 min on 8 threads with CI and a trial run beside it (`clean-c811015`) |
+| `make signoff` | everything to GDS, SPEF, the hand-off views and the routed picture, then `signoff run signoff/a2a_seq.toml --record` and the project's own scripts (`flow/signoff.sh`); outside CI, 3 h 27 min on 8 threads on an otherwise quiet machine (`clean-97f2350`) |
 | `make report` | timing at SS and FF in func and capture |
 | `make checks`, `make early`, `make floorplan-check`, `make scan-data-check` | constraint, placement and grid checks, early sign-off, floorplan targets, and the proof behind the shift SDC's hold exception on the scan flops' D pins, on `detail.odb` or with `PLACED_STAGE=legal` on `legal.odb` |
 | `make clock-controller-routed` | the controllers and the hclk mux cut from the final netlist, simulated with OpenSTA's SDF at SS and FF (also in `make signoff`; `ROUTED_BUILD=` names another build folder) |
 | `make scan-en-check` | scan_en against scan_clk at the controllers' scan-side flops inside a 100 ps window, and the count of SE endpoints that the shift constraints time against the scan flops and clock gates of the netlist, on the final database with each corner's SPEF at SS and FF (also in `make signoff`; `ROUTED_BUILD=` names another build folder) |
 | `make picture` | the layout picture |
-| `make model` | the Murphi protocol model (outside CI, about 4 minutes) |
+| `make model` | the Murphi protocol model (outside CI, about 4 minutes; 3 min 16 s on 0fae3b9's model) |
 
 `THREADS` sets the thread count (default 8), and `ROUTE_THREADS` that of
 the swap stage's incremental routing (default `THREADS`). A stage reruns
@@ -156,29 +166,35 @@ only when the checksum of its inputs changes. `build/` is scratch and may be a l
 
 ## Open items
 
-Every open item of the released design (release 1.1) stands in
-`tb/pending` with its figure. Release 1.2's own open items are here and
-in the run records.
+Every open item of the released design (release 1.2) stands in
+`tb/pending` with its figure, and the others are here and in the run
+records.
 
-- Release 1.2 is not signed off (*Status*). In the full run of
-  `clean-988e534`, sign-off's rtl check took an optimised second reading
-  of the RTL and reported 6 outputs and 827 registers as different. Alone
-  on the same build it passed 7 of 7 on its first reading. Why the full
-  run left the first reading was not found (runs/release_1_2.rst). The
-  `--release` run on the same build then passed every check, rtl
-  included (`release-988e534`). The pending list is locked in this
-  release, so this item stands here.
+- The design on the main branch after 97f2350 (the AHB slave, the lane
+  withdrawal) has not been laid out. Its RTL passes the bench sign-off
+  (`bench-0ad6708`) and CI, and the 4-lane logic was proven equivalent to
+  release 1.2's after synthesis, but the AHB slave's change reaches the
+  netlist, so no layout figure in this file is of that RTL.
+- clk_core's insertion with the late derate is 355.4 ps at SS, over the
+  350 ps limit (`clock_insertion`). Three tree-stage trials did not bring
+  it down (runs/insertion_ocv.rst). The tree builder's root sits near the
+  middle of the die, so a placed trunk from the corner is the next
+  attempt, in a layout run of its own.
+- In the first full run of release 1.2, `clean-988e534`, sign-off's rtl
+  check took a second, optimised reading of the RTL and failed, while
+  `.ci/run` ran beside it. In `clean-97f2350`, with the machine quiet, it
+  took only the first reading and passed. Why the check left its first
+  reading was not shown.
 - Why the global router routes the trees' upper nets longer once the tree
   stage's hold buffers are placed was not found. The global-route stage
   takes out the balance cells that this makes late (runs/clock_balance.rst,
   *Still open*).
 
-- The controllers' steady pulses on the routed netlist of `clean-988e534`
-  differ by at most 1.5 ps at SS and 0.5 ps at FF (443.7 ps high and
-  445.2 ps low for clk_core at SS), within the release target of 2 ps, and no pulse at a
-  mode switch is shorter. Both can reach half a period only when rise
-  and fall are exactly equal, so the shorter pulse stays 0.75 ps under
-  444.45 ps (`controller_pulse_width`).
+- The routed controller simulation judges every pulse against exactly
+  half a period, and the shorter steady pulse is under it because each
+  controller's own path rises and falls in different times: clk_core
+  443.656 ps high at SS against 444.450 ps (`controller_pulse_width`).
+  No pulse at a mode switch is shorter.
 - Two mutants survive the sign-off's draw, 0 and 30, and both are argued
   equivalent. Survivor 18, which holds scan_clk at 0 at the hclk clock
   mux, is caught since the capture-hold run reads and writes the AHB
@@ -210,11 +226,9 @@ in the run records.
   failed 6 of its 13 runs before the fix and passes 13 of 13 after it
   (doc/design_review.rst). With ideal synchronizers the run is also one
   of the sign-off's twelve bench runs (`+test=reset_status +seed=1`).
-- The run `shapes,then=rx_fill` slows clk_core below clk_net, with
-  assertions off, to fill the rx FIFO; it kills the rx FIFO room mutant.
-- With 8 lanes the round-0 pairing buffer keeps two high-severity faults
-  from its independent review (doc/design_review.rst, A1-1 and A1-2); the
-  delivered setting is 4 lanes, which does not use it.
+- The run `shapes,then=rx_fill` slows clk_core below clk_net, outside
+  the clock ratio that the interface allows and with assertions off, to
+  fill the rx FIFO; it kills the rx FIFO room mutant.
 
 ## Release 1.0
 
@@ -423,7 +437,12 @@ Power and the SRAM figures are estimates, since the macro model is
 typical-only and each SRAM counts at 4 mW.
 
 `make signoff` of `clean-988e534` ended `SIGNOFF FAIL` on rtl alone
-(runs/release_1_2.rst), and its own scripts passed 13 of 13.
+(runs/release_1_2.rst), and its own scripts passed 13 of 13. The second
+run, `clean-97f2350`, ended `SIGNOFF PASS` with 27 passed and
+`flow/signoff.sh` at 14 of 14, with the same runs/signoff.csv and layout
+picture (runs/release_1_2.rst, *Second full run*). `--release` on that
+build then passed 28 checks with the record check at 19 of 19
+(`release-97f2350`).
 `signoff run signoff/a2a_seq.toml --release` on the same build
 (`release-988e534`, 58 min, with runs/signoff.csv from that run) ended
 `SIGNOFF PASS a2a_seq: 28 passed; not applicable: lock, frozen, antenna,
