@@ -50,18 +50,18 @@ constraints and ``estimate_parasitics -global_routing``). It lies in the
 west half of the die, not in the northeast. Arrivals along its path (ps,
 with derates):
 
-==========================  ==================  ============  ===========  ===========
-cell                        master              at (um)       input        output
-==========================  ==================  ============  ===========  ===========
-``u_clock_core.u_join``     INVx8               3.0, 3.0      ..           59.46
-``wire13609``               BUFx12f             66.1, 46.7    74.10        98.09
-``clkbuf_0_core_clk``       BUFx16f             122.6, 86.9   123.72       156.14
-``clkbuf_1_0_0_core_clk``   BUFx12f             83.9, 76.1    165.55       188.92
-``clkbuf_2_1_0_core_clk``   BUFx12f             58.8, 76.1    193.71       219.95
-``clkbuf_5_12_0_core_clk``  BUFx12f, fanout 14  104.7, 76.1   238.49       265.77
-``clkbuf_leaf_90_core_clk`` BUFx8               76.4, 73.4    295.57       334.60
-``_121593__group5``         ICGx5               74.6, 74.0    335.69       370.21
-==========================  ==================  ============  ===========  ===========
+===========================  ==================  ===========  ======  ======
+cell                         master              at (um)      input   output
+===========================  ==================  ===========  ======  ======
+``u_clock_core.u_join``      INVx8               3.0, 3.0     ..      59.46
+``wire13609``                BUFx12f             66.1, 46.7   74.10   98.09
+``clkbuf_0_core_clk``        BUFx16f             122.6, 86.9  123.72  156.14
+``clkbuf_1_0_0_core_clk``    BUFx12f             83.9, 76.1   165.55  188.92
+``clkbuf_2_1_0_core_clk``    BUFx12f             58.8, 76.1   193.71  219.95
+``clkbuf_5_12_0_core_clk``   BUFx12f, fanout 14  104.7, 76.1  238.49  265.77
+``clkbuf_leaf_90_core_clk``  BUFx8               76.4, 73.4   295.57  334.60
+``_121593__group5``          ICGx5               74.6, 74.0   335.69  370.21
+===========================  ==================  ===========  ======  ======
 
 The tree builder puts the root near the middle of the die, so every
 sink pays the trunk from the corner, 64 ps from the controller's join
