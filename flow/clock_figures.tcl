@@ -79,18 +79,36 @@ proc tool_skew {check} {
 set setup_skew [tool_skew setup]
 set hold_skew [tool_skew hold]
 
+# register and macro clock pins with their active edge and kind
+set clock_pins {}
+foreach pin [all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    set transition [active_transition $pin]
+    if {$transition eq ""} {
+        error "$name: no clock-to-output arc, so its active edge is unknown"
+    }
+    set cell [get_cells -of_objects $pin]
+    if {[lsearch -exact $controllers [lindex [split [get_full_name $cell] .] 0]] >= 0} {
+        set kind controller
+    } elseif {[get_property $cell ref_name] eq $::env(MACRO_MASTER)} {
+        set kind macro
+    } else {
+        set kind register
+    }
+    lappend clock_pins [list $pin $name $transition $kind]
+}
+
 # Insertion is judged with the constraints' late derate, as the slack checks see it
 set derated [dict create]
-foreach pin [all_registers -clock_pins] {
-    set transition [active_transition $pin]
-    set instance [get_full_name [get_cells -of_objects $pin]]
-    if {$transition eq "" || [lsearch -exact $controllers [lindex [split $instance .] 0]] >= 0} {
+foreach sink $clock_pins {
+    lassign $sink pin name transition kind
+    if {$kind eq "controller"} {
         continue
     }
     dict for {clock item} [latencies $pin $transition max] {
         set latency [lindex $item 0]
         if {$clock in $clocks && (![dict exists $derated $clock] || $latency > [lindex [dict get $derated $clock] 0])} {
-            dict set derated $clock [list $latency [get_full_name $pin]]
+            dict set derated $clock [list $latency $name]
         }
     }
 }
@@ -108,26 +126,13 @@ foreach clock $clocks {
         dict set results $clock $kind {}
     }
 }
-foreach pin [all_registers -clock_pins] {
-    set name [get_full_name $pin]
-    set transition [active_transition $pin]
-    if {$transition eq ""} {
-        error "$name: no clock-to-output arc, so its active edge is unknown"
-    }
+foreach sink $clock_pins {
+    lassign $sink pin name transition kind
     set early [latencies $pin $transition min]
     set late [latencies $pin $transition max]
-    set cell [get_cells -of_objects $pin]
-    set instance [get_full_name $cell]
     foreach clock [dict keys $late] {
         if {$clock ni $clocks} {
             continue
-        }
-        if {[lsearch -exact $controllers [lindex [split $instance .] 0]] >= 0} {
-            set kind controller
-        } elseif {[get_property $cell ref_name] eq $::env(MACRO_MASTER)} {
-            set kind macro
-        } else {
-            set kind register
         }
         if {![dict exists $early $clock]} {
             error "$name: $clock has a late arrival and no early one"
