@@ -950,6 +950,16 @@ typical-only SRAM model, so they are estimates.
      - not routed
      - 11 of 11 steps in 593 s
      - this table
+   * - ``ci-2d0dbd3``
+     - 2d0dbd3
+     - ``.ci/run`` on a clean clone with an empty HOME, nothing else running
+     - not reported by CI
+     - not reported by CI
+     - not reported
+     - not routed
+     - not routed
+     - 11 of 11 steps in 567 s
+     - this table
 
 ``ci-ab64e86`` is ``.ci/run`` on a clean clone with an empty HOME: 7 of 8
 steps passed in about 11 minutes. ``signoff run --early`` on the placed

@@ -64,8 +64,8 @@ So release 1.2 passed its own `make signoff`, but under the corrected
 clock and controller checks it has two listed misses. The next layout
 run carries the changes above.
 
-`.ci/run` passed 11 of 11 in 593 s on a clean clone of b427adb with an
-empty HOME (`ci-b427adb`, runs/README.rst). The commit after it changes
+`.ci/run` passed 11 of 11 in 567 s on a clean clone of 2d0dbd3 with an
+empty HOME (`ci-2d0dbd3`, runs/README.rst). The commit after it changes
 the run table and the README.
 
 | target (the specification's) | measured on `clean-97f2350` (release 1.2, the same figures as `clean-988e534`) unless named | run, commit |
