@@ -910,6 +910,16 @@ typical-only SRAM model, so they are estimates.
      - not routed
      - clk_core latest 387.89, 416.63 and 385.07 ps with derates
      - *Clock insertion with the late derate*
+   * - ``trial-eco-trunk``
+     - trunk and root masters changed on ``clean-97f2350``'s final database, its SS SPEF unchanged, 1 thread a session
+     - clock figures, func at SS
+     - not reported
+     - not reported
+     - not reported
+     - not read
+     - not routed
+     - clk_core insertion 355.36 ps with derates unchanged; best 353.04 ps (root BUFx12f), every larger trunk or root later (up to 366.47 ps); estimates
+     - *Clock insertion with the late derate*, *Sizing the routed trunk*
    * - ``controller-97f2350``
      - ``tests/clock_controller/routed.sh`` of bf785a6, without its check for unreadable figures, on ``clean-97f2350``'s final netlist
      - routed controller simulation, SS and FF

@@ -100,6 +100,40 @@ clk_core 2.8 ps at its latest gate and 4 ps at its median, widened
 clk_net's spread by 33 ps and made hclk 8 ps later, which is far from the 15 to 20 ps
 that the limit needs. None of the three is kept.
 
+Sizing the routed trunk
+-----------------------
+
+A fourth trial (``trial-eco-trunk``) changed only the masters of the
+trunk and the root on the final database of ``clean-97f2350``, as an ECO
+after routing would, and read the clock figures again with that run's SS
+SPEF unchanged (``flow/clock_figures.tcl``, func). The wires keep their
+extracted parasitics and the pins take the new masters' capacitance, so
+the figures are estimates of what an ECO with its incremental routing
+would give.
+
+================================================  =========================
+change                                            clk_core insertion (ps)
+================================================  =========================
+none                                              355.36
+root BUFx16f to BUFx12f                           353.04
+root to BUFx10                                    359.51
+root to BUFx8                                     364.75
+root to BUFx24                                    360.61
+root to BUFx24, ``wire13609`` to BUFx16f          362.38
+root to BUFx24, ``wire13609`` to BUFx24           366.47
+``wire13609`` BUFx12f to BUFx16f                  357.20
+``wire13609`` to BUFx8                            365.17
+both first-level buffers BUFx12f to BUFx8         365.09
+root to BUFx12f, first-level buffers to BUFx16f   354.72
+================================================  =========================
+
+The sizes that the tree builder chose are within 2.3 ps of the best
+that this trunk and its wires allow, because a larger buffer slows its
+driver on the long wire ahead of it by more than it gains. The tree is
+late as a whole: 1,471 clk_core sinks lie above 345 ps with the derate,
+so no repair of single branches can bring the latest to 350 ps. The
+controller's join gate is kept from every repair and was not sized.
+
 Still open
 ----------
 
