@@ -64,6 +64,9 @@ module pulse_check #(
   integer captures = 0;
   integer window_pulses = 0;
   logic own_rise = 1'b0;
+  logic own_match = 1'b0;
+  logic scan_match = 1'b0;
+  logic scan_allowed = 1'b0;
   logic [2:0] scan_phase = PHASE_FUNC;
   logic [2:0] own_phase = PHASE_FUNC;
   logic [2:0] rise_phase = PHASE_FUNC;
@@ -80,14 +83,17 @@ module pulse_check #(
   // duty error under 1 ps is reported once, as short pulses on the other side.
   localparam realtime LONG = PERIOD / 2.0 + 1.0;
 
+  // Short pulses and other errors are printed up to 20 each, so that the
+  // many short pulses of a steady duty error never hide another error.
   task automatic report(input string what, input realtime value);
     errors = errors + 1;
-    if (errors <= 20) $display("ERROR %0s: %0s (%0.3f ps) at %0.3f ns", NAME, what, value, $realtime / 1000.0);
+    if (errors - short_pulses <= 20) $display("ERROR %0s: %0s (%0.3f ps) at %0.3f ns", NAME, what, value, $realtime / 1000.0);
   endtask
 
   task automatic report_short(input string what, input realtime width);
+    errors = errors + 1;
     short_pulses = short_pulses + 1;
-    report(what, width);
+    if (short_pulses <= 20) $display("ERROR %0s: %0s (%0.3f ps) at %0.3f ns", NAME, what, width, $realtime / 1000.0);
   endtask
 
   function automatic bit same(input realtime a, input realtime b);
@@ -117,7 +123,13 @@ module pulse_check #(
       own_learned = 1'b1;
       if (own_delay >= PERIOD / 2.0) report("own path delay not below half a period", own_delay);
     end
-    own_rise = !(scan_learned && scan_clk === 1'b1 && same($realtime, scan_at + scan_delay));
+    // A rise that both clocks would place at the same instant is given to the
+    // clock that the phase at the scan_clk rise lets through, since the two
+    // cannot be told apart there. A leak still shows at every other instant.
+    own_match = own_learned && same($realtime, own_at + own_delay);
+    scan_match = scan_learned && scan_clk === 1'b1 && same($realtime, scan_at + scan_delay);
+    scan_allowed = scan_phase == PHASE_SHIFT || (SCAN_IN_CAPTURE && (scan_phase == PHASE_CAPTURE || scan_phase == PHASE_HELD));
+    own_rise = !(scan_match && (!own_match || scan_allowed));
     rise_phase = own_rise ? own_phase : scan_phase;
     if (!own_rise) begin
       scan_pulses = scan_pulses + 1;
