@@ -860,6 +860,26 @@ typical-only SRAM model, so they are estimates.
      - 0 router violations, 62 min, peak 33.4 GB; routing 6 of 6, drc 3 of 3
      - 14,009 (sign-off); runs/signoff.csv as committed; clk_core 338.4 ps latest, 59.2 ps spread at SS
      - *Release 1.2 run*, *Second full run*
+   * - ``clean-198291c``
+     - 198291c, clean clone
+     - ``make signoff THREADS=8``, 3 h 41 min: SIGNOFF PASS, 27 passed; ``flow/signoff.sh`` 12 of 14 (clock targets and routed controller simulation fail on listed misses)
+     - +32.9 / 0 (sign-off, SS)
+     - +65.6 / 0
+     - +7.53 in func and shift, +7.45 in capture
+     - 0
+     - 0 router violations, 57 min, peak 32.9 GB; one hold delay cell routed after the swap stage; routing 6 of 6, drc 3 of 3
+     - 13,938 (sign-off); clk_core 359.4 ps insertion with the late derate (342.3 ps without), 57.2 ps spread at SS
+     - *Layout of 198291c*
+   * - ``controller-198291c``
+     - the controller bench after 198291c, on ``clean-198291c``'s final netlist
+     - routed controller simulation, SS and FF
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - FAIL on ``controller_pulse_width`` alone: clk_core high 443.755 ps at SS, 0.695 ps short; the bench of 198291c had also counted one scan_clk pulse in func at SS
+     - *Layout of 198291c*
    * - ``release-97f2350``
      - 97f2350, on ``clean-97f2350``'s build, with its runs/signoff.csv
      - ``signoff run --release -j 8``, 46 min: SIGNOFF PASS, 28 passed
