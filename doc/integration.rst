@@ -12,18 +12,21 @@ interface specification (*a2a_seq interface*), and the structure,
 floorplan and clocking in the plan (*a2a_seq plan*). These notes give
 what the NIC and the chip must provide, and which view holds what.
 
-Figures below come from run ``clean-536a157`` (``make signoff`` from a
-clean clone of 536a157, 8 threads) and its sign-off, unless they name
+Figures below come from run ``clean-198291c`` (``make signoff`` from a
+clean clone of 198291c, 8 threads) and its sign-off, unless they name
 another run. The sign-off of that run ended
 ``SIGNOFF PASS a2a_seq: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record``.
-Setup and hold were met in every mode and corner, and no pin was over the
-slew limit (the worst 300.4 ps at SS against 320 ps). All ten of the
-project's own scripts passed on the same layout, among them the
-simulation of the clock controllers on the routed netlist at SS and FF
-and the clock targets, where clk_core's latest arrival at SS, without
-derates, is 331.0 ps against the specification's 350 ps, with 74.3 ps of
-spread against 80 ps. The README gives the release status. Every figure
-that rests on the typical-only SRAM model is an estimate.
+Setup and hold were met in every mode and corner, and no pin was over
+the slew limit (the worst 255.0 ps at SS against the release goal of
+256 ps). Of the project's own scripts, 11 of 13 passed on the same
+layout, and the routed controller simulation and the clock targets
+failed on listed misses. The clock targets give clk_core an insertion of
+359.4 ps at SS with the constraints' late derate, over the
+specification's 350 ps, and 342.3 ps without it, with 57.2 ps of spread
+against 80 ps. The routed controller simulation finds each steady high
+pulse under half a period by less than 1 ps (see Clocks). The README
+gives the release status. Every figure that rests on the typical-only
+SRAM model is an estimate.
 
 Delivered views
 ---------------
@@ -169,9 +172,8 @@ mode bounds by exceptions or holds constant are not compared. In shift
 every ``scan_in`` and ``scan_out`` port must be timed both ways, and
 ``scan_en`` too wherever the mode leaves it free.
 
-The views written from the final database of ``clean-c811015`` with the
-present constraints passed in every mode at both corners, with these
-worst differences.
+The views of ``clean-198291c`` passed in every mode at both corners, with
+these worst differences.
 
 .. list-table::
    :header-rows: 1
@@ -180,41 +182,42 @@ worst differences.
      - SS
      - FF
    * - func
-     - 1.05 ps (output hold of ``host_out_data[194]``)
-     - 1.03 ps (the same)
+     - 1.12 ps (output hold of ``host_out_data[218]``)
+     - 1.10 ps (the same)
    * - shift
-     - 4.31 ps (input setup of ``scan_en``)
-     - 4.45 ps (the same)
+     - 1.22 ps (output setup of ``host_out_data[218]``)
+     - 1.16 ps (the same)
    * - capture
-     - 1.05 ps (output hold of ``host_out_data[194]``)
-     - 1.03 ps (the same)
+     - 1.12 ps (output hold of ``host_out_data[218]``)
+     - 1.10 ps (the same)
 
-Every clock tree latency agreed within 0.8 ps. ``scan_en`` differs most
-because its port net on that database is large (16.1 fF, with two
-BUFx16f among its loads), which the top sees as one capacitance. The
-check fails on a view from the wrong mode: the func view checked as
-capture differs by 7,535 ps on the AHB ports, which that view relates to
-hclk, and the capture view checked as shift has no ``scan_en`` arcs and
-fails on 4,343 items. The runs are recorded in the run records
-(*Liberty views for the test modes*).
+Every clock tree latency agreed within 1.07 ps. The ``scan_en`` port net
+drives a single BUFx16f over 0.4 fF of wire. On the views of
+``clean-c811015`` the check failed on a view from the wrong mode: the
+func view checked as capture differed by 7,535 ps on the AHB ports,
+which that view relates to hclk, and the capture view checked as shift
+had no ``scan_en`` arcs and failed on 4,343 items. The runs are recorded
+in the run records (*Liberty views for the test modes*).
 
 What rests on the typical-only SRAM model
 -----------------------------------------
 
 The kit's ``fakeram_256x128`` has one typical view, which both corners
-use. The SDC derates its arcs by 10% each way in place of 5%. No port arc
-of the Liberty views passes through an SRAM, since every port is
+use. The SDC derates its arcs by 10% each way in place of 5%. No port
+arc of the Liberty views passes through an SRAM, since every port is
 registered, but every internal path through the SRAMs (the 218 ps read
 access into the crossbars, and address and write data into the macros)
 and the SRAMs' own power rest on it. The block's power and IR drop are
 therefore estimates, and so are the slack of every path that starts or
 ends at a macro pin and the timing that the Liberty views imply inside
-the block. In the sign-off's endpoint tables of ``clean-536a157`` those
-paths kept at least +458.8 ps of setup at SS and +5.1 ps of hold at FF
-(``wd_in[71]`` of ``gen_bank[2]`` half 1). The block's worst setup
-(+6.1 ps at SS) and worst hold (+1.5 ps at FF, a scan hop from the
-``gen_bank[2]`` write-data register ``wdata[124]`` to the ``gen_bank[1]``
-register ``wdata[96]``) run between flops and use no macro arc.
+the block. In the sign-off's endpoint tables of ``clean-198291c`` those
+paths kept at least +404.2 ps of setup at SS and +8.4 ps of hold at FF
+(``ce_in`` of ``gen_bank[3]`` half 0). The block's worst setup (+32.9 ps
+at SS) and worst hold use no macro arc. The worst hold is +7.45 ps at FF
+in capture, from the input ``ahb_hwdata[2]`` to ``u_ahb_regs.peers_q[2]``,
+and +7.53 ps in func and shift, a scan hop from the ``gen_bank[2]``
+write-data register ``wdata[25]`` to the ``gen_bank[1]`` register
+``wdata[38]``.
 
 Clocks
 ------
@@ -260,22 +263,31 @@ Controllers A and B need from PLL A and PLL B a free-running clock in
 every mode, including the whole of shift and capture and every mode
 change. The controllers make the test pulses themselves: in capture they
 open the PLL gate for exactly two whole periods per trigger, and they
-switch between the PLL and scan_clk break-before-make on falling edges of
-each clock, which needs both clocks running. The PLL clocks should also
-be running when a reset is released, because the release is synchronized
-to them. A zero-delay simulation of both controllers, each synthesized
-on its own, over 3,400 swept mode switches gave two pulses per capture,
-none in shift, and shortest pulses of 444.4 ps (clk_core) and 500 ps
-(clk_net).
+switch between the PLL and scan_clk break-before-make on falling edges
+of each clock, which needs both clocks running. The PLL clocks should
+also be running when a reset is released, because the release is
+synchronized to them. A zero-delay simulation of both controllers, each
+synthesized on its own, over 3,400 swept mode switches gave two pulses
+per capture, none in shift, and shortest pulses of 444.450 ps (clk_core)
+and 500 ps (clk_net). On the routed netlist of ``clean-198291c`` with
+its SS delays, the same simulation still gives two pulses per capture
+and none in shift, but each controller's output rises and falls in
+slightly different times, so the steady high pulse is 443.755 ps for
+clk_core and 499.323 ps for clk_net, 0.695 and 0.677 ps under half a
+period (hclk 0.521 ps; at FF 0.189 to 0.243 ps). No pulse in the
+simulation is shorter. This is a listed miss. The simulation reports no
+other error, once it gives a rise that both clocks would place at the
+same instant to the clock that the mode lets through.
 
 The table gives the clock latency from each clock pin with the SDC's 5%
 derates, as the early and late arrival over the register and macro clock
 pins behind each controller, and the mean arrival in func mode. The
-figures come from the final database of ``clean-536a157``, timed one
+figures come from the final database of ``clean-198291c``, timed one
 corner at a time by ``flow/clock_figures.tcl`` as it stood at d09ee32,
-which kept the derates, with a line added for the mean arrival. Capture
-mode gives the same figures for clk_core and clk_net. The mean arrivals
-equal those that the sign-off of ``clean-536a157`` measured.
+which kept the derates. Capture mode gives the same figures for clk_core
+and clk_net. The mean arrivals are those that the sign-off of
+``clean-198291c`` measured. clk_core's latest arrival at SS is over the
+specification's 350 ps, which is a listed miss.
 
 .. list-table::
    :header-rows: 1
@@ -289,38 +301,38 @@ equal those that the sign-off of ``clean-536a157`` measured.
    * - func, capture
      - SS
      - clk_core
-     - 243.9 to 298.4
-     - 283.6 to 347.5
-     - 284.7
+     - 270.9 to 302.8
+     - 323.3 to 359.4
+     - 314.7
    * - func, capture
      - SS
      - clk_net
-     - 228.8 to 252.8
-     - 264.8 to 293.5
-     - 257.7
+     - 228.4 to 251.1
+     - 275.0 to 302.9
+     - 261.7
    * - func
      - SS
      - hclk
-     - 114.8 to 123.4
-     - 135.5 to 145.2
-     - 127.6
+     - 109.5 to 114.6
+     - 138.7 to 146.8
+     - 127.2
    * - func, capture
      - FF
      - clk_core
-     - 163.1 to 211.6
-     - 187.7 to 245.2
-     - 193.5
+     - 183.9 to 203.6
+     - 216.9 to 240.6
+     - 210.6
    * - func, capture
      - FF
      - clk_net
-     - 153.8 to 169.8
-     - 176.8 to 196.1
-     - 174.0
+     - 154.1 to 174.0
+     - 182.6 to 206.9
+     - 177.6
    * - func
      - FF
      - hclk
-     - 73.9 to 80.6
-     - 86.2 to 94.2
+     - 70.6 to 77.0
+     - 87.9 to 97.3
      - 82.5
 
 In capture the hclk domain runs on scan_clk. Shift latencies are not
@@ -328,10 +340,10 @@ tabulated, because every domain then runs on the 100 MHz scan_clk. The
 Liberty views state the same trees without derates, as
 ``min_clock_tree_path`` and ``max_clock_tree_path``, from each clock pin
 at the transition that its BUFx8 gives and without the buffer's own
-delay. For a rising clock at the pin the func views of ``clean-c811015``
-give 261.01 to 333.92 ps (clk_core), 235.96 to 282.55 ps (clk_net) and
-112.77 to 137.78 ps (hclk) at SS, and 175.57 to 230.37, 159.70 to 191.31
-and 72.49 to 88.87 ps at FF, within 0.6 ps of flat timing of the routed
+delay. For a rising clock at the pin the func views of ``clean-198291c``
+give 283.27 to 339.59 ps (clk_core), 238.44 to 285.59 ps (clk_net) and
+113.14 to 136.86 ps (hclk) at SS, and 192.59 to 227.73, 161.12 to 195.56
+and 73.22 to 91.16 ps at FF, within 0.86 ps of flat timing of the routed
 block. A NIC register that exchanges data
 with the block should be clocked close to the mean arrival above, which
 is where the port budgets are counted from.
@@ -339,9 +351,9 @@ is where the port budgets are counted from.
 The flow gives the trees' own nets (join gate to clock gates) M6 and M7
 as their routing layers, and the nets from the gates to the flops are
 routed like any signal on M2 to M7. The global router still puts some
-tree nets lower, so in ``clean-536a157`` two thirds of the tree nets'
-wire lies on M6 and M7. This matters only if the block is ever routed
-again, since the LEF abstract carries no wiring.
+tree nets lower, so in ``clean-198291c`` two thirds of the tree nets'
+wire (7,083 of 10,605 um) lies on M6 and M7. This matters only if the
+block is ever routed again, since the LEF abstract carries no wiring.
 
 Port budgets
 ------------
@@ -349,7 +361,7 @@ Port budgets
 Every port is registered at the block edge. The input and output delay
 that the NIC may use is counted from the mean clock arrival at our
 registers. Each mode's SDC refers it to the register nearest that mean
-(``-reference_pin``), and the mean arrivals of ``clean-536a157`` are in
+(``-reference_pin``), and the mean arrivals of ``clean-198291c`` are in
 the table above. The reference registers below are those of the SDC
 views of the same run, which were written for both corners at once.
 The minimum external delay is 0.
@@ -368,31 +380,31 @@ The minimum external delay is 0.
      - clk_net
      - 450 ps
      - func, capture
-     - ``u_rx_fifo.entry_word[3711]``
+     - ``u_rx_fifo.entry_word[2799]``
    * - ``host_*``
      - west
      - clk_core
      - 400 ps
      - func, capture
-     - ``u_write_xbar.cq_data[0][138]``
+     - ``u_read_xbar.buf_data_q[2][218]``
    * - ``ahb_*``
      - south
      - hclk
      - 1.0 ns
      - func
-     - ``u_ahb_regs.coll_id_q[15]``
+     - ``u_ahb_regs.accepted_block_bytes[6]``
    * - ``ahb_*``
      - south
      - scan_clk
      - 1.0 ns
      - capture
-     - ``u_ahb_regs.accepted_coll_id[10]``
+     - ``status_phase[2]``
    * - every port
      - all
      - scan_clk
      - 2.5 ns
      - shift
-     - ``txf_wr_data[139]``
+     - ``u_write_xbar.aq_row[0][8]``
 
 Inputs are assumed to be driven by a BUFx4_ASAP7_75t_L, and every output
 to drive at most 6 fF (25 um of M4 and one D pin). A longer connection
@@ -473,26 +485,27 @@ Test
 There are sixteen chains, each within one clock domain and ordered by
 placement. Their order is in ``a2a_seq_scan_chains.rpt``, which the
 views step traces in the final database from ``scan_in[N]`` to
-``scan_out[N]`` and holds to the order that the stitch stage wrote. Every
-scan cell (SDFHx1) drives only its inverted output, so the bit at each
-stage inverts, and the list gives the inversion of every flop and of each
-chain's output. A shift therefore needs 1,469 scan_clk cycles.
+``scan_out[N]`` and holds to the order that the stitch stage wrote.
+Every scan cell (SDFHx1, or SDFHx2 for 480 of them) drives only its
+inverted output, so the bit at each stage inverts, and the list gives
+the inversion of every flop and of each chain's output. A shift
+therefore needs 1,503 scan_clk cycles.
 
 .. list-table::
    :header-rows: 1
 
    * - chains
      - domain
-     - flops each (``clean-536a157``)
+     - flops each (``clean-198291c``)
    * - 0 to 10
      - clk_core
-     - 1,468 or 1,469
+     - 1,503
    * - 11 to 14
      - clk_net
      - 1,187 or 1,188
    * - 15
      - hclk
-     - 241
+     - 243
 
 The controller flops and the reset synchronizers are not scanned. A
 pattern runs as follows.
@@ -517,7 +530,7 @@ is set before a capture and held. Paths between domains are not captured.
 
 The gate-level bench run ``early,then=capture`` restores every chain
 before its capture, so its check no longer depends on the chain order,
-and it passes on the synthesized and final netlists of ``clean-536a157``.
+and it passes on the synthesized and final netlists of ``clean-198291c``.
 Scan shift and both capture selections pass on the routed netlist of that
 run in the project's scan simulation.
 
@@ -538,22 +551,22 @@ hold every M9 pin within the remaining 1% of the supply (6.3 mV at
 .. list-table::
    :header-rows: 1
 
-   * - figure (``clean-536a157``, sign-off power and ir, TT 0.7 V)
+   * - figure (``clean-198291c``, sign-off power and ir, TT 0.7 V)
      - value
    * - power on the workload, cells and SRAM model
-     - 57.5 mW (44.0 internal, 12.2 switching, 1.3 leakage)
+     - 46.5 mW (32.6 internal, 12.7 switching, 1.2 leakage)
    * - of which clock network
-     - 13.0 mW
+     - 14.6 mW
    * - SRAM allowance, 4 mW per macro
      - 32.0 mW
    * - total
-     - 89.5 mW
+     - 78.5 mW
    * - static IR drop, sources on the 12 M9 straps of each rail
-     - VDD 1.10% (7.70 mV), VSS 0.99% (6.95 mV)
+     - VDD 0.87% (6.08 mV), VSS 0.93% (6.49 mV)
 
 The workload is the bench's sustained run, which moves one word per
 clk_net cycle. Every SRAM counts with its model's power plus the 4 mW
-that the specification assumes, about 7.2 mW each. All of these figures
+that the specification assumes, about 5.6 mW each. All of these figures
 are estimates, because the 4 mW per SRAM is an assumption and the SRAM
 model is typical-only.
 

@@ -377,11 +377,11 @@ else. The counted size is given below.
 Size
 ----
 
-The design is about 75,300 standard cells at synthesis and 85,100 after
+The design is about 74,000 standard cells at synthesis and 83,800 after
 routing, plus the eight macros, against the specification's estimate of
 about 50,000 placed cells. The tables below were produced by
 ``scripts/cell_counts.py`` from the synthesized netlist and the routed
-database of run ``clean-988e534`` (release 1.2).
+database of run ``clean-198291c``.
 
 At synthesis the netlist is flat, and the hierarchy survives in the names
 of the flops and of the nets that the RTL names. A flop named after a
@@ -402,86 +402,86 @@ with them. The FIFO rows include each FIFO's 16-entry read multiplexer.
      - flops and clock gates
      - other cells
      - cells
-   * - ``rx_fifo``
-     - FIFO storage
-     - 4,218
-     - 8,906
-     - 13,124
    * - ``tx_fifo``
      - FIFO storage
      - 4,218
-     - 8,880
-     - 13,098
+     - 8,909
+     - 13,127
+   * - ``rx_fifo``
+     - FIFO storage
+     - 4,218
+     - 8,876
+     - 13,094
    * - ``write_xbar`` queues (``aq_*``, ``cq_*``)
      - per-bank queues
      - 3,376
-     - 2,747
-     - 6,123
+     - 2,748
+     - 6,124
    * - ``write_xbar``
      - crossbars
      - 612
-     - 9,520
-     - 10,132
+     - 9,547
+     - 10,159
    * - ``read_xbar``
      - crossbars
      - 2,892
-     - 4,348
-     - 7,240
+     - 4,345
+     - 7,237
    * - ``host_egress``
      - staging and ports
      - 1,405
-     - 4,928
-     - 6,333
-   * - ``egress_packer``
-     - staging and ports
-     - 930
-     - 3,679
-     - 4,609
+     - 4,365
+     - 5,770
    * - ``bank_pair``
      - staging and ports
      - 1,133
-     - 2,841
-     - 3,974
+     - 2,847
+     - 3,980
+   * - ``egress_packer``
+     - staging and ports
+     - 930
+     - 2,877
+     - 3,807
    * - ``host_ingress``
      - staging and ports
      - 862
-     - 1,694
-     - 2,556
-   * - ``net_tx_port``
-     - staging and ports
-     - 261
-     - 444
-     - 705
+     - 1,682
+     - 2,544
    * - ``net_rx_port``
      - staging and ports
      - 290
-     - 410
-     - 700
+     - 412
+     - 702
+   * - ``net_tx_port``
+     - staging and ports
+     - 261
+     - 406
+     - 667
    * - ``ingress_unpacker``
      - staging and ports
      - 278
-     - 251
-     - 529
+     - 278
+     - 556
    * - ``ahb_regs``
      - control
-     - 161
-     - 1,608
-     - 1,769
+     - 163
+     - 1,656
+     - 1,819
    * - ``read_sched``
      - control
      - 306
-     - 1,407
-     - 1,713
+     - 1,404
+     - 1,710
    * - ``mod_arith``
      - control
      - 243
-     - 1,056
-     - 1,299
+     - 1,110
+     - 1,353
    * - ``round_engine``
      - control
      - 280
-     - 453
-     - 733
+     - 455
+     - 735
    * - ``control_cdc``
      - control
      - 175
@@ -495,8 +495,8 @@ with them. The FIFO rows include each FIFO's 16-entry read multiplexer.
    * - top level
      - control
      - 0
-     - 23
-     - 23
+     - 24
+     - 24
 
 .. list-table::
    :header-rows: 1
@@ -507,39 +507,39 @@ with them. The FIFO rows include each FIFO's 16-entry read multiplexer.
      - cells
    * - FIFO storage
      - 8,436
-     - 17,786
-     - 26,222
+     - 17,785
+     - 26,221
    * - per-bank queues
      - 3,376
-     - 2,747
-     - 6,123
+     - 2,748
+     - 6,124
    * - crossbars
      - 3,504
-     - 13,868
-     - 17,372
+     - 13,892
+     - 17,396
    * - staging and ports
      - 5,159
-     - 14,247
-     - 19,406
+     - 12,867
+     - 18,026
    * - control
-     - 1,205
-     - 4,945
-     - 6,150
+     - 1,207
+     - 5,047
+     - 6,254
    * - standard cells
-     - 21,680
-     - 53,593
-     - 75,273
+     - 21,682
+     - 52,339
+     - 74,021
    * - macros
      -
      -
      - 8
 
-The FIFOs alone hold 26,222 cells, and their 8,256 storage flops were most
-of the original estimate. The estimate left out the 17,786 other cells of
-the FIFOs, most of them the two 258-bit read multiplexers, and the
-12,039 flops of the per-bank queues, the crossbars' row buffers and select
-copies and the staging registers of the host and network paths, together
-with the logic in front of them.
+The FIFOs alone hold 26,221 cells, and their 8,256 storage flops were most
+of the original estimate. The estimate left out the 17,785 other cells of
+the FIFOs, most of them the two 258-bit read multiplexers, and the 12,039
+flops and clock gates of the per-bank queues, the crossbars' row buffers
+and select copies and the staging registers of the host and network
+paths, together with the logic in front of them.
 
 After routing every cell falls into one class by its instance name or its
 master. The flow's names are ``hold*`` for hold buffers, ``input*`` and
@@ -549,7 +549,7 @@ builder's cells, ``balance_*`` for the balance step, ``*_group*``,
 gates, ``scan_enable_*`` for the planned scan_en tree, and ``place*``,
 ``load*``, ``wire*``, ``rebuffer*`` and ``fanout*`` for the buffers of
 timing and electrical repair. Taps and fill carry no logic and are not
-counted in the 85,126.
+counted in the 83,774.
 
 .. list-table::
    :header-rows: 1
@@ -558,51 +558,53 @@ counted in the 85,126.
      - cells
      - main masters
    * - logic
-     - 69,929
-     - SDFHx1_L 21,045, INVx1_L 12,813, AO21x1_L 4,933
+     - 68,716
+     - SDFHx1_L 21,047, INVx1_L 12,385, AO21x1_L 4,562
    * - clock gates
-     - 1,446
-     - ICGx5_SL 1,276, AND2x6_SL 170
+     - 1,444
+     - ICGx5_SL 1,271, AND2x6_SL 173
    * - clock buffers and inverters
-     - 2,286
-     - BUFx2_SL 1,475, BUFx8_SL 508, INVx4_L 107
+     - 2,436
+     - BUFx2_SL 1,587, BUFx8_SL 506, INVx4_L 96
    * - hold buffers
-     - 2,955
-     - HB4xp67_L 2,852, BUFx2_L 103
+     - 2,923
+     - HB4xp67_L 2,800, BUFx2_L 123
    * - timing repair buffers
-     - 5,527
-     - BUFx2_L 3,158, BUFx3_L 909, BUFx5_L 491
+     - 5,270
+     - BUFx2_L 2,913, BUFx3_L 902, BUFx5_L 500
    * - port buffers
      - 1,149
-     - BUFx2_L 1,140, BUFx3_L 8, BUFx12f_SL 1
+     - BUFx2_L 1,142, BUFx3_L 7
    * - tie cells
-     - 223
-     - TIEHIx1_L 213, TIELOx1_L 10
+     - 226
+     - TIEHIx1_L 216, TIELOx1_L 10
    * - scan output buffers
      - 16
      - BUFx2_L 16
    * - scan enable buffers
-     - 1,595
-     - BUFx6f_L 1,426, BUFx8_L 143, BUFx12f_L 18
+     - 1,594
+     - BUFx6f_L 1,425, BUFx8_L 143, BUFx12f_L 18
    * - standard cells
-     - 85,126
+     - 83,774
      -
    * - taps
      - 5,445
      -
    * - fill and decap
-     - 110,040
+     - 109,236
      -
    * - macros
      - 8
      -
 
-The logic class is 11 cells more than the synthesized netlist without
-its 115 clock gates, its two tie cells and the 5,238 buffers of
-synthesis, which placement removes; the repairs' gate clones (10
-``clone*`` cells) are among them. Timing and electrical repair adds the
-most cells (5,527 buffers), then hold repair (2,955), the clock network
-(3,732 gates and buffers) and the scan_en tree (1,595). Run
+The logic class is 2 cells more than the synthesized netlist without
+its 115 clock gates, its two tie cells and the 5,190 buffers of
+synthesis, which placement removes. The two are a gate clone of timing
+repair (``clone17842``) and the delay cell of the routed hold repair
+(``eco_hold17984``). Timing and electrical repair adds the most cells
+(5,270 buffers), then the clock network (3,765 gates and buffers besides
+the 115 clock gates of synthesis), hold repair (2,923 buffers and that
+delay cell) and the scan_en tree (1,594). Run
 ``clean-cf3b408`` (frozen RTL), which this section
 counted before, had 86,605 routed cells, 7,384 of them BUFx2 hold
 buffers; release 1.1 moved the hold repairs to the kit's delay cells
@@ -1390,13 +1392,16 @@ other gate is near the latest (``flow/eco_clock.tcl``). On
 *Clock spread repair on the routed tree*).
 
 The figures above were read without derates. With the late derate, as
-the limit is now judged, clk_core's insertion on ``clean-97f2350`` is
-355.4 ps at SS, over the limit, while clk_net's is 313.9 ps and hclk's
-145.9 ps (run record *Clock insertion with the late derate*). The tree
+the limit is now judged, clk_core's insertion on ``clean-198291c`` is
+359.4 ps at SS (342.3 ps without it), over the limit, while clk_net's is
+302.9 ps and hclk's 146.8 ps (``scripts/clock_targets.py``). The tree
 builder puts clk_core's root near the middle of the die, so every sink
 pays about 64 ps of trunk from the corner, and the paths below the root
-turn back on themselves. Sizing the late paths up, closer buffers and a
-larger root did not help, and the next attempt is a placed trunk.
+turn back on themselves. Sizing the late paths up, closer buffers, a
+larger root and other sizes of the routed trunk did not help, and the
+tree is late as a whole rather than at a few branches (run record
+*Clock insertion with the late derate*). The next attempt is a placed
+trunk.
 
 Flops are LVT. SLVT is used only where a path needs it, within the limit
 of 35% of cells.

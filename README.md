@@ -11,7 +11,7 @@ plus scan_clk, and three modes (func, shift, capture).
 
 ![routed a2a_seq](runs/routed.png)
 
-The picture is the routed design of runs `clean-988e534` and `clean-97f2350` (the same picture), cells coloured by
+The picture is the routed design of run `clean-198291c`, cells coloured by
 unit: the macro row on the north edge as four pin-facing pairs, the
 FIFOs east beside the network ports, the host ports west, AHB south, and
 the clock and test pins at the southwest corner.
@@ -42,8 +42,10 @@ build, and it is signed off. Its runs/signoff.csv and layout picture came out by
 for byte as those of the first run, `clean-988e534`, whose sign-off had
 failed rtl alone while `.ci/run` ran beside it (runs/release_1_2.rst).
 
-The main branch after 97f2350 changes the design, which has not been
-laid out since:
+The main branch after 97f2350 changes the design, and run
+`clean-198291c` (`make signoff` from a clean clone of 198291c at 8
+threads, 3 h 41 min, nothing else of weight on the machine during its
+sign-off step) is its layout:
 
 - The AHB slave takes an address phase from the first hclk rise after
   `hresetn` rises and holds it through the wait, so a transfer at the
@@ -53,42 +55,50 @@ laid out since:
   round-0 pairing buffer could hang round 0 with a NIC that the interface
   allows and exceed the turnaround bound, is withdrawn. The 4-lane logic
   is unchanged (proven equivalent after synthesis).
-- The clock targets now judge insertion with the constraints' 5% late
-  derate. On release 1.2's build clk_core reads 355.4 ps at SS, over the
-  350 ps limit (`clock_insertion` in `tb/pending`).
+- The clock targets judge insertion with the constraints' 5% late
+  derate.
 - The routed controller simulation judges every pulse against exactly
-  half a period, so it fails on release 1.2's build by 0.794 ps at SS
-  (`controller_pulse_width`).
+  half a period.
 
-So release 1.2 passed its own `make signoff`, but under the corrected
-clock and controller checks it has two listed misses. The next layout
-run carries the changes above.
+Its sign-off ended `SIGNOFF PASS a2a_seq: 27 passed; not applicable:
+lock, frozen, antenna, rebuilt, levels, faults, record`, with the release
+goals included. `flow/signoff.sh` passed 12 of 14 steps. The clock
+targets fail on clk_core's insertion, 359.4 ps at SS with the late
+derate (`clock_insertion`), and the routed controller simulation on
+steady pulses 0.695 ps under half a period (`controller_pulse_width`).
+Both stand in `tb/pending` with their figures, and with them the layout
+is not declared a release. The controller simulation of that run also
+counted one other error at SS: a clk_core rise 2 fs from the instant
+where a scan_clk rise would have arrived, which its bench took for a
+scan_clk pulse in func. The bench now gives such a rise to the clock
+that the mode lets through, and on the same netlist it reports the short
+pulses alone (`controller-198291c`, runs/README.rst).
 
-`.ci/run` passed 11 of 11 in 567 s on a clean clone of 2d0dbd3 with an
-empty HOME (`ci-2d0dbd3`, runs/README.rst). The commit after it changes
-the run table and the README.
+The commits after 198291c change documents, run records, the bench of
+the controller simulation, runs/signoff.csv and the layout picture, and
+no input of any stage.
 
-| target (the specification's) | measured on `clean-97f2350` (release 1.2, the same figures as `clean-988e534`) unless named | run, commit |
+| target (the specification's) | measured on `clean-198291c` unless named | run, commit |
 |---|---|---|
-| clk_core 1.125 GHz, setup at SS with OCV, func and capture | +35.0 ps, TNS 0; +33.4 ps on the swap stage's extraction, where no swap was needed | `clean-97f2350` |
-| clk_net 1.0 GHz, setup at SS, func and capture | +59.7 ps, TNS 0 | `clean-97f2350` |
-| hold with 8 ps uncertainty, every mode, SS and FF | met: worst +6.5 ps at FF in every mode, at an SRAM pin (`gen_bank[0].u_bank_pair.g_half[0].u_sram.wdata[106]` to the macro of `gen_bank[0]` half 1; typical-only model, an estimate); at SS +27.1 ps; 2,955 hold buffers | `clean-97f2350` |
-| insertion delay at most 350 ps (with the 5% late derate), skew (arrival spread without derates) at most 80 ps | missed, listed (`clock_insertion`): clk_core insertion 355.4 ps at SS in func and capture (338.4 ps without derates), spread 59.2 ps (48.9 ps at FF); clk_net 313.9 and 50.0 ps, hclk 145.9 and 28.6 ps; every domain within the limit at FF; sign-off clocks 27 of 27 | `insertion-97f2350`, `scripts/clock_targets.py` of 37b7ee5 |
-| port budgets 450 / 400 / 1,000 ps from the mean clock arrival | in the SDC of every mode; sign-off sdc, constrained and exceptions pass | CI and `clean-97f2350` |
-| slew, capacitance, fanout | met: worst slew 255.5 ps at SS against the release goal of 256 ps and the kit's 320 ps; sign-off electrical 19 of 19 | `clean-97f2350` |
-| register-by-register match with the RTL | sign-off equiv 6 of 6 and rtl 7 of 7 | `clean-97f2350` |
-| gate-level bench on synthesized and final netlists | sign-off gatesim 24 of 24 | `clean-97f2350` |
-| SLVT at most 35% of cells | 6.6% (`scripts/check_cells.py`) | `clean-97f2350` |
-| starting utilization 54%, outline 1.6:1, fixed at RTL freeze | 53.86% on the fixed die of 261.02 x 164.758 um (43,005 um2), core 1.600:1; the locked die goals pass | `clean-97f2350` |
-| clock pins at the southwest corner, pin sides, chains | floorplan and scan check, 24 of 24 items | CI and `clean-97f2350` |
-| routing M1 to M7, M8 and M9 power | signals on M2 to M7, the trees' own nets given M6 and M7; 0 router markers after seven iterations, sign-off routing 6 of 6 and drc 3 of 3 | `clean-97f2350` |
-| static IR drop at most 3% per rail | 1.08% (7.53 mV) on the workload, 78.52 mW, estimates since each SRAM counts at 4 mW | `clean-97f2350`, sign-off ir |
-| round turnaround at most 7 clk_core cycles | 6 cycles at every change of round, round 0 to 1 included, over 212 shapes of 1 to 341 granules per block | bench and `tests/turnaround/run.sh` on the RTL of b221583 |
+| clk_core 1.125 GHz, setup at SS with OCV, func and capture | +32.9 ps, TNS 0; +31.5 ps on the swap stage's extraction, where no setup swap was needed (two drivers went to SLVT for slew, and 2,775 cells back to LVT) | `clean-198291c` |
+| clk_net 1.0 GHz, setup at SS, func and capture | +65.6 ps, TNS 0 | `clean-198291c` |
+| hold with 8 ps uncertainty, every mode, SS and FF | met: worst +7.45 ps at FF in capture (input `ahb_hwdata[2]` to `u_ahb_regs.peers_q[2]`) and +7.53 ps in func and shift (a scan hop between the write-data registers of `gen_bank[2]` and `gen_bank[1]`); at SS +25.2 ps; 2,923 hold buffers and one delay cell after routing, ahead of an SRAM's `ce_in` (typical-only model, an estimate) | `clean-198291c` |
+| insertion delay at most 350 ps (with the 5% late derate), skew (arrival spread without derates) at most 80 ps | missed, listed (`clock_insertion`): clk_core insertion 359.4 ps at SS in func and capture (342.3 ps without derates), spread 57.2 ps (35.6 ps at FF); clk_net 302.9 and 48.0 ps, hclk 146.8 and 24.6 ps (scan_clk in capture 186.1 and 27.0 ps); every domain within the limit at FF (clk_core 240.6 ps); sign-off clocks 27 of 27 | `clean-198291c`, `scripts/clock_targets.py` |
+| port budgets 450 / 400 / 1,000 ps from the mean clock arrival | in the SDC of every mode; sign-off sdc, constrained and exceptions pass | CI and `clean-198291c` |
+| slew, capacitance, fanout | met: worst slew 255.0 ps at SS (`_119087__group9/ENA`) against the release goal of 256 ps and the kit's 320 ps; sign-off electrical 19 of 19 | `clean-198291c` |
+| register-by-register match with the RTL | sign-off equiv 6 of 6 and rtl 7 of 7 | `clean-198291c` |
+| gate-level bench on synthesized and final netlists | sign-off gatesim 24 of 24 | `clean-198291c` |
+| SLVT at most 35% of cells | 5.1% (`scripts/check_cells.py`) | `clean-198291c` |
+| starting utilization 54%, outline 1.6:1, fixed at RTL freeze | 53.88% on the fixed die of 261.02 x 164.758 um (43,005 um2), core 1.600:1; the locked die goals pass | `clean-198291c` |
+| clock pins at the southwest corner, pin sides, chains | floorplan and scan check, 24 of 24 items | CI and `clean-198291c` |
+| routing M1 to M7, M8 and M9 power | signals on M2 to M7, the trees' own nets given M6 and M7; 0 router markers after five iterations, and after the swap stage's incremental routing, sign-off routing 6 of 6 and drc 3 of 3 | `clean-198291c` |
+| static IR drop at most 3% per rail | 0.93% (6.49 mV) on the workload, 78.50 mW, estimates since each SRAM counts at 4 mW | `clean-198291c`, sign-off ir |
+| round turnaround at most 7 clk_core cycles | 6 cycles at every change of round, round 0 to 1 included, over 212 shapes of 1 to 341 granules per block; the sign-off bench reads 6 | `tests/turnaround/run.sh` and the bench in `clean-198291c` |
 | egress rate 1.0 word per clk_net cycle at 16, 32, 64 B; 0.75 otherwise | 1.0 at 16, 32 and 64 B (messages of 16 and 256 beats); 1.0 at 48 and 80 B on messages of 10 to 15 beats only, so longer messages at other sizes have no measured figure | bench `+test=workload` |
-| about 50,000 placed cells | 85,126 routed (2,955 hold buffers and 1,595 scan_en tree buffers included) | `clean-97f2350`, `scripts/cell_counts.py` |
-| clock controllers: two pulses per capture, none in shift, no short pulse | missed, listed (`controller_pulse_width`): the shortest pulses are the steady high ones, clk_core 443.656 ps at SS, 0.794 ps under half a period (clk_net 0.730, hclk 0.474 ps; at FF 0.220 to 0.254 ps); two pulses per capture, none in shift, no other error | `controller-97f2350` (`tests/clock_controller/routed.sh` of bf785a6) |
-| scan chains shift and capture | 16 of 16 chains on the routed netlist, both capture selections | `tests/scan/run.sh`, `clean-97f2350` |
-| no control output unknown after reset | pass, 3 scenarios, synthesized netlist | `tests/reset_x/run.sh` on `clean-97f2350` |
+| about 50,000 placed cells | 83,774 routed (2,923 hold buffers and 1,594 scan_en tree buffers included) | `clean-198291c`, `scripts/cell_counts.py` |
+| clock controllers: two pulses per capture, none in shift, no short pulse | missed, listed (`controller_pulse_width`): the shortest pulses are the steady high ones, clk_core 443.755 ps at SS, 0.695 ps under half a period (clk_net 0.677, hclk 0.521 ps; at FF 0.189 to 0.243 ps); two pulses per capture, none in shift, no other error with the present bench | `clean-198291c` and `controller-198291c` (`tests/clock_controller/routed.sh`) |
+| scan chains shift and capture | 16 of 16 chains on the routed netlist, both capture selections | `tests/scan/run.sh`, `clean-198291c` |
+| no control output unknown after reset | pass, 3 scenarios, synthesized netlist | `tests/reset_x/run.sh` on `clean-198291c` |
 
 Figures after placement rest on estimated parasitics, and every SRAM
 timing figure rests on the typical-only macro model, so both are
@@ -117,7 +127,8 @@ clock pins at their drivers' transitions, from the database of
 `clean-c811015` pass in every mode: at most 1.05 ps in func and capture,
 and 4.45 ps in shift, on `scan_en` (runs/test_mode_views.rst). On
 `clean-988e534` the views of every mode passed within 1.11 ps
-(`host_out_data[254]`, shift at SS).
+(`host_out_data[254]`, shift at SS), and on `clean-198291c` within
+1.22 ps (`host_out_data[218]` output setup, shift at SS).
 doc/integration.rst says what each view holds and what the chip must
 provide.
 
@@ -152,7 +163,7 @@ where it lies.
 | `make eco` | repair on the routed database, in the chain to the final database: extraction with the kit's rules, then clock gates on branches more than 74 ps ahead of their domain's latest sink moved from SLVT to LVT (`flow/eco_clock.tcl`), LVT cells on setup paths under 25 ps swapped to their SLVT twins, which keep every pin and wire, SLVT cells with at least 30 ps of slack moved back to LVT, and a delay cell ahead of every hold endpoint under 5 ps at SS or FF in any mode (for an output port, ahead of its port buffer), routed incrementally (`flow/eco_hold.tcl`; the plan, *Repair margins*) |
 | `make spef`, `make views` | SPEF per corner, and the hand-off views (LEF, late and early Liberty per mode at SS and FF, netlists, SDC per mode, GDS, SPEF, scan chain list) in `build/a2a_seq/views/` (doc/integration.rst) |
 | `make check-views` | each Liberty view against flat timing of the routed block in its mode and at its corner, within 6 ps; also a step of `flow/signoff.sh` |
-| `make signoff` | everything to GDS, SPEF, the hand-off views and the routed picture, then `signoff run signoff/a2a_seq.toml --record` and the project's own scripts (`flow/signoff.sh`); outside CI, 3 h 27 min on 8 threads on an otherwise quiet machine (`clean-97f2350`) |
+| `make signoff` | everything to GDS, SPEF, the hand-off views and the routed picture, then `signoff run signoff/a2a_seq.toml --record` and the project's own scripts (`flow/signoff.sh`); outside CI, 3 h 41 min on 8 threads on a machine otherwise quiet during the sign-off step (`clean-198291c`) |
 | `make report` | timing at SS and FF in func and capture |
 | `make checks`, `make early`, `make floorplan-check`, `make scan-data-check` | constraint, placement and grid checks, early sign-off, floorplan targets, and the proof behind the shift SDC's hold exception on the scan flops' D pins, on `detail.odb` or with `PLACED_STAGE=legal` on `legal.odb` |
 | `make clock-controller-routed` | the controllers and the hclk mux cut from the final netlist, simulated with OpenSTA's SDF at SS and FF (also in `make signoff`; `ROUTED_BUILD=` names another build folder) |
@@ -166,19 +177,16 @@ only when the checksum of its inputs changes. `build/` is scratch and may be a l
 
 ## Open items
 
-Every open item of the released design (release 1.2) stands in
-`tb/pending` with its figure, and the others are here and in the run
-records.
+Every open item of the layout `clean-198291c` stands in `tb/pending`
+with its figure, and the others are here and in the run records.
 
-- The design on the main branch after 97f2350 (the AHB slave, the lane
-  withdrawal) has not been laid out. Its RTL passes the bench sign-off
-  (`bench-0ad6708`) and CI, and the 4-lane logic was proven equivalent to
-  release 1.2's after synthesis, but the AHB slave's change reaches the
-  netlist, so no layout figure in this file is of that RTL.
-- clk_core's insertion with the late derate is 355.4 ps at SS, over the
-  350 ps limit (`clock_insertion`). Three tree-stage trials did not bring
-  it down (runs/insertion_ocv.rst). The tree builder's root sits near the
-  middle of the die, so a placed trunk from the corner is the next
+- clk_core's insertion with the late derate is 359.4 ps at SS on
+  `clean-198291c` (355.4 ps on release 1.2's `clean-97f2350`), over the
+  350 ps limit (`clock_insertion`). Three tree-stage trials and a trial
+  of other sizes on the routed trunk did not bring it down, and 1,471
+  clk_core sinks of `clean-97f2350` lay above 345 ps, so the tree is late
+  as a whole (runs/insertion_ocv.rst). The tree builder's root sits near
+  the middle of the die, so a placed trunk from the corner is the next
   attempt, in a layout run of its own.
 - In the first full run of release 1.2, `clean-988e534`, sign-off's rtl
   check took a second, optimised reading of the RTL and failed, while
@@ -193,18 +201,20 @@ records.
 - The routed controller simulation judges every pulse against exactly
   half a period, and the shorter steady pulse is under it because each
   controller's own path rises and falls in different times: clk_core
-  443.656 ps high at SS against 444.450 ps (`controller_pulse_width`).
-  No pulse at a mode switch is shorter.
+  443.755 ps high at SS against 444.450 ps on `clean-198291c`
+  (`controller_pulse_width`). No pulse at a mode switch is shorter.
 - Two mutants survive the sign-off's draw, 0 and 30, and both are argued
   equivalent. Survivor 18, which holds scan_clk at 0 at the hclk clock
   mux, is caught since the capture-hold run reads and writes the AHB
   registers while the hclk domain runs on scan_clk (run
   `bench-hclk-capture`, runs/hclk_capture.rst).
-- The worst hold of `clean-988e534` is +6.5 ps at FF in every mode, from
-  a bank write-data register to an SRAM pin, so it rests on the
-  typical-only macro model.
+- The tightest hold at an SRAM pin of `clean-198291c` is +8.4 ps at FF
+  (`ce_in` of `gen_bank[3]` half 0), and the swap stage put one delay
+  cell ahead of another SRAM's `ce_in`. Both rest on the typical-only
+  macro model.
 - The swap stage's clock swaps were needed on no branch of
-  `clean-c811015` or `clean-988e534` (clk_core spread 73.8 and 59.2 ps),
+  `clean-c811015`, `clean-988e534` or `clean-198291c` (clk_core spread
+  73.8, 59.2 and 57.2 ps),
   so they have run only on the routed tree of `clean-fd4d76f`
   (runs/clock_spread_eco.rst), where they reached 80.2 ps and not 80.
 - The shift constraints time `scan_en` as a tester input that changes
