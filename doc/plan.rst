@@ -1400,8 +1400,11 @@ pays about 64 ps of trunk from the corner, and the paths below the root
 turn back on themselves. Sizing the late paths up, closer buffers, a
 larger root and other sizes of the routed trunk did not help, and the
 tree is late as a whole rather than at a few branches (run record
-*Clock insertion with the late derate*). The next attempt is a placed
-trunk.
+*Clock insertion with the late derate*). A buffer distance of 65 um in
+place of 50 um brought clk_core's latest gate 14 ps earlier through the
+global-route stage, for 35 ps less setup margin there and clk_net's
+latest gate 8 ps later. That setting, in a layout run of its own, is the
+next attempt, and a placed trunk the one after it.
 
 Flops are LVT. SLVT is used only where a path needs it, within the limit
 of 35% of cells.

@@ -940,6 +940,26 @@ typical-only SRAM model, so they are estimates.
      - not routed
      - clk_core insertion 355.36 ps with derates unchanged; best 353.04 ps (root BUFx12f), every larger trunk or root later (up to 366.47 ps); estimates
      - *Clock insertion with the late derate*, *Sizing the routed trunk*
+   * - ``trial-cts-distance``
+     - the tree builder on ``clean-97f2350``'s detailed placement with ``-distance_between_buffers`` 65, 80, 95 and 120 um, 3 threads
+     - tree builder and global route
+     - not reported
+     - not reported
+     - not reported
+     - not read
+     - not routed
+     - clk_core latest 347.07, 350.40, 369.64 and 390.77 ps with derates, against 387.89 ps at 50 um
+     - *Clock insertion with the late derate*, *Buffer distance*
+   * - ``trial-d65-grt``
+     - 1e12d6d with ``-distance_between_buffers 65`` on make's command line, ``clean-198291c``'s stages to detailed placement reused, 8 threads
+     - global-route stage
+     - +25.21 (stage log, after its repair; -67.52 before it)
+     - not reported
+     - +15.00 (stage log)
+     - 0
+     - not routed
+     - clk_core latest gate 364.51 ps with derates (378.89 on ``clean-198291c``), clk_net 333.51 (325.72)
+     - *Clock insertion with the late derate*, *Buffer distance*
    * - ``controller-97f2350``
      - ``tests/clock_controller/routed.sh`` of bf785a6, without its check for unreadable figures, on ``clean-97f2350``'s final netlist
      - routed controller simulation, SS and FF
@@ -989,6 +1009,16 @@ typical-only SRAM model, so they are estimates.
      - not routed
      - not routed
      - 11 of 11 steps in 567 s
+     - this table
+   * - ``ci-1e12d6d``
+     - 1e12d6d
+     - ``.ci/run`` on a clean clone with an empty HOME, with two tree-stage trials of 3 threads beside it
+     - not reported by CI
+     - not reported by CI
+     - not reported
+     - not routed
+     - not routed
+     - 11 of 11 steps in 554 s
      - this table
 
 ``ci-ab64e86`` is ``.ci/run`` on a clean clone with an empty HOME: 7 of 8

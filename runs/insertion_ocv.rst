@@ -134,11 +134,71 @@ late as a whole: 1,471 clk_core sinks lie above 345 ps with the derate,
 so no repair of single branches can bring the latest to 350 ps. The
 controller's join gate is kept from every repair and was not sized.
 
+Buffer distance
+---------------
+
+The tree stage asks the builder for a buffer at least every 50 um
+(``-distance_between_buffers 50`` in ``CTS_OPTIONS``), and 30 um made
+every gate later (``trial-cts-d30`` above). The same trial with longer
+distances (``trial-cts-distance``), on ``clean-97f2350``'s detailed
+placement with everything else unchanged, read these latest, 90% and
+median clk_core gates with derates on the fresh global route (ps):
+
+========  ========================  ===================  =============
+distance  clk_core latest / 90% /   clk_net latest /     clk_core path
+(um)      median                    median               depth
+========  ========================  ===================  =============
+30        416.63 / 395.70 / 383.58  362.15 / 328.73      7 to 8
+50        387.89 / 369.45 / 353.43  337.09 / 310.25      4 to 5
+65        347.07 / 330.05 / 321.03  323.71 / 296.81      4 to 5
+80        350.40 / 336.52 / 320.71  328.72 / 300.13      3 to 4
+95        369.64 / 345.65 / 334.84  352.98 / 324.72      3 to 4
+120       390.77 / 373.33 / 358.92  340.06 / 309.97      3 to 4
+========  ========================  ===================  =============
+
+At 65 and 80 um clk_core's latest gate comes about 40 ps earlier than at
+50 um and its median about 33 ps earlier, and clk_net's 8 to 13 ps. The
+path depth that the builder reports does not follow the gain (4 to 5 at
+both 50 and 65 um), so why the tree at 50 um is slower has not been
+found. hclk is the same at every distance (156.3 ps). These figures are
+from the tree alone, before the balance step and the tree stage's hold
+repair, and none of these trees was routed.
+
+The same setting then went through the flow's own tree and global-route
+stages (``trial-d65-grt``: ``make grt THREADS=8`` with
+``-distance_between_buffers 65`` on the command line, in a clone of
+1e12d6d whose build folder held ``clean-198291c``'s stages up to detailed
+placement, so that only those two stages ran). The stages' logs compare
+with ``clean-198291c``'s as follows (ps, with derates, on the stage's
+global routes):
+
+=================================================  ==================  ==============
+figure                                             ``clean-198291c``   65 um
+=================================================  ==================  ==============
+balance step, gates padded in its first round      963                 665
+clk_core latest gate after the stage               378.89              364.51
+clk_net latest gate after the stage                325.72              333.51
+hclk latest gate after the stage                   160.84              160.70
+setup, worst, before the stage's repair            -6.33               -67.52
+setup, worst, after the stage's repair             +60.11              +25.21
+hold, worst, after the stage's repair              +15.01              +15.00
+=================================================  ==================  ==============
+
+The tree alone gained about 40 ps on ``clean-97f2350``'s placement, but
+through the flow's stages on ``clean-198291c``'s placement clk_core's
+latest gate gains 14 ps, while clk_net's comes 8 ps later and setup
+keeps 35 ps less margin at this stage. Why the gain shrinks, whether in
+the balance step's padding or in the hold repair, was not analyzed. The layout at 65 um was not routed. Its setup paths, and whether
+the routed insertion then meets 350 ps with the release's 20 ps setup
+goal, are for the next layout run.
+
 Still open
 ----------
 
 clk_core's insertion with the late derate stays over 350 ps, and it
-stands in ``tb/pending`` (``clock_insertion``) with its figure. The path
-above points at the trunk and the root's place: a trunk from the corner
-on M7 with placed repeaters, or a root nearer the latest sinks, is the
-next attempt. It needs a layout run of its own.
+stands in ``tb/pending`` (``clock_insertion``) with its figure. A buffer
+distance of 65 um is the next attempt, in a layout run of its own,
+together with the setup paths that it costs at the global-route stage.
+The path above points further at the trunk and the root's place: a trunk
+from the corner on M7 with placed repeaters, or a root nearer the latest
+sinks.

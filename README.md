@@ -78,6 +78,10 @@ The commits after 198291c change documents, run records, the bench of
 the controller simulation, runs/signoff.csv and the layout picture, and
 no input of any stage.
 
+`.ci/run` passed 11 of 11 in 554 s on a clean clone of 1e12d6d with an
+empty HOME (`ci-1e12d6d`, runs/README.rst). The commits after it change
+run records and documents.
+
 | target (the specification's) | measured on `clean-198291c` unless named | run, commit |
 |---|---|---|
 | clk_core 1.125 GHz, setup at SS with OCV, func and capture | +32.9 ps, TNS 0; +31.5 ps on the swap stage's extraction, where no setup swap was needed (two drivers went to SLVT for slew, and 2,775 cells back to LVT) | `clean-198291c` |
@@ -185,9 +189,11 @@ with its figure, and the others are here and in the run records.
   350 ps limit (`clock_insertion`). Three tree-stage trials and a trial
   of other sizes on the routed trunk did not bring it down, and 1,471
   clk_core sinks of `clean-97f2350` lay above 345 ps, so the tree is late
-  as a whole (runs/insertion_ocv.rst). The tree builder's root sits near
-  the middle of the die, so a placed trunk from the corner is the next
-  attempt, in a layout run of its own.
+  as a whole (runs/insertion_ocv.rst). A buffer distance of 65 um in
+  place of 50 um brought clk_core's latest gate 14 ps earlier through the
+  global-route stage, for 35 ps less setup margin there
+  (`trial-d65-grt`). That setting, in a layout run of its own, is the
+  next attempt, and a placed trunk from the corner the one after it.
 - In the first full run of release 1.2, `clean-988e534`, sign-off's rtl
   check took a second, optimised reading of the RTL and failed, while
   `.ci/run` ran beside it. In `clean-97f2350`, with the machine quiet, it
