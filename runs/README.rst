@@ -1020,6 +1020,16 @@ typical-only SRAM model, so they are estimates.
      - not routed
      - 11 of 11 steps in 554 s
      - this table
+   * - ``ci-a144949``
+     - a144949
+     - ``.ci/run`` on a clean clone with an empty HOME, nothing else running
+     - not reported by CI
+     - not reported by CI
+     - not reported
+     - not routed
+     - not routed
+     - 11 of 11 steps in 527 s
+     - this table
 
 ``ci-ab64e86`` is ``.ci/run`` on a clean clone with an empty HOME: 7 of 8
 steps passed in about 11 minutes. ``signoff run --early`` on the placed

@@ -78,9 +78,9 @@ The commits after 198291c change documents, run records, the bench of
 the controller simulation, runs/signoff.csv and the layout picture, and
 no input of any stage.
 
-`.ci/run` passed 11 of 11 in 554 s on a clean clone of 1e12d6d with an
-empty HOME (`ci-1e12d6d`, runs/README.rst). The commits after it change
-run records and documents.
+`.ci/run` passed 11 of 11 in 527 s on a clean clone of a144949 with an
+empty HOME (`ci-a144949`, runs/README.rst). The commit after it changes
+the run table and the README.
 
 | target (the specification's) | measured on `clean-198291c` unless named | run, commit |
 |---|---|---|
