@@ -66,7 +66,6 @@ module pulse_check #(
   logic own_rise = 1'b0;
   logic own_match = 1'b0;
   logic scan_match = 1'b0;
-  logic scan_allowed = 1'b0;
   logic [2:0] scan_phase = PHASE_FUNC;
   logic [2:0] own_phase = PHASE_FUNC;
   logic [2:0] rise_phase = PHASE_FUNC;
@@ -100,6 +99,11 @@ module pulse_check #(
     return a - b < 0.01 && b - a < 0.01;
   endfunction
 
+  // Phases in which scan_clk reaches the domain
+  function automatic bit scan_passes(input logic [2:0] at_phase);
+    return at_phase == PHASE_SHIFT || (SCAN_IN_CAPTURE && (at_phase == PHASE_CAPTURE || at_phase == PHASE_HELD));
+  endfunction
+
   // Source edges
   always @(posedge own_clk) begin
     own_at = $realtime;
@@ -128,8 +132,7 @@ module pulse_check #(
     // cannot be told apart there. A leak still shows at every other instant.
     own_match = own_learned && same($realtime, own_at + own_delay);
     scan_match = scan_learned && scan_clk === 1'b1 && same($realtime, scan_at + scan_delay);
-    scan_allowed = scan_phase == PHASE_SHIFT || (SCAN_IN_CAPTURE && (scan_phase == PHASE_CAPTURE || scan_phase == PHASE_HELD));
-    own_rise = !(scan_match && (!own_match || scan_allowed));
+    own_rise = !(scan_match && (!own_match || scan_passes(scan_phase)));
     rise_phase = own_rise ? own_phase : scan_phase;
     if (!own_rise) begin
       scan_pulses = scan_pulses + 1;
@@ -197,7 +200,7 @@ module pulse_check #(
     scan_phase = at_phase;
     if (at_phase == PHASE_CAPTURE && trigger_at < 0.0) trigger_at = at;
     #(PERIOD / 2.0);
-    if (at_phase == PHASE_SHIFT || (SCAN_IN_CAPTURE && (at_phase == PHASE_CAPTURE || at_phase == PHASE_HELD))) begin
+    if (scan_passes(at_phase)) begin
       scan_checked = scan_checked + 1;
       if (scan_source != at) report("scan_clk rise lost", 0.0);
     end
