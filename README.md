@@ -79,8 +79,9 @@ the controller simulation, runs/signoff.csv and the layout picture, and
 no input of any stage.
 
 `.ci/run` passed 11 of 11 in 527 s on a clean clone of a144949 with an
-empty HOME (`ci-a144949`, runs/README.rst). The commit after it changes
-the run table and the README.
+empty HOME (`ci-a144949`, runs/README.rst). The commits after it change
+the run table, the README and one shared phase test in the controller
+bench, with the bench's results unchanged.
 
 | target (the specification's) | measured on `clean-198291c` unless named | run, commit |
 |---|---|---|
